@@ -1,0 +1,64 @@
+=====================================
+Azimuth Focuser Design Review
+=====================================
+
+1. Result
+=========
+
+The architecture was reviewed once before design work, from the requirements
+and the plan alone, by reviewers with no part in the plan. They worked concrete
+cases through it and recomputed its budgets. Each finding below gives the
+failing case, its severity, the fix now in the specification, and the
+testbench run or flow run that covers it. A finding whose covering run does not
+pass yet is marked open in the last column.
+
+2. Findings
+===========
+
+The table lists every fault that the review showed.
+
+=====  ==========================================================  ========  ===========================================  ================================================
+No.    Failing case                                                Severity  Fix                                          Covered by
+=====  ==========================================================  ========  ===========================================  ================================================
+R1     The output pipeline advanced only on m_axis_tready, so it   serious   Pipeline that never stalls, output FIFO,     bench run ready_after_valid
+       waited for TREADY before raising TVALID. A receiver that              reader stopped by a registered almost-full
+       waits for TVALID deadlocks, and the 4.1 ns input had to               flag (specification 3.5)
+       fan out to about 1,000 enables.
+R2     Issuing a bin only when a reorder half is free cannot be    moderate  Issue whenever the bank holds the block,     bench runs workload (cycles_per_bin = 256) and
+       decided at issue time, and as a real check halves the                 detect overrun at the reorder write          slow_input
+       throughput.                                                           (specification 4.3)
+R3     A DC frame with sum 65,535 gives e = 1 and                  moderate  Clamp to ±32,767 after the exponent shift    bench run fullscale
+       (65,535 + 1) >> 1 = 32,768, which wraps to −32,768. The               and after the reramp rounding, in RTL and
+       reramp rounding can overflow in the same way.                         model (specification 2.6, 2.8)
+R4     One-cycle pulses across the 2:1 timed crossing are lost or  moderate  Core flags are sticky levels cleared from    bench run events
+       doubled, depending on the core_clk phase.                             the cfg domain, cfg commands are
+                                                                             edge-detected in the core (specification
+                                                                             5.3)
+R5     Back-to-back strips: restarting the write address at each   serious   Write pointer runs across strips, strips     bench run strips
+       strip stalls the writer, and one parameter copy gives the             carry a parity, two parameter sets taken by
+       previous strip's last bins the new reramp values.                     each stage in turn (specification 3.2, 7.4)
+R6     The AXI4-Lite port accepted transfers while the core was    serious   Synchronized core reset read in the cfg      bench runs core_reset and cfg_reset
+       in reset, so a START written then was lost or started a               domain, ready outputs low during either
+       strip mid-stream.                                                     reset, pending START discarded
+                                                                             (specification 5.2)
+R7     An asynchronous reset assertion in the setup window of a    moderate  Assertion and release of each reset pass     bench runs core_reset and cfg_reset, sign-off
+       crossing loads a mix of old and reset bits, with no check             through a two-stage synchronizer             check crossings
+       that sees it.                                                         (specification 5.2)
+R8     An overrun dropped the rest of the bin with its TLAST, so   moderate  The bin is closed with one beat carrying     bench run overrun
+       the receiver joined two bins into one packet.                         TLAST and tuser[3] (specification 4.3)
+R9     The register-to-register budget left out clock-to-output    moderate  Budgets restated with register delays,       placed timing of the trial netlist (run record
+       and setup, so a stage that met it missed by 0.36 ns.                  6.2 ns of logic and wire (specification 11)  of the first placement)
+R10    The cell and area estimate was low for arithmetic without   moderate  First synthesis sets PHASOR_W and the        first synthesis cell count and floorplan
+       adder cells (55 % utilization, not 52 %), and the                     outline, utilization is the project's own    utilization script
+       sign-off utilization counts the keep-out as core.                     measure (specification 8)
+=====  ==========================================================  ========  ===========================================  ================================================
+
+3. Checked and found sound
+==========================
+
+The corner-turn addressing and the even and odd slot sharing, the 7-cycle read
+path, the delay-line word counts, the 21-bit FFT growth, the mapping of kept
+outputs to addresses 0 to 127 of each half, the outline with its keep-out and
+the macro coordinates, the pin counts per edge (west 99, east 39, north 121),
+the port budget arithmetic, the hold-buffer estimate, the static IR drop, and
+scan chains of about 900 flops at 20 MHz were recomputed and hold.

@@ -1,0 +1,60 @@
+=====================================
+Azimuth Focuser Integration Notes
+=====================================
+
+1. Hand-off views
+=================
+
+The block is delivered as one hardened level, ``az_focuser``. ``make handoff``
+builds the views below from a clean checkout.
+
+==================  ==============================================================
+View                Content
+==================  ==============================================================
+GDS                 routed layout with fill, top cell az_focuser
+LEF                 abstract with pins on Metal2 to Metal4 and the TopMetal1
+                    supply straps
+Liberty             one timing view per corner (slow, typical, fast), each written
+                    in its own session from a constraint file without a driving
+                    cell
+netlist             the signed-off Verilog netlist with scan chains
+SPEF                extracted parasitics for the slow and fast corners
+SDC                 one constraint file per mode (func, shift)
+==================  ==============================================================
+
+2. Clocks and resets
+====================
+
+cfg_clk must be core_clk divided by two at chip level, with its rising edges
+aligned to every second rising edge of core_clk, in every mode. The crossings
+between the two clocks inside the block are timed paths and have no
+synchronizers, so the chip's clock tree must keep the two clocks balanced to
+within the skew that the block's timing views assume. In shift mode both clock
+ports take the same 20 MHz waveform from the tester.
+
+core_rst_n and cfg_rst_n are asynchronous inputs. Each reaches its two-stage
+synchronizer within one core_clk period (7.52 ns). The clocks must run while a
+reset is asserted, because assertion is also synchronized.
+
+3. Power
+========
+
+The block's supply pins are its TopMetal1 straps (VDD and VSS). The chip joins
+them from TopMetal2 straps at a pitch of 200 µm, and the block's static IR
+drop is specified with feed points only at those crossings. The block's drop
+adds to the chip grid's own drop, so the chip must keep its grid within its
+share of the 3 % budget.
+
+4. Keep-out
+===========
+
+The square of side H/5 at the south-east corner of the block holds the chip's
+ring-oscillator process monitor. The block leaves it free of cells and of
+Metal1 to Metal3. Its Metal5 and TopMetal1 straps cross it.
+
+5. Test
+=======
+
+Eight scan chains run from scan_in[i] to scan_out[i], shifted at 20 MHz with
+scan_en and test_mode high. test_mode bypasses the reset synchronizers, so in
+shift mode the reset ports act directly.

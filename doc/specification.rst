@@ -1,0 +1,673 @@
+=====================================
+Azimuth Focuser Specification
+=====================================
+
+1. Design
+=========
+
+The azimuth focuser (``az_focuser``) is the azimuth stage of a spaceborne SAR
+processor. It takes range-compressed pulses, four range bins wide, on an
+AXI4-Stream input and produces focused azimuth lines on an AXI4-Stream output.
+Each bin is deramped, transformed by a 256-point FFT, reordered, reramped and
+trimmed to its central 128 samples, so consecutive blocks tile the output line
+(a mosaic) without gaps. An AXI4-Lite slave on a divided clock holds the rates,
+the range steps and the block geometry.
+
+The block is one hardened level in IHP SG13G2 with seven SRAM macros, clocked at
+133 MHz (core_clk) and 66.5 MHz (cfg_clk). There is no partition, so sign-off
+timing is flat.
+
+The terms below are used throughout.
+
+============  ==================================================================
+Term          Meaning
+============  ==================================================================
+pulse         one input beat: one azimuth sample of each of the four bins
+block         192 consecutive pulses of a strip, starting at pulse 128·b for
+              block b
+bin frame     256 core cycles in which one bin of one block enters the FFT
+              (192 samples, then 64 zeros)
+tile          the four bin frames of one block, 1,024 cycles, giving 4 × 128
+              output samples
+strip         T tiles processed from one start command, using 64 + 128·T
+              pulses
+============  ==================================================================
+
+2. Function
+===========
+
+2.1 Input format
+----------------
+
+Every input beat carries one pulse. Bin r (0 to 3) occupies
+``s_axis_tdata[24r+23:24r]``, with the in-phase sample I in the lower 12 bits
+and the quadrature sample Q in the upper 12 bits, both two's complement.
+
+2.2 Strips and blocks
+---------------------
+
+Software writes the tile count T and the phase parameters, then starts a strip.
+A strip takes N = 64 + 128·T pulses. Block b (0 to T−1) of the strip is made of
+pulses 128·b to 128·b + 191 of the strip, and its four bins are processed in
+the order r = 0, 1, 2, 3. A strip therefore gives 4·T bins of 128 output beats.
+
+``s_axis_tlast`` must mark pulse N−1 of the strip. The input is handled as
+follows when it does not.
+
+=================================  ===========================================
+Case                               Handling
+=================================  ===========================================
+TLAST on pulse p < N−1 (early)     Pulse p is kept. Pulses p+1 to N−1 are
+                                   filled with zeros without taking beats from
+                                   the port. TLAST_ERROR is set.
+No TLAST on pulse N−1 (late)       Pulse N−1 is kept. The following beats are
+                                   accepted and dropped up to and including
+                                   the next beat with TLAST. TLAST_ERROR is set
+                                   when pulse N−1 is accepted.
+=================================  ===========================================
+
+2.3 Deramp
+----------
+
+The deramp multiplies every sample of a bin frame by a phasor from a
+second-order phase recursion. All phase arithmetic is modulo 2^32, with 2^32
+standing for one turn. For sample n (0 to 191) of every bin frame
+
+.. code-block:: text
+
+   phase(0) = DERAMP_PHASE          freq(0) = DERAMP_FREQ
+   phase(n+1) = phase(n) + freq(n)  freq(n+1) = freq(n) + DERAMP_RATE
+
+The recursion restarts at every bin frame with the values of the strip's
+parameter set.
+
+The phasor (c, s) of a phase is computed by the CORDIC of section 2.4 from
+``phase[31:16]``. The deramped sample is
+
+.. code-block:: text
+
+   re = I·c − Q·s        im = I·s + Q·c
+   x  = (v + 2^(W−2)) >>> (W−1)     for v = re and v = im, kept as 13 bits
+
+where W is the phasor width PHASOR_W and ``>>>`` is an arithmetic shift. The
+result cannot exceed 13 bits for any input. Samples 192 to 255 of a frame are
+zero.
+
+2.4 Phasor CORDIC
+-----------------
+
+The phasor width W (PHASOR_W) is a design parameter, 12 by default, 10 to 14
+allowed. The CORDIC is defined exactly as follows, so that the hardware and the
+reference model give the same bits. The input is a 16-bit phase p.
+
+.. code-block:: text
+
+   N    = W + 1                                        iterations
+   q    = p[15:14]                                     quadrant
+   z(0) = p[13:0]                                      2^14 stands for pi/2
+   A(i) = floor(atan(2^−i) · 2^15 / pi + 0.5)          i = 0 .. N−1
+   K    = prod over i = 0 .. N−1 of sqrt(1 + 2^(−2i))
+   x(0) = floor((2^(W−1) − 1) · 8 / K + 0.5)           y(0) = 0
+
+   for i = 0 .. N−1:
+     if z(i) >= 0:  x(i+1) = x(i) − (y(i) >>> i)   y(i+1) = y(i) + (x(i) >>> i)   z(i+1) = z(i) − A(i)
+     else:          x(i+1) = x(i) + (y(i) >>> i)   y(i+1) = y(i) − (x(i) >>> i)   z(i+1) = z(i) + A(i)
+
+   c0 = sat((x(N) + 4) >>> 3)      s0 = sat((y(N) + 4) >>> 3)
+   sat(v) clamps v to [−(2^(W−1) − 1), 2^(W−1) − 1]
+
+   q = 0: (c, s) = ( c0,  s0)      q = 1: (c, s) = (−s0,  c0)
+   q = 2: (c, s) = (−c0, −s0)      q = 3: (c, s) = ( s0, −c0)
+
+x and y are held as W + 5 bit two's complement numbers and z as 17 bits, which
+none of the steps can overflow. The constants A(i), K and x(0) are computed in
+IEEE double precision as written. The phasor is about
+(2^(W−1) − 1)·exp(j·2π·p/2^16).
+
+2.5 Azimuth FFT
+---------------
+
+The FFT is a 256-point decimation-in-frequency radix-2^2 transform computed in
+four stages. Each stage has a first butterfly (BF2I), a second butterfly
+(BF2II) with a trivial multiply by −j, and, for stages 1 to 3, a twiddle
+multiply. Word growth is one bit per butterfly without scaling. The exact
+computation on the frame x[0..255] is
+
+.. code-block:: text
+
+   for s = 1 .. 4:
+     L = 256 / 4^(s−1)        Q = L / 4
+     for every group g = 0, L, 2L, .. and r = 0 .. Q−1:
+       a0, a1, a2, a3 = x[g+r], x[g+r+Q], x[g+r+2Q], x[g+r+3Q]
+       BF2I,  kept as 12+2s bits:  b0 = a0 + a2   b2 = a0 − a2   b1 = a1 + a3   b3 = a1 − a3
+       BF2II, kept as 13+2s bits:  c0 = b0 + b1   c1 = b0 − b1   c2 = b2 + mj(b3)   c3 = b2 − mj(b3)
+       if s < 4, kept as 13+2s bits:
+         c1 = tw(c1, 2r·4^(s−1))   c2 = tw(c2, r·4^(s−1))   c3 = tw(c3, 3r·4^(s−1))
+       x[g+r], x[g+r+Q], x[g+r+2Q], x[g+r+3Q] = c0, c1, c2, c3
+
+   mj(a + jb) = b − ja
+   output position p (0 .. 255) carries x[p], which is the frequency bin k = bitrev8(p)
+
+A result "kept as B bits" is the low B bits in two's complement. The twiddle
+multiply tw(d, e) uses the table
+
+.. code-block:: text
+
+   C(e) = floor( (2^(W−1) − 1) · cos(2π·e/256) + 0.5)
+   S(e) = floor(−(2^(W−1) − 1) · sin(2π·e/256) + 0.5)
+
+computed in IEEE double precision, and the same product and rounding as the
+deramp, with (c, s) = (C(e), S(e)). The FFT input is 13 bits and the output 21
+bits.
+
+2.6 Block exponent
+------------------
+
+While a bin frame enters the FFT, the sum of |re| + |im| over its 192 deramped
+samples is accumulated. Every FFT output component is bounded by that sum. The
+block exponent is
+
+.. code-block:: text
+
+   e = max(0, bitlength(sum) − 15)          bitlength(0) = 0, bitlength(32768) = 16
+
+The sum is below 2^20, so e lies between 0 and 5. Every kept FFT output
+component v of the frame is scaled to 16 bits as
+
+.. code-block:: text
+
+   e = 0:  u = v
+   e > 0:  u = (v + 2^(e−1)) >>> e
+   u is then clamped to [−32767, 32767]
+
+The clamp is needed because rounding can carry a value up to 2^15, and because
+twiddle rounding can take a component slightly past the sum.
+
+2.7 Reorder and mosaic
+----------------------
+
+The FFT output arrives in bit-reversed order. Only the bins k = 192 to 255 and
+k = 0 to 63 are kept. Output sample j (0 to 127) of a bin is FFT bin
+k = (j + 192) mod 256, which is the frequency j − 64.
+
+2.8 Reramp
+----------
+
+The reramp multiplies output sample j of bin r of block b by a phasor from a
+phase recursion whose start values step from block to block (azimuth) and from
+bin to bin (range). All arithmetic is modulo 2^32.
+
+.. code-block:: text
+
+   phase(0) = RERAMP_PHASE + b·RERAMP_PHASE_STEP
+   freq(0)  = RERAMP_FREQ  + r·RERAMP_FREQ_STEP
+   rate     = RERAMP_RATE  + r·RERAMP_RATE_STEP
+   phase(j+1) = phase(j) + freq(j)        freq(j+1) = freq(j) + rate
+
+The phasor of phase(j) is the CORDIC output of section 2.4 for
+``phase(j)[31:16]``. The product of the 16-bit scaled sample u and the phasor
+is rounded as in the deramp and clamped to [−32767, 32767].
+
+2.9 Output format
+-----------------
+
+Every output beat carries one sample of one bin. The 128 beats of a bin are
+sample j = 0 to 127 in order.
+
+==================  ============================================================
+Field               Content
+==================  ============================================================
+tdata[15:0]         I of the reramped sample
+tdata[31:16]        Q of the reramped sample
+tuser[2:0]          block exponent e of the bin
+tuser[3]            1 only on a closing beat after an overrun (section 4.3)
+tlast               1 on sample 127, and on a closing beat
+==================  ============================================================
+
+3. Units and pipeline
+=====================
+
+3.1 Units
+---------
+
+The units are listed in data-flow order with their estimated size at
+PHASOR_W = 12.
+
+=======================  ================================================  ==============
+Unit                     Function                                          Memories
+=======================  ================================================  ==============
+Input stage              AXI4-Stream slave, skid buffer, pulse count       none
+Corner-turn writer       pairs two pulses a word, bank r takes bin r       4 × 1P 256x48
+Sequencer and reader     issues bins into frame slots, reads, bank mux     (banks)
+Deramp                   phase recursion, CORDIC, complex multiply         none
+Azimuth FFT              radix-2^2 single-path delay feedback              2 × 1P 64x64
+Block exponent           sum of the frame, exponent                        none
+Reorder buffer           scaling, kept outputs, bit reversal, overrun      1 × 2P 256x32
+Reramp and output        phase recursion, CORDIC, multiply, output FIFO    none
+Strip control            two parameter sets, stage pointers, flags         none
+AXI4-Lite slave          registers, interrupt (cfg_clk)                    none
+=======================  ================================================  ==============
+
+3.2 Corner turn
+---------------
+
+Two consecutive pulses of a strip (2k, 2k+1) form one 48-bit word, with pulse
+2k in bits 23 to 0 and pulse 2k+1 in bits 47 to 24, and bank r receives only
+bin r. The write pointer counts words across strips and is used modulo 256, so
+each bank is a circular buffer of 512 pulses. A strip has an even number of
+pulses, so no word holds pulses of two strips. Block b of a strip whose first
+word is S lies in words S + 64·b to S + 64·b + 95.
+
+The writer may write word w only when w lies less than 256 words ahead of the
+first word of the oldest block that is still to be read completely. Otherwise
+it stalls and ``s_axis_tready`` falls. When the last block of a strip has been
+read, the oldest word still needed is the first word of the next strip.
+
+Reads and writes share each single-port bank by slot. The sequencer's frame
+counter runs modulo 256 from reset. Even counts are read slots and odd counts
+write slots, so the two never contend. A bank is read at one word per two
+cycles, which gives the FFT one sample per cycle.
+
+3.3 Read path
+-------------
+
+The sequencer issues a bin into a frame slot when all 96 words of its block are
+written, and starts its reads seven cycles ahead of the FFT frame. Sample n of
+the frame enters the FFT input register at sequencer count n + 7 (modulo 256).
+A slot that cannot be filled stays empty, and the FFT then computes a frame of
+zeros that is not output.
+
+===========  ==============================================  ================================
+Cycle        Register stage                                  Placed
+===========  ==============================================  ================================
+0            read address and enable                         at the bank's address pins
+1            SRAM access                                     macro
+2            capture of all four banks' outputs (4 × 48)     along each bank's pin edge
+3            first bank mux level (banks 0/1, banks 2/3)     in each bank pair's channel
+4            second bank mux level and sample select         east end of the bank column
+5            deramp multiply, partial products               beside the bank mux
+6            deramp multiply, final add and rounding         beside the bank mux
+7            FFT input register                              FFT stage 1
+===========  ==============================================  ================================
+
+The SRAM clock-to-output is 5.3 ns at the slow corner against the 7.52 ns
+period, so the read data is captured in a register with no logic before it.
+
+3.4 FFT structure
+-----------------
+
+The FFT is a single-path delay feedback pipeline. The 128-sample and 64-sample
+delay lines of stage 1 are the two 64x64 single-port macros, with two samples
+in each word, so each macro is read once and written once every two cycles on
+alternating cycles. The delay lines of 32, 16, 8, 4, 2 and 1 samples are
+registers. The FFT runs continuously on frames of 256 cycles and never stalls.
+
+3.5 Output side
+---------------
+
+Each kept output of an issued bin is scaled by the bin's exponent and written
+to the two-port buffer at address 128·h + ((k + 64) mod 256), where the half h
+alternates between issued bins. The other half is read in ascending address
+order once its bin is complete. The reader, the reramp and the output register
+form a pipeline that never stalls. A FIFO at the output port holds what is in
+flight, and a registered flag stops the reader when the FIFO could not take the
+samples already in the pipeline, so ``m_axis_tready`` drives only the FIFO's
+read side. ``m_axis_tvalid`` never waits for ``m_axis_tready``.
+
+4. Flow control and throughput
+==============================
+
+4.1 Throughput
+--------------
+
+With input offered ahead of the consumed rate and ``m_axis_tready`` high,
+every frame slot is filled. The block then gives one bin every 256 cycles, with
+no bubble between bins or tiles, which is 0.5 samples per cycle in and out.
+Within a strip the input must average one pulse per 8 cycles. The input port
+can take one beat per cycle while there is room in the banks.
+
+4.2 Strip boundary
+------------------
+
+A strip's first block needs 192 pulses, against 128 for every later block. The
+boundary between back-to-back strips is therefore free of bubbles only when
+the input is at least 64 pulses ahead of the consumed rate. At exactly the
+consumed rate two frame slots stay empty there.
+
+4.3 Output stalls and overrun
+-----------------------------
+
+The reorder half being read is overwritten by the bin issued two slots later,
+so the output side must drain a bin within about 256 cycles of its completion.
+``m_axis_tready`` may be low for at most 128 cycles in any bin's output window.
+An overrun is detected at the reorder write, when a kept output is about to be
+written over a sample of the other bin that has not been read yet. The bin
+being read then stops, the samples already read are delivered, and the bin is
+closed with one beat that carries zero data, the bin's exponent, tuser[3] = 1
+and TLAST. OVERRUN is set and the interrupt is raised if enabled. The bin being
+written is then output normally.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+The two clocks come from one source, and their relation is fixed in every
+mode.
+
+==========  ===========  =============  =====================================================
+Clock       Port         Period         Relation
+==========  ===========  =============  =====================================================
+core_clk    core_clk     7.52 ns        master
+cfg_clk     cfg_clk      15.04 ns       core_clk divided by two at chip level, rising edges
+                                        aligned with every second core_clk rising edge
+==========  ===========  =============  =====================================================
+
+cfg_clk is a generated clock of core_clk, so the crossings between the two
+domains are timed paths with no synchronizers and no exceptions. The two clock
+trees are built to matched insertion delay. In shift mode both clock ports are
+driven with the same 20 MHz waveform.
+
+5.2 Resets
+----------
+
+Each domain has its own active-low reset. Both its assertion and its release
+pass through a two-stage synchronizer, so every reset transition lands on a
+clock edge of its domain. The clocks always run, so the two-cycle delay on
+assertion is allowed. In shift mode the synchronizers are bypassed by
+test_mode.
+
+===========  ==================================================  ===============================================
+Reset        Clears                                              Leaves
+===========  ==================================================  ===============================================
+core_rst_n   input stage, writer pointers, sequencer, FFT        the configuration registers, which keep their
+             control, exponent, reorder pointers, reramp,        values
+             output, the core's parameter sets and flags
+cfg_rst_n    AXI4-Lite slave, configuration registers,           the core, which finishes the strips that it
+             interrupt enable                                    holds with the parameter sets that it holds
+===========  ==================================================  ===============================================
+
+No port accepts a transfer while the logic behind it is in reset.
+``s_axis_tready`` and ``m_axis_tvalid`` are low during core reset and its
+release. The synchronized core reset is read in the cfg domain as a timed path,
+and the AXI4-Lite ready outputs are low while either reset is asserted or
+releasing. A start that is pending when the core enters reset is discarded, and
+so are the strips that the core held, so software must start them again.
+
+5.3 Events between the domains
+------------------------------
+
+Events are passed as levels. The flags raised in the core (STRIP_DONE,
+OVERRUN, TLAST_ERROR) are sticky in the core domain until cleared from the cfg
+domain. Commands from the cfg domain (start, flag clear) are one cfg_clk cycle
+long and are edge-detected in the core, so none is lost or doubled whichever
+core_clk phase it falls on. A flag raised in the same core cycle as its clear
+arrives stays set.
+
+5.4 Modes
+---------
+
+The two modes are named as below in the constraints and in sign-off.
+
+=======  =======  =========  ============================================
+Mode     scan_en  test_mode  Clocks
+=======  =======  =========  ============================================
+func     0        0          core_clk 7.52 ns, cfg_clk 15.04 ns
+shift    1        1          both 50 ns (20 MHz), same waveform
+=======  =======  =========  ============================================
+
+6. Memories
+===========
+
+All seven macros are kit macros behind wrapper modules. Their BIST ports are
+tied inactive, A_DLY (and B_DLY) is tied to 1 as the datasheet recommends, and
+the bit masks are tied to all ones.
+
+====================  ================================  =================  ===============================
+Instance group        Macro                             Size (µm)          Use
+====================  ================================  =================  ===============================
+4 corner-turn banks   RM_IHPSG13_1P_256x48_c2_bm_bist   596.48 × 118.78    bin r, two pulses a word
+2 FFT delay lines     RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 × 64.36     128 and 64 samples, two a word
+1 reorder buffer      RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 × 136.97    two halves of 128
+====================  ================================  =================  ===============================
+
+The macro area is 480,600 µm². All pins lie on Metal2 along one long edge, so
+the macros are placed only as R0 (pins down) or MX (pins up), with the pin edge
+facing the logic.
+
+7. Unit interfaces
+==================
+
+The core is built from the units below. All core units are clocked by core_clk
+and reset by the synchronized core reset (``rst_n``, active low, on the
+registers' asynchronous reset pins). Arrays ``[1:0][31:0]`` are indexed by the
+strip parity, which selects parameter set 0 or 1.
+
+7.1 Frame tag
+-------------
+
+The sequencer gives every frame slot a 6-bit tag, which is carried through the
+FFT to the output side.
+
+=====  ==============================================================
+Bits   Content
+=====  ==============================================================
+0      valid: a bin was issued in this frame slot
+1      strip parity
+3:2    bin r
+4      first block of the strip (b = 0)
+5      last bin of the strip (b = T−1 and r = 3)
+=====  ==============================================================
+
+7.2 Shared arithmetic
+---------------------
+
+.. code-block:: systemverilog
+
+   module az_cordic #(parameter int PHASOR_W = 12) (
+     input  logic                        clk, rst_n,
+     input  logic [15:0]                 phase,
+     output logic signed [PHASOR_W-1:0]  cos_out, sin_out);   // section 2.4, latency exactly 9
+
+   module az_cmul #(parameter int A_W = 13, B_W = 12, OUT_W = 13, parameter bit SATURATE = 0) (
+     input  logic                        clk, rst_n,
+     input  logic signed [A_W-1:0]       a_re, a_im,           // data
+     input  logic signed [B_W-1:0]       b_re, b_im,           // phasor, full scale 2^(B_W-1)
+     output logic signed [OUT_W-1:0]     p_re, p_im);          // latency exactly 2
+
+The product of az_cmul is re = a_re·b_re − a_im·b_im and
+im = a_re·b_im + a_im·b_re, rounded as (v + 2^(B_W−2)) >>> (B_W−1), then
+clamped to ±(2^(OUT_W−1) − 1) when SATURATE is set, else kept as OUT_W bits.
+
+7.3 Datapath units
+------------------
+
+.. code-block:: systemverilog
+
+   module az_front #(parameter int PHASOR_W = 12) (
+     input  logic                clk, rst_n, scan_en,
+     input  logic [95:0]         s_axis_tdata,
+     input  logic                s_axis_tvalid, s_axis_tlast,
+     output logic                s_axis_tready,
+     input  logic [1:0][15:0]    set_tiles,
+     input  logic [1:0][31:0]    set_deramp_phase, set_deramp_freq, set_deramp_rate,
+     input  logic                writer_active, writer_parity,
+     output logic                writer_done,      // pulse: last pulse of the strip written, zero fill included
+     input  logic                seq_active, seq_parity,
+     output logic                seq_done,         // pulse: last bin of the strip issued
+     output logic                tlast_error,      // pulse
+     output logic [7:0]          fft_count,        // n of the sample on fft_re/fft_im
+     output logic signed [12:0]  fft_re, fft_im,
+     output logic [5:0]          fft_tag,          // valid at fft_count == 0
+     output logic [2:0]          frame_exponent);  // latest frame's, changes between counts 192 and 255
+
+   module az_fft #(parameter int PHASOR_W = 12, TAG_W = 6) (
+     input  logic                clk, rst_n,
+     input  logic [7:0]          in_count,         // +1 modulo 256 every cycle from reset
+     input  logic signed [12:0]  in_re, in_im,
+     input  logic [TAG_W-1:0]    in_tag,           // sampled at in_count == 0
+     output logic [7:0]          out_count,        // position p, carrying bin bitrev8(p)
+     output logic signed [20:0]  out_re, out_im,
+     output logic [TAG_W-1:0]    out_tag);         // held for the whole output frame
+
+   module az_back #(parameter int PHASOR_W = 12) (
+     input  logic                clk, rst_n, scan_en,
+     input  logic [7:0]          fft_count,
+     input  logic signed [20:0]  fft_re, fft_im,
+     input  logic [5:0]          fft_tag,
+     input  logic [2:0]          frame_exponent,   // sampled at fft_count == 0
+     input  logic [1:0][31:0]    set_reramp_phase, set_reramp_phase_step,
+     input  logic [1:0][31:0]    set_reramp_freq, set_reramp_freq_step,
+     input  logic [1:0][31:0]    set_reramp_rate, set_reramp_rate_step,
+     output logic                out_done,         // pulse: last beat of a strip transferred
+     output logic                overrun,          // pulse
+     output logic [31:0]         m_axis_tdata,
+     output logic [3:0]          m_axis_tuser,
+     output logic                m_axis_tvalid, m_axis_tlast,
+     input  logic                m_axis_tready);
+
+The latency of az_fft from input sample 0 to output position 0 of the same
+frame is fixed and lies between 256 and 400 cycles, so the exponent sampled at
+output position 0 belongs to the same frame. After writer_done, the beats of a
+strip whose TLAST is late are still accepted and dropped up to TLAST before any
+beat of the next strip is taken.
+
+7.4 Control units
+-----------------
+
+The strip control (az_strip_ctrl, core domain) holds the two parameter sets.
+Each consuming stage (writer, sequencer, output) has its own parity pointer and
+a to-do bit for each set. START loads the next set from the pending registers,
+marks it held and to-do for all three stages, and toggles the next-set pointer.
+A stage's done pulse clears its to-do bit and toggles its pointer. A set is
+free again when the output stage is done with it. The stage is active while
+the to-do bit at its pointer is set.
+
+The AXI4-Lite slave (az_axil_regs, cfg domain) holds the pending set, issues
+START and the flag clears as one cfg_clk cycle levels, and reads the held sets
+and the flags from the core as timed paths.
+
+The wrappers are listed below.
+
+==================  ================================================================================
+Wrapper             Ports and ties
+==================  ================================================================================
+az_clock_gate       clk, enable, test_enable (scan_en), gated_clk, on sg13g2_slgcp_1
+az_reset_sync       two stages, bypassed by test_mode
+az_sram_1p_256x48   clk, enable, write_enable, address[7:0], write_data[47:0], read_data[47:0]
+az_sram_1p_64x64    clk, enable, write_enable, address[5:0], write_data[63:0], read_data[63:0]
+az_sram_2p_256x32   clk, write_enable, write_address[7:0], write_data[31:0], read_enable,
+                    read_address[7:0], read_data[31:0]
+==================  ================================================================================
+
+The single-port wrappers drive A_MEN from enable, A_WEN from write_enable and
+A_REN from enable and not write_enable. The two-port wrapper writes on port A
+and reads on port B.
+
+8. Floorplan
+============
+
+8.1 Outline and utilization
+---------------------------
+
+The outline is a rectangle whose width W is 1.6 times its height H, with a
+10 µm margin between die and core. Utilization is the standard-cell area plus
+the macro area, at the floorplan with the synthesized scan netlist, over the
+core area less the keep-out. The project's own floorplan check measures it,
+because the sign-off figure ``utilisation_pct`` counts the keep-out as core and
+reads lower. For a target utilization u the height follows from
+
+.. code-block:: text
+
+   (1.6·H − 20) · (H − 20) − (H/5 − 10)^2 = (A_cells + A_macros) / u
+
+with A_macros = 480,600 µm² and u = 0.52. The height is computed from the
+measured cell area at each synthesis until RTL freeze, and is then fixed.
+
+8.2 Keep-out
+------------
+
+The chip's ring-oscillator process monitor occupies a square at the south-east
+corner of the die, with sides of H/5. It gets a hard placement blockage, no
+rows, and routing blockages on Metal1 to Metal3. Power straps may cross it only
+on Metal5 and TopMetal1.
+
+8.3 Macro placement
+-------------------
+
+The macros follow the data flow from west to east. The four banks form a
+column at the west edge in two pairs (A: banks 0 and 1, B: banks 2 and 3). In
+each pair the lower bank is mirrored (MX, pins up) and the upper one is not
+(R0, pins down), so both pin edges face a 100 µm channel that holds the
+pair's capture registers, the writer's pairing registers and the first bank
+mux level. The stream input pins of bins 0 and 1 face channel A and those of
+bins 2 and 3 face channel B. The two FFT delay-line macros form pair C east of
+the deramp, facing a channel with the stage-1 butterflies. The reorder buffer
+lies in the north-east corner with its pins down toward the reramp and the
+output stage, whose pins are on the east edge above the keep-out. The control
+registers lie under the AXI4-Lite pins at the north centre.
+
+8.4 Pins
+--------
+
+Each interface lies on one edge, as doc/interface.rst lists: the stream input
+on the west, the stream output on the east above the keep-out, and the
+AXI4-Lite, clock, reset and test ports on the north, with the clocks and resets
+at the centre. Signal pins and wires use Metal1 to Metal5 only.
+
+9. Power
+========
+
+Standard-cell rails are on Metal1. The block grid is made of Metal5 horizontal
+straps and TopMetal1 vertical straps, and the block's supply pins are its
+TopMetal1 straps. TopMetal2 belongs to the chip. Metal5 straps cross each
+macro's Metal4 supply pins (VDD, VDDARRAY, VSS), and VDDARRAY joins VDD. The
+keep-out has no rails.
+
+The static IR drop must stay within 3 % on each rail. It is analysed with feed
+points only where the chip's TopMetal2 straps are assumed to cross the block's
+TopMetal1 straps, at a 200 µm pitch, and not along the whole straps. Because
+the drops of the levels add, the chip's own grid must stay within its share of
+the budget (doc/integration.rst).
+
+10. Scan and clock gating
+=========================
+
+All flops are scan flops (sg13g2_sdfrbpq_1 or sg13g2_sdfrbpq_2) in eight
+chains, stitched by location after a first global placement, with lengths
+within 10 % of each other. Lockup latches are not on the approved cell list, so
+chains that pass from cfg_clk to core_clk flops rely on the two shift clocks
+being one waveform, and on hold buffers. No chain ends on the first stage of a
+reset synchronizer. scan_en drives the test enable of every clock gate and is
+buffered as a tree.
+
+Clock gates are sg13g2_slgcp_1 behind a wrapper, with the test enable on
+scan_en. They gate the configuration registers, the core copies of the strip
+parameters, the bank capture registers and the writer's pairing registers.
+
+11. Timing budgets
+==================
+
+The budgets are derived at the slow corner (1.08 V, 125 °C) with a 5 % derate.
+A register costs about 0.49 ns of derated clock-to-output and 0.33 ns of setup
+(sg13g2_sdfrbpq_1), and the setup uncertainty is 0.225 ns.
+
+===============================  ====================================================================
+Path                             Budget
+===============================  ====================================================================
+register to register             (7.52 − 0.225 − 0.49 − 0.33) / 1.05 = 6.2 ns of logic and wire, so
+                                 pipelines are cut at about 6.1 ns
+SRAM read to capture register    7.52 − 0.225 − 5.59 − 0.33 = 1.38 ns for wire, skew and margin, plus
+                                 about 0.3 ns of useful skew on the macro clock pins
+stream input to first register   7.52 − 3.4 − 0.225 − 0.33 = 3.57 ns
+last register to stream output   7.52 − 4.1 − 0.225 − 0.49 = 2.71 ns
+AXI4-Lite input and output       15.04 − 7.5 − 0.225 − 0.49 = 6.83 ns
+reset input to synchronizer      7.52 ns, bounded as a maximum delay
+===============================  ====================================================================
+
+The port budgets count from the mean clock arrival at the registers. The
+macros' input hold time is large (about 0.34 ns for the address at the fast
+corner), so the macros' clock pins are taken from the tree about 0.3 ns ahead
+of the registers, and approved buffers fix the hold that remains. Hold buffers
+must stay under 8 % of the cell area.
