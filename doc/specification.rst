@@ -208,6 +208,11 @@ The phasor of phase(j) is the CORDIC output of section 2.4 for
 ``phase(j)[31:16]``. The product of the 16-bit scaled sample u and the phasor
 is rounded as in the deramp and clamped to [−32767, 32767].
 
+The complex magnitude of every scaled sample is bounded by the frame sum
+shifted by e, which is below 2^15, and the phasor's magnitude is below
+2^(W−1). The reramp clamp is therefore not reached by any input that the
+model has found, and it stays as a guard in both the hardware and the model.
+
 2.9 Output format
 -----------------
 
