@@ -11,6 +11,7 @@ VERILATOR ?= verilator
 JOBS      ?= 4
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_FLAGS   := --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style
 
 FRONT_RTL := \
@@ -29,7 +30,8 @@ FRONT_RTL := \
 MODEL_FILES := \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-	$(HERE)/sg13g2_slgcp_1_model.sv
+	$(CELL_MODELS)/sg13g2_udp.v \
+	$(CELL_MODELS)/sg13g2_stdcell.v
 
 .PHONY: all cordic front clean
 
