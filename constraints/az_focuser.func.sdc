@@ -1,0 +1,107 @@
+# ----------------------------------------------------------------------------
+# az_focuser.func.sdc
+# Functional mode constraints of az_focuser
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+set core_period       7.52
+set setup_uncertainty 0.225
+set hold_uncertainty  0.05
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+# cfg_clk is core_clk divided by two at chip level, rising with every second
+# core_clk edge, so crossings between the domains are timed paths.
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 [get_ports cfg_clk]
+
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold  $hold_uncertainty  [all_clocks]
+
+# ============================================================================
+# On-chip variation
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Scan shift is off in functional mode, so the scan data paths are not timed.
+set_case_analysis 0 [get_ports scan_en]
+
+# Reset synchronizers are in use and clock gates follow their enables.
+set_case_analysis 0 [get_ports test_mode]
+
+# ============================================================================
+# Port environment
+# ============================================================================
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+set core_outside [at_mean_arrival core_clk]
+set cfg_outside  [at_mean_arrival cfg_clk]
+
+set stream_in_budget  3.4
+set stream_out_budget 4.1
+set control_budget    7.5
+set test_budget       3.76
+
+# Stream input, s_axis_*
+set stream_in_inputs  [get_ports -filter "direction == input"  s_axis_*]
+set stream_in_outputs [get_ports -filter "direction == output" s_axis_*]
+set_input_delay  {*}$core_outside -max $stream_in_budget $stream_in_inputs
+set_input_delay  {*}$core_outside -min 0                 $stream_in_inputs
+set_output_delay {*}$core_outside -max $stream_in_budget $stream_in_outputs
+set_output_delay {*}$core_outside -min 0                 $stream_in_outputs
+
+# Stream output, m_axis_*
+set stream_out_inputs  [get_ports -filter "direction == input"  m_axis_*]
+set stream_out_outputs [get_ports -filter "direction == output" m_axis_*]
+set_input_delay  {*}$core_outside -max $stream_out_budget $stream_out_inputs
+set_input_delay  {*}$core_outside -min 0                  $stream_out_inputs
+set_output_delay {*}$core_outside -max $stream_out_budget $stream_out_outputs
+set_output_delay {*}$core_outside -min 0                  $stream_out_outputs
+
+# AXI4-Lite, s_axil_*
+set control_inputs  [get_ports -filter "direction == input"  s_axil_*]
+set control_outputs [get_ports -filter "direction == output" s_axil_*]
+set_input_delay  {*}$cfg_outside -max $control_budget $control_inputs
+set_input_delay  {*}$cfg_outside -min 0               $control_inputs
+set_output_delay {*}$cfg_outside -max $control_budget $control_outputs
+set_output_delay {*}$cfg_outside -min 0               $control_outputs
+
+# Test ports
+set test_inputs  [get_ports {scan_en test_mode scan_in[*]}]
+set test_outputs [get_ports {scan_out[*]}]
+set_input_delay  {*}$core_outside -max $test_budget $test_inputs
+set_input_delay  {*}$core_outside -min 0            $test_inputs
+set_output_delay {*}$core_outside -max $test_budget $test_outputs
+set_output_delay {*}$core_outside -min 0            $test_outputs
+
+# ============================================================================
+# Asynchronous resets
+# ============================================================================
+
+set reset_inputs [get_ports {core_rst_n cfg_rst_n}]
+
+# The resets come from outside without a clock. Each must reach its
+# two-stage synchronizer within one core period.
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
+
+# The synchronizers resolve any arrival, so the resets carry no hold check.
+set_false_path -hold -from $reset_inputs

@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------------
+# az_focuser.shift.sdc
+# Scan shift mode constraints of az_focuser
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+set shift_period      50.0
+set reset_bound       7.52
+set setup_uncertainty 0.225
+set hold_uncertainty  0.05
+
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
+
+# The tester drives cfg_clk with the core_clk waveform during shift, so the
+# chains that pass between the domains are timed on one edge.
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 1 [get_ports cfg_clk]
+
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold  $hold_uncertainty  [all_clocks]
+
+# ============================================================================
+# On-chip variation
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Every flop takes its scan input, so only the chains are timed.
+set_case_analysis 1 [get_ports scan_en]
+
+# Reset synchronizers are bypassed and clock gates are held open.
+set_case_analysis 1 [get_ports test_mode]
+
+# ============================================================================
+# Port environment
+# ============================================================================
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+set core_outside [at_mean_arrival core_clk]
+set cfg_outside  [at_mean_arrival cfg_clk]
+
+set shift_budget 10.0
+
+set core_inputs  [get_ports -filter "direction == input"  {s_axis_* m_axis_* scan_en test_mode scan_in[*]}]
+set core_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_* scan_out[*]}]
+set_input_delay  {*}$core_outside -max $shift_budget $core_inputs
+set_input_delay  {*}$core_outside -min 0             $core_inputs
+set_output_delay {*}$core_outside -max $shift_budget $core_outputs
+set_output_delay {*}$core_outside -min 0             $core_outputs
+
+set control_inputs  [get_ports -filter "direction == input"  s_axil_*]
+set control_outputs [get_ports -filter "direction == output" s_axil_*]
+set_input_delay  {*}$cfg_outside -max $shift_budget $control_inputs
+set_input_delay  {*}$cfg_outside -min 0             $control_inputs
+set_output_delay {*}$cfg_outside -max $shift_budget $control_outputs
+set_output_delay {*}$cfg_outside -min 0             $control_outputs
+
+# ============================================================================
+# Asynchronous resets
+# ============================================================================
+
+set reset_inputs [get_ports {core_rst_n cfg_rst_n}]
+
+# The resets come from the tester without a clock and, with the
+# synchronizers bypassed, reach every flop directly. They are bounded as in
+# functional mode.
+set_max_delay $reset_bound -ignore_clock_latency -from $reset_inputs
+
+# Resets are held inactive while the chains shift, so they carry no hold check.
+set_false_path -hold -from $reset_inputs

@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------------
+# place.tcl
+# Placement, scan stitching and design repair of az_focuser
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+flow_open pdn
+set reports [file join $build_dir reports]
+file mkdir $reports
+
+# ============================================================================
+# Global placement and scan chains
+# ============================================================================
+
+buffer_ports -inputs -outputs
+
+global_placement -timing_driven -density $place_density
+
+# Chains follow the first placement, and the cells settle again around the
+# new scan nets.
+scan_stitch_chains
+global_placement -incremental -timing_driven -density $place_density
+
+# ============================================================================
+# Repair and legalization
+# ============================================================================
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -corner $setup_corner \
+    -fields {slew capacitance fanout} -digits 3 > [file join $reports place_setup.rpt]
+report_checks -path_delay min -group_path_count 10 -corner $hold_corner \
+    -digits 3 > [file join $reports place_hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > [file join $reports place_electrical.rpt]
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_design_area
+
+flow_check_design place
+
+flow_hook place
+flow_save place

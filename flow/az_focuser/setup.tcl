@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------------
+# setup.tcl
+# Paths, libraries and settings of the az_focuser flow
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. lib flow.tcl]
+
+# ============================================================================
+# Paths
+# ============================================================================
+
+set design        az_focuser
+set build_dir     [flow_env FLOW_BUILD   build/flow]
+set netlist       [flow_env FLOW_NETLIST build/flow/synth/az_focuser.v]
+set dont_use_file [flow_env DONT_USE_FILE build/cells/dont_use.txt]
+set sdc_file      constraints/az_focuser.func.sdc
+set thread_count  [flow_env FLOW_THREADS 8]
+
+set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+file mkdir $build_dir
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+
+set bank_master    RM_IHPSG13_1P_256x48_c2_bm_bist
+set delay_master   RM_IHPSG13_1P_64x64_c2_bm_bist
+set reorder_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_masters  [list $bank_master $delay_master $reorder_master]
+
+set macro_lefs [lmap master $macro_masters { file join $sram_dir lef $master.lef }]
+
+# The standard cells take the flow platform's views, which sign-off times
+# with. The SRAM views come from the PDK, because the platform's copies give
+# the read data outputs a capacitance limit of almost zero.
+set corner_libs [dict create \
+    slow [concat $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              [lmap master $macro_masters { file join $sram_dir lib ${master}_slow_1p08V_125C.lib }]] \
+    fast [concat $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+              [lmap master $macro_masters { file join $sram_dir lib ${master}_fast_1p32V_m55C.lib }]]]
+set setup_corner slow
+set hold_corner  fast
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Signals stay on Metal1 to Metal5. Metal1 carries only cell pins and rails.
+set signal_layers      Metal2-Metal5
+set clock_layers       Metal2-Metal5
+set routing_adjustment 0.3
+
+# The cells' pins lie on a grid of 0.48 in x and 0.42 in y on every layer,
+# which the platform's own tracks miss.
+set track_layers  {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set site_name           CoreSite
+set site_width          0.48
+set row_height          3.78
+set aspect_ratio        1.6
+set target_utilization  0.52
+set keepout_ratio       0.2
+set macro_halo          10.0
+
+# Row pieces narrower than the 75.6 um TopMetal1 strap pitch may meet no
+# strap and stay unpowered, so they are dropped.
+set min_row_width       80.0
+
+# 10 um margins, rounded up so that the core starts on whole sites (0.48),
+# whole rows (3.78) and the 0.42 track grid.
+set core_margin_x       10.08
+set core_margin_y       11.34
+
+# Die height in um. It is sized from the scan netlist for the target
+# utilization while empty, and frozen here at RTL freeze.
+set die_height          ""
+
+# Macros in data-flow order: master, instance pattern and one slot per
+# instance (orientation, lower-left x and y on the die). Instances take the
+# slots in the order of their names. A coordinate "east D" or "north D" puts
+# the macro's far edge D um inside the die edge, and "keepout D" puts its
+# east edge D um west of the keep-out.
+set macro_plan [list \
+    $bank_master    * {{MX 30 40} {R0 30 259} {MX 30 438} {R0 30 657}} \
+    $delay_master   * {{MX {keepout 30} 30} {R0 {keepout 30} 194}} \
+    $reorder_master * {{R0 {east 30} {north 30}}}]
+
+set pin_layer_vertical   Metal2
+set pin_layer_horizontal Metal3
+set pin_pitch_north      1.92
+set pin_pitch_east       3.84
+
+# ============================================================================
+# Placement and scan
+# ============================================================================
+
+set place_density   0.60
+set scan_chains     8
+set free_mode_ports {scan_en}
+set reset_ports     {core_rst_n cfg_rst_n}
