@@ -14,7 +14,7 @@ from collections import namedtuple
 # Constants
 # ----------------------------------------------------------------------------
 
-PHASOR_W       = 12
+PHASOR_W       = 10
 
 PULSE_BINS     = 4
 BLOCK_PULSES   = 192

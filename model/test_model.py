@@ -45,10 +45,11 @@ def cordic_error(phasor, width, phases):
     return worst
 
 
-def fft_tolerance(total):
-    # Three twiddle stages, each off by at most 1.71 / 2048 in gain and table
-    # value, plus 0.71 of rounding on the 64 + 16 + 4 partial sums of a bin.
-    return 3 * 1.71 / 2048 * total + 0.71 * 84
+def fft_tolerance(total, width=None):
+    # Three twiddle stages, each off by at most 1.71 / 2^(W-1) in gain and
+    # table value, plus 0.71 of rounding on the 64 + 16 + 4 partial sums of a bin.
+    width = model.PHASOR_W if width is None else width
+    return 3 * 1.71 / 2 ** (width - 1) * total + 0.71 * 84
 
 
 def dft_error(spectrum, frame, bin_of_position):
@@ -132,10 +133,11 @@ def cordic_check_catches_wrong_quadrant():
 
 @test
 def cordic_cardinal_points():
-    assert model.cordic(0x0000) == (2047, 0)
-    assert model.cordic(0x4000) == (0, 2047)
-    assert model.cordic(0x8000) == (-2047, 0)
-    assert model.cordic(0xC000) == (0, -2047)
+    full = 2 ** (model.PHASOR_W - 1) - 1
+    assert model.cordic(0x0000) == (full, 0)
+    assert model.cordic(0x4000) == (0, full)
+    assert model.cordic(0x8000) == (-full, 0)
+    assert model.cordic(0xC000) == (0, -full)
 
 
 # ----------------------------------------------------------------------------

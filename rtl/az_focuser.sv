@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module az_focuser #(
-  parameter int PHASOR_W = 12
+  parameter int PHASOR_W = 10
 ) (
   input  logic        core_clk,
   input  logic        cfg_clk,
