@@ -80,3 +80,41 @@ equiv-synth: $(SYNTH_NETLIST)
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 
 .PHONY: equiv-synth
+
+# ============================================================================
+# Equivalence of the placed netlist
+# ============================================================================
+
+# The placed netlist has its scan chains stitched. Shift is held off, and the
+# scan outputs, which the RTL ties low, are taken off both sides.
+PLACED_NETLIST    = $(FLOW_DIR)/place.v
+EQUIV_PLACE_DIR   = $(realpath $(FLOW_DIR))/equiv_place
+
+equiv-place: $(FLOW_DIR)/place.odb
+	@rm -rf $(EQUIV_PLACE_DIR) && mkdir -p $(EQUIV_PLACE_DIR)/in
+	$(SYNTH) ref --top $(DESIGN) --lib $(CELL_LIB_SLOW) $(foreach lib,$(MACRO_LIBS_SLOW),--lib $(lib)) \
+	    --remove-port scan_out \
+	    --findings $(EQUIV_PLACE_DIR)/in/ref.found -o $(EQUIV_PLACE_DIR)/in/ref.v \
+	    $(shell grep -v '^+incdir+' $(RTL_LIST)) > $(EQUIV_PLACE_DIR)/ref.log 2>&1 \
+	    || { tail -20 $(EQUIV_PLACE_DIR)/ref.log; exit 1; }
+	$(PYTHON) scripts/strip_ports.py $(PLACED_NETLIST) --top $(DESIGN) --port scan_out -o $(EQUIV_PLACE_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_PLACE_DIR)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: $(DESIGN)" \
+	    "verilog_design2_top: $(DESIGN)" \
+	    "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [core_clk, cfg_clk]" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0, test_mode: 0}" \
+	    "hints: [in/stages]" \
+	    "report_json: equiv.json" \
+	    "budget_wall_s: 1800" > $(EQUIV_PLACE_DIR)/job.yaml
+	cd $(EQUIV_PLACE_DIR) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+
+.PHONY: equiv-place
