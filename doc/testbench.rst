@@ -1,0 +1,217 @@
+=====================================
+Azimuth Focuser Testbench
+=====================================
+
+1. Testbench
+============
+
+The top-level testbench ``az_focuser_tb`` (tb/az_focuser_tb.sv) holds one
+instance of ``az_focuser``, named ``dut``, with PHASOR_W at its default. It is
+written from the Azimuth Focuser Specification and the Azimuth Focuser
+Interface alone and sees the block only at its ports. Every run loads a case of
+tests/cases, written by the reference model, and compares every output beat
+with the expected one, in order, on tdata, tuser and tlast.
+
+core_clk has the period given by ``+period_ns``. cfg_clk is generated in the
+same process and rises on every second core_clk rising edge. scan_en,
+test_mode and scan_in are held at 0. Inputs change on core_clk falling edges
+and outputs are sampled on the rising edge of their clock, so no input changes
+on a clock edge of either domain.
+
+At power-on both resets are asserted for 8 core_clk cycles, released for 4 and
+asserted again for 16. The short release makes every reset synchronizer output
+fall at least once, so that flops on gated clocks are reset from any start
+state, including the random starts of a netlist simulation. No output is judged
+before the second release.
+
+2. Stimulus and checks
+======================
+
+2.1 Ports
+---------
+
+The testbench drives and watches each port group as listed below.
+
+===============  =============================================================
+Port group       Behaviour of the testbench
+===============  =============================================================
+Stream input     Offers the beats of input.hex in order. A beat once offered is
+                 held until it is taken. The gap ratio and the core_clk phase
+                 of a chosen beat can be set by the run.
+Stream output    Raises m_axis_tready always, only while m_axis_tvalid is high,
+                 or with random stalls. Random stalls are capped at 56 low
+                 cycles per received bin, so no output window sees more than
+                 112. A run can also hold m_axis_tready low, or time the
+                 transfer of a chosen beat to a core_clk phase.
+AXI4-Lite        One write and one read may be in flight at once. Address and
+                 data can be offered in either order, a number of cfg_clk
+                 cycles apart.
+===============  =============================================================
+
+2.2 Checks in every run
+-----------------------
+
+The checks below are active in every run from the end of the power-on reset.
+
+=========================  ====================================================
+Check                      Failure
+=========================  ====================================================
+Output data                A beat differs from the expected beat, or a beat
+                           arrives after the last expected one.
+Closing beat               A beat with tuser[3] = 1 in a run that allows no
+                           overrun, or one without zero data, TLAST and the
+                           exponent of its bin.
+Unknown control outputs    $isunknown is true on s_axis_tready, m_axis_tvalid,
+                           m_axis_tlast, m_axis_tuser, awready, wready, bvalid,
+                           bresp, arready, rvalid, rresp or s_axil_irq at a
+                           core_clk rising edge.
+Output hold                A beat changes or is withdrawn while m_axis_tready
+                           is low.
+AXI4-Lite ready            awready or wready high while its channel holds an
+                           accepted address or data, or while a write response
+                           is pending. arready high while a read response is
+                           pending. A response before its request is complete,
+                           or a write response later than one cfg_clk cycle
+                           after the write.
+Completion                 Output beats missing, input beats not taken, BUSY
+                           or QUEUE_FULL still set, or STATUS flags other than
+                           the run expects, 1,500 cycles after the last beat.
+Watchdog                   No verdict after 60,000 core_clk cycles.
+=========================  ====================================================
+
+3. Runs
+=======
+
+The runs and the cases they use are listed below. Each run is selected with
+``+test=NAME``. The last column names the design review finding that the run
+covers (Azimuth Focuser Design Review, section 2).
+
+==================  =========  =====================================================  =========
+Run                 Case       Checks                                                 Finding
+==================  =========  =====================================================  =========
+workload            workload   Input always offered and m_axis_tready always high.    R2
+                               The largest interval between the first beats of
+                               consecutive bins, from the second bin on, must be
+                               256 cycles. Prints ``FIGURE cycles_per_bin``. This
+                               run also gives the activity for power.
+ready_after_valid   workload   m_axis_tready rises only while m_axis_tvalid is        R1
+                               high, with random stalls inside the limit.
+overrun             workload   m_axis_tready held low for 320 cycles after 24 beats   R8
+                               of bin 3. Bin 3 must end with one closing beat after
+                               at least its 24 delivered beats, every other bin
+                               must match, OVERRUN must be set and s_axil_irq must
+                               rise with the flag enabled and fall at its clear.
+strips              strips     Two strips with different parameter sets, the second   R5
+                               started while the first runs. STATUS shows BUSY and
+                               QUEUE_FULL, a third START gets SLVERR, and the
+                               pending set is rewritten under the held strips.
+                               Bins must follow every 256 cycles across the strip
+                               boundary.
+slow_input          workload   Input offered in 10 % of the cycles, below the         R2
+                               consumed rate of one pulse per 8 cycles. Every bin
+                               must arrive and match.
+fullscale           fullscale  Saturation after the exponent shift at DC and at       R3
+                               k = 192.
+core_reset          workload   core_rst_n alone for 24 cycles in mid-traffic.         R6, R7
+                               s_axis_tready and m_axis_tvalid must stay low, a
+                               write issued in the reset must wait for its end, a
+                               read offered in the first cfg_clk cycle after it
+                               must complete, the registers must keep their values
+                               and STATUS must read 0. The strip is then started
+                               again and must match from its first beat.
+cfg_reset           strips     cfg_rst_n alone for 12 cfg_clk cycles with two strips  R6, R7
+                               held. The core must finish both with matching
+                               output, s_axil_irq must stay low, a write issued in
+                               the reset must wait for its end, a read in the
+                               first cycle after it must complete, and the
+                               registers must read their reset values.
+events              tlast      The early TLAST beat, the late TLAST event and the     R4
+                               last beat of each strip are timed to land on a
+                               cfg_clk edge for one strip and between edges for
+                               the other. Each flag must be seen, must follow
+                               IRQ_ENABLE on s_axil_irq, must survive a write
+                               without its byte strobe and a write of 0, must
+                               clear on write 1 to clear and must not rise again.
+registers           small      Reset values, byte strobes on every register,          none
+                               STATUS bits that do not write, START without its
+                               byte strobe, START with TILES = 0 (SLVERR),
+                               unmapped addresses (SLVERR and zero data), address
+                               bits 1 and 0 ignored, address before data and data
+                               before address, and a write and read of one
+                               register on one edge, which returns the old value.
+                               The case then runs.
+tlast               tlast      Early TLAST with zero fill and late TLAST with         none
+                               dropped beats. TLAST_ERROR must be set and every
+                               input beat taken.
+==================  =========  =====================================================  =========
+
+R9 and R10 are covered by the flow, not by the testbench.
+
+4. Verdict
+==========
+
+A check that fails prints ``BENCH FAIL`` with the run name and the cause and
+calls ``$error``. A run prints ``BENCH PASS`` as its last line only when no
+check failed. A case file that is missing, short or out of range fails the run,
+and so does a case that cannot exercise what its run needs (fewer than three
+tiles in the workload, one parameter set in the strips case, fewer than two
+TLAST events in the tlast case). The random streams come from the testbench's
+own generators, seeded by ``+seed=N`` (default fixed), so a run repeats exactly
+from any simulator seed.
+
+Runs that do not pass yet are listed in tb/pending with their reason.
+
+5. Results
+==========
+
+The table gives the outcome of every run on the current RTL, built with
+Verilator 5.046, with the wall time of each run on one thread.
+
+==================  =======  ========  =================================================
+Run                 Result   Time (s)  Observed
+==================  =======  ========  =================================================
+workload            pass     0.08      cycles_per_bin = 256
+ready_after_valid   pass     0.09      571 stall cycles over 16 bins
+overrun             pass     0.09      bin 3 closed after 50 beats, no other bin closed
+strips              pass     0.08      256 cycles between bins across the strip boundary
+slow_input          pass     0.11      input at 0.095 beats per cycle
+fullscale           pass     0.07
+core_reset          pass     0.07      reset at output beat 40 and input beat 516, write
+                                       accepted 6 core_clk edges after the release
+cfg_reset           pass     0.07      reset at output beat 40 and input beat 388, write
+                                       accepted 8 core_clk edges after the release
+events              pass     0.09      both flags raised on both core_clk phases
+registers           pass     0.05
+tlast               pass     0.05
+==================  =======  ========  =================================================
+
+All eleven runs together take under one second. Every run also passes from
+twelve random start states and from all ones, and in a four-state simulator,
+where no control output was unknown after reset. In the four-state simulator
+two assertions of the RTL (a_no_collision of az_reorder and a_claimed_range of
+az_stream_out) still fail once, at the first core_clk edge, while the output
+of the core reset synchronizer is unknown.
+
+6. Use
+======
+
+The runs are built and started from the project root as below.
+
+=========================  ====================================================
+Command                    Action
+=========================  ====================================================
+``make bench``             Builds with Verilator into build/tb and runs every
+                           run, with logs in build/tb/logs.
+``make bench-one TEST=N``  Builds and runs one run, printing its log.
+=========================  ====================================================
+
+The testbench takes the plusargs below.
+
+================  ============================================================
+Plusarg           Meaning
+================  ============================================================
+``+test=NAME``    Run to perform, from section 3.
+``+period_ns=P``  core_clk period in ns (7.52).
+``+seed=N``       Seed of the input gaps and output stalls.
+``+cases=DIR``    Folder of the cases (tests/cases).
+================  ============================================================

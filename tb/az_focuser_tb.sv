@@ -1,0 +1,1466 @@
+// ----------------------------------------------------------------------------
+// az_focuser_tb.sv
+// Self-checking testbench of the azimuth focuser
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module az_focuser_tb;
+
+  // ==========================================================================
+  // Limits and register map
+  // ==========================================================================
+
+  localparam int     MAX_STRIPS      = 16;
+  localparam int     MAX_INPUT       = 32768;
+  localparam int     MAX_OUTPUT      = 131072;
+  localparam int     MAX_BINS        = MAX_OUTPUT / 128;
+  localparam int     REGS_WORDS      = 3 + 10 * MAX_STRIPS;
+  localparam longint WATCHDOG_CYCLES = 60000;
+  localparam int     AXIL_TIMEOUT    = 4000;
+
+  localparam logic [7:0] CTRL              = 8'h00;
+  localparam logic [7:0] STATUS            = 8'h04;
+  localparam logic [7:0] IRQ_ENABLE        = 8'h08;
+  localparam logic [7:0] TILES             = 8'h0C;
+  localparam logic [7:0] DERAMP_PHASE      = 8'h10;
+  localparam logic [7:0] DERAMP_FREQ       = 8'h14;
+  localparam logic [7:0] DERAMP_RATE       = 8'h18;
+  localparam logic [7:0] RERAMP_PHASE      = 8'h1C;
+  localparam logic [7:0] RERAMP_PHASE_STEP = 8'h20;
+  localparam logic [7:0] RERAMP_FREQ       = 8'h24;
+  localparam logic [7:0] RERAMP_FREQ_STEP  = 8'h28;
+  localparam logic [7:0] RERAMP_RATE       = 8'h2C;
+  localparam logic [7:0] RERAMP_RATE_STEP  = 8'h30;
+
+  localparam logic [31:0] BUSY        = 32'h0000_0001;
+  localparam logic [31:0] QUEUE_FULL  = 32'h0000_0002;
+  localparam logic [31:0] STRIP_DONE  = 32'h0000_0100;
+  localparam logic [31:0] OVERRUN     = 32'h0000_0200;
+  localparam logic [31:0] TLAST_ERROR = 32'h0000_0400;
+  localparam logic [31:0] FLAGS       = 32'h0000_0700;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // order of the ten per-strip words in regs.hex
+  localparam logic [7:0] PARAMETER_ADDRESS [10] = '{
+    TILES, DERAMP_PHASE, DERAMP_FREQ, DERAMP_RATE, RERAMP_PHASE,
+    RERAMP_PHASE_STEP, RERAMP_FREQ, RERAMP_FREQ_STEP, RERAMP_RATE, RERAMP_RATE_STEP};
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real     period_ns   = 7.52;
+  longint  next_edge   = 0;
+  realtime last_fall   = 0.0;
+  logic    core_clk    = 1'b0;
+  logic    cfg_clk     = 1'b0;
+  logic    core_rst_n  = 1'b0;
+  logic    cfg_rst_n   = 1'b0;
+
+  // next_edge numbers the coming core_clk rising edge. cfg_clk rises on the
+  // even ones, so both clocks come from this one process.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.52;
+    forever begin
+      #(period_ns / 2.0);
+      cfg_clk  = (next_edge % 2 == 0);
+      core_clk = 1'b1;
+      #(period_ns / 2.0);
+      next_edge = next_edge + 1;
+      last_fall = $realtime;
+      core_clk  = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic [95:0] s_axis_tdata   = '0;
+  logic        s_axis_tvalid  = 1'b0;
+  logic        s_axis_tlast   = 1'b0;
+  wire         s_axis_tready;
+  wire  [31:0] m_axis_tdata;
+  wire  [3:0]  m_axis_tuser;
+  wire         m_axis_tvalid;
+  wire         m_axis_tlast;
+  logic        m_axis_tready  = 1'b0;
+
+  logic [7:0]  s_axil_awaddr  = '0;
+  logic        s_axil_awvalid = 1'b0;
+  wire         s_axil_awready;
+  logic [31:0] s_axil_wdata   = '0;
+  logic [3:0]  s_axil_wstrb   = '0;
+  logic        s_axil_wvalid  = 1'b0;
+  wire         s_axil_wready;
+  wire  [1:0]  s_axil_bresp;
+  wire         s_axil_bvalid;
+  logic        s_axil_bready  = 1'b0;
+  logic [7:0]  s_axil_araddr  = '0;
+  logic        s_axil_arvalid = 1'b0;
+  wire         s_axil_arready;
+  wire  [31:0] s_axil_rdata;
+  wire  [1:0]  s_axil_rresp;
+  wire         s_axil_rvalid;
+  logic        s_axil_rready  = 1'b0;
+  wire         s_axil_irq;
+
+  logic        scan_en        = 1'b0;
+  logic        test_mode      = 1'b0;
+  logic [7:0]  scan_in        = '0;
+  wire  [7:0]  scan_out;
+
+  az_focuser dut (
+    .core_clk       (core_clk),
+    .cfg_clk        (cfg_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tready  (m_axis_tready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_irq     (s_axil_irq),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out));
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+
+  string test_name   = "";
+  int    error_count = 0;
+
+  task automatic fail(input string message);
+    error_count = error_count + 1;
+    $display("BENCH FAIL %s: %s", test_name, message);
+    $error("%s", message);
+  endtask
+
+  task automatic note(input string message);
+    $display("[%0d] %s", next_edge, message);
+  endtask
+
+  always @(posedge core_clk) begin
+    if (next_edge > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: no verdict after %0d core cycles", WATCHDOG_CYCLES));
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+
+  logic [31:0] regs_words   [REGS_WORDS];
+  logic [99:0] input_beats  [MAX_INPUT];
+  logic [39:0] output_beats [MAX_OUTPUT];
+
+  string case_name    = "";
+  string cases_dir    = "tests/cases";
+  int    strip_count  = 0;
+  int    input_total  = 0;
+  int    output_total = 0;
+  int    total_tiles  = 0;
+  int    tlast_events = 0;
+
+  logic [31:0] strip_parameter [MAX_STRIPS][10];
+  int          strip_input_end   [MAX_STRIPS];
+  int          strip_event_beat  [MAX_STRIPS];
+  int          strip_output_end  [MAX_STRIPS];
+
+  // A missing or short file leaves the all-ones fill in place, which no
+  // vector line can hold because its top three bits are zero.
+  task automatic load_case(input string name);
+    int    tiles;
+    int    pulses;
+    int    beat;
+    int    found;
+    string path;
+
+    case_name = name;
+    foreach (regs_words[i])   regs_words[i]   = '1;
+    foreach (input_beats[i])  input_beats[i]  = '1;
+    foreach (output_beats[i]) output_beats[i] = '1;
+
+    path = {cases_dir, "/", name};
+    $readmemh({path, "/regs.hex"},   regs_words);
+    $readmemh({path, "/input.hex"},  input_beats);
+    $readmemh({path, "/output.hex"}, output_beats);
+
+    strip_count  = regs_words[0];
+    input_total  = regs_words[1];
+    output_total = regs_words[2];
+    if (regs_words[0] == '1 || strip_count < 1 || strip_count > MAX_STRIPS ||
+        input_total < 1 || input_total > MAX_INPUT ||
+        output_total < 1 || output_total > MAX_OUTPUT) begin
+      fail($sformatf("case %s: regs.hex missing or out of range (%0d strips, %0d in, %0d out)",
+                     name, strip_count, input_total, output_total));
+      finish_run();
+    end
+
+    // strips and their output spans
+    total_tiles = 0;
+    for (int s = 0; s < strip_count; s++) begin
+      for (int k = 0; k < 10; k++)
+        strip_parameter[s][k] = regs_words[3 + 10 * s + k];
+      if (strip_parameter[s][0] == '1 || strip_parameter[s][0] < 1 || strip_parameter[s][0] > 255)
+        fail($sformatf("case %s: strip %0d has tile count %0d", name, s, strip_parameter[s][0]));
+      total_tiles = total_tiles + int'(strip_parameter[s][0]);
+      strip_output_end[s] = 512 * total_tiles;
+    end
+    if (output_total != 512 * total_tiles)
+      fail($sformatf("case %s: %0d output beats for %0d tiles", name, output_total, total_tiles));
+
+    // file lengths
+    if (input_beats[input_total - 1][99:97] != 3'b000 ||
+        (input_total < MAX_INPUT && input_beats[input_total] != '1))
+      fail($sformatf("case %s: input.hex does not hold %0d beats", name, input_total));
+    if (output_beats[output_total - 1][39:37] != 3'b000 ||
+        (output_total < MAX_OUTPUT && output_beats[output_total] != '1))
+      fail($sformatf("case %s: output.hex does not hold %0d beats", name, output_total));
+
+    // input span of every strip, with its early or late TLAST
+    beat = 0;
+    tlast_events = 0;
+    for (int s = 0; s < strip_count; s++) begin
+      tiles  = int'(strip_parameter[s][0]);
+      pulses = 64 + 128 * tiles;
+      strip_event_beat[s]  = -1;
+      found = -1;
+      for (int p = 0; p < pulses && beat + p < input_total; p++) begin
+        if (input_beats[beat + p][96]) begin
+          found = p;
+          break;
+        end
+      end
+      if (found >= 0 && found < pulses - 1) begin
+        strip_event_beat[s] = beat + found;
+        strip_input_end[s]  = beat + found + 1;
+      end else if (found == pulses - 1) begin
+        strip_input_end[s] = beat + pulses;
+      end else begin
+        strip_event_beat[s] = beat + pulses - 1;
+        found = beat + pulses;
+        while (found < input_total && !input_beats[found][96])
+          found++;
+        strip_input_end[s] = found + 1;
+      end
+      if (strip_event_beat[s] >= 0)
+        tlast_events++;
+      beat = strip_input_end[s];
+    end
+    if (beat != input_total)
+      fail($sformatf("case %s: strips take %0d input beats, file has %0d", name, beat, input_total));
+
+    note($sformatf("case %s: %0d strips, %0d tiles, %0d input beats, %0d output beats, %0d TLAST events",
+                   name, strip_count, total_tiles, input_total, output_total, tlast_events));
+    reset_stream_state();
+  endtask
+
+  // ==========================================================================
+  // Stream input
+  // ==========================================================================
+
+  bit     input_enable       = 1'b0;
+  int     input_index        = 0;
+  int     input_offered      = -1;
+  int     input_limit        = 0;
+  int     input_gap_percent  = 0;
+  int     input_align_beat   = -1;
+  int     input_align_phase  = 0;
+  int     input_align_seen   = -1;
+  longint input_first_edge   = -1;
+  longint input_last_edge    = -1;
+  logic [31:0] input_random  = 32'h1234_5678;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+      if (input_index == input_align_beat)
+        input_align_seen = int'(next_edge % 2);
+      if (input_first_edge < 0)
+        input_first_edge = next_edge;
+      input_last_edge = next_edge;
+      input_index = input_index + 1;
+    end
+  end
+
+  // A beat once offered stays offered until it is taken. The beat chosen for
+  // alignment is held back until the port is ready on the wanted phase.
+  always @(negedge core_clk) begin
+    bit offer;
+    input_random = xorshift(input_random);
+    if (!input_enable || input_index >= input_limit)
+      offer = 1'b0;
+    else if (s_axis_tvalid && input_offered == input_index)
+      offer = 1'b1;
+    else if (input_index == input_align_beat)
+      offer = (s_axis_tready === 1'b1) && (next_edge % 2 == longint'(input_align_phase));
+    else if (input_gap_percent > 0)
+      offer = (input_random % 100) >= input_gap_percent;
+    else
+      offer = 1'b1;
+
+    s_axis_tvalid <= offer;
+    if (offer) begin
+      s_axis_tdata  <= input_beats[input_index][95:0];
+      s_axis_tlast  <= input_beats[input_index][96];
+      input_offered  = input_index;
+    end else begin
+      s_axis_tlast  <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Stream output
+  // ==========================================================================
+
+  typedef enum int {READY_ALWAYS, READY_AFTER_VALID} ready_mode_t;
+
+  bit          output_enable      = 1'b0;
+  ready_mode_t output_mode        = READY_ALWAYS;
+  bit          output_stalls      = 1'b0;
+  bit          output_hold        = 1'b0;
+  int          stall_left         = 0;
+  int          stall_bin          = -1;
+  int          stall_used         = 0;
+  int          stall_budget       = 56;
+  int          stall_total        = 0;
+  int          output_align_beat  = -1;
+  int          output_align_phase = 0;
+  int          output_align_seen  = -1;
+  logic [31:0] output_random      = 32'h8765_4321;
+
+  int          output_index       = 0;
+  int          received_beats     = 0;
+  int          closings_allowed   = 0;
+  int          closed_bins        = 0;
+  int          closed_bin         = -1;
+  int          closed_prefix      = -1;
+  longint      bin_first_edge [MAX_BINS];
+
+  // Random stalls are bounded per received bin, so no output window sees
+  // more than twice the budget of low ready cycles.
+  always @(negedge core_clk) begin
+    bit ready;
+    output_random = xorshift(output_random);
+    ready = (output_mode == READY_AFTER_VALID) ? (m_axis_tvalid === 1'b1) : 1'b1;
+
+    if (output_stalls) begin
+      if (output_index / 128 != stall_bin) begin
+        stall_bin  = output_index / 128;
+        stall_used = 0;
+      end
+      if (stall_left == 0 && m_axis_tvalid === 1'b1 && output_random[4:0] == 0 &&
+          stall_used < stall_budget)
+        stall_left = 1 + int'(output_random[12:8]) % 24;
+      if (stall_left > 0) begin
+        ready       = 1'b0;
+        stall_left  = stall_left - 1;
+        stall_used  = stall_used + 1;
+        stall_total = stall_total + 1;
+        if (stall_used >= stall_budget)
+          stall_left = 0;
+      end
+    end
+
+    if (output_hold || !output_enable)
+      ready = 1'b0;
+    if (output_align_beat >= 0 && output_index == output_align_beat)
+      ready = (m_axis_tvalid === 1'b1) && (next_edge % 2 == longint'(output_align_phase));
+    m_axis_tready <= ready;
+  end
+
+  // ==========================================================================
+  // Output checker
+  // ==========================================================================
+
+  task automatic reset_stream_state();
+    input_index       = 0;
+    input_offered     = -1;
+    input_limit       = input_total;
+    input_align_beat  = -1;
+    input_align_seen  = -1;
+    input_first_edge  = -1;
+    input_last_edge   = -1;
+    output_index      = 0;
+    received_beats    = 0;
+    closed_bins       = 0;
+    closed_bin        = -1;
+    closed_prefix     = -1;
+    output_align_beat = -1;
+    output_align_seen = -1;
+    foreach (bin_first_edge[i]) bin_first_edge[i] = -1;
+  endtask
+
+  task automatic receive_beat(input logic [39:0] beat);
+    int          bin;
+    int          sample;
+    logic [39:0] expected;
+
+    received_beats = received_beats + 1;
+    if (output_index >= output_total) begin
+      fail($sformatf("beat %010h after the last expected beat", beat));
+      return;
+    end
+    bin    = output_index / 128;
+    sample = output_index % 128;
+    if (sample == 0)
+      bin_first_edge[bin] = next_edge;
+    if (output_index == output_align_beat)
+      output_align_seen = int'(next_edge % 2);
+    expected = output_beats[output_index];
+
+    // closing beat after an overrun
+    if (beat[35] === 1'b1) begin
+      closed_bins = closed_bins + 1;
+      closed_bin    = bin;
+      closed_prefix = sample;
+      note($sformatf("bin %0d closed after %0d beats", bin, sample));
+      if (closed_bins > closings_allowed)
+        fail($sformatf("unexpected closing beat in bin %0d after %0d beats", bin, sample));
+      if (beat !== {3'b000, 1'b1, 1'b1, output_beats[bin * 128][34:32], 32'h0})
+        fail($sformatf("closing beat of bin %0d is %010h, expected exponent %0d, zero data and TLAST",
+                       bin, beat, output_beats[bin * 128][34:32]));
+      output_index = (bin + 1) * 128;
+      return;
+    end
+
+    if (beat !== expected)
+      fail($sformatf("bin %0d sample %0d (beat %0d): expected %010h, got %010h",
+                     bin, sample, output_index, expected, beat));
+    output_index = output_index + 1;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
+      receive_beat({3'b000, m_axis_tlast, m_axis_tuser, m_axis_tdata});
+  end
+
+  // ==========================================================================
+  // Port monitors
+  // ==========================================================================
+
+  bit          xcheck_on          = 1'b0;
+  bit          stream_rules_on    = 1'b0;
+  bit          stream_blocked     = 1'b0;
+  bit          axil_blocked       = 1'b0;
+  bit          irq_blocked        = 1'b0;
+  bit          output_pending     = 1'b0;
+  logic [36:0] output_pending_beat = '0;
+
+  // control outputs are never unknown after reset
+  always @(posedge core_clk) begin
+    if (xcheck_on && $isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser,
+                                 s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp,
+                                 s_axil_arready, s_axil_rvalid, s_axil_rresp, s_axil_irq}))
+      fail($sformatf("unknown control output: tready %b tvalid %b tlast %b tuser %b awready %b wready %b bvalid %b bresp %b arready %b rvalid %b rresp %b irq %b",
+                     s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, s_axil_awready,
+                     s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid,
+                     s_axil_rresp, s_axil_irq));
+  end
+
+  // output beat held while stalled
+  always @(posedge core_clk) begin
+    if (stream_rules_on && output_pending &&
+        (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tuser, m_axis_tdata} !== output_pending_beat))
+      fail($sformatf("output beat %09h withdrawn or changed while m_axis_tready was low",
+                     output_pending_beat));
+    output_pending      = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+    output_pending_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+  end
+
+  // stream ports closed during core reset
+  always @(posedge core_clk) begin
+    if (stream_blocked && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
+      fail($sformatf("s_axis_tready %b or m_axis_tvalid %b high during core reset",
+                     s_axis_tready, m_axis_tvalid));
+  end
+
+  // AXI4-Lite closed during either reset
+  always @(posedge cfg_clk) begin
+    if (axil_blocked && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
+      fail($sformatf("AXI4-Lite ready during reset: awready %b wready %b arready %b",
+                     s_axil_awready, s_axil_wready, s_axil_arready));
+    if (irq_blocked && s_axil_irq !== 1'b0)
+      fail("s_axil_irq high during cfg reset");
+  end
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+
+  bit     write_busy          = 1'b0;
+  bit     read_busy           = 1'b0;
+  longint write_address_edge  = -1;
+  longint write_data_edge     = -1;
+  longint read_address_edge   = -1;
+
+  logic [31:0] shadow [16];
+
+  task automatic align_to_fall();
+    if ($realtime != last_fall)
+      @(negedge core_clk);
+  endtask
+
+  // Channels are driven on core_clk falling edges and sampled on cfg_clk
+  // rising edges. The delays hold one channel back by whole cfg_clk cycles.
+  task automatic axil_write(input logic [7:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, output logic [1:0] response,
+                            input int address_delay = 0, input int data_delay = 0);
+    bit address_done;
+    bit data_done;
+    int cycles;
+
+    while (write_busy)
+      @(negedge core_clk);
+    write_busy = 1'b1;
+    align_to_fall();
+    address_done = 1'b0;
+    data_done    = 1'b0;
+    cycles       = 0;
+    response     = 2'bxx;
+    s_axil_bready <= 1'b1;
+
+    // address and data
+    while (!(address_done && data_done)) begin
+      if (!address_done && cycles >= address_delay) begin
+        s_axil_awaddr  <= address;
+        s_axil_awvalid <= 1'b1;
+      end
+      if (!data_done && cycles >= data_delay) begin
+        s_axil_wdata  <= data;
+        s_axil_wstrb  <= strobe;
+        s_axil_wvalid <= 1'b1;
+      end
+      @(posedge cfg_clk);
+      if (address_done && s_axil_awready === 1'b1)
+        fail("awready high while a write address is held");
+      if (data_done && s_axil_wready === 1'b1)
+        fail("wready high while write data are held");
+      if (s_axil_bvalid === 1'b1)
+        fail("write response before address and data were both accepted");
+      if (s_axil_awvalid && s_axil_awready === 1'b1) begin
+        address_done       = 1'b1;
+        write_address_edge = next_edge;
+      end
+      if (s_axil_wvalid && s_axil_wready === 1'b1) begin
+        data_done       = 1'b1;
+        write_data_edge = next_edge;
+      end
+      cycles = cycles + 1;
+      @(negedge core_clk);
+      if (address_done) s_axil_awvalid <= 1'b0;
+      if (data_done)    s_axil_wvalid  <= 1'b0;
+      if (cycles > AXIL_TIMEOUT) begin
+        fail($sformatf("write to 0x%02h not accepted", address));
+        break;
+      end
+    end
+
+    // response
+    cycles = 0;
+    while (address_done && data_done) begin
+      @(posedge cfg_clk);
+      if (s_axil_bvalid === 1'b1) begin
+        response = s_axil_bresp;
+        if (s_axil_awready === 1'b1 || s_axil_wready === 1'b1)
+          fail("awready or wready high while the write response is pending");
+        if (cycles != 0)
+          fail($sformatf("write response to 0x%02h came %0d cfg_clk cycles late", address, cycles));
+        break;
+      end
+      cycles = cycles + 1;
+      if (cycles > AXIL_TIMEOUT) begin
+        fail($sformatf("no write response for 0x%02h", address));
+        break;
+      end
+    end
+    @(negedge core_clk);
+    s_axil_bready <= 1'b0;
+    write_busy = 1'b0;
+  endtask
+
+  task automatic axil_read(input logic [7:0] address, output logic [31:0] data,
+                           output logic [1:0] response);
+    int cycles;
+
+    while (read_busy)
+      @(negedge core_clk);
+    read_busy = 1'b1;
+    align_to_fall();
+    data     = 'x;
+    response = 2'bxx;
+    s_axil_araddr  <= address;
+    s_axil_arvalid <= 1'b1;
+    s_axil_rready  <= 1'b1;
+
+    // address
+    cycles = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (s_axil_rvalid === 1'b1)
+        fail("read response before the read address was accepted");
+      if (s_axil_arready === 1'b1) begin
+        read_address_edge = next_edge;
+        break;
+      end
+      cycles = cycles + 1;
+      if (cycles > AXIL_TIMEOUT) begin
+        fail($sformatf("read of 0x%02h not accepted", address));
+        break;
+      end
+    end
+    @(negedge core_clk);
+    s_axil_arvalid <= 1'b0;
+
+    // data
+    cycles = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (s_axil_rvalid === 1'b1) begin
+        data     = s_axil_rdata;
+        response = s_axil_rresp;
+        if (s_axil_arready === 1'b1)
+          fail("arready high while the read response is pending");
+        break;
+      end
+      cycles = cycles + 1;
+      if (cycles > AXIL_TIMEOUT) begin
+        fail($sformatf("no read data for 0x%02h", address));
+        break;
+      end
+    end
+    @(negedge core_clk);
+    s_axil_rready <= 1'b0;
+    read_busy = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  function automatic logic [31:0] stored_bits(input logic [7:0] address);
+    logic [7:0] word;
+    word = address & 8'hFC;
+    case (word)
+      IRQ_ENABLE: return FLAGS;
+      TILES:      return 32'h0000_FFFF;
+      default:    return (word >= DERAMP_PHASE && word <= RERAMP_RATE_STEP) ? '1 : '0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] strobe_bits(input logic [3:0] strobe);
+    return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+  endfunction
+
+  function automatic string response_name(input logic [1:0] response);
+    case (response)
+      OKAY:    return "OKAY";
+      SLVERR:  return "SLVERR";
+      default: return $sformatf("%b", response);
+    endcase
+  endfunction
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe = 4'hF,
+                                input logic [1:0] expected = OKAY);
+    logic [1:0]  response;
+    logic [31:0] mask;
+    axil_write(address, data, strobe, response);
+    if (response !== expected)
+      fail($sformatf("write of %08h to 0x%02h answered %s, expected %s",
+                     data, address, response_name(response), response_name(expected)));
+    mask = strobe_bits(strobe) & stored_bits(address);
+    if (expected == OKAY)
+      shadow[address[5:2]] = (shadow[address[5:2]] & ~mask) | (data & mask);
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] data,
+                               input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    axil_read(address, data, response);
+    if (response !== expected)
+      fail($sformatf("read of 0x%02h answered %s, expected %s",
+                     address, response_name(response), response_name(expected)));
+  endtask
+
+  // IRQ_ENABLE bits outside the three flags are not defined, so they are not compared
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    logic [31:0] compared;
+    compared = (address == IRQ_ENABLE) ? FLAGS : '1;
+    read_register(address, data);
+    if ((data & compared) !== (expected & compared))
+      fail($sformatf("register 0x%02h reads %08h, expected %08h", address, data, expected));
+  endtask
+
+  task automatic reset_shadow();
+    foreach (shadow[i]) shadow[i] = '0;
+    shadow[TILES[5:2]] = 32'h0000_0001;
+  endtask
+
+  task automatic expect_pending_set();
+    expect_register(IRQ_ENABLE, shadow[IRQ_ENABLE[5:2]]);
+    for (int k = 0; k < 10; k++)
+      expect_register(PARAMETER_ADDRESS[k], shadow[PARAMETER_ADDRESS[k][5:2]]);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(STATUS, status);
+  endtask
+
+  // ==========================================================================
+  // Strip control
+  // ==========================================================================
+
+  task automatic program_strip(input int strip);
+    for (int k = 0; k < 10; k++)
+      write_register(PARAMETER_ADDRESS[k], strip_parameter[strip][k]);
+  endtask
+
+  task automatic start_strip(input logic [1:0] expected = OKAY);
+    write_register(CTRL, 32'h1, 4'b0001, expected);
+  endtask
+
+  task automatic wait_queue_free();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    read_status(status);
+    while ((status & QUEUE_FULL) != 0) begin
+      repeat (16) @(posedge cfg_clk);
+      read_status(status);
+      polls = polls + 1;
+      if (polls > 2000) begin
+        fail("QUEUE_FULL never cleared");
+        break;
+      end
+    end
+  endtask
+
+  task automatic start_strips(input int first, input int last);
+    for (int s = first; s <= last; s++) begin
+      program_strip(s);
+      wait_queue_free();
+      start_strip();
+    end
+  endtask
+
+  task automatic wait_output(input int target, input longint limit);
+    longint deadline;
+    deadline = next_edge + limit;
+    while (output_index < target) begin
+      @(posedge core_clk);
+      if (next_edge > deadline) begin
+        fail($sformatf("output stopped at beat %0d of %0d", output_index, target));
+        return;
+      end
+    end
+  endtask
+
+  function automatic longint output_limit();
+    return 20000 + 4 * longint'(output_total) + 16 * longint'(input_total);
+  endfunction
+
+  // all output, nothing after it, and the core idle with the given flags
+  task automatic finish_case(input logic [31:0] expected_flags);
+    logic [31:0] status;
+    wait_output(output_total, output_limit());
+    repeat (1500) @(posedge core_clk);
+    if (input_index != input_total)
+      fail($sformatf("%0d of %0d input beats taken", input_index, input_total));
+    read_status(status);
+    if ((status & (BUSY | QUEUE_FULL)) != 0)
+      fail($sformatf("STATUS %08h: core still holds a strip", status));
+    if ((status & FLAGS) != expected_flags)
+      fail($sformatf("STATUS flags %03h, expected %03h", status & FLAGS, expected_flags));
+    note($sformatf("case %s: %0d beats checked, %0d bins closed", case_name, received_beats, closed_bins));
+  endtask
+
+  function automatic logic [31:0] case_flags();
+    return STRIP_DONE | ((tlast_events > 0) ? TLAST_ERROR : 32'h0);
+  endfunction
+
+  // largest interval between first beats of consecutive bins, from the second bin on
+  function automatic longint bin_interval();
+    longint worst;
+    worst = 0;
+    for (int b = 1; b + 1 < output_total / 128; b++)
+      if (bin_first_edge[b + 1] - bin_first_edge[b] > worst)
+        worst = bin_first_edge[b + 1] - bin_first_edge[b];
+    return worst;
+  endfunction
+
+  task automatic wait_cfg_edge_fall();
+    do @(negedge core_clk); while (next_edge % 2 != 0);
+  endtask
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  // Both resets are asserted, released for two cfg_clk cycles and asserted
+  // again, so that the synchronizer outputs fall at least once. A flop whose
+  // asynchronous reset is low from time zero sees no edge and, on a gated
+  // clock, would keep a random start value.
+  task automatic power_on_reset();
+    int cycles;
+    reset_shadow();
+    repeat (8) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    cfg_rst_n  = 1'b1;
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b0;
+    cfg_rst_n  = 1'b0;
+    repeat (16) @(negedge core_clk);
+    core_rst_n      = 1'b1;
+    cfg_rst_n       = 1'b1;
+    xcheck_on       = 1'b1;
+    stream_rules_on = 1'b1;
+    output_enable   = 1'b1;
+    cycles = 0;
+    while (!(s_axil_awready === 1'b1 && s_axil_wready === 1'b1 && s_axil_arready === 1'b1)) begin
+      @(posedge cfg_clk);
+      cycles = cycles + 1;
+      if (cycles > 64) begin
+        fail("AXI4-Lite never ready after reset");
+        break;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_plain(input string name);
+    load_case(name);
+    input_enable = 1'b1;
+    fork
+      start_strips(0, strip_count - 1);
+    join_none
+    finish_case(case_flags());
+  endtask
+
+  // sustained workload
+  task automatic test_workload();
+    longint interval;
+    load_case("workload");
+    if (total_tiles < 3)
+      fail($sformatf("workload has %0d tiles, at least 3 needed", total_tiles));
+    input_enable = 1'b1;
+    fork
+      start_strips(0, strip_count - 1);
+    join_none
+    finish_case(case_flags());
+    interval = bin_interval();
+    $display("FIGURE cycles_per_bin %0d", interval);
+    if (interval != 256)
+      fail($sformatf("bins every %0d cycles, expected 256", interval));
+  endtask
+
+  // receiver that waits for TVALID, with stalls inside the limit
+  task automatic test_ready_after_valid();
+    output_mode   = READY_AFTER_VALID;
+    output_stalls = 1'b1;
+    run_plain("workload");
+    note($sformatf("%0d stall cycles over %0d bins", stall_total, output_total / 128));
+    if (stall_total == 0)
+      fail("no output stall was applied");
+  endtask
+
+  // stall far past the limit in one bin's output window
+  task automatic test_overrun();
+    int          target_bin;
+    int          beats_before;
+    logic [31:0] status;
+
+    load_case("workload");
+    target_bin   = 3;
+    beats_before = 24;
+    if (output_total / 128 < target_bin + 4)
+      fail("workload too short for the overrun run");
+    write_register(IRQ_ENABLE, OVERRUN);
+    closings_allowed = 1;
+    input_enable = 1'b1;
+    fork
+      start_strips(0, strip_count - 1);
+    join_none
+
+    wait_output(target_bin * 128 + beats_before, output_limit());
+    output_hold = 1'b1;
+    if (s_axil_irq !== 1'b0)
+      fail("s_axil_irq high before the overrun");
+    repeat (320) @(posedge core_clk);
+    output_hold = 1'b0;
+
+    wait_output(output_total, output_limit());
+    if (closed_bins != 1 || closed_bin != target_bin)
+      fail($sformatf("%0d bins closed, last %0d; expected bin %0d alone", closed_bins, closed_bin, target_bin));
+    if (closed_prefix < beats_before)
+      fail($sformatf("closed bin kept %0d beats, %0d had been taken", closed_prefix, beats_before));
+    read_status(status);
+    if ((status & OVERRUN) == 0)
+      fail($sformatf("STATUS %08h without OVERRUN", status));
+    repeat (4) @(posedge cfg_clk);
+    if (s_axil_irq !== 1'b1)
+      fail("s_axil_irq low with OVERRUN set and enabled");
+    write_register(STATUS, OVERRUN, 4'b0010);
+    repeat (4) @(posedge cfg_clk);
+    if (s_axil_irq !== 1'b0)
+      fail("s_axil_irq high after OVERRUN was cleared");
+    finish_case(case_flags());
+  endtask
+
+  // back-to-back strips, queued start and refused third start
+  task automatic test_strips();
+    logic [31:0] status;
+    longint      interval;
+    bit          same;
+
+    load_case("strips");
+    if (strip_count < 2) begin
+      fail("case strips has fewer than two strips");
+    end else begin
+      same = 1'b1;
+      for (int k = 1; k < 10; k++)
+        same = same && strip_parameter[0][k] == strip_parameter[1][k];
+      if (same)
+        fail("case strips uses one parameter set twice");
+    end
+    input_enable = 1'b1;
+
+    program_strip(0);
+    start_strip();
+    wait (input_index >= 16);
+    program_strip(1);
+    start_strip();
+    read_status(status);
+    if ((status & (BUSY | QUEUE_FULL)) != (BUSY | QUEUE_FULL))
+      fail($sformatf("STATUS %08h with two strips held", status));
+    start_strip(SLVERR);
+
+    // pending set changes under the held strips
+    for (int k = 1; k < 10; k++)
+      write_register(PARAMETER_ADDRESS[k], strip_parameter[1][k] ^ 32'h5A5A_A5A5);
+    write_register(TILES, 32'h0000_0002);
+    if (strip_count > 2)
+      fork
+        start_strips(2, strip_count - 1);
+      join_none
+
+    wait_output(output_total, output_limit());
+    interval = bin_interval();
+    note($sformatf("largest bin interval across the strips: %0d cycles", interval));
+    if (interval != 256)
+      fail($sformatf("bins every %0d cycles across the strip boundary, expected 256", interval));
+    finish_case(case_flags());
+    if (strip_count == 2)
+      expect_pending_set();
+  endtask
+
+  // input below the consumed rate
+  task automatic test_slow_input();
+    real rate;
+    input_gap_percent = 90;
+    run_plain("workload");
+    rate = real'(input_total) / real'(input_last_edge - input_first_edge + 1);
+    note($sformatf("input rate %.4f beats per cycle", rate));
+    if (rate >= 0.125)
+      fail($sformatf("input rate %.4f is not below one beat per 8 cycles", rate));
+  endtask
+
+  // core reset alone in mid-traffic
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    longint      release_edge;
+    longint      accept_edge;
+    bit          input_flowing;
+
+    load_case("workload");
+    input_enable = 1'b1;
+    program_strip(0);
+    start_strip();
+    if (strip_count > 1) begin
+      program_strip(1);
+      start_strip();
+    end
+    wait_output(40, output_limit());
+    input_flowing = input_index < input_total;
+    note($sformatf("core reset at output beat %0d, input beat %0d", output_index, input_index));
+    if (!input_flowing)
+      fail("input already complete at the core reset");
+
+    // assertion
+    @(negedge core_clk);
+    core_rst_n      = 1'b0;
+    input_enable    = 1'b0;
+    stream_rules_on = 1'b0;
+    repeat (3) @(posedge core_clk);
+    stream_blocked = 1'b1;
+    repeat (2) @(posedge cfg_clk);
+    axil_blocked = 1'b1;
+
+    // access during reset, and access in the first cycle after it
+    fork
+      axil_write(IRQ_ENABLE, FLAGS, 4'hF, write_response);
+      begin
+        repeat (24) @(posedge core_clk);
+        wait_cfg_edge_fall();
+        core_rst_n   = 1'b1;
+        axil_blocked = 1'b0;
+        release_edge = next_edge;
+        axil_read(TILES, data, read_response);
+      end
+    join
+    // The synchronizer holds the reset for two more edges of its own clock
+    // after the release, and the slave must not accept before then.
+    accept_edge = (write_address_edge < write_data_edge) ? write_address_edge : write_data_edge;
+    note($sformatf("write issued in core reset accepted %0d core_clk edges after the release",
+                   accept_edge - release_edge));
+    if (accept_edge < release_edge + 2)
+      fail($sformatf("write accepted at edge %0d, before the core reset synchronizer released at %0d",
+                     accept_edge, release_edge + 2));
+    if (write_response !== OKAY)
+      fail($sformatf("write issued in core reset answered %s", response_name(write_response)));
+    shadow[IRQ_ENABLE[5:2]] = FLAGS;
+    if (read_response !== OKAY || data !== shadow[TILES[5:2]])
+      fail($sformatf("read in the first cycle after core reset: %08h %s, expected %08h OKAY",
+                     data, response_name(read_response), shadow[TILES[5:2]]));
+
+    // registers kept, core emptied
+    expect_pending_set();
+    read_status(status);
+    if (status != 0)
+      fail($sformatf("STATUS %08h after core reset, expected 0", status));
+    repeat (4) @(posedge cfg_clk);
+    if (s_axil_irq !== 1'b0)
+      fail("s_axil_irq high after core reset cleared the flags");
+    repeat (200) @(posedge core_clk);
+
+    // strip started again
+    @(posedge core_clk);
+    reset_stream_state();
+    stream_blocked  = 1'b0;
+    stream_rules_on = 1'b1;
+    input_enable    = 1'b1;
+    write_register(IRQ_ENABLE, 32'h0);
+    fork
+      start_strips(0, strip_count - 1);
+    join_none
+    finish_case(case_flags());
+  endtask
+
+  // cfg reset alone in mid-traffic
+  task automatic test_cfg_reset();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    longint      release_edge;
+    longint      accept_edge;
+    int          held;
+
+    // Input at a quarter beat per cycle, still ahead of the consumed rate,
+    // keeps it flowing when the reset comes.
+    load_case("strips");
+    input_gap_percent = 75;
+    input_enable      = 1'b1;
+    held = (strip_count > 1) ? 2 : 1;
+    start_strips(0, held - 1);
+    wait_output(40, output_limit());
+    note($sformatf("cfg reset at output beat %0d, input beat %0d", output_index, input_index));
+    if (input_index >= input_total)
+      fail("input already complete at the cfg reset");
+
+    // assertion
+    @(negedge core_clk);
+    cfg_rst_n = 1'b0;
+    repeat (3) @(posedge cfg_clk);
+    axil_blocked = 1'b1;
+    irq_blocked  = 1'b1;
+
+    fork
+      axil_write(IRQ_ENABLE, STRIP_DONE, 4'hF, write_response);
+      begin
+        repeat (12) @(posedge cfg_clk);
+        wait_cfg_edge_fall();
+        cfg_rst_n    = 1'b1;
+        axil_blocked = 1'b0;
+        irq_blocked  = 1'b0;
+        release_edge = next_edge;
+        axil_read(TILES, data, read_response);
+      end
+    join
+    accept_edge = (write_address_edge < write_data_edge) ? write_address_edge : write_data_edge;
+    note($sformatf("write issued in cfg reset accepted %0d core_clk edges after the release",
+                   accept_edge - release_edge));
+    if (accept_edge < release_edge + 4)
+      fail($sformatf("write accepted at edge %0d, before the cfg reset synchronizer released at %0d",
+                     accept_edge, release_edge + 4));
+    if (write_response !== OKAY)
+      fail($sformatf("write issued in cfg reset answered %s", response_name(write_response)));
+    if (read_response !== OKAY || data !== 32'h1)
+      fail($sformatf("TILES read in the first cycle after cfg reset: %08h %s, expected 00000001 OKAY",
+                     data, response_name(read_response)));
+
+    // reset values, core still busy
+    reset_shadow();
+    shadow[IRQ_ENABLE[5:2]] = STRIP_DONE;
+    expect_register(CTRL, 32'h0);
+    expect_pending_set();
+    read_status(status);
+    if ((status & BUSY) == 0 && output_index < output_total)
+      fail($sformatf("STATUS %08h: core dropped its strips at cfg reset", status));
+
+    if (strip_count > held)
+      fork
+        start_strips(held, strip_count - 1);
+      join_none
+    finish_case(case_flags());
+    repeat (4) @(posedge cfg_clk);
+    if (s_axil_irq !== 1'b1)
+      fail("s_axil_irq low with STRIP_DONE set and enabled");
+  endtask
+
+  // irq against STATUS and IRQ_ENABLE. A flag that rises during the check
+  // makes it start again.
+  task automatic expect_irq();
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] enable;
+    logic        irq;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      read_status(status_before);
+      repeat (4) @(posedge cfg_clk);
+      irq = s_axil_irq;
+      read_status(status_after);
+      if ((status_before & FLAGS) == (status_after & FLAGS))
+        break;
+    end
+    enable = shadow[IRQ_ENABLE[5:2]];
+    if (irq !== |(status_after & enable & FLAGS))
+      fail($sformatf("s_axil_irq %b with STATUS %08h and IRQ_ENABLE %08h", irq, status_after, enable));
+  endtask
+
+  // flag seen once, interrupt, clear with byte strobes, no second rise
+  task automatic exercise_flag(input logic [31:0] flag, input string name);
+    logic [31:0] status;
+    int          polls;
+
+    polls = 0;
+    read_status(status);
+    while ((status & flag) == 0 && polls < 200) begin
+      read_status(status);
+      polls = polls + 1;
+    end
+    if ((status & flag) == 0) begin
+      fail($sformatf("%s never set", name));
+      return;
+    end
+    expect_irq();
+    write_register(IRQ_ENABLE, 32'h0);
+    expect_irq();
+    write_register(IRQ_ENABLE, FLAGS);
+    expect_irq();
+
+    // strobe without the flag byte, then a zero in the flag bit
+    write_register(STATUS, flag, 4'b1101);
+    read_status(status);
+    if ((status & flag) == 0)
+      fail($sformatf("%s cleared by a write without its byte strobe", name));
+    write_register(STATUS, 32'h0);
+    read_status(status);
+    if ((status & flag) == 0)
+      fail($sformatf("%s cleared by writing 0 to it", name));
+
+    write_register(STATUS, flag, 4'b0010);
+    read_status(status);
+    if ((status & flag) != 0)
+      fail($sformatf("%s still set after write 1 to clear", name));
+    expect_irq();
+    repeat (8) begin
+      read_status(status);
+      if ((status & flag) != 0)
+        fail($sformatf("%s raised a second time", name));
+    end
+  endtask
+
+  // events on both core_clk phases against cfg_clk
+  task automatic test_events();
+    logic [31:0] status;
+    int          event_number;
+    int          phases_tlast [2];
+    int          phases_done  [2];
+
+    load_case("tlast");
+    if (strip_count < 2 || tlast_events < 2)
+      fail($sformatf("case tlast has %0d strips and %0d TLAST events, two of each needed",
+                     strip_count, tlast_events));
+    phases_tlast = '{0, 0};
+    phases_done  = '{0, 0};
+    event_number = 0;
+    write_register(IRQ_ENABLE, FLAGS);
+
+    for (int s = 0; s < strip_count; s++) begin
+      program_strip(s);
+      start_strip();
+      read_status(status);
+      if ((status & BUSY) == 0)
+        fail($sformatf("STATUS %08h without BUSY after start", status));
+
+      @(posedge core_clk);
+      input_limit        = strip_input_end[s];
+      input_align_beat   = strip_event_beat[s];
+      input_align_phase  = event_number % 2;
+      input_align_seen   = -1;
+      output_align_beat  = strip_output_end[s] - 1;
+      output_align_phase = s % 2;
+      output_align_seen  = -1;
+      input_enable       = 1'b1;
+
+      // TLAST_ERROR
+      if (strip_event_beat[s] >= 0) begin
+        while (input_align_seen < 0 && input_index <= strip_event_beat[s])
+          @(posedge core_clk);
+        if (input_align_seen != input_align_phase)
+          fail($sformatf("TLAST event beat taken on phase %0d, wanted %0d", input_align_seen, input_align_phase));
+        else
+          phases_tlast[input_align_seen]++;
+        note($sformatf("strip %0d: TLAST event on core phase %0d", s, input_align_seen));
+        exercise_flag(TLAST_ERROR, "TLAST_ERROR");
+        event_number++;
+      end
+      while (input_index < strip_input_end[s])
+        @(posedge core_clk);
+      repeat (64) @(posedge core_clk);
+      read_status(status);
+      if ((status & TLAST_ERROR) != 0)
+        fail($sformatf("TLAST_ERROR set again by strip %0d after its clear", s));
+
+      // STRIP_DONE
+      wait_output(strip_output_end[s], output_limit());
+      if (output_align_seen != output_align_phase)
+        fail($sformatf("last beat of strip %0d taken on phase %0d, wanted %0d", s, output_align_seen, output_align_phase));
+      else
+        phases_done[output_align_seen]++;
+      note($sformatf("strip %0d: last beat on core phase %0d", s, output_align_seen));
+      exercise_flag(STRIP_DONE, "STRIP_DONE");
+    end
+
+    if (phases_tlast[0] == 0 || phases_tlast[1] == 0 || phases_done[0] == 0 || phases_done[1] == 0)
+      fail("events not raised on both core phases");
+    finish_case(32'h0);
+  endtask
+
+  // every register, byte strobes, errors and collisions
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    logic [31:0] expected;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [7:0]  address;
+    logic [7:0]  unmapped [7];
+    logic [7:0]  writable [11];
+    longint      write_edge;
+
+    unmapped = '{8'h34, 8'h38, 8'h3C, 8'h40, 8'h80, 8'hC4, 8'hFC};
+    writable = '{IRQ_ENABLE, TILES, DERAMP_PHASE, DERAMP_FREQ, DERAMP_RATE, RERAMP_PHASE,
+                 RERAMP_PHASE_STEP, RERAMP_FREQ, RERAMP_FREQ_STEP, RERAMP_RATE, RERAMP_RATE_STEP};
+
+    // reset values
+    expect_register(CTRL, 32'h0);
+    expect_register(STATUS, 32'h0);
+    expect_pending_set();
+
+    // byte strobes
+    foreach (writable[r]) begin
+      address = writable[r];
+      write_register(address, 32'h0);
+      expected = 32'h0;
+      for (int lane = 0; lane < 4; lane++) begin
+        write_register(address, 32'hFFFF_FFFF, 4'(1 << lane));
+        expected = expected | (32'hFF << (8 * lane));
+        expect_register(address, expected & stored_bits(address));
+      end
+      pattern = 32'hA5C3_9617 ^ {4{address}};
+      write_register(address, pattern);
+      expected = pattern & stored_bits(address);
+      expect_register(address, expected);
+      for (int lane = 0; lane < 4; lane++) begin
+        write_register(address, ~pattern, 4'(1 << lane));
+        expected = (expected & ~(32'hFF << (8 * lane))) | (~pattern & (32'hFF << (8 * lane)));
+        expect_register(address, expected & stored_bits(address));
+      end
+    end
+
+    // START without its byte strobe, STATUS bits that do not write
+    write_register(TILES, 32'h1);
+    write_register(CTRL, 32'hFFFF_FFFF, 4'b1110);
+    write_register(STATUS, 32'hFFFF_FFFF);
+    repeat (32) @(posedge core_clk);
+    expect_register(STATUS, 32'h0);
+    expect_register(CTRL, 32'h0);
+    if (s_axis_tready !== 1'b0)
+      fail("s_axis_tready high with no strip started");
+
+    // START with TILES = 0
+    write_register(TILES, 32'h0);
+    start_strip(SLVERR);
+    repeat (32) @(posedge core_clk);
+    expect_register(STATUS, 32'h0);
+    if (s_axis_tready !== 1'b0)
+      fail("s_axis_tready high after a refused start");
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      read_register(unmapped[i], data, SLVERR);
+      if (data !== 32'h0)
+        fail($sformatf("unmapped 0x%02h reads %08h", unmapped[i], data));
+      write_register(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+    end
+    expect_pending_set();
+
+    // address bits 1 and 0
+    write_register(DERAMP_FREQ | 8'h3, 32'h1357_9BDF);
+    expect_register(DERAMP_FREQ | 8'h2, 32'h1357_9BDF);
+
+    // address before data, then data before address, each read in the gap
+    fork
+      axil_write(RERAMP_FREQ, 32'h0BAD_F00D, 4'hF, write_response, 0, 6);
+      begin
+        repeat (3) @(posedge cfg_clk);
+        expect_register(RERAMP_FREQ, shadow[RERAMP_FREQ[5:2]]);
+      end
+    join
+    if (write_response !== OKAY)
+      fail("address-first write not answered OKAY");
+    shadow[RERAMP_FREQ[5:2]] = 32'h0BAD_F00D;
+    expect_register(RERAMP_FREQ, 32'h0BAD_F00D);
+    fork
+      axil_write(RERAMP_RATE, 32'hFACE_0FF5, 4'hF, write_response, 6, 0);
+      begin
+        repeat (3) @(posedge cfg_clk);
+        expect_register(RERAMP_RATE, shadow[RERAMP_RATE[5:2]]);
+      end
+    join
+    if (write_response !== OKAY)
+      fail("data-first write not answered OKAY");
+    shadow[RERAMP_RATE[5:2]] = 32'hFACE_0FF5;
+    expect_register(RERAMP_RATE, 32'hFACE_0FF5);
+
+    // write and read of one register on one edge
+    write_register(TILES, 32'h5);
+    @(negedge core_clk);
+    fork
+      axil_write(TILES, 32'h9, 4'hF, write_response);
+      axil_read(TILES, data, read_response);
+    join
+    write_edge = (write_address_edge > write_data_edge) ? write_address_edge : write_data_edge;
+    if (write_edge != read_address_edge)
+      fail($sformatf("write at edge %0d and read at %0d were not on one edge", write_edge, read_address_edge));
+    if (data !== 32'h5 || read_response !== OKAY)
+      fail($sformatf("read on the write edge returned %08h %s, expected old value 00000005",
+                     data, response_name(read_response)));
+    shadow[TILES[5:2]] = 32'h9;
+    expect_register(TILES, 32'h9);
+
+    run_plain("small");
+  endtask
+
+  task automatic test_tlast();
+    load_case("tlast");
+    if (tlast_events == 0)
+      fail("case tlast holds no early or late TLAST");
+    input_enable = 1'b1;
+    fork
+      start_strips(0, strip_count - 1);
+    join_none
+    finish_case(case_flags());
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+      $error("%0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    logic [31:0] seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if ($value$plusargs("cases=%s", cases_dir))
+      $display("vectors from %s", cases_dir);
+    if ($value$plusargs("seed=%d", seed) && seed != 0) begin
+      input_random  = seed;
+      output_random = ~seed;
+    end
+    power_on_reset();
+
+    case (test_name)
+      "workload":          test_workload();
+      "ready_after_valid": test_ready_after_valid();
+      "overrun":           test_overrun();
+      "strips":            test_strips();
+      "slow_input":        test_slow_input();
+      "fullscale":         run_plain("fullscale");
+      "core_reset":        test_core_reset();
+      "cfg_reset":         test_cfg_reset();
+      "events":            test_events();
+      "registers":         test_registers();
+      "tlast":             test_tlast();
+      default:             fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
