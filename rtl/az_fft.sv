@@ -140,10 +140,10 @@ module az_fft #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_count_steps: assert property (@(posedge clk) disable iff (!rst_n)
+  a_count_steps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(rst_n) |-> in_count == 8'($past(in_count) + 8'd1));
 
-  a_tag_held: assert property (@(posedge clk) disable iff (!rst_n)
+  a_tag_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     out_count != 8'd0 |-> $stable(out_tag));
 
 endmodule

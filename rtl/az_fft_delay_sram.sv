@@ -110,7 +110,7 @@ module az_fft_delay_sram #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_slot_alternates: assert property (@(posedge clk) disable iff (!rst_n)
+  a_slot_alternates: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     sram_enable |=> sram_write != $past(sram_write));
 
 endmodule

@@ -496,13 +496,13 @@ module az_reorder (
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_no_collision : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_collision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(write_enable & read_enable & (write_address == tok_address[READ_STAGE])));
 
-  a_kill_reader : assert property (@(posedge clk) disable iff (!rst_n)
+  a_kill_reader : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (overrun_q & (read_half == kill_half) & (reader_state == READER_IDLE)) |-> ready[kill_half]);
 
-  a_queue_order : assert property (@(posedge clk) disable iff (!rst_n)
+  a_queue_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (overrun_q & (|killed)) |-> !queue_ready);
 
 endmodule

@@ -284,7 +284,7 @@ module az_reramp #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_one_operation : assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_operation : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0({bin_start, step, advance}));
 
 endmodule

@@ -230,13 +230,13 @@ module az_stream_out #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> !((write_pointer == read_pointer) & (write_lap != read_lap)));
 
-  a_issue_allowed : assert property (@(posedge clk) disable iff (!rst_n)
+  a_issue_allowed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     issue |-> issue_allowed);
 
-  a_claimed_range : assert property (@(posedge clk) disable iff (!rst_n)
+  a_claimed_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     claimed <= CLAIMED_W'(CAPACITY));
 
 endmodule

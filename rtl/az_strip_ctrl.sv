@@ -201,16 +201,16 @@ module az_strip_ctrl (
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_start_free : assert property (@(posedge clk) disable iff (!rst_n)
+  a_start_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     start_edge |-> !held[next_set]);
 
-  a_writer_done : assert property (@(posedge clk) disable iff (!rst_n)
+  a_writer_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     writer_done |-> writer_due[writer_ptr]);
 
-  a_seq_done : assert property (@(posedge clk) disable iff (!rst_n)
+  a_seq_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     seq_done |-> seq_due[seq_ptr]);
 
-  a_out_done : assert property (@(posedge clk) disable iff (!rst_n)
+  a_out_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     out_done |-> held[out_ptr]);
 
 endmodule
