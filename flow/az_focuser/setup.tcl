@@ -55,6 +55,12 @@ set signal_layers      Metal2-Metal5
 set clock_layers       Metal2-Metal5
 set routing_adjustment 0.3
 
+# Global routing takes capacity off by layer instead of the flat share that
+# placement sees. Nearly every pin is reached through Metal2, and a crowded
+# Metal2 is what slows detailed routing, while Metal4 and Metal5 are left
+# almost free.
+set route_adjustment   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
 # The cells' pins lie on a grid of 0.48 in x and 0.42 in y on every layer,
 # which the platform's own tracks miss.
 set track_layers  {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -109,3 +115,51 @@ set place_density   0.60
 set scan_chains     8
 set free_mode_ports {scan_en}
 set reset_ports     {core_rst_n cfg_rst_n}
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# Leaves drive at most the library's fanout limit of 8, on clocks too.
+set cts_cluster_size    8
+set cts_buffer_distance 200.0
+set cts_max_skew        0.15
+
+# cfg_clk has far fewer sinks than core_clk, so its tree is delayed at the
+# root by a chain of these until the two insertion delays match.
+set cts_match_buffer    sg13g2_buf_2
+
+# The SRAM clock pins are driven ahead of the registers, as useful skew on
+# the read path and as hold margin on the SRAM inputs. Each macro gets its own
+# buffer on an earlier net of the tree, whose driver stands within reach of
+# the clock pins.
+set macro_clock_lead    0.3
+set macro_clock_buffer  sg13g2_buf_4
+set macro_clock_reach   400.0
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Setup is repaired with room for what detailed routing adds. The hold
+# margins are carried by the hold uncertainty, and the SRAM inputs, whose hold
+# estimated wires have been seen to miss, get the larger one. Hold repair then
+# aims just under zero, so that it spends no buffers on ends that already
+# meet the margins.
+set cts_setup_margin    0.15
+set route_setup_margin  0.05
+set hold_margin         0.03
+set macro_hold_margin   0.1
+set hold_repair_margin  -0.001
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+
+set antenna_diode       sg13g2_antennanp
+set antenna_margin      10
+set route_end_iteration 64
+
+# Fill cells only: the decap cells break rule M1.b.
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules    $platform_dir/rcx_patterns.rules

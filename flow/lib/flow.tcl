@@ -48,6 +48,25 @@ proc flow_read_constraints {} {
     unset_case_analysis [get_ports $::free_mode_ports]
 }
 
+# Port budgets count from the mean arrival at the registers once the tree
+# stands, so the constraints are read again after it.
+#
+# The hold margins are added to the hold uncertainty that the constraints
+# set, for the flow only: a general one on every clock and a larger one on the
+# SRAM clock pins.
+proc flow_read_clocked_constraints {} {
+    set ::clock_tree_built 1
+    flow_read_constraints
+    set_propagated_clock [all_clocks]
+    set_hold_margins $::hold_margin $::macro_hold_margin
+}
+
+proc set_hold_margins {general macro} {
+    if {![info exists ::hold_uncertainty]} { error "the constraints set no hold_uncertainty" }
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $general}] [all_clocks]
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $macro}] [get_pins [macro_clock_pins]]
+}
+
 proc flow_settings {} {
     set_thread_count $::thread_count
     source $::platform_dir/setRC.tcl
@@ -60,10 +79,10 @@ proc flow_routing_settings {} {
     set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
 }
 
-proc flow_open {stage} {
+proc flow_open {stage {clocked 0}} {
     flow_read_libraries
     read_db [file join $::build_dir $stage.odb]
-    flow_read_constraints
+    if {$clocked} { flow_read_clocked_constraints } else { flow_read_constraints }
     flow_settings
     flow_routing_settings
 }
@@ -172,6 +191,9 @@ proc flow_check_design {stage {constraints 1}} {
         if {[llength $listed] > 100} { error "$stage: [llength $listed] unconstrained endpoints" }
         foreach line $listed {
             set name [string trim $line]
+            # An input that drives nothing is listed too, once its delay
+            # counts from a reference pin behind the tree.
+            if {[llength [get_ports -quiet $name]]} continue
             set starts [get_fanin -to [get_pins $name] -startpoints_only]
             set others [lsearch -all -inline -not -exact [lmap start $starts { get_full_name $start }] {}]
             foreach port $::reset_ports { set others [lsearch -all -inline -not -exact $others $port] }
@@ -194,4 +216,314 @@ proc flow_check_design {stage {constraints 1}} {
     }
     foreach net {VDD VSS} { check_power_grid -net $net }
     flow_message "$stage: design checks passed"
+}
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# Midway between the early and the late rising arrival of the clock at a pin.
+proc clock_pin_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc pin_clock {pin} {
+    with_output_to_variable text { report_arrival -scene $::setup_corner $pin }
+    if {![regexp {\((\S+) \^\) r} $text -> clock]} { error "no clock at [get_full_name $pin]" }
+    return $clock
+}
+
+proc iterm_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Clock pins of the SRAMs that a clock reaches; the tied BIST clocks are left
+# out.
+proc macro_clock_pins {} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+            set pin [iterm_pin $iterm]
+            if {[catch { clock_pin_arrival $pin $::setup_corner }]} continue
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+# Register clock pins of a clock, without macros and clock gates.
+proc register_clock_pins {clock} {
+    set found {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} continue
+        lappend found $pin
+    }
+    return $found
+}
+
+proc mean_arrival {clock corner} {
+    set times [lmap pin [register_clock_pins $clock] { clock_pin_arrival $pin $corner }]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc new_buffer {master_name name net_in net_out x y} {
+    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master_name] $name]
+    if {$net_in ne ""} { [$inst findITerm A] connect $net_in }
+    [$inst findITerm X] connect $net_out
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# The chain of buffers that delays a tree at its root, nearest the port
+# first. They are named CLOCK_match_N, N counting up from the tree.
+proc root_chain {clock} {
+    set chain {}
+    foreach inst [[block] getInsts] {
+        if {[regexp "^${clock}_match_(\\d+)$" [$inst getName] -> index]} { lappend chain [list $index $inst] }
+    }
+    return [lmap entry [lsort -integer -decreasing -index 0 $chain] { lindex $entry 1 }]
+}
+
+# Adds a buffer to the chain, between the port and the rest.
+proc lengthen_root_chain {clock} {
+    set port [[block] findBTerm [get_full_name [get_property [get_clocks $clock] sources]]]
+    lassign [$port getFirstPinLocation] - x y
+    set core [[block] getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [dbu 10])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [dbu 10])}]
+    set index 0
+    foreach inst [root_chain $clock] {
+        regexp {_(\d+)$} [$inst getName] -> number
+        set index [expr {max($index, $number + 1)}]
+    }
+    set name "${clock}_match_$index"
+    set root [$port getNet]
+    set net [odb::dbNet_create [block] ${name}_net]
+    $net setSigType CLOCK
+    set chain [lmap inst [root_chain $clock] { $inst getName }]
+    if {[llength $chain]} { unset_dont_touch [get_cells $chain] }
+    foreach iterm [$root getITerms] { $iterm disconnect; $iterm connect $net }
+    new_buffer $::cts_match_buffer $name $root $net $x $y
+    set_dont_touch [get_cells [concat $chain $name]]
+}
+
+# Takes the buffer nearest the port out of the chain.
+proc shorten_root_chain {clock} {
+    set chain [lmap inst [root_chain $clock] { $inst getName }]
+    if {![llength $chain]} { error "$clock has no buffer at its root to take out" }
+    unset_dont_touch [get_cells $chain]
+    set inst [[block] findInst [lindex $chain 0]]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    foreach iterm [$output getITerms] { $iterm disconnect; $iterm connect $input }
+    odb::dbNet_destroy $output
+    if {[llength $chain] > 1} { set_dont_touch [get_cells [lrange $chain 1 end]] }
+}
+
+# Buffers added or taken out of the chain for the nearest match of the
+# insertion delays at the slow corner, counting one buffer's delay as that of
+# the chain's first.
+proc root_chain_correction {clock other} {
+    set chain [root_chain $clock]
+    if {![llength $chain]} { return 0 }
+    set inst [lindex $chain 0]
+    set step [expr {[clock_pin_arrival [iterm_pin [$inst findITerm X]] $::setup_corner] \
+                  - [clock_pin_arrival [iterm_pin [$inst findITerm A]] $::setup_corner]}]
+    set offset [expr {[mean_arrival $clock $::setup_corner] - [mean_arrival $other $::setup_corner]}]
+    return [expr {-round($offset / $step)}]
+}
+
+# Insertion delay and spread of each clock at each corner, the offset
+# between the two trees and the lead of the SRAM clock pins.
+proc report_clock_trees {stage} {
+    set report [file join $::build_dir reports ${stage}_clocks.rpt]
+    set handle [open $report w]
+    set corners [dict keys $::corner_libs]
+    set means {}
+    foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        set pins [register_clock_pins $clock]
+        foreach corner $corners {
+            set times [lmap pin $pins { clock_pin_arrival $pin $corner }]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            dict set means $clock $corner $mean
+            set line [format "clock %-8s %-4s %5d registers, insertion %.3f ns, spread %+.3f to %+.3f ns" \
+                $clock $corner [llength $pins] $mean \
+                [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
+            puts $handle $line
+            flow_message $line
+        }
+    }
+    set clocks [dict keys $means]
+    if {[llength $clocks] == 2} {
+        lassign $clocks first second
+        foreach corner $corners {
+            set line [format "clock %s against %s at %s: %+.3f ns" $second $first $corner \
+                [expr {[dict get $means $second $corner] - [dict get $means $first $corner]}]]
+            puts $handle $line
+            flow_message $line
+        }
+    }
+    foreach pin [macro_clock_pins] {
+        set leads {}
+        foreach corner $corners {
+            lappend leads [format "%.3f ns %s" \
+                [expr {[dict get $means [pin_clock $pin] $corner] - [clock_pin_arrival $pin $corner]}] $corner]
+        }
+        set line "macro clock [get_full_name $pin] leads the registers by [join $leads {, }]"
+        puts $handle $line
+        flow_message $line
+    }
+    close $handle
+    foreach corner $corners {
+        report_clock_skew -scenes $corner -digits 3 >> $report
+    }
+}
+
+# ============================================================================
+# Timing reports
+# ============================================================================
+
+proc report_stage_timing {stage} {
+    set reports [file join $::build_dir reports]
+    report_checks -path_delay max -group_path_count 20 -scenes $::setup_corner \
+        -fields {slew capacitance fanout} -digits 3 > [file join $reports ${stage}_setup.rpt]
+    report_checks -path_delay min -group_path_count 20 -scenes $::hold_corner \
+        -fields {slew capacitance fanout} -digits 3 > [file join $reports ${stage}_hold.rpt]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > [file join $reports ${stage}_electrical.rpt]
+    foreach corner [dict keys $::corner_libs] {
+        flow_message [format "%s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $stage $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    }
+    set handle [open [file join $reports ${stage}_electrical.rpt] r]
+    set violations [regexp -all -line {\(VIOLATED\)} [read $handle]]
+    close $handle
+    flow_message "$stage: $violations slew, capacitance or fanout violations"
+}
+
+# Cell area without fill and macros, and the count and area of the cells
+# whose names match a pattern. Hold repair names its buffers hold*.
+proc cell_area {{pattern *}} {
+    set count 0
+    set area 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} continue
+        if {![string match $pattern [$inst getName]]} continue
+        incr count
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return [list $count $area]
+}
+
+proc report_hold_buffers {stage} {
+    lassign [cell_area] cells area
+    lassign [cell_area hold*] buffers hold_area
+    flow_message [format "%s: %d cells, %.0f um2; %d hold buffers, %.0f um2, %.2f%% of the cell area" \
+        $stage $cells $area $buffers $hold_area [expr {100 * $hold_area / $area}]]
+}
+
+# ============================================================================
+# Routed changes
+# ============================================================================
+
+# Master, place and nets of every instance, to find what a change touched.
+proc layout_snapshot {} {
+    set snapshot {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isFiller]} continue
+        dict set snapshot [$inst getName] [instance_state $inst]
+    }
+    return $snapshot
+}
+
+proc instance_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [lsort $nets]]
+}
+
+# Nets of the instances that were added, removed, resized, moved or wired
+# anew since the snapshot.
+proc touched_nets {snapshot} {
+    set names {}
+    set seen {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isFiller]} continue
+        set name [$inst getName]
+        dict set seen $name 1
+        set state [instance_state $inst]
+        if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq $state} continue
+        lappend names {*}[lindex $state 3]
+        if {[dict exists $snapshot $name]} { lappend names {*}[lindex [dict get $snapshot $name] 3] }
+    }
+    dict for {name state} $snapshot {
+        if {![dict exists $seen $name]} { lappend names {*}[lindex $state 3] }
+    }
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [[block] findNet $name]
+        if {$net ne "NULL"} { lappend nets $net }
+    }
+    return $nets
+}
+
+# Legalizes the changes made since the snapshot, which was taken before
+# global_route -start_incremental, and routes the nets that they touched.
+proc route_changes {snapshot stage} {
+    detailed_placement
+    set nets [touched_nets $snapshot]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    flow_message "$stage: [llength $nets] nets to route again"
+    global_route -end_incremental
+    detailed_route \
+        -output_drc        [file join $::build_dir reports ${stage}_drc.rpt] \
+        -droute_end_iter   $::route_end_iteration \
+        -verbose           1
+}
+
+# Router violations left in the report of the last detailed route.
+proc router_violations {stage} {
+    set path [file join $::build_dir reports ${stage}_drc.rpt]
+    if {![file exists $path]} { error "$stage: the router wrote no report" }
+    set handle [open $path r]
+    set count [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    flow_message "$stage: $count router violations"
+    return $count
+}
+
+# Timing on the extracted wires. The timer takes them through a SPEF file.
+proc read_extraction {stage} {
+    set spef [file join $::build_dir $stage.spef]
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $spef
+    read_spef $spef
+}
+
+proc timing_misses {} {
+    set misses 0
+    foreach corner [dict keys $::corner_libs] {
+        if {[worst_slack -max -scene $corner] < 0.0 || [worst_slack -min -scene $corner] < 0.0} { incr misses }
+    }
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    incr misses [regexp -all -line {\(VIOLATED\)} $text]
+    return $misses
 }
