@@ -18,7 +18,7 @@ runs. A strip of four tiles takes about 0.1 s.
 The model works on whole strips and gives the beats in port order. It does
 not model timing, flow control, output stalls, overrun, resets or the
 registers, which the testbench checks against the specification directly. The
-phasor width is an argument of every function and defaults to PHASOR_W = 12.
+phasor width is an argument of every function and defaults to PHASOR_W = 10, the width that the design uses.
 The CORDIC constants and the twiddle table are computed from the formulas of
 the specification in IEEE double precision.
 
@@ -95,15 +95,15 @@ case overruns.
 ========
 
 The cases below are committed. A tile is 1,024 core cycles, so the five cases
-together take 12 tiles of traffic.
+together take 16 tiles of traffic.
 
 =========  ======  =====  ========  =========  =================================================
 Case       Strips  Tiles  Beats in  Beats out  Exercises
 =========  ======  =====  ========  =========  =================================================
 workload   1       4      576       2,048      sustained workload, point targets with an azimuth
                                                chirp and noise in all four bins
-strips     2       2 + 1  512       1,536      back-to-back strips with two different parameter
-                                               sets, all ten registers different
+strips     3       2 + 1  960       3,072      back-to-back strips on parameter sets 0, 1 and 0,
+                          + 3                  all ten registers different between strips
 fullscale  1       2      320       1,024      exponent clamp at e = 1, 2 and 3 at DC and
                                                k = 192, input corner at e = 5
 tlast      2       1 + 1  349       1,024      early TLAST with zero fill, then late TLAST with

@@ -96,8 +96,9 @@ zero.
 2.4 Phasor CORDIC
 -----------------
 
-The phasor width W (PHASOR_W) is a design parameter, 12 by default, 10 to 14
-allowed. The CORDIC is defined exactly as follows, so that the hardware and the
+The phasor width W (PHASOR_W) is a design parameter, 10 to 14 allowed. It was
+planned at 12 and is set to 10 from the first synthesis, the width whose cell
+count lies nearest the planned 32,000 cells. The CORDIC is defined exactly as follows, so that the hardware and the
 reference model give the same bits. The input is a 16-bit phase p.
 
 .. code-block:: text

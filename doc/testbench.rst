@@ -97,16 +97,28 @@ workload            workload   Input always offered and m_axis_tready always hig
 ready_after_valid   workload   m_axis_tready rises only while m_axis_tvalid is        R1
                                high, with random stalls inside the limit.
 overrun             workload   m_axis_tready held low for 320 cycles after 24 beats   R8
-                               of bin 3. Bin 3 must end with one closing beat after
-                               at least its 24 delivered beats, every other bin
-                               must match, OVERRUN must be set and s_axil_irq must
-                               rise with the flag enabled and fall at its clear.
-strips              strips     Two strips with different parameter sets, the second   R5
-                               started while the first runs. STATUS shows BUSY and
-                               QUEUE_FULL, a third START gets SLVERR, and the
-                               pending set is rewritten under the held strips.
-                               Bins must follow every 256 cycles across the strip
-                               boundary.
+                               of bin 3, and for 750 cycles after 40 beats of bin 8.
+                               Bin 3 must end with one closing beat after at least
+                               its 24 delivered beats. Bins 8, 9 and 10 must each
+                               end with one closing beat, bin 8 after at least its
+                               40 delivered beats, so that four bins in all are
+                               closed while the output is held. Each closing beat
+                               must carry its own bin's exponent, and the case
+                               gives different exponents to bins closed one after
+                               the other. Every other bin must match. After each
+                               stall OVERRUN must be set, and s_axil_irq must rise
+                               with the flag enabled and fall at its clear.
+strips              strips     Three strips on parameter sets 0, 1 and 0 with         R5
+                               T = 2, 1 and 3 and different parameters. The second
+                               is started while the first runs, STATUS shows BUSY
+                               and QUEUE_FULL, a further START gets SLVERR, and the
+                               pending set is rewritten under the held strips. The
+                               third is started once the first has left, with
+                               STATUS showing BUSY alone before and BUSY and
+                               QUEUE_FULL after its start. After the second strip's
+                               last beat STATUS must show BUSY alone. Bins must
+                               follow every 256 cycles across both strip
+                               boundaries.
 slow_input          workload   Input offered in 10 % of the cycles, below the         R2
                                consumed rate of one pulse per 8 cycles. Every bin
                                must arrive and match.
@@ -118,13 +130,22 @@ core_reset          workload   core_rst_n alone for 24 cycles in mid-traffic.   
                                read offered in the first cfg_clk cycle after it
                                must complete, the registers must keep their values
                                and STATUS must read 0. The strip is then started
-                               again and must match from its first beat.
+                               again. Two more core resets follow, each with
+                               m_axis_tready held low: one while an odd bin near
+                               the strip end still has samples to read and the
+                               next bin is complete, and one while the
+                               next-to-last bin is held and the last bin is
+                               complete. STATUS must read BUSY without OVERRUN
+                               before each and 0 after it. After every reset the
+                               strip is started again and must match from its
+                               first beat.
 cfg_reset           strips     cfg_rst_n alone for 12 cfg_clk cycles with two strips  R6, R7
                                held. The core must finish both with matching
                                output, s_axil_irq must stay low, a write issued in
                                the reset must wait for its end, a read in the
                                first cycle after it must complete, and the
-                               registers must read their reset values.
+                               registers must read their reset values. The third
+                               strip is started after the reset and must match.
 events              tlast      The early TLAST beat, the late TLAST event and the     R4
                                last beat of each strip are timed to land on a
                                cfg_clk edge for one strip and between edges for
@@ -139,7 +160,13 @@ registers           small      Reset values, byte strobes on every register,    
                                bits 1 and 0 ignored, address before data and data
                                before address, and a write and read of one
                                register on one edge, which returns the old value.
-                               The case then runs.
+                               For every writable register, a write to the next
+                               register with its address three cycles behind its
+                               data, then a write to the register with its data
+                               three cycles behind and byte 0 alone strobed; every
+                               register must then read as written. The case is
+                               then programmed with every address behind its data,
+                               read back and run.
 tlast               tlast      Early TLAST with zero fill and late TLAST with         none
                                dropped beats. TLAST_ERROR must be set and every
                                input beat taken.
@@ -154,10 +181,11 @@ A check that fails prints ``BENCH FAIL`` with the run name and the cause and
 calls ``$error``. A run prints ``BENCH PASS`` as its last line only when no
 check failed. A case file that is missing, short or out of range fails the run,
 and so does a case that cannot exercise what its run needs (fewer than three
-tiles in the workload, one parameter set in the strips case, fewer than two
-TLAST events in the tlast case). The random streams come from the testbench's
-own generators, seeded by ``+seed=N`` (default fixed), so a run repeats exactly
-from any simulator seed.
+tiles in the workload, one exponent for two bins that the overrun run closes
+one after the other, fewer than three strips in the strips case or one
+parameter set for two of them, fewer than two TLAST events in the tlast case).
+The random streams come from the testbench's own generators, seeded by
+``+seed=N`` (default fixed), so a run repeats exactly from any simulator seed.
 
 Runs that do not pass yet are listed in tb/pending with their reason.
 
@@ -170,27 +198,29 @@ Verilator 5.046, with the wall time of each run on one thread.
 ==================  =======  ========  =================================================
 Run                 Result   Time (s)  Observed
 ==================  =======  ========  =================================================
-workload            pass     0.08      cycles_per_bin = 256
-ready_after_valid   pass     0.09      571 stall cycles over 16 bins
-overrun             pass     0.09      bin 3 closed after 50 beats, no other bin closed
-strips              pass     0.08      256 cycles between bins across the strip boundary
-slow_input          pass     0.11      input at 0.095 beats per cycle
-fullscale           pass     0.07
-core_reset          pass     0.07      reset at output beat 40 and input beat 516, write
-                                       accepted 6 core_clk edges after the release
-cfg_reset           pass     0.07      reset at output beat 40 and input beat 388, write
+workload            pass     0.07      cycles_per_bin = 256
+ready_after_valid   pass     0.07      535 stall cycles over 16 bins
+overrun             pass     0.06      bin 3 closed after 50 beats; bins 8, 9 and 10
+                                       closed after 66, 0 and 0 beats
+strips              pass     0.09      256 cycles between bins across both strip
+                                       boundaries
+slow_input          pass     0.08      input at 0.096 beats per cycle
+fullscale           pass     0.05
+core_reset          pass     0.18      resets at output beats 40, 1,765 and 1,825,
+                                       write accepted 6 core_clk edges after the
+                                       first release
+cfg_reset           pass     0.07      reset at output beat 40 and input beat 384, write
                                        accepted 8 core_clk edges after the release
-events              pass     0.09      both flags raised on both core_clk phases
-registers           pass     0.05
-tlast               pass     0.05
+events              pass     0.06      both flags raised on both core_clk phases
+registers           pass     0.07
+tlast               pass     0.04
 ==================  =======  ========  =================================================
 
 All eleven runs together take under one second. Every run also passes from
-twelve random start states and from all ones, and in a four-state simulator,
-where no control output was unknown after reset. In the four-state simulator
-two assertions of the RTL (a_no_collision of az_reorder and a_claimed_range of
-az_stream_out) still fail once, at the first core_clk edge, while the output
-of the core reset synchronizer is unknown.
+twelve random start states and from all ones, with the RTL's assertions left
+out because they judge that state before the reset has acted. Every run passes
+in a four-state simulator, where no control output is unknown after reset and
+no assertion of the RTL fails.
 
 6. Use
 ======

@@ -247,7 +247,7 @@ def case_strips():
     strips = []
     beats = []
     checks = []
-    for tiles, rate_shift, spread in ((2, 23, 10), (1, 22, 20)):
+    for tiles, rate_shift, spread in ((2, 23, 10), (1, 22, 20), (3, 23, 15)):
         freq, rate = chirp_deramp(rate_shift)
         parameters = model.StripParameters(
             tiles=tiles,
@@ -311,7 +311,7 @@ def case_small():
 
 CASES = (
     ("workload",  case_workload,  "sustained workload, point targets with azimuth chirp"),
-    ("strips",    case_strips,    "two strips back to back, T = 2 then T = 1"),
+    ("strips",    case_strips,    "three strips back to back, T = 2, 1 and 3"),
     ("fullscale", case_fullscale, "exponent clamp at e = 1, 2, 3, input corner at e = 5"),
     ("tlast",     case_tlast,     "early TLAST with zero fill, then late TLAST"),
     ("small",     case_small,     "one tile of random data"),

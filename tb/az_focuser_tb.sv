@@ -373,6 +373,8 @@ module az_focuser_tb;
   int          closed_bins        = 0;
   int          closed_bin         = -1;
   int          closed_prefix      = -1;
+  int          closed_list [MAX_BINS];
+  int          closed_kept [MAX_BINS];
   longint      bin_first_edge [MAX_BINS];
 
   // Random stalls are bounded per received bin, so no output window sees
@@ -449,7 +451,11 @@ module az_focuser_tb;
 
     // closing beat after an overrun
     if (beat[35] === 1'b1) begin
-      closed_bins = closed_bins + 1;
+      if (closed_bins < MAX_BINS) begin
+        closed_list[closed_bins] = bin;
+        closed_kept[closed_bins] = sample;
+      end
+      closed_bins   = closed_bins + 1;
       closed_bin    = bin;
       closed_prefix = sample;
       note($sformatf("bin %0d closed after %0d beats", bin, sample));
@@ -700,10 +706,11 @@ module az_focuser_tb;
 
   task automatic write_register(input logic [7:0] address, input logic [31:0] data,
                                 input logic [3:0] strobe = 4'hF,
-                                input logic [1:0] expected = OKAY);
+                                input logic [1:0] expected = OKAY,
+                                input int address_delay = 0, input int data_delay = 0);
     logic [1:0]  response;
     logic [31:0] mask;
-    axil_write(address, data, strobe, response);
+    axil_write(address, data, strobe, response, address_delay, data_delay);
     if (response !== expected)
       fail($sformatf("write of %08h to 0x%02h answered %s, expected %s",
                      data, address, response_name(response), response_name(expected)));
@@ -750,9 +757,9 @@ module az_focuser_tb;
   // Strip control
   // ==========================================================================
 
-  task automatic program_strip(input int strip);
+  task automatic program_strip(input int strip, input int address_delay = 0);
     for (int k = 0; k < 10; k++)
-      write_register(PARAMETER_ADDRESS[k], strip_parameter[strip][k]);
+      write_register(PARAMETER_ADDRESS[k], strip_parameter[strip][k], 4'hF, OKAY, address_delay);
   endtask
 
   task automatic start_strip(input logic [1:0] expected = OKAY);
@@ -906,36 +913,9 @@ module az_focuser_tb;
       fail("no output stall was applied");
   endtask
 
-  // stall far past the limit in one bin's output window
-  task automatic test_overrun();
-    int          target_bin;
-    int          beats_before;
+  // OVERRUN set and raising the interrupt, then cleared
+  task automatic expect_overrun();
     logic [31:0] status;
-
-    load_case("workload");
-    target_bin   = 3;
-    beats_before = 24;
-    if (output_total / 128 < target_bin + 4)
-      fail("workload too short for the overrun run");
-    write_register(IRQ_ENABLE, OVERRUN);
-    closings_allowed = 1;
-    input_enable = 1'b1;
-    fork
-      start_strips(0, strip_count - 1);
-    join_none
-
-    wait_output(target_bin * 128 + beats_before, output_limit());
-    output_hold = 1'b1;
-    if (s_axil_irq !== 1'b0)
-      fail("s_axil_irq high before the overrun");
-    repeat (320) @(posedge core_clk);
-    output_hold = 1'b0;
-
-    wait_output(output_total, output_limit());
-    if (closed_bins != 1 || closed_bin != target_bin)
-      fail($sformatf("%0d bins closed, last %0d; expected bin %0d alone", closed_bins, closed_bin, target_bin));
-    if (closed_prefix < beats_before)
-      fail($sformatf("closed bin kept %0d beats, %0d had been taken", closed_prefix, beats_before));
     read_status(status);
     if ((status & OVERRUN) == 0)
       fail($sformatf("STATUS %08h without OVERRUN", status));
@@ -946,24 +926,101 @@ module az_focuser_tb;
     repeat (4) @(posedge cfg_clk);
     if (s_axil_irq !== 1'b0)
       fail("s_axil_irq high after OVERRUN was cleared");
+  endtask
+
+  function automatic logic [2:0] bin_exponent(input int bin);
+    return output_beats[bin * 128][34:32];
+  endfunction
+
+  // one short and one long stall far past the limit
+  task automatic test_overrun();
+    int short_bin;
+    int short_beats;
+    int long_bin;
+    int long_beats;
+    int long_hold;
+    int long_closed;
+
+    load_case("workload");
+    short_bin   = 3;
+    short_beats = 24;
+    long_bin    = 8;
+    long_beats  = 40;
+    long_hold   = 750;
+    if (output_total / 128 < long_bin + 6)
+      fail("workload too short for the overrun run");
+
+    // A closing beat that carries another bin's exponent shows only when
+    // neighbouring closed bins differ.
+    if (bin_exponent(long_bin) == bin_exponent(short_bin) ||
+        bin_exponent(long_bin + 1) == bin_exponent(long_bin) ||
+        bin_exponent(long_bin + 2) == bin_exponent(long_bin + 1))
+      fail($sformatf("workload exponents %0d, %0d, %0d, %0d of bins %0d and %0d to %0d do not alternate",
+                     bin_exponent(short_bin), bin_exponent(long_bin), bin_exponent(long_bin + 1),
+                     bin_exponent(long_bin + 2), short_bin, long_bin, long_bin + 2));
+
+    write_register(IRQ_ENABLE, OVERRUN);
+    closings_allowed = 5;
+    input_enable = 1'b1;
+    fork
+      start_strips(0, strip_count - 1);
+    join_none
+
+    // short stall: one bin closed
+    wait_output(short_bin * 128 + short_beats, output_limit());
+    output_hold = 1'b1;
+    if (s_axil_irq !== 1'b0)
+      fail("s_axil_irq high before the overrun");
+    repeat (320) @(posedge core_clk);
+    output_hold = 1'b0;
+
+    wait_output((short_bin + 2) * 128, output_limit());
+    if (closed_bins != 1 || closed_bin != short_bin)
+      fail($sformatf("%0d bins closed, last %0d; expected bin %0d alone", closed_bins, closed_bin, short_bin));
+    if (closed_prefix < short_beats)
+      fail($sformatf("closed bin kept %0d beats, %0d had been taken", closed_prefix, short_beats));
+    expect_overrun();
+
+    // long stall: three bins in a row, closed while the output is held
+    wait_output(long_bin * 128 + long_beats, output_limit());
+    output_hold = 1'b1;
+    if (s_axil_irq !== 1'b0)
+      fail("s_axil_irq high before the second overrun");
+    repeat (long_hold) @(posedge core_clk);
+    output_hold = 1'b0;
+
+    wait_output(output_total, output_limit());
+    long_closed = closed_bins - 1;
+    note($sformatf("long stall of %0d cycles closed %0d bins", long_hold, long_closed));
+    if (long_closed != 3)
+      fail($sformatf("long stall closed %0d bins, expected 3", long_closed));
+    for (int i = 0; i < long_closed && i < 3; i++)
+      if (closed_list[1 + i] != long_bin + i)
+        fail($sformatf("closing beat %0d of the long stall in bin %0d, expected bin %0d",
+                       i, closed_list[1 + i], long_bin + i));
+    if (long_closed > 0 && closed_kept[1] < long_beats)
+      fail($sformatf("bin %0d kept %0d beats, %0d had been taken", long_bin, closed_kept[1], long_beats));
+    expect_overrun();
     finish_case(case_flags());
   endtask
 
-  // back-to-back strips, queued start and refused third start
+  // three strips back to back on sets 0, 1 and 0, queued starts and a refused one
   task automatic test_strips();
     logic [31:0] status;
     longint      interval;
     bit          same;
 
     load_case("strips");
-    if (strip_count < 2) begin
-      fail("case strips has fewer than two strips");
+    if (strip_count < 3) begin
+      fail("case strips has fewer than three strips");
     end else begin
-      same = 1'b1;
-      for (int k = 1; k < 10; k++)
-        same = same && strip_parameter[0][k] == strip_parameter[1][k];
-      if (same)
-        fail("case strips uses one parameter set twice");
+      for (int s = 0; s < 3; s++) begin
+        same = 1'b1;
+        for (int k = 1; k < 10; k++)
+          same = same && strip_parameter[s][k] == strip_parameter[(s + 1) % 3][k];
+        if (same)
+          fail($sformatf("case strips uses one parameter set for strips %0d and %0d", s, (s + 1) % 3));
+      end
     end
     input_enable = 1'b1;
 
@@ -981,19 +1038,35 @@ module az_focuser_tb;
     for (int k = 1; k < 10; k++)
       write_register(PARAMETER_ADDRESS[k], strip_parameter[1][k] ^ 32'h5A5A_A5A5);
     write_register(TILES, 32'h0000_0002);
-    if (strip_count > 2)
+
+    // third strip, queued once the first has left
+    program_strip(2);
+    wait_queue_free();
+    read_status(status);
+    if (output_index < strip_output_end[1] && (status & (BUSY | QUEUE_FULL)) != BUSY)
+      fail($sformatf("STATUS %08h with the second strip alone held", status));
+    start_strip();
+    read_status(status);
+    if (output_index < strip_output_end[1] && (status & (BUSY | QUEUE_FULL)) != (BUSY | QUEUE_FULL))
+      fail($sformatf("STATUS %08h with the second and third strips held", status));
+
+    // end of the second strip frees its set only
+    wait_output(strip_output_end[1] + 64, output_limit());
+    read_status(status);
+    if (output_index < strip_output_end[2] && (status & (BUSY | QUEUE_FULL)) != BUSY)
+      fail($sformatf("STATUS %08h with the third strip alone held", status));
+    if (strip_count > 3)
       fork
-        start_strips(2, strip_count - 1);
+        start_strips(3, strip_count - 1);
       join_none
 
     wait_output(output_total, output_limit());
     interval = bin_interval();
     note($sformatf("largest bin interval across the strips: %0d cycles", interval));
     if (interval != 256)
-      fail($sformatf("bins every %0d cycles across the strip boundary, expected 256", interval));
+      fail($sformatf("bins every %0d cycles across the strip boundaries, expected 256", interval));
     finish_case(case_flags());
-    if (strip_count == 2)
-      expect_pending_set();
+    expect_pending_set();
   endtask
 
   // input below the consumed rate
@@ -1077,18 +1150,69 @@ module az_focuser_tb;
     if (s_axil_irq !== 1'b0)
       fail("s_axil_irq high after core reset cleared the flags");
     repeat (200) @(posedge core_clk);
+    write_register(IRQ_ENABLE, 32'h0);
+    restart_after_core_reset();
 
-    // strip started again
+    // An odd bin near the end is held late in its window, so the reader
+    // still has samples of it to issue when the next bin completes in the
+    // other half.
+    hold_and_reset(output_total / 128 - 3, 100, 296);
+    restart_after_core_reset();
+
+    // The next-to-last bin is held until the last one is complete. With no
+    // bin after it, nothing overruns the held one.
+    hold_and_reset(output_total / 128 - 2, 32, 320);
+    restart_after_core_reset();
+    finish_case(case_flags());
+  endtask
+
+  // Output held from a beat of a bin, then core reset the given number of
+  // cycles after the bin began, before the bin two slots on can overrun it.
+  task automatic hold_and_reset(input int bin, input int beats, input int cycles);
+    logic [31:0] status;
+
+    wait_output(bin * 128 + beats, output_limit());
+    output_hold = 1'b1;
+    while (next_edge < bin_first_edge[bin] + cycles - 16)
+      @(posedge core_clk);
+    read_status(status);
+    if ((status & (BUSY | OVERRUN)) != BUSY)
+      fail($sformatf("STATUS %08h before the core reset in bin %0d, expected BUSY without OVERRUN", status, bin));
+    while (next_edge < bin_first_edge[bin] + cycles)
+      @(posedge core_clk);
+    note($sformatf("core reset at output beat %0d, %0d cycles after bin %0d began",
+                   output_index, next_edge - bin_first_edge[bin], bin));
+
+    @(negedge core_clk);
+    core_rst_n      = 1'b0;
+    input_enable    = 1'b0;
+    stream_rules_on = 1'b0;
+    repeat (3) @(posedge core_clk);
+    stream_blocked = 1'b1;
+    repeat (2) @(posedge cfg_clk);
+    axil_blocked = 1'b1;
+    repeat (24) @(posedge core_clk);
+    wait_cfg_edge_fall();
+    core_rst_n   = 1'b1;
+    axil_blocked = 1'b0;
+    output_hold  = 1'b0;
+
+    read_status(status);
+    if (status != 0)
+      fail($sformatf("STATUS %08h after the core reset in bin %0d, expected 0", status, bin));
+    repeat (200) @(posedge core_clk);
+  endtask
+
+  // stream state cleared and the case started from its first beat
+  task automatic restart_after_core_reset();
     @(posedge core_clk);
     reset_stream_state();
     stream_blocked  = 1'b0;
     stream_rules_on = 1'b1;
     input_enable    = 1'b1;
-    write_register(IRQ_ENABLE, 32'h0);
     fork
       start_strips(0, strip_count - 1);
     join_none
-    finish_case(case_flags());
   endtask
 
   // cfg reset alone in mid-traffic
@@ -1301,6 +1425,7 @@ module az_focuser_tb;
     logic [1:0]  write_response;
     logic [1:0]  read_response;
     logic [7:0]  address;
+    logic [7:0]  other;
     logic [7:0]  unmapped [7];
     logic [7:0]  writable [11];
     longint      write_edge;
@@ -1406,7 +1531,24 @@ module az_focuser_tb;
     shadow[TILES[5:2]] = 32'h9;
     expect_register(TILES, 32'h9);
 
-    run_plain("small");
+    // While one channel waits, the other still shows the previous write's
+    // address or data, and only the addressed register may change.
+    foreach (writable[r]) begin
+      address = writable[r];
+      other   = writable[(r + 1) % $size(writable)];
+      write_register(address, 32'h6C93_A55A ^ {4{address}});
+      write_register(other, ~shadow[address[5:2]], 4'hF, OKAY, 3, 0);
+      write_register(address, ~shadow[other[5:2]], 4'b0001, OKAY, 0, 3);
+      expect_pending_set();
+    end
+
+    // case programmed with every address behind its data
+    load_case("small");
+    input_enable = 1'b1;
+    program_strip(0, 3);
+    expect_pending_set();
+    start_strip();
+    finish_case(case_flags());
   endtask
 
   task automatic test_tlast();
