@@ -118,3 +118,14 @@ equiv-place: $(FLOW_DIR)/place.odb
 	cd $(EQUIV_PLACE_DIR) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 
 .PHONY: equiv-place
+
+# ============================================================================
+# Hand-off and own checks
+# ============================================================================
+
+# Four-state simulation of a testbench, named first, then its files and
+# options. It compiles and runs in one call, and exits non-zero on $error.
+SIM_RUN        = $(SIM) sim --threads $(CHECK_THREADS) --top
+
+# Gate-level runs leave the cells' specify blocks out.
+SIM_GATE_LEVEL = -nospecify
