@@ -12,11 +12,16 @@ BUILD       := build
 THREADS     := 8
 PYTHON      := python3
 OPENROAD    := openroad
+KLAYOUT     := klayout
+TCLSH       := tclsh
+
+KLAYOUT_VERSION := $(shell $(KLAYOUT) -v 2>/dev/null)
 DESIGN_JSON := design.json
 
-PLATFORM_DIR    := $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM_DIR        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SIGNOFF_SDC_DIR := /opt/signoff
+PLATFORM_DIR     := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR         := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SIGNOFF_SDC_DIR  := /opt/signoff
+SIGNOFF_SPEF_DIR := $(BUILD)/signoff/$(DESIGN)/parasitics
 
 TECH_LEF      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -94,23 +99,30 @@ $(SYNTH_DIR)/synth.sig: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(D
 FLOW_SCRIPTS := flow/$(DESIGN)
 FLOW_COMMON  := flow/lib/flow.tcl $(FLOW_SCRIPTS)/setup.tcl $(SDC_FUNC) $(DONT_USE) $(wildcard $(FLOW_HOOKS)/*.tcl)
 FLOW_ENV      = env FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) DONT_USE_FILE=$(DONT_USE) \
-                    FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS)
+                    FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF_DIR)
 
 # Runs one stage from its script, then checks the cells of what it wrote.
+# The second argument names the database that the stage writes, where it is
+# not the stage's own name.
 define run_stage
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	$(FLOW_ENV) $(PNR_RUN) $(FLOW_SCRIPTS)/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 	@grep -h "^flow:" $(FLOW_DIR)/logs/$(1).log || true
 	@if grep -E '$(PNR_FAIL_MESSAGES)' $(FLOW_DIR)/logs/$(1).log; then \
-	    echo "$(1): a constraint matches nothing"; rm -f $(FLOW_DIR)/$(1).odb; exit 1; fi
-	$(CHECK_CELLS) $(FLOW_DIR)/$(1).def $(FLOW_DIR)/$(1).v > $(FLOW_DIR)/reports/$(1)_cells.rpt; \
-	    status=$$?; cat $(FLOW_DIR)/reports/$(1)_cells.rpt; exit $$status
+	    echo "$(1): a constraint matches nothing"; rm -f $(FLOW_DIR)/$(or $(2),$(1)).odb; exit 1; fi
+	$(CHECK_CELLS) $(FLOW_DIR)/$(or $(2),$(1)).def $(FLOW_DIR)/$(or $(2),$(1)).v \
+	    > $(FLOW_DIR)/reports/$(or $(2),$(1))_cells.rpt; \
+	    status=$$?; cat $(FLOW_DIR)/reports/$(or $(2),$(1))_cells.rpt; exit $$status
 endef
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn:       $(FLOW_DIR)/pdn.odb
 place:     $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.png
+cts:       $(FLOW_DIR)/clock.odb $(FLOW_DIR)/clock.png
+route:     $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.png
+gds:       $(FLOW_DIR)/final.gds
+eco:       $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.png $(FLOW_DIR)/eco.gds
 
 $(FLOW_DIR)/floorplan.sig: $(FLOW_COMMON) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan.tcl $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(TOOL_VERSIONS))
@@ -127,13 +139,41 @@ $(FLOW_DIR)/place.sig: $(FLOW_COMMON) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/
 $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v &: $(FLOW_DIR)/place.sig
 	$(call run_stage,place)
 
+$(FLOW_DIR)/clock.sig: $(FLOW_COMMON) $(FLOW_SCRIPTS)/clock.tcl $(FLOW_DIR)/place.odb FORCE
+	$(call content_stamp,$(TOOL_VERSIONS))
+$(FLOW_DIR)/clock.odb $(FLOW_DIR)/clock.def $(FLOW_DIR)/clock.v &: $(FLOW_DIR)/clock.sig
+	$(call run_stage,clock)
+
+$(FLOW_DIR)/route.sig: $(FLOW_COMMON) $(FLOW_SCRIPTS)/route.tcl $(FLOW_DIR)/clock.odb FORCE
+	$(call content_stamp,$(TOOL_VERSIONS))
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/route.sig
+	$(call run_stage,route,final)
+
+$(FLOW_DIR)/eco.sig: $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_DIR)/final.odb \
+                     $(wildcard $(SIGNOFF_SPEF_DIR)/*.spef $(dir $(SIGNOFF_SPEF_DIR))report.json) FORCE
+	$(call content_stamp,$(TOOL_VERSIONS))
+$(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def $(FLOW_DIR)/eco.v &: $(FLOW_DIR)/eco.sig
+	$(call run_stage,eco)
+
+# The GDS merge is KLayout's. It streams a stage's DEF with the cell and
+# SRAM layouts, and fails where the signal vias did not come through.
+$(FLOW_DIR)/%.gds.sig: $(FLOW_DIR)/%.def $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/setup.tcl flow/lib/stream.py FORCE
+	$(call content_stamp,$(KLAYOUT_VERSION))
+$(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.gds.sig
+	@mkdir -p $(FLOW_DIR)/logs
+	env FLOW_BUILD=$(FLOW_DIR) GDS_STAGE=$* KLAYOUT=$(KLAYOUT) \
+	    $(TCLSH) $(FLOW_SCRIPTS)/finish.tcl > $(FLOW_DIR)/logs/$*_gds.log 2>&1 \
+	    || { rm -f $@; tail -20 $(FLOW_DIR)/logs/$*_gds.log; exit 1; }
+	@grep -h "^flow:" $(FLOW_DIR)/logs/$*_gds.log || true
+
 # The layout tool draws no pictures, so OpenROAD renders the DEF.
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/lib/image.tcl
 	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ \
 	    $(OPENROAD) -no_init -exit flow/lib/image.tcl > $(FLOW_DIR)/logs/$*_image.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/$*_image.log; exit 1; }
 
-.PHONY: cells synth floorplan pdn place
+.PRECIOUS: $(FLOW_DIR)/%.gds.sig
+.PHONY: cells synth floorplan pdn place cts route gds eco
 
 # ============================================================================
 # Checks
@@ -173,7 +213,310 @@ check-floorplan-bad:
 # ============================================================================
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.sig \
-	       $(FLOW_DIR)/*.png $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.sig $(FLOW_DIR)/*.spef \
+	       $(FLOW_DIR)/*.png $(FLOW_DIR)/*.gds $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 
 .PHONY: clean-flow
+
+# ============================================================================
+# Hand-off and own checks
+# ============================================================================
+
+SIGNOFF       := signoff
+CHECK_THREADS := 4
+
+HANDOFF_DIR   := $(BUILD)/handoff
+HANDOFF_WORK  := $(HANDOFF_DIR)/work
+CHECKS_DIR    := $(BUILD)/checks
+
+# The views and checks take the flow's final layout. FINAL_DIR may name a
+# saved copy of the flow's folder instead, which is then not rebuilt.
+FINAL_DIR     := $(FLOW_DIR)
+HANDOFF_STAGE := final
+
+FINAL_ODB := $(FINAL_DIR)/$(HANDOFF_STAGE).odb
+FINAL_DEF := $(FINAL_DIR)/$(HANDOFF_STAGE).def
+FINAL_V   := $(FINAL_DIR)/$(HANDOFF_STAGE).v
+FINAL_GDS := $(FINAL_DIR)/$(HANDOFF_STAGE).gds
+PLACE_ODB := $(FINAL_DIR)/place.odb
+
+LAYOUT_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
+CELL_LEFS   := --lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
+
+# Passes only when a check fails: target, command, text that the log must hold.
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)
+	@( $(2) ) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; cat $(CHECKS_DIR)/$(1).log; \
+	    if [ $$status -eq 0 ] || ! grep -q -- '$(3)' $(CHECKS_DIR)/$(1).log; then \
+	        echo "$(1): the check missed the bad input"; exit 1; fi; \
+	    echo "$(1): the check failed as it should"
+endef
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+
+# The extraction rules hold one nominal model. The slow and fast SPEF scale
+# its capacitance by the spread of the kit's other rule sets, which is also
+# how sign-off times those corners.
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ  := 1.00
+SPEF_SCALE_fast := 0.88
+
+NODRIVE_SDC := $(HANDOFF_WORK)/$(DESIGN).func.nodrive.sdc
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds lef v \
+                     $(addsuffix .lib,$(HANDOFF_CORNERS)) $(addsuffix .spef,$(HANDOFF_CORNERS)) \
+                     $(addsuffix .sdc,$(HANDOFF_MODES)))
+
+HANDOFF_ENV = env HANDOFF_DB=$(FINAL_ODB) HANDOFF_THREADS=$(CHECK_THREADS)
+
+# Runs one session of the layout tool for a view: view, output, settings.
+define handoff_view
+	@mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) HANDOFF_VIEW=$(1) HANDOFF_OUT=$(2) $(3) $(PNR_RUN) scripts/handoff.tcl \
+	    > $(HANDOFF_WORK)/$(notdir $(2)).log 2>&1 \
+	    || { rm -f $(2); tail -20 $(HANDOFF_WORK)/$(notdir $(2)).log; exit 1; }
+	@test -s $(2) || { echo "handoff: $(2) was not written"; exit 1; }
+endef
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/SHA256SUMS
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(FINAL_V)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_WORK)/$(DESIGN).abstract.lef: $(FINAL_ODB) scripts/handoff.tcl
+	$(call handoff_view,abstract,$@)
+
+# The chip places its process monitor in the keep-out, so the abstract leaves
+# Metal1 to Metal3 open there.
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_WORK)/$(DESIGN).abstract.lef scripts/abstract_keepout.py
+	$(PYTHON) scripts/abstract_keepout.py $< $@
+
+$(HANDOFF_WORK)/$(DESIGN).nominal.spef: $(FINAL_ODB) scripts/handoff.tcl
+	$(call handoff_view,spef,$@)
+
+$(HANDOFF_DIR)/$(DESIGN).%.spef: $(HANDOFF_WORK)/$(DESIGN).nominal.spef scripts/spef_corner.py
+	$(PYTHON) scripts/spef_corner.py $< $@ --scale $(SPEF_SCALE_$*)
+
+# A driving cell on the clock ports would be counted into every arc of the
+# timing views, so they are written from the functional SDC without it.
+$(NODRIVE_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	@grep -q '^[[:space:]]*set_driving_cell' $< || { echo "handoff: no set_driving_cell in $<"; exit 1; }
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	@if grep -q 'set_driving_cell' $@; then echo "handoff: $@ still sets a driving cell"; rm -f $@; exit 1; fi
+
+$(HANDOFF_DIR)/$(DESIGN).%.lib: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).%.spef $(NODRIVE_SDC) scripts/handoff.tcl
+	$(call handoff_view,liberty,$@,HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN).$*.spef \
+	    HANDOFF_SDC=$(NODRIVE_SDC))
+
+$(HANDOFF_DIR)/$(DESIGN).%.sdc: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).slow.spef constraints/$(DESIGN).%.sdc \
+                                scripts/handoff.tcl
+	$(call handoff_view,sdc,$@,HANDOFF_CORNER=slow HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN).slow.spef \
+	    HANDOFF_SDC=constraints/$(DESIGN).$*.sdc)
+
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS
+
+.PHONY: handoff
+
+# ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+
+HOLD_PREFIX := hold
+CHECK_HOLD   = $(PYTHON) scripts/check_hold_buffers.py $(CELL_LEFS) --prefix $(HOLD_PREFIX)
+
+check-hold-buffers: $(FINAL_V)
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_HOLD) $(FINAL_V) > $(CHECKS_DIR)/hold_buffers.rpt; status=$$?; \
+	    cat $(CHECKS_DIR)/hold_buffers.rpt; exit $$status
+
+check-hold-buffers-bad:
+	$(call expect_failure,$@,$(CHECK_HOLD) tests/cases/hold_heavy.v,hold: FAIL$$)
+
+.PHONY: check-hold-buffers check-hold-buffers-bad
+
+# ----------------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------------
+
+CHECK_KEEPOUT = $(PYTHON) scripts/check_keepout.py $(LAYOUT_LEFS)
+
+check-keepout: $(FINAL_DEF) $(FINAL_GDS)
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_KEEPOUT) $(FINAL_DEF) --gds $(FINAL_GDS) --gds-map $(PLATFORM_DIR)/sg13g2.map \
+	    > $(CHECKS_DIR)/keepout.rpt; status=$$?; cat $(CHECKS_DIR)/keepout.rpt; exit $$status
+
+check-keepout-bad:
+	$(call expect_failure,$@,$(CHECK_KEEPOUT) tests/cases/keepout_intrusion.def,^cells  *1$$)
+
+.PHONY: check-keepout check-keepout-bad
+
+# ----------------------------------------------------------------------------
+# Clock skew
+# ----------------------------------------------------------------------------
+
+SKEW_CORNERS := slow fast
+SKEW_ENV      = env SKEW_SDC=$(SDC_FUNC) SKEW_THREADS=$(CHECK_THREADS)
+
+# Runs the skew check at one corner: corner, database, SPEF (none for
+# placement estimates), log.
+define clock_skew
+$(SKEW_ENV) SKEW_CORNER=$(1) SKEW_DB=$(2) SKEW_SPEF=$(3) $(PNR_RUN) scripts/check_clock_skew.tcl > $(4) 2>&1; \
+    result=$$?; grep -E '^(skew:|clock |core_clk |cfg_clk )' $(4); \
+    if [ $$result -ne 0 ] || ! grep -q '^skew: PASS' $(4); then status=1; fi;
+endef
+
+check-clock-skew: $(FINAL_ODB) $(foreach corner,$(SKEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN).$(corner).spef)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; $(foreach corner,$(SKEW_CORNERS),$(call clock_skew,$(corner),$(FINAL_ODB),$(HANDOFF_DIR)/$(DESIGN).$(corner).spef,$(CHECKS_DIR)/clock_skew_$(corner).log)) \
+	    exit $$status
+
+# The placed layout has no clock tree yet.
+check-clock-skew-bad: $(PLACE_ODB)
+	$(call expect_failure,$@,status=0; $(call clock_skew,slow,$(PLACE_ODB),,$(CHECKS_DIR)/clock_skew_place.log) exit $$status,skew: FAIL$$)
+
+.PHONY: check-clock-skew check-clock-skew-bad
+
+# ----------------------------------------------------------------------------
+# IR-drop feed points
+# ----------------------------------------------------------------------------
+
+POWER_SOURCES := signoff/$(DESIGN).power.toml
+
+power-sources: $(POWER_SOURCES)
+
+$(POWER_SOURCES): $(FINAL_DEF) scripts/power_sources.py scripts/def_layout.py
+	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) $(LAYOUT_LEFS) --output $@
+
+power-sources-bad:
+	$(call expect_failure,$@,$(PYTHON) scripts/power_sources.py tests/cases/short_straps.def $(LAYOUT_LEFS) \
+	    --output $(CHECKS_DIR)/short_straps.power.toml,get no feed point)
+
+.PHONY: power-sources power-sources-bad
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+SCAN_DIR     := $(CHECKS_DIR)/scan
+SCAN_CHAINS  := $(SCAN_DIR)/chains.f
+SCAN_CUT     := 3
+CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS  := $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+TRACE_SCAN    = $(PYTHON) scripts/scan_shift.py $(CELL_LEFS)
+
+$(SCAN_CHAINS): $(FINAL_V) scripts/scan_shift.py scripts/netlist.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(TRACE_SCAN) $(FINAL_V) --plusargs $@ > $(SCAN_DIR)/trace.rpt; status=$$?; cat $(SCAN_DIR)/trace.rpt; exit $$status
+
+# Shifts the pattern through a netlist: netlist, log.
+define scan_shift
+printf '%s\n' $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v $(SRAM_MODELS) $(1) tests/scan/az_scan_tb.sv \
+    > $(2:.log=.f); \
+$(SIM_RUN) az_scan_tb $(SIM_GATE_LEVEL) +define+FUNCTIONAL -f $(2:.log=.f) -f $(SCAN_CHAINS) > $(2) 2>&1; \
+    result=$$?; grep -E '^(scan:|SCAN| *chain | *[0-9]+ +[0-9]+ +[0-9]+ +[0-9]+$$)' $(2); \
+    if [ $$result -ne 0 ] || ! grep -q '^SCAN PASS' $(2); then status=1; fi;
+endef
+
+scan-shift: $(SCAN_CHAINS) $(FINAL_V) tests/scan/az_scan_tb.sv
+	@status=0; $(call scan_shift,$(FINAL_V),$(SCAN_DIR)/shift.log) exit $$status
+
+# One chain is cut in a copy of the netlist. Both the trace and the shift
+# must fail on it, the shift with the lengths of the real chains.
+scan-shift-bad: $(SCAN_CHAINS) $(FINAL_V) tests/scan/az_scan_tb.sv
+	$(TRACE_SCAN) $(FINAL_V) --cut $(SCAN_CUT) --output $(SCAN_DIR)/cut.v
+	$(call expect_failure,scan-trace-cut,$(TRACE_SCAN) $(SCAN_DIR)/cut.v,chain $(SCAN_CUT) is tied)
+	$(call expect_failure,$@,status=0; $(call scan_shift,$(SCAN_DIR)/cut.v,$(SCAN_DIR)/shift_cut.log) exit $$status,SCAN FAIL)
+
+.PHONY: scan-shift scan-shift-bad
+
+# ----------------------------------------------------------------------------
+# Unknown outputs after reset
+# ----------------------------------------------------------------------------
+
+XPROP_DIR := $(CHECKS_DIR)/xprop
+
+$(XPROP_DIR)/files.f: $(DESIGN_JSON) FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v $(SRAM_MODELS) $(RTL_FILES) \
+	    tests/xprop/az_xprop_tb.sv > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# Runs the testbench on the RTL: log, plusargs.
+define xprop_run
+$(SIM_RUN) az_xprop_tb +define+FUNCTIONAL -f $(XPROP_DIR)/files.f $(2) > $(1) 2>&1; \
+    result=$$?; grep -E '^(xprop:|XPROP)' $(1) | head -20; \
+    if [ $$result -ne 0 ] || ! grep -q '^XPROP PASS' $(1); then status=1; fi;
+endef
+
+xprop: $(XPROP_DIR)/files.f tests/xprop/az_xprop_tb.sv $(RTL_FILES)
+	@status=0; $(call xprop_run,$(XPROP_DIR)/xprop.log,) exit $$status
+
+# A run in which the reset is never asserted.
+xprop-bad: $(XPROP_DIR)/files.f tests/xprop/az_xprop_tb.sv $(RTL_FILES)
+	$(call expect_failure,$@,status=0; $(call xprop_run,$(XPROP_DIR)/xprop_no_reset.log,+skip_reset) exit $$status,XPROP FAIL)
+
+.PHONY: xprop xprop-bad
+
+# ----------------------------------------------------------------------------
+# All checks
+# ----------------------------------------------------------------------------
+
+OWN_CHECKS     := check-hold-buffers check-keepout check-clock-skew power-sources scan-shift xprop
+OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
+TEAM_CHECKS    := check-cells check-floorplan
+
+# Runs a target in a make of its own, keeps its log and adds a summary line.
+define run_check
+$(MAKE) --no-print-directory $(1) > $(CHECKS_DIR)/logs/$(1).log 2>&1 \
+    && result=pass || { result=FAIL; failed=1; }; \
+    printf '%-28s %-6s %s\n' $(1) $$result $(CHECKS_DIR)/logs/$(1).log >> $(CHECKS_DIR)/summary.txt;
+endef
+
+define start_summary
+	@mkdir -p $(CHECKS_DIR)/logs
+	@printf '%-28s %-6s %s\n' check result log > $(CHECKS_DIR)/summary.txt
+endef
+
+own-checks: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V)
+	$(start_summary)
+	@failed=0; $(foreach check,$(OWN_CHECKS) $(TEAM_CHECKS),$(call run_check,$(check))) \
+	    cat $(CHECKS_DIR)/summary.txt; exit $$failed
+
+own-checks-bad:
+	$(start_summary)
+	@failed=0; $(foreach check,$(OWN_CHECKS_BAD) check-cells-bad check-floorplan-bad,$(call run_check,$(check))) \
+	    cat $(CHECKS_DIR)/summary.txt; exit $$failed
+
+# The whole sign-off run is long, so it runs in the background while the
+# views and the own checks are made. The feed points come first, since its
+# configuration reads them.
+signoff: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V) $(SYNTH_NETLIST) $(POWER_SOURCES)
+	$(start_summary)
+	@echo "signoff: running in the background, log $(CHECKS_DIR)/signoff.log"
+	@failed=0; \
+	    $(SIGNOFF) run signoff/$(DESIGN).toml > $(CHECKS_DIR)/signoff.log 2>&1 & signoff_pid=$$!; \
+	    $(foreach check,handoff $(OWN_CHECKS) $(TEAM_CHECKS),$(call run_check,$(check))) \
+	    wait $$signoff_pid; signoff_status=$$?; \
+	    verdict=$$(grep -E '^SIGNOFF ' $(CHECKS_DIR)/signoff.log | tail -1); \
+	    printf '%-28s %-6s %s\n' "signoff run" $$([ $$signoff_status -eq 0 ] && echo pass || echo FAIL) \
+	        $(CHECKS_DIR)/signoff.log >> $(CHECKS_DIR)/summary.txt; \
+	    cat $(CHECKS_DIR)/summary.txt; echo "$${verdict:-SIGNOFF gave no verdict}"; \
+	    if [ $$signoff_status -ne 0 ] || [ -z "$$verdict" ]; then failed=1; fi; \
+	    exit $$failed
+
+.PHONY: own-checks own-checks-bad signoff

@@ -1,0 +1,219 @@
+=====================================
+Azimuth Focuser Own Checks
+=====================================
+
+1. Checks
+=========
+
+The sign-off command judges timing, power, layout, equivalence and the
+testbench. The project's own scripts measure the targets of the Azimuth Focuser
+Specification that it does not, and the hand-off views are made beside them.
+Each script reads the final layout (build/flow/final.*), exits with a non-zero
+status on a miss and on any input that it cannot read, and writes its report
+to build/checks.
+
+The checks are listed below with what each measures and its limit.
+
+===  ======================  ==========================================  ======================================
+No.  Make target             Measures                                    Passes when
+===  ======================  ==========================================  ======================================
+1    check-hold-buffers      count and area of the hold buffers in the   hold buffers take under 8 % of the
+                             final netlist, against the standard-cell    standard-cell area
+                             area
+2    check-keepout           cells, rows and shapes inside the           no cell, row or Metal1 to Metal3
+                             south-east square of side H/5, in the       shape in the square, and supply
+                             routed DEF and in the GDS                   shapes only on Metal5 and TopMetal1
+3    check-clock-skew        insertion delay and skew at the register    macro offset within −0.30 ± 0.15 ns at
+                             and macro clock pins, per clock, at the     the slow corner and early at the fast
+                             slow and fast corners                       one, tree means within 0.15 ns
+4    power-sources           IR-drop feed points on the TopMetal1        every VDD and VSS strap gets at least
+                             straps                                      one point
+5    scan-shift              a pattern shifted through all eight         every chain traces from scan_in[i] to
+                             chains of the final netlist                 scan_out[i] and returns the pattern
+                                                                         after exactly its length
+6    xprop                   control outputs of the RTL in a             no control output is unknown once
+                             four-state simulation after reset           the reset has reached the registers
+===  ======================  ==========================================  ======================================
+
+``make own-checks`` runs them all, with the team's cell and floorplan checks,
+and writes a summary to build/checks/summary.txt.
+
+2. Check details
+================
+
+2.1 Hold buffers
+----------------
+
+scripts/check_hold_buffers.py reads the final netlist and takes cell sizes from
+the LEF. A hold buffer is an instance named as the hold repair names its cells
+(``hold`` and a number). The standard-cell area counts every instance of the
+netlist except macros and the spacer, tap and antenna classes. The report gives
+the hold buffers by cell, their total area and their share. An instance with a
+hold name that is not a buffer is listed as a note.
+
+2.2 Keep-out
+------------
+
+scripts/check_keepout.py reads the routed DEF with the technology, cell and
+SRAM LEF. The square is placed from DIEAREA at the south-east corner with a
+side of one fifth of the die height. The items below are counted inside it.
+A shape that only touches its edge is not inside.
+
+=========================================  ==============================================================
+Item                                       Shapes read
+=========================================  ==============================================================
+Cells                                      every component, with its LEF size and orientation
+Rows                                       every ROW, with the site's size
+Metal1 to Metal3 shapes                    signal and supply wires, vias of the DEF and the LEF, pins,
+                                           RECT patches and fill, on Metal1, Via1, Metal2, Via2, Metal3
+Supply shapes off Metal5 and TopMetal1     supply wires and vias on Metal4 or Via4
+=========================================  ==============================================================
+
+With ``--gds`` it also merges the Metal1 to Metal3 shapes of every datatype in
+the GDS, fill included, inside the square. The layer numbers and the die
+outline layer come from the kit's layer map.
+
+2.3 Clock skew
+--------------
+
+scripts/check_clock_skew.tcl runs in the layout tool on the final database
+with one corner's Liberty and SPEF loaded, and the functional constraints read
+with the clocks propagated. For each clock it takes the rising-edge arrival at
+every register clock pin (clock gates and macros left out) and at every SRAM
+clock pin, midway between early and late. An SRAM clock pin that no clock
+reaches fails the check. The limits are set at the head of the script.
+
+==========================  ===========================================  ===================================
+Figure                      Definition                                   Limit
+==========================  ===========================================  ===================================
+Insertion delay             mean, least and largest arrival, per clock   reported
+Register skew               largest minus least register arrival         reported
+Macro offset                mean macro arrival minus mean register       −0.30 ± 0.15 ns at the slow corner,
+                            arrival of the same clock                    no macro pin after the register
+                                                                         mean at the fast corner
+Tree skew                   mean cfg_clk register arrival minus mean     at most 0.15 ns either way
+                            core_clk register arrival
+==========================  ===========================================  ===================================
+
+The macro offset is the useful skew of the SRAM read budget (Azimuth Focuser
+Specification, section 11), which is derived at the slow corner. The tree skew
+limit is 2 % of the core_clk period. Without a SPEF, the script estimates wires
+from the placement, so that it also serves the clock tree stage.
+
+2.4 IR-drop feed points
+-----------------------
+
+scripts/power_sources.py writes signoff/az_focuser.power.toml from the final
+DEF. The chip's TopMetal2 straps are assumed to alternate VDD and VSS every
+100 µm, so that each net is met every 200 µm. On each TopMetal1 strap of a net,
+it places a feed point at every such crossing, at the strap's centre line.
+
+====  ==========================================  =====
+Net   Crossings above the die's south edge (µm)   Pitch
+====  ==========================================  =====
+VDD   100, 300, 500, ...                          200
+VSS   200, 400, 600, ...                          200
+====  ==========================================  =====
+
+A net without TopMetal1 straps, or a strap too short to hold a crossing, fails
+the run, and the file is then left as it was. The file says that it is
+generated and by which script, and is not edited by hand.
+
+2.5 Scan shift
+--------------
+
+scripts/scan_shift.py traces each chain back from scan_out[i] through buffers,
+inverters and the scan flops' Q and SCD pins to scan_in[i]. It fails on a chain
+that ends on a constant, an undriven net, another port or any other cell, on a
+flop that stands on two chains, and on a scan flop that no chain reaches. The
+chain lengths go to the testbench as plusargs.
+
+tests/scan/az_scan_tb.sv simulates the final netlist in four states, with the
+kit's cell models, the SRAM models under FUNCTIONAL and the cells' specify
+blocks off. scan_en and test_mode are 1, both clock ports take one 50 ns
+waveform, and the resets are held inactive. Each chain gets a pattern from a
+16-bit LFSR of its own, for its length plus 256 cycles. From cycle L on,
+scan_out[i] of a chain of length L must equal the bit shifted in L cycles
+earlier, with no unknown value, so a chain one flop longer or shorter fails.
+
+2.6 Unknown outputs after reset
+-------------------------------
+
+tests/xprop/az_xprop_tb.sv simulates the RTL in four states. Both resets are
+asserted for eight cfg_clk cycles and released, the block then idles for 300
+core_clk cycles, takes one AXI4-Lite write to IRQ_ENABLE and idles for 100 more.
+From the fourth cfg_clk edge of the reset on, every core_clk falling edge
+checks the outputs below with ``$isunknown``.
+
+===================  ==================================================
+Group                Outputs
+===================  ==================================================
+Stream input         s_axis_tready
+Stream output        m_axis_tvalid, m_axis_tlast, m_axis_tuser
+AXI4-Lite            s_axil_awready, s_axil_wready, s_axil_bvalid,
+                     s_axil_bresp, s_axil_arready, s_axil_rvalid,
+                     s_axil_rresp, s_axil_irq
+===================  ==================================================
+
+The RTL's own assertions stay on, so a failed assertion also fails the run.
+
+3. Bad inputs
+=============
+
+Every check is shown to fail on a bad input. Each target below passes only when
+its check fails on that input with the expected message, and
+``make own-checks-bad`` runs them all.
+
+=========================  =========================================  ===============================================
+Make target                Bad input                                  Expected failure
+=========================  =========================================  ===============================================
+check-hold-buffers-bad     tests/cases/hold_heavy.v                   hold buffers at 12.8 % of the cell area
+check-keepout-bad          tests/cases/keepout_intrusion.def          a cell, a row, a Metal2 and Metal3 wire, a pin
+                                                                      and a Metal4 supply strap in the square
+check-clock-skew-bad       the placed layout, which has no clock      macro offset and tree skew out of bounds
+                           tree
+power-sources-bad          tests/cases/short_straps.def               a VSS strap too short for a feed point
+scan-shift-bad             a copy of the final netlist with the SCD   the trace stops at the tie, and the shift
+                           of a flop in mid-chain 3 tied low          with the real chain lengths fails on chain 3
+xprop-bad                  a run in which the reset is never          unknown control outputs, and the write never
+                           asserted (``+skip_reset``)                 completes
+=========================  =========================================  ===============================================
+
+4. Hand-off views
+=================
+
+``make handoff`` writes the views of the Azimuth Focuser Integration Notes,
+section 1, into build/handoff, with a SHA256SUMS file over them. Each session
+of the layout tool writes one view, and each timing session loads one corner
+only.
+
+==========================  ==================================================================================
+File                        Made from
+==========================  ==================================================================================
+az_focuser.gds              the flow's final GDS, copied
+az_focuser.v                the final netlist, copied
+az_focuser.lef              an abstract of the final database, each layer in use blocked over the die, pins on
+                            their layers and the TopMetal1 straps as supply pins. Metal1 to Metal3 are then
+                            opened over the keep-out, where the chip places its process monitor.
+az_focuser.CORNER.spef      one extraction of the final database with the platform's rules, written for slow,
+                            typ and fast. The slow and fast files scale capacitance by 1.12 and 0.88.
+az_focuser.CORNER.lib       a timing model per corner, from the corner's Liberty and SPEF and the functional
+                            SDC without its set_driving_cell line, with the clocks propagated
+az_focuser.MODE.sdc         the constraints of each mode (func, shift) as read on the final layout at the slow
+                            corner, with the port budgets resolved against the registers' mean clock arrival
+==========================  ==================================================================================
+
+The typical corner takes sg13g2_stdcell_typ_1p20V_25C from the platform and the
+SRAMs' typ_1p20V_25C views from the PDK. The slow and fast corners take the
+flow's libraries.
+
+5. Sign-off run
+===============
+
+``make signoff`` builds the flow to the final GDS where it is out of date,
+writes the feed points, and starts ``signoff run signoff/az_focuser.toml`` in
+the background. While it runs, the hand-off views, the own checks and the
+team's cell and floorplan checks are made, each in a make of its own with its
+log in build/checks/logs. The target then waits for the sign-off verdict,
+prints the summary, and exits with a non-zero status if any check failed or the
+sign-off run did not pass or stay open.
