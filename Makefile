@@ -223,6 +223,7 @@ clean-flow:
 # ============================================================================
 
 SIGNOFF       := signoff
+SIGNOFF_ARGS  ?=
 CHECK_THREADS := 4
 
 HANDOFF_DIR   := $(BUILD)/handoff
@@ -509,7 +510,7 @@ signoff: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V) $(SYNTH_NETLIST) $(PO
 	$(start_summary)
 	@echo "signoff: running in the background, log $(CHECKS_DIR)/signoff.log"
 	@failed=0; \
-	    $(SIGNOFF) run signoff/$(DESIGN).toml > $(CHECKS_DIR)/signoff.log 2>&1 & signoff_pid=$$!; \
+	    $(SIGNOFF) run $(SIGNOFF_ARGS) signoff/$(DESIGN).toml > $(CHECKS_DIR)/signoff.log 2>&1 & signoff_pid=$$!; \
 	    $(foreach check,handoff $(OWN_CHECKS) $(TEAM_CHECKS),$(call run_check,$(check))) \
 	    wait $$signoff_pid; signoff_status=$$?; \
 	    verdict=$$(grep -E '^SIGNOFF ' $(CHECKS_DIR)/signoff.log | tail -1); \

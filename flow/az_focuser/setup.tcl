@@ -88,9 +88,10 @@ set min_row_width       80.0
 set core_margin_x       10.08
 set core_margin_y       11.34
 
-# Die height in um. It is sized from the scan netlist for the target
-# utilization while empty, and frozen here at RTL freeze.
-set die_height          ""
+# Die height in um, frozen at RTL freeze. The scan netlist of that RTL sized
+# it at 1262.76 um for 52 % utilization over the core less the keep-out,
+# which the row grid takes to 1262.52 um (die 2019.84 x 1262.52 um).
+set die_height          1262.52
 
 # Macros in data-flow order: master, instance pattern and one slot per
 # instance (orientation, lower-left x and y on the die). Instances take the
