@@ -591,6 +591,21 @@ reads lower. For a target utilization u the height follows from
 with A_macros = 480,600 µm² and u = 0.52. The height is computed from the
 measured cell area at each synthesis until RTL freeze, and is then fixed.
 
+The scan netlist of the frozen RTL has 778,789 µm² of standard cells, which
+gives H = 1262.76 µm. The row grid (3.78 µm rows, 0.48 µm sites, margins of
+10.08 µm in x and 11.34 µm in y) takes it to the frozen outline below.
+
+==================================  ==================================
+Figure                              Value
+==================================  ==================================
+Die                                 2019.84 × 1262.52 µm (2.550 mm²)
+Core                                1999.68 × 1239.84 µm
+Keep-out                            252.50 µm square at (1767.34, 0)
+Rows                                328 rows of 4,166 sites
+Utilization at the floorplan        52.03 % over the core less the
+                                    keep-out, 50.80 % over the core
+==================================  ==================================
+
 8.2 Keep-out
 ------------
 
@@ -614,6 +629,24 @@ lies in the north-east corner with its pins down toward the reramp and the
 output stage, whose pins are on the east edge above the keep-out. The control
 registers lie under the AXI4-Lite pins at the north centre.
 
+The macros are placed by the floorplan script, which finds them by master
+and hierarchy, at the origins below (lower-left corners on the die).
+
+=================  ===========  ====================  ======================================
+Macro              Orientation  Origin (µm)           Reason
+=================  ===========  ====================  ======================================
+bank 0             MX           (30.24, 41.58)        pair A, pins up into channel A
+bank 1             R0           (30.24, 260.82)       pair A, pins down into channel A
+bank 2             MX           (30.24, 438.48)       pair B, pins up into channel B
+bank 3             R0           (30.24, 657.72)       pair B, pins down into channel B
+FFT delay 128      MX           (952.80, 30.24)       pair C, pins up into channel C
+FFT delay 64       R0           (952.80, 192.78)      pair C, pins down into channel C
+reorder buffer     R0           (1286.88, 1096.20)    north-east, pins down to the reramp
+=================  ===========  ====================  ======================================
+
+The FFT pair is placed 30 µm west of the keep-out rather than at a fixed
+coordinate, so that it follows the outline.
+
 8.4 Pins
 --------
 
@@ -630,6 +663,17 @@ straps and TopMetal1 vertical straps, and the block's supply pins are its
 TopMetal1 straps. TopMetal2 belongs to the chip. Metal5 straps cross each
 macro's Metal4 supply pins (VDD, VDDARRAY, VSS), and VDDARRAY joins VDD. The
 keep-out has no rails.
+
+The grid is sized as below.
+
+===============  =========  ==========  ===========================================
+Layer            Width      Pitch       Use
+===============  =========  ==========  ===========================================
+Metal1           0.44 µm    row         followpin rails
+Metal5           2.0 µm     52.92 µm    horizontal straps over the core
+Metal5           1.6 µm     12.0 µm     straps over each SRAM's Metal4 supply pins
+TopMetal1        4.0 µm     75.6 µm     vertical straps, the block's supply pins
+===============  =========  ==========  ===========================================
 
 The static IR drop must stay within 3 % on each rail. It is analysed with feed
 points only where the chip's TopMetal2 straps are assumed to cross the block's
@@ -651,6 +695,20 @@ buffered as a tree.
 Clock gates are sg13g2_slgcp_1 behind a wrapper, with the test enable on
 scan_en. They gate the configuration registers, the core copies of the strip
 parameters, the bank capture registers and the writer's pairing registers.
+
+10.1 Clock trees
+----------------
+
+The two clocks get separate trees, built to the fanout limit of 8 that the
+Liberty sets, and balanced afterwards. The crossings between them are timed
+paths, so the difference of their mean insertion is real skew. A chain of
+buffers at the root of the smaller tree (cfg_clk, 400 registers) brings its
+insertion to that of core_clk (7,474 registers). The clock pins of the eight
+SRAM ports are taken off the tree before it is built and hung on tree nets
+about 0.3 ns nearer the root, which gives the read path useful skew and
+relaxes the hold of the SRAM inputs. The clock-tree stage reports the
+insertion and spread of each clock at both corners and the lead of every
+macro pin.
 
 11. Timing budgets
 ==================

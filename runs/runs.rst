@@ -1,0 +1,30 @@
+=====================================
+Azimuth Focuser Runs
+=====================================
+
+1. Runs
+=======
+
+Every run that decided something is listed below with the commit whose tree
+it ran on. Setup slack (WNS) and total negative slack (TNS) are at the slow
+corner in functional mode, hold slack at the fast corner. Area is the
+standard-cell area without fill and macros. A dash marks a figure that the
+stage does not give.
+
+======  ==========  ==================  =========  ========  =========  ========  =========  ==============  ==================================
+Run     Commit      Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC        Area (µm²)      Record
+======  ==========  ==================  =========  ========  =========  ========  =========  ==============  ==================================
+r01     9bb5a80     synthesis           −1.21 [1]  −156.6    –          –         –          664,339 [2]     r01_first_synthesis.rst
+r02     9bb5a80     placement           +0.367     0         –          –         –          778,789 [3]     r02_first_placement.rst
+r03     949ba42     routed, GDS         +0.615     0         +0.062     0         0 [4]      886,158         r03_first_route.rst
+r04     949ba42     whole sign-off      +0.785     0         +0.066     0         0          888,076         r04_first_signoff.rst
+======  ==========  ==================  =========  ========  =========  ========  =========  ==============  ==================================
+
+Notes on the table:
+
+1. Synthesis's own report before repair, with wires by fan-out alone. Its
+   layout estimate met the clock by 0.09 ns.
+2. Standard cells of the synthesized netlist, PHASOR_W = 10, before scan.
+3. Standard cells of the scan netlist at the floorplan.
+4. Router violations in the sign-off routing check. The kit's DRC deck ran in
+   run r04.
