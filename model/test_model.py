@@ -164,7 +164,7 @@ def fft_matches_dft():
         error = dft_error(model.fft(frame), frame, model.bitrev8)
         assert error <= fft_tolerance(total), (error, fft_tolerance(total))
         worst_ratio = max(worst_ratio, error / fft_tolerance(total))
-    return "tolerance 0.0025 x sum + 60, worst error %.0f %% of it" % (100 * worst_ratio)
+    return "tolerance %.4f x sum + 60, worst error %.0f %% of it" % (3 * 1.71 / 2 ** (model.PHASOR_W - 1), 100 * worst_ratio)
 
 
 @test
