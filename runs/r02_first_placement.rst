@@ -50,3 +50,12 @@ wires by fan-out alone and before repair, did not hold after placement.
 The placed slack meets the 5 % bar with margin, so no RTL path was changed
 for timing. The equivalence check proved the placed, scan-stitched netlist
 equal to the RTL with shift held off (54 s).
+
+5. Picture
+==========
+
+The placed layout below was drawn by the flow's placement stage from the
+same netlist and floorplan, rebuilt at the frozen outline.
+
+.. image:: images/r02_place.png
+   :width: 600
