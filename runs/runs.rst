@@ -18,6 +18,7 @@ r01     9bb5a80     synthesis           −1.21 [1]  −156.6    –          �
 r02     9bb5a80     placement           +0.367     0         –          –         –          778,789 [3]     r02_first_placement.rst
 r03     949ba42     routed, GDS         +0.615     0         +0.062     0         0 [4]      886,158         r03_first_route.rst
 r04     949ba42     whole sign-off      +0.785     0         +0.066     0         0          888,076         r04_first_signoff.rst
+r05     ecf3584     SIGNOFF PASS        +0.615     0         +0.062     0         0          886,158         r05_signoff_freeze.rst
 ======  ==========  ==================  =========  ========  =========  ========  =========  ==============  ==================================
 
 Notes on the table:
