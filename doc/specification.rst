@@ -164,7 +164,7 @@ bits.
 2.6 Block exponent
 ------------------
 
-While a bin frame enters the FFT, the sum of |re| + |im| over its 192 deramped
+While a bin frame enters the FFT, the sum of ``|re| + |im|`` over its 192 deramped
 samples is accumulated. Every FFT output component is bounded by that sum. The
 block exponent is
 

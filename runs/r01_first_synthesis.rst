@@ -35,17 +35,17 @@ r02) decides which of the two figures holds.
 The units below were measured at PHASOR_W = 12 with the hierarchy kept, in the
 unit runs of the RTL.
 
-==============================  ============
-Unit                            Cells
-==============================  ============
-Front end (input to exponent)   8,977
-Azimuth FFT                     17,838
-Reorder buffer                  1,290
-Reramp with CORDIC and multiply 7,813
-Output FIFO and stream master   2,194
-AXI4-Lite slave and registers   1,159
-Strip control                   667
-==============================  ============
+================================  ============
+Unit                              Cells
+================================  ============
+Front end (input to exponent)     8,977
+Azimuth FFT                       17,838
+Reorder buffer                    1,290
+Reramp with CORDIC and multiply   7,813
+Output FIFO and stream master     2,194
+AXI4-Lite slave and registers     1,159
+Strip control                     667
+================================  ============
 
 4. Decision
 ===========

@@ -1,6 +1,6 @@
-=====================================
+========================================
 Run r03: First Route and Sign-off Timing
-=====================================
+========================================
 
 1. Purpose
 ==========
