@@ -152,6 +152,7 @@ module az_focuser #(
   logic             seq_done;
   logic             out_done;
   logic             overrun;
+  logic             close_pending;
   logic             tlast_error;
 
   az_strip_ctrl u_strip (
@@ -227,6 +228,7 @@ module az_focuser #(
     .seq_active       (seq_active),
     .seq_parity       (seq_parity),
     .seq_done         (seq_done),
+    .issue_hold       (close_pending),
     .tlast_error      (tlast_error),
     .fft_count        (front_count),
     .fft_re           (front_re),
@@ -270,6 +272,7 @@ module az_focuser #(
     .set_reramp_rate_step  (set_reramp_rate_step),
     .out_done              (out_done),
     .overrun               (overrun),
+    .close_pending         (close_pending),
     .m_axis_tdata          (m_axis_tdata),
     .m_axis_tuser          (m_axis_tuser),
     .m_axis_tvalid         (m_axis_tvalid),

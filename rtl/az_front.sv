@@ -25,6 +25,7 @@ module az_front #(
   input  logic               seq_active,
   input  logic               seq_parity,
   output logic               seq_done,
+  input  logic               issue_hold,
   output logic               tlast_error,
 
   output logic [7:0]         fft_count,
@@ -105,6 +106,7 @@ module az_front #(
     .seq_active    (seq_active),
     .seq_parity    (seq_parity),
     .seq_done      (seq_done),
+    .issue_hold    (issue_hold),
     .write_pointer (write_pointer),
     .write_commit  (write_commit),
     .write_address (write_address),

@@ -281,7 +281,6 @@ module az_reorder (
   logic [READ_STAGE-1:0] killed;
   logic [READ_STAGE-1:0] close_at;
   logic                  queue_push;
-  logic                  queue_merge;
 
   // A kill acts on the samples of the overwritten half that are not read by
   // the write edge. The oldest of them becomes the closing beat and the rest
@@ -299,7 +298,6 @@ module az_reorder (
 
   assign queue_push  = overrun_q & !(|killed);
   assign queue_ready = queue_count != 3'd0;
-  assign queue_merge = queue_push & (queue_count == 3'(CLOSE_QUEUE)) & !close_issue;
 
   assign reader_hit   = overrun_q & (read_half == kill_half);
   assign close_issue  = issue_allowed & queue_ready;
@@ -387,9 +385,8 @@ module az_reorder (
   // Close queue
   // --------------------------------------------------------------------------
 
-  // The queue only fills while the output is stalled. Past CLOSE_QUEUE
-  // pending closes (a stall of about 1,000 cycles) a further bin is folded
-  // into the newest entry, keeping its strip end.
+  // The queue only fills while the output is stalled. No bin is issued
+  // while a closing beat is open, so at most three closes wait here.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_exponent <= '0;
@@ -398,9 +395,7 @@ module az_reorder (
       queue_tail     <= '0;
       queue_count    <= '0;
     end else begin
-      if (queue_merge) begin
-        queue_bin_last[queue_tail - 2'd1] <= queue_bin_last[queue_tail - 2'd1] | half_info[kill_half][3];
-      end else if (queue_push) begin
+      if (queue_push) begin
         queue_exponent[queue_tail] <= half_info[kill_half][2:0];
         queue_bin_last[queue_tail] <= half_info[kill_half][3];
         queue_tail                 <= queue_tail + 2'd1;
@@ -408,7 +403,7 @@ module az_reorder (
       if (close_issue) begin
         queue_head <= queue_head + 2'd1;
       end
-      queue_count <= queue_count + 3'(queue_push & !queue_merge) - 3'(close_issue);
+      queue_count <= queue_count + 3'(queue_push) - 3'(close_issue);
     end
   end
 
@@ -501,6 +496,9 @@ module az_reorder (
 
   a_kill_reader : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (overrun_q & (read_half == kill_half) & (reader_state == READER_IDLE)) |-> ready[kill_half]);
+
+  a_queue_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    queue_push |-> (queue_count < 3'(CLOSE_QUEUE)) | close_issue);
 
   a_queue_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (overrun_q & (|killed)) |-> !queue_ready);

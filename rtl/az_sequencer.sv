@@ -11,6 +11,7 @@ module az_sequencer (
   input  logic             seq_active,
   input  logic             seq_parity,
   output logic             seq_done,
+  input  logic             issue_hold,
 
   input  logic [8:0]       write_pointer,
   input  logic             write_commit,
@@ -93,7 +94,7 @@ module az_sequencer (
   assign tiles         = set_tiles[seq_parity];
   assign last_block    = first_block ? (tiles == 16'd1) : (blocks_left == '0);
   assign last_bin      = last_block & (bin == 2'd3);
-  assign issue         = (count == ISSUE_COUNT) & seq_active & block_written;
+  assign issue         = (count == ISSUE_COUNT) & seq_active & block_written & !issue_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -26,6 +26,10 @@ module az_stream_out #(
 
   output logic               out_done,
 
+  // Closing beats not yet transferred
+  input  logic               overrun,
+  output logic               close_pending,
+
   // AXI4-Stream master
   output logic [31:0]        m_axis_tdata,
   output logic [3:0]         m_axis_tuser,
@@ -140,7 +144,7 @@ module az_stream_out #(
   // --------------------------------------------------------------------------
 
   // m_axis_tready reaches only the read side: the output register, the read
-  // pointer and two registered copies of the transfer.
+  // pointer and the registered copies of the transfer.
   logic               transfer;
   logic               load_output;
   logic [ENTRY_W-1:0] head;
@@ -193,14 +197,39 @@ module az_stream_out #(
   // --------------------------------------------------------------------------
 
   logic transfer_q;
+  logic close_sent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       transfer_q <= 1'b0;
       out_done   <= 1'b0;
+      close_sent <= 1'b0;
     end else begin
       transfer_q <= transfer;
       out_done   <= transfer & head_strip_end;
+      close_sent <= transfer & m_axis_tuser[3];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Open closing beats
+  // --------------------------------------------------------------------------
+
+  // Every overrun makes exactly one closing beat. While one is open the
+  // sequencer issues no bin, so a stall of any length overwrites only the
+  // bins already issued, three at most.
+  logic [1:0] closes_open;
+  logic [1:0] closes_next;
+
+  assign closes_next = closes_open + 2'(overrun) - 2'(close_sent);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closes_open   <= '0;
+      close_pending <= 1'b0;
+    end else begin
+      closes_open   <= closes_next;
+      close_pending <= closes_next != 2'd0;
     end
   end
 
@@ -235,6 +264,12 @@ module az_stream_out #(
 
   a_issue_allowed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     issue |-> issue_allowed);
+
+  a_closes_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    overrun |-> (closes_open != 2'd3) | close_sent);
+
+  a_closes_sent : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    close_sent |-> (closes_open != 2'd0) | overrun);
 
   a_claimed_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     claimed <= CLAIMED_W'(CAPACITY));
