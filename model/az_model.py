@@ -37,6 +37,8 @@ REGISTER_NAMES = (
     "reramp_freq_step",
     "reramp_rate",
     "reramp_rate_step",
+    "reramp_bin_phase",
+    "reramp_bin_phase_step",
 )
 
 StripParameters = namedtuple("StripParameters", REGISTER_NAMES,
@@ -286,10 +288,22 @@ def kept_outputs(spectrum):
 
 
 def reramp_start(parameters, block, bin_index):
-    phase = (parameters.reramp_phase + block * parameters.reramp_phase_step) & PHASE_MASK
+    bin_step = parameters.reramp_bin_phase + block * parameters.reramp_bin_phase_step
+    phase = (parameters.reramp_phase + block * parameters.reramp_phase_step
+             + bin_index * bin_step) & PHASE_MASK
     freq = (parameters.reramp_freq + bin_index * parameters.reramp_freq_step) & PHASE_MASK
     rate = (parameters.reramp_rate + bin_index * parameters.reramp_rate_step) & PHASE_MASK
     return phase, freq, rate
+
+
+def continuous_steps(parameters):
+    """Parameters with the two phase steps that keep every bin continuous across blocks."""
+    advance = KEPT_SAMPLES * (KEPT_SAMPLES - 1) // 2
+    return parameters._replace(
+        reramp_phase_step=(KEPT_SAMPLES * parameters.reramp_freq
+                           + advance * parameters.reramp_rate) & PHASE_MASK,
+        reramp_bin_phase_step=(KEPT_SAMPLES * parameters.reramp_freq_step
+                               + advance * parameters.reramp_rate_step) & PHASE_MASK)
 
 
 def reramp(samples, phase, freq, rate, width=PHASOR_W):

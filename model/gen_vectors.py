@@ -223,18 +223,18 @@ def case_workload():
     rate_shift = 23
     tiles = 4
     freq, rate = chirp_deramp(rate_shift)
-    parameters = model.StripParameters(
+    parameters = model.continuous_steps(model.StripParameters(
         tiles=tiles,
         deramp_phase=0x1E000000,
         deramp_freq=freq,
         deramp_rate=rate,
         reramp_phase=0x08000000,
-        reramp_phase_step=0x00400000,
-        reramp_freq=0x20800000,
+        reramp_freq=0x20812000,
         reramp_freq_step=0x00012000,
         reramp_rate=0x01000000,
         reramp_rate_step=0x00000400,
-    )
+        reramp_bin_phase=0x0C000000,
+    ))
     scene = empty_scene(model.strip_pulses(tiles))
     targets = place_targets(rng, scene, tiles, 3, rate_shift, (150, 400))
     add_noise(scene, rng, 12)
@@ -247,7 +247,9 @@ def case_strips():
     strips = []
     beats = []
     checks = []
-    for tiles, rate_shift, spread in ((2, 23, 10), (1, 22, 20), (3, 23, 15)):
+    for tiles, rate_shift, spread, bin_phase in ((2, 23, 10, 0x2A000000),
+                                                 (1, 22, 20, 0xD5800000),
+                                                 (3, 23, 15, 0x61C00000)):
         freq, rate = chirp_deramp(rate_shift)
         parameters = model.StripParameters(
             tiles=tiles,
@@ -260,7 +262,10 @@ def case_strips():
             reramp_freq_step=rng.getrandbits(24),
             reramp_rate=rng.getrandbits(26),
             reramp_rate_step=rng.getrandbits(16),
+            reramp_bin_phase=bin_phase,
         )
+        # The drawn phase step is replaced, so the later draws stay as they were.
+        parameters = model.continuous_steps(parameters)
         scene = empty_scene(model.strip_pulses(tiles))
         targets = place_targets(rng, scene, tiles, 2, rate_shift, (200, 500))
         add_noise(scene, rng, spread)
@@ -285,8 +290,8 @@ def case_fullscale():
     return [parameters], beats, expected
 
 
-def random_parameters(rng, tiles):
-    return model.StripParameters(tiles, *[rng.getrandbits(32) for _ in range(9)])
+def random_parameters(rng, tiles, count=9):
+    return model.StripParameters(tiles, *[rng.getrandbits(32) for _ in range(count)])
 
 
 def case_tlast():
@@ -306,15 +311,27 @@ def case_small():
     rng = random.Random(5005)
     parameters = random_parameters(rng, 1)
     beats = beats_of(random_words(rng, model.strip_pulses(1)))
+    parameters = parameters._replace(reramp_bin_phase=rng.getrandbits(32),
+                                     reramp_bin_phase_step=rng.getrandbits(32))
     return [parameters], beats, {}
 
 
+def case_short_strips():
+    rng = random.Random(6006)
+    strips = [random_parameters(rng, 1, 11), random_parameters(rng, 1, 11)]
+    beats = []
+    for spread in (1800, 200):
+        beats += beats_of(random_words(rng, model.strip_pulses(1), spread))
+    return strips, beats, {}
+
+
 CASES = (
-    ("workload",  case_workload,  "sustained workload, point targets with azimuth chirp"),
-    ("strips",    case_strips,    "three strips back to back, T = 2, 1 and 3"),
-    ("fullscale", case_fullscale, "exponent clamp at e = 1, 2, 3, input corner at e = 5"),
-    ("tlast",     case_tlast,     "early TLAST with zero fill, then late TLAST"),
-    ("small",     case_small,     "one tile of random data"),
+    ("workload",     case_workload,     "sustained workload, point targets with azimuth chirp"),
+    ("strips",       case_strips,       "three strips back to back, T = 2, 1 and 3"),
+    ("fullscale",    case_fullscale,    "exponent clamp at e = 1, 2, 3, input corner at e = 5"),
+    ("tlast",        case_tlast,        "early TLAST with zero fill, then late TLAST"),
+    ("small",        case_small,        "one tile of random data"),
+    ("short_strips", case_short_strips, "two strips back to back, T = 1 each"),
 )
 
 
@@ -401,12 +418,12 @@ def main(arguments):
         strips, beats, result, summary = build_case(name, builder)
         write_case(os.path.join(options.output, name), name, strips, beats, result)
         if not options.quiet:
-            print("%-10s strips %d  tiles %d  beats in %4d  out %4d  exponent clamps %d  "
+            print("%-12s strips %d  tiles %d  beats in %4d  out %4d  exponent clamps %d  "
                   "reramp clamps %d  TLAST_ERROR %s  focused targets %d"
                   % (name, summary["strips"], summary["tiles"], summary["beats_in"],
                      summary["beats_out"], summary["exponent_clamps"], summary["reramp_clamps"],
                      summary["tlast_errors"], summary["focused"]))
-            print("%-10s exponents %s" % ("", " ".join(str(value) for value in summary["exponents"])))
+            print("%-12s exponents %s" % ("", " ".join(str(value) for value in summary["exponents"])))
     return 0
 
 

@@ -267,6 +267,49 @@ def reramp_start_values():
                                        reramp_freq=5, reramp_freq_step=0xFFFFFFFF,
                                        reramp_rate=7, reramp_rate_step=2)
     assert model.reramp_start(parameters, 2, 3) == (0x30000000, 2, 13)
+    parameters = parameters._replace(reramp_bin_phase=0x40000000, reramp_bin_phase_step=0x08000001)
+    assert model.reramp_start(parameters, 2, 3) == (0x20000006, 2, 13)
+    assert model.reramp_start(parameters, 0, 2) == (0x70000000, 3, 11)
+
+
+def phase_after_block(parameters, block, bin_index):
+    phase, freq, rate = model.reramp_start(parameters, block, bin_index)
+    for _ in range(model.KEPT_SAMPLES):
+        phase = (phase + freq) & model.PHASE_MASK
+        freq = (freq + rate) & model.PHASE_MASK
+    return phase
+
+
+def continuity_errors(parameters, blocks):
+    """Phase reached by every bin at the end of a block less the start phase of the next."""
+    errors = []
+    for block in range(blocks - 1):
+        for bin_index in range(model.PULSE_BINS):
+            start, _, _ = model.reramp_start(parameters, block + 1, bin_index)
+            errors.append((phase_after_block(parameters, block, bin_index) - start) & model.PHASE_MASK)
+    return errors
+
+
+@test
+def reramp_bins_continuous_across_blocks():
+    rng = random.Random(14)
+    example = model.continuous_steps(model.StripParameters(
+        5, reramp_phase=0x10000000, reramp_freq=0x00200000, reramp_freq_step=1 << 22,
+        reramp_rate=0x00000100, reramp_bin_phase=0x0C000000))
+    trials = [example]
+    for _ in range(20):
+        trials.append(model.continuous_steps(model.StripParameters(
+            6, *[rng.getrandbits(32) for _ in range(11)])))
+    for parameters in trials:
+        errors = continuity_errors(parameters, parameters.tiles)
+        assert errors == [0] * len(errors), (parameters, errors)
+
+    # Under the former rule, with one start phase step for all bins, bin r of
+    # the example runs r/8 turn past the next start phase at every boundary.
+    former = example._replace(reramp_bin_phase=0, reramp_bin_phase_step=0)
+    errors = continuity_errors(former, former.tiles)
+    assert errors == [0, 1 << 29, 2 << 29, 3 << 29] * (former.tiles - 1), errors
+    return "%d parameter sets; former rule: bin 3 off by 0x%08x" % (len(trials), errors[3])
 
 
 # ----------------------------------------------------------------------------

@@ -40,6 +40,8 @@ module az_axil_regs (
   output logic [31:0] pending_reramp_freq_step,
   output logic [31:0] pending_reramp_rate,
   output logic [31:0] pending_reramp_rate_step,
+  output logic [31:0] pending_reramp_bin_phase,
+  output logic [31:0] pending_reramp_bin_phase_step,
   output logic        start_level,
   output logic [2:0]  clear_level,
 
@@ -51,7 +53,7 @@ module az_axil_regs (
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  localparam int PARAMETERS = 9;
+  localparam int PARAMETERS = 11;
 
   // Word addresses
   localparam logic [5:0] ADDR_CTRL       = 6'h00;
@@ -256,15 +258,17 @@ module az_axil_regs (
     end
   end
 
-  assign pending_deramp_phase      = parameter_q[0];
-  assign pending_deramp_freq       = parameter_q[1];
-  assign pending_deramp_rate       = parameter_q[2];
-  assign pending_reramp_phase      = parameter_q[3];
-  assign pending_reramp_phase_step = parameter_q[4];
-  assign pending_reramp_freq       = parameter_q[5];
-  assign pending_reramp_freq_step  = parameter_q[6];
-  assign pending_reramp_rate       = parameter_q[7];
-  assign pending_reramp_rate_step  = parameter_q[8];
+  assign pending_deramp_phase          = parameter_q[0];
+  assign pending_deramp_freq           = parameter_q[1];
+  assign pending_deramp_rate           = parameter_q[2];
+  assign pending_reramp_phase          = parameter_q[3];
+  assign pending_reramp_phase_step     = parameter_q[4];
+  assign pending_reramp_freq           = parameter_q[5];
+  assign pending_reramp_freq_step      = parameter_q[6];
+  assign pending_reramp_rate           = parameter_q[7];
+  assign pending_reramp_rate_step      = parameter_q[8];
+  assign pending_reramp_bin_phase      = parameter_q[9];
+  assign pending_reramp_bin_phase_step = parameter_q[10];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -86,6 +86,8 @@ module az_focuser #(
   logic [31:0]      pending_reramp_freq_step;
   logic [31:0]      pending_reramp_rate;
   logic [31:0]      pending_reramp_rate_step;
+  logic [31:0]      pending_reramp_bin_phase;
+  logic [31:0]      pending_reramp_bin_phase_step;
   logic             start_level;
   logic [2:0]       clear_level;
   logic [1:0]       held;
@@ -124,6 +126,8 @@ module az_focuser #(
     .pending_reramp_freq_step  (pending_reramp_freq_step),
     .pending_reramp_rate       (pending_reramp_rate),
     .pending_reramp_rate_step  (pending_reramp_rate_step),
+    .pending_reramp_bin_phase      (pending_reramp_bin_phase),
+    .pending_reramp_bin_phase_step (pending_reramp_bin_phase_step),
     .start_level               (start_level),
     .clear_level               (clear_level),
     .held                      (held),
@@ -144,6 +148,8 @@ module az_focuser #(
   logic [1:0][31:0] set_reramp_freq_step;
   logic [1:0][31:0] set_reramp_rate;
   logic [1:0][31:0] set_reramp_rate_step;
+  logic [1:0][31:0] set_reramp_bin_phase;
+  logic [1:0][31:0] set_reramp_bin_phase_step;
   logic             writer_active;
   logic             writer_parity;
   logic             writer_done;
@@ -170,6 +176,8 @@ module az_focuser #(
     .pending_reramp_freq_step  (pending_reramp_freq_step),
     .pending_reramp_rate       (pending_reramp_rate),
     .pending_reramp_rate_step  (pending_reramp_rate_step),
+    .pending_reramp_bin_phase      (pending_reramp_bin_phase),
+    .pending_reramp_bin_phase_step (pending_reramp_bin_phase_step),
     .writer_done               (writer_done),
     .seq_done                  (seq_done),
     .out_done                  (out_done),
@@ -185,6 +193,8 @@ module az_focuser #(
     .set_reramp_freq_step      (set_reramp_freq_step),
     .set_reramp_rate           (set_reramp_rate),
     .set_reramp_rate_step      (set_reramp_rate_step),
+    .set_reramp_bin_phase      (set_reramp_bin_phase),
+    .set_reramp_bin_phase_step (set_reramp_bin_phase_step),
     .writer_active             (writer_active),
     .writer_parity             (writer_parity),
     .seq_active                (seq_active),
@@ -268,6 +278,8 @@ module az_focuser #(
     .set_reramp_freq_step  (set_reramp_freq_step),
     .set_reramp_rate       (set_reramp_rate),
     .set_reramp_rate_step  (set_reramp_rate_step),
+    .set_reramp_bin_phase      (set_reramp_bin_phase),
+    .set_reramp_bin_phase_step (set_reramp_bin_phase_step),
     .out_done              (out_done),
     .overrun               (overrun),
     .m_axis_tdata          (m_axis_tdata),

@@ -17,6 +17,8 @@ module az_reramp #(
   input  logic [1:0][31:0]   set_reramp_freq_step,
   input  logic [1:0][31:0]   set_reramp_rate,
   input  logic [1:0][31:0]   set_reramp_rate_step,
+  input  logic [1:0][31:0]   set_reramp_bin_phase,
+  input  logic [1:0][31:0]   set_reramp_bin_phase_step,
 
   // Frame being written: tag bits 4..1 (first block, bin r, parity)
   input  logic               frame_step,
@@ -43,53 +45,99 @@ module az_reramp #(
   // registered carry, so the high halves trail by exactly one operation.
 
   // --------------------------------------------------------------------------
-  // Block start phase
+  // Block phase, bin step and bin start phase
   // --------------------------------------------------------------------------
 
   logic        block_load;
   logic        block_add;
+  logic        bin_add;
   logic        block_load_q;
   logic        block_add_q;
+  logic        bin_add_q;
   logic        block_parity;
   logic [15:0] block_lo;
   logic [15:0] block_hi;
   logic        block_carry;
   logic [16:0] block_lo_sum;
+  logic [15:0] block_lo_next;
+  logic [15:0] block_hi_next;
+  logic [15:0] bin_step_lo;
+  logic [15:0] bin_step_hi;
+  logic        bin_step_carry;
+  logic [16:0] bin_step_lo_sum;
+  logic [15:0] start_lo;
+  logic [15:0] start_hi;
+  logic        start_carry;
+  logic [16:0] start_lo_sum;
 
-  // Bin 0 of a block sets the block phase, restarting at the strip's first
-  // block.
+  // Bin 0 of a block sets the block phase and the bin step, restarting at the
+  // strip's first block. Bins 1 to 3 add the bin step to the start phase.
   assign block_load = frame_step & (frame_tag[3:2] == 2'd0) & frame_tag[4];
   assign block_add  = frame_step & (frame_tag[3:2] == 2'd0) & !frame_tag[4];
+  assign bin_add    = frame_step & (frame_tag[3:2] != 2'd0);
 
-  assign block_lo_sum = {1'b0, block_lo} + {1'b0, set_reramp_phase_step[frame_tag[1]][15:0]};
+  assign block_lo_sum    = {1'b0, block_lo} + {1'b0, set_reramp_phase_step[frame_tag[1]][15:0]};
+  assign bin_step_lo_sum = {1'b0, bin_step_lo} + {1'b0, set_reramp_bin_phase_step[frame_tag[1]][15:0]};
+  assign start_lo_sum    = {1'b0, start_lo} + {1'b0, bin_step_lo};
+
+  assign block_lo_next = block_load ? set_reramp_phase[frame_tag[1]][15:0] : block_lo_sum[15:0];
+  assign block_hi_next = block_load_q ? set_reramp_phase[block_parity][31:16]
+                                      : block_hi + set_reramp_phase_step[block_parity][31:16] + 16'(block_carry);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      block_load_q <= 1'b0;
-      block_add_q  <= 1'b0;
-      block_parity <= 1'b0;
-      block_lo     <= '0;
-      block_hi     <= '0;
-      block_carry  <= 1'b0;
+      block_load_q   <= 1'b0;
+      block_add_q    <= 1'b0;
+      bin_add_q      <= 1'b0;
+      block_parity   <= 1'b0;
+      block_lo       <= '0;
+      block_hi       <= '0;
+      block_carry    <= 1'b0;
+      bin_step_lo    <= '0;
+      bin_step_hi    <= '0;
+      bin_step_carry <= 1'b0;
+      start_lo       <= '0;
+      start_hi       <= '0;
+      start_carry    <= 1'b0;
     end else begin
       block_load_q <= block_load;
       block_add_q  <= block_add;
+      bin_add_q    <= bin_add;
       if (frame_step) begin
         block_parity <= frame_tag[1];
       end
 
+      // Low halves
+      if (block_load | block_add) begin
+        block_lo    <= block_lo_next;
+        block_carry <= block_lo_sum[16] & block_add;
+        start_lo    <= block_lo_next;
+        start_carry <= 1'b0;
+      end else if (bin_add) begin
+        start_lo    <= start_lo_sum[15:0];
+        start_carry <= start_lo_sum[16];
+      end
+
       if (block_load) begin
-        block_lo    <= set_reramp_phase[frame_tag[1]][15:0];
-        block_carry <= 1'b0;
+        bin_step_lo    <= set_reramp_bin_phase[frame_tag[1]][15:0];
+        bin_step_carry <= 1'b0;
       end else if (block_add) begin
-        block_lo    <= block_lo_sum[15:0];
-        block_carry <= block_lo_sum[16];
+        bin_step_lo    <= bin_step_lo_sum[15:0];
+        bin_step_carry <= bin_step_lo_sum[16];
+      end
+
+      // High halves, one cycle behind
+      if (block_load_q | block_add_q) begin
+        block_hi <= block_hi_next;
+        start_hi <= block_hi_next;
+      end else if (bin_add_q) begin
+        start_hi <= start_hi + bin_step_hi + 16'(start_carry);
       end
 
       if (block_load_q) begin
-        block_hi <= set_reramp_phase[block_parity][31:16];
+        bin_step_hi <= set_reramp_bin_phase[block_parity][31:16];
       end else if (block_add_q) begin
-        block_hi <= block_hi + set_reramp_phase_step[block_parity][31:16] + 16'(block_carry);
+        bin_step_hi <= bin_step_hi + set_reramp_bin_phase_step[block_parity][31:16] + 16'(bin_step_carry);
       end
     end
   end
@@ -112,7 +160,7 @@ module az_reramp #(
       if (!rst_n) begin
         stored <= '0;
       end else begin
-        stored <= {block_hi, block_lo};
+        stored <= {start_hi, start_lo};
       end
     end
 

@@ -21,6 +21,8 @@ module az_strip_ctrl (
   input  logic [31:0]       pending_reramp_freq_step,
   input  logic [31:0]       pending_reramp_rate,
   input  logic [31:0]       pending_reramp_rate_step,
+  input  logic [31:0]       pending_reramp_bin_phase,
+  input  logic [31:0]       pending_reramp_bin_phase_step,
 
   // Stage events
   input  logic              writer_done,
@@ -40,6 +42,8 @@ module az_strip_ctrl (
   output logic [1:0][31:0]  set_reramp_freq_step,
   output logic [1:0][31:0]  set_reramp_rate,
   output logic [1:0][31:0]  set_reramp_rate_step,
+  output logic [1:0][31:0]  set_reramp_bin_phase,
+  output logic [1:0][31:0]  set_reramp_bin_phase_step,
 
   // Stage control and status
   output logic              writer_active,
@@ -78,7 +82,7 @@ module az_strip_ctrl (
   // Parameter sets
   // --------------------------------------------------------------------------
 
-  localparam int SET_W = 16 + 9 * 32;
+  localparam int SET_W = 16 + 11 * 32;
 
   logic             next_set;
   logic [1:0]       load_set;
@@ -96,7 +100,9 @@ module az_strip_ctrl (
                         pending_reramp_freq,
                         pending_reramp_freq_step,
                         pending_reramp_rate,
-                        pending_reramp_rate_step};
+                        pending_reramp_rate_step,
+                        pending_reramp_bin_phase,
+                        pending_reramp_bin_phase_step};
 
   for (genvar k = 0; k < 2; k++) begin : g_set
     logic             set_clk;
@@ -126,7 +132,9 @@ module az_strip_ctrl (
             set_reramp_freq[k],
             set_reramp_freq_step[k],
             set_reramp_rate[k],
-            set_reramp_rate_step[k]} = stored;
+            set_reramp_rate_step[k],
+            set_reramp_bin_phase[k],
+            set_reramp_bin_phase_step[k]} = stored;
   end
 
   // --------------------------------------------------------------------------

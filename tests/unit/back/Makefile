@@ -43,6 +43,7 @@ $(BUILD)/back_bins.hex: $(HERE)/back_vectors.py $(ROOT)/model/az_model.py
 	$(PYTHON) $(HERE)/back_vectors.py --out $(BUILD)
 
 $(BUILD)/obj_back/Vtb_back: $(BACK_RTL) $(HERE)/tb_back.sv
+	mkdir -p $(BUILD)
 	$(VERILATOR) $(SIM_FLAGS) --top-module tb_back -Mdir $(BUILD)/obj_back \
 		$(KIT_FILES) $(BACK_RTL) $(HERE)/tb_back.sv
 

@@ -61,10 +61,12 @@ def frame_values(rng, exponent):
     return values
 
 
+PARAMETER_NAMES = ("reramp_phase", "reramp_phase_step", "reramp_freq", "reramp_freq_step",
+                   "reramp_rate", "reramp_rate_step", "reramp_bin_phase", "reramp_bin_phase_step")
+
+
 def parameter_set(rng):
-    names = ("reramp_phase", "reramp_phase_step", "reramp_freq",
-             "reramp_freq_step", "reramp_rate", "reramp_rate_step")
-    fields = {name: rng.getrandbits(32) for name in names}
+    fields = {name: rng.getrandbits(32) for name in PARAMETER_NAMES}
     # Keep the rate small enough that the chirp is visible in the output.
     fields["reramp_rate"] = rng.getrandbits(20)
     fields["reramp_rate_step"] = rng.getrandbits(16)
@@ -101,13 +103,16 @@ def build(out_dir, seed):
     sets = [parameter_set(rng), parameter_set(rng)]
 
     # Strip A (set 0, two tiles) with an empty slot inside it, strip B
-    # (set 1, one tile) and strip C (set 0 again, one tile).
+    # (set 1, one tile), strip C (set 0 again, one tile) and strip D (set 1,
+    # three tiles) with empty slots before and after bin 0 of a block.
     slots = []
     strip_a = strip_slots(0, 2)
     slots += [(0, 0)] * 2
     slots += strip_a[:5] + [(0, 0)] + strip_a[5:]
     slots += strip_slots(1, 1)
     slots += strip_slots(0, 1)
+    strip_d = strip_slots(1, 3)
+    slots += strip_d[:4] + [(0, 0)] + strip_d[4:9] + [(0, 0)] * 2 + strip_d[9:]
     slots += [(0, 0)] * 3
 
     frame_words = []
@@ -132,8 +137,7 @@ def build(out_dir, seed):
                 bin_words.append((strip_end << 35) | (exponent << 32) | tdata)
 
     parameter_words = []
-    for name in ("reramp_phase", "reramp_phase_step", "reramp_freq",
-                 "reramp_freq_step", "reramp_rate", "reramp_rate_step"):
+    for name in PARAMETER_NAMES:
         for parity in range(2):
             parameter_words.append(getattr(sets[parity], name))
 

@@ -31,6 +31,8 @@ module tb_back;
   logic [1:0][31:0]   set_reramp_freq_step;
   logic [1:0][31:0]   set_reramp_rate;
   logic [1:0][31:0]   set_reramp_rate_step;
+  logic [1:0][31:0]   set_reramp_bin_phase;
+  logic [1:0][31:0]   set_reramp_bin_phase_step;
   logic               out_done;
   logic               overrun;
   logic [31:0]        m_axis_tdata;
@@ -39,28 +41,30 @@ module tb_back;
   logic               m_axis_tlast;
   logic               m_axis_tready = 1'b0;
 
-  az_back #(.PHASOR_W(12)) dut (
-    .clk                   (clk),
-    .rst_n                 (rst_n),
-    .scan_en               (1'b0),
-    .fft_count             (fft_count),
-    .fft_re                (fft_re),
-    .fft_im                (fft_im),
-    .fft_tag               (fft_tag),
-    .frame_exponent        (frame_exponent),
-    .set_reramp_phase      (set_reramp_phase),
-    .set_reramp_phase_step (set_reramp_phase_step),
-    .set_reramp_freq       (set_reramp_freq),
-    .set_reramp_freq_step  (set_reramp_freq_step),
-    .set_reramp_rate       (set_reramp_rate),
-    .set_reramp_rate_step  (set_reramp_rate_step),
-    .out_done              (out_done),
-    .overrun               (overrun),
-    .m_axis_tdata          (m_axis_tdata),
-    .m_axis_tuser          (m_axis_tuser),
-    .m_axis_tvalid         (m_axis_tvalid),
-    .m_axis_tlast          (m_axis_tlast),
-    .m_axis_tready         (m_axis_tready)
+  az_back #(.PHASOR_W(10)) dut (
+    .clk                       (clk),
+    .rst_n                     (rst_n),
+    .scan_en                   (1'b0),
+    .fft_count                 (fft_count),
+    .fft_re                    (fft_re),
+    .fft_im                    (fft_im),
+    .fft_tag                   (fft_tag),
+    .frame_exponent            (frame_exponent),
+    .set_reramp_phase          (set_reramp_phase),
+    .set_reramp_phase_step     (set_reramp_phase_step),
+    .set_reramp_freq           (set_reramp_freq),
+    .set_reramp_freq_step      (set_reramp_freq_step),
+    .set_reramp_rate           (set_reramp_rate),
+    .set_reramp_rate_step      (set_reramp_rate_step),
+    .set_reramp_bin_phase      (set_reramp_bin_phase),
+    .set_reramp_bin_phase_step (set_reramp_bin_phase_step),
+    .out_done                  (out_done),
+    .overrun                   (overrun),
+    .m_axis_tdata              (m_axis_tdata),
+    .m_axis_tuser              (m_axis_tuser),
+    .m_axis_tvalid             (m_axis_tvalid),
+    .m_axis_tlast              (m_axis_tlast),
+    .m_axis_tready             (m_axis_tready)
   );
 
   // ==========================================================================
@@ -69,7 +73,7 @@ module tb_back;
 
   logic [43:0] frames [MAX_SLOTS*257];
   logic [35:0] expected   [MAX_BINS*SAMPLES];
-  logic [31:0] params [12];
+  logic [31:0] params [16];
   logic [31:0] counts [2];
   string       test;
   string       folder;
@@ -94,6 +98,8 @@ module tb_back;
       set_reramp_freq_step[parity]  = params[6 + parity];
       set_reramp_rate[parity]       = params[8 + parity];
       set_reramp_rate_step[parity]  = params[10 + parity];
+      set_reramp_bin_phase[parity]      = params[12 + parity];
+      set_reramp_bin_phase_step[parity] = params[14 + parity];
     end
   end
 

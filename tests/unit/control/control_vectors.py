@@ -33,7 +33,7 @@ ADDR_STATUS     = 0x04
 ADDR_IRQ_ENABLE = 0x08
 ADDR_TILES      = 0x0C
 ADDR_PARAMETER  = 0x10
-PARAMETERS      = 9
+PARAMETERS      = 11
 
 # Events: writer_done, seq_done, out_done, overrun, tlast_error
 EVENT_WRITER = 1
@@ -262,7 +262,7 @@ def build(seed):
         seq.read(address)
 
     # Unmapped and read-only-bit writes, unused address bits
-    for address in (0x34, 0x38, 0x40, 0x80, 0xFC):
+    for address in (0x3C, 0x40, 0x80, 0xFC):
         seq.write(address, seq.random_data(), 0xF, rng.choice((OP_WRITE, OP_WRITE_AW, OP_WRITE_W)), 2)
         seq.read(address)
     seq.write(ADDR_STATUS, 0xFFFFF8FF, 0xF)
@@ -270,7 +270,7 @@ def build(seed):
     seq.read(ADDR_TILES | 3)
 
     # Write and read of one register on one edge
-    for address in (ADDR_TILES, ADDR_PARAMETER + 8, ADDR_IRQ_ENABLE, ADDR_STATUS, 0x50):
+    for address in (ADDR_TILES, ADDR_PARAMETER + 8, ADDR_PARAMETER + 40, ADDR_IRQ_ENABLE, ADDR_STATUS, 0x50):
         seq.write_read(address, seq.random_data(), seq.random_strobe())
         seq.read(address)
 
