@@ -7,10 +7,13 @@ Azimuth Focuser Design Review
 
 The architecture was reviewed once before design work, from the requirements
 and the plan alone, by reviewers with no part in the plan. They worked concrete
-cases through it and recomputed its budgets. Each finding below gives the
-failing case, its severity, the fix now in the specification, and the
-testbench run or flow run that covers it. A finding whose covering run does not
-pass yet is marked open in the last column.
+cases through it and recomputed its budgets. A second review of the plan, also
+from the requirements and the plan alone, added four cases after the first
+full pass (R11 to R14). Each was worked through the design as it then stood
+with a directed test or a timing check. Each finding below gives the failing
+case, its severity, the fix now in the specification, and the testbench run
+or flow run that covers it. A finding whose covering run does not pass yet is
+marked open in the last column.
 
 2. Findings
 ===========
@@ -51,6 +54,26 @@ R9     The register-to-register budget left out clock-to-output    moderate  Bud
 R10    The cell and area estimate was low for arithmetic without   moderate  First synthesis sets PHASOR_W and the        first synthesis cell count and floorplan
        adder cells (55 % utilization, not 52 %), and the                     outline, utilization is the project's own    utilization script
        sign-off utilization counts the keep-out as core.                     measure (specification 8)
+R11    Skew between the clock ports was never budgeted. With       serious   Port-to-port skew of at most 0.5 ns in both  sign-off timing in both modes; scan shift
+       core_clk 0.4 ns after cfg_clk, a chain from a cfg_clk flop            modes, added to the setup and hold           simulation with skewed clocks
+       to a core_clk flop that hold repair left just passing                 uncertainty between the clocks; chains
+       loses a bit, and the cfg-to-core paths fail hold in                   grouped by domain, with a lockup flop on
+       functional mode (the flag paths with the opposite skew).              the falling edge of core_clk at each
+                                                                             crossing (specification 5.1, 10)
+R12    A stall of m_axis_tready far past the limit overwrites      serious   Every overwritten bin gets its own closing   bench run overrun
+       bin after bin. Each got a closing beat only while four                beat, in order, and no bin is issued while
+       closes fitted in the queue, so a longer stall folded                  a closing beat is open, so one stall closes
+       bins into one beat, and they left no TLAST.                           three bins at most (specification 4.3)
+R13    The reramp start phase had one block step for all four      moderate  A start-phase step per bin that advances     model test of phase continuity, bench runs
+       bins, but each bin advances by 128·freq + 8128·rate per               by a programmed amount every block           workload and strips
+       block. A range step in frequency of 1/1024 turn per                   (RERAMP_BIN_PHASE, RERAMP_BIN_PHASE_STEP;
+       sample made bin 3 jump 135 degrees at every block, and                specification 2.8)
+       the model followed the same rule.
+R14    A START while both core parameter sets are in use had no    moderate  None needed: the specification refuses it    bench runs strips and short_strips
+       outcome in the plan, and one sticky STRIP_DONE cannot                 with SLVERR and queues nothing, and a set
+       count two strips of T = 1 that end 7.7 µs apart.                      stops being held on the edge that sets
+                                                                             STRIP_DONE, so accepted STARTs less held
+                                                                             strips count completions (interface 4.2, 5)
 =====  ==========================================================  ========  ===========================================  ================================================
 
 3. Checked and found sound

@@ -28,9 +28,13 @@ SDC                 one constraint file per mode (func, shift)
 cfg_clk must be core_clk divided by two at chip level, with its rising edges
 aligned to every second rising edge of core_clk, in every mode. The crossings
 between the two clocks inside the block are timed paths and have no
-synchronizers, so the chip's clock tree must keep the two clocks balanced to
-within the skew that the block's timing views assume. In shift mode both clock
-ports take the same 20 MHz waveform from the tester.
+synchronizers, so the chip must bring the two clock edges to the block's
+ports within 0.5 ns of each other, in either direction, in functional and in
+shift mode. The block's constraints and timing views budget exactly this skew
+on every path between the two clocks. In shift mode both clock ports take the
+same 20 MHz waveform from the tester. The scan chains cross from cfg_clk to
+core_clk flops only through lockup flops on the falling edge of core_clk, so
+shifting tolerates a much larger skew between the two tester clocks.
 
 core_rst_n and cfg_rst_n are asynchronous inputs. Each reaches its two-stage
 synchronizer within one core_clk period (7.52 ns). The clocks must run while a

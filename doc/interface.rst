@@ -130,31 +130,45 @@ The registers lie in the cfg domain. Reset values apply after cfg_rst_n. The
 parameter registers form the pending parameter set, which the core copies into
 one of its two sets at START.
 
-========  ==================  ======  ============  ===========================================================
-Offset    Name                Access  Reset         Content
-========  ==================  ======  ============  ===========================================================
-0x00      CTRL                W       0x0000_0000   bit 0 START: writing 1 queues a strip. Reads as 0.
-0x04      STATUS              R/W1C   0x0000_0000   bit 0 BUSY, bit 1 QUEUE_FULL (read-only), bit 8
-                                                    STRIP_DONE, bit 9 OVERRUN, bit 10 TLAST_ERROR (sticky,
-                                                    write 1 to clear)
-0x08      IRQ_ENABLE          R/W     0x0000_0000   bits 8, 9 and 10 enable the interrupt of the STATUS bits
-                                                    of the same number
-0x0C      TILES               R/W     0x0000_0001   bits 15:0 tile count T of the next strip. Bits 31:16 read 0.
-0x10      DERAMP_PHASE        R/W     0x0000_0000   start phase of every bin frame
-0x14      DERAMP_FREQ         R/W     0x0000_0000   start frequency of every bin frame
-0x18      DERAMP_RATE         R/W     0x0000_0000   frequency step per sample
-0x1C      RERAMP_PHASE        R/W     0x0000_0000   start phase of block 0
-0x20      RERAMP_PHASE_STEP   R/W     0x0000_0000   start phase step per block
-0x24      RERAMP_FREQ         R/W     0x0000_0000   start frequency of bin 0
-0x28      RERAMP_FREQ_STEP    R/W     0x0000_0000   start frequency step per bin
-0x2C      RERAMP_RATE         R/W     0x0000_0000   frequency step per sample of bin 0
-0x30      RERAMP_RATE_STEP    R/W     0x0000_0000   frequency step change per bin
-========  ==================  ======  ============  ===========================================================
+========  =======================  ======  ============  ===========================================================
+Offset    Name                     Access  Reset         Content
+========  =======================  ======  ============  ===========================================================
+0x00      CTRL                     W       0x0000_0000   bit 0 START: writing 1 queues a strip. Reads as 0.
+0x04      STATUS                   R/W1C   0x0000_0000   bit 0 BUSY, bit 1 QUEUE_FULL (read-only), bit 8
+                                                         STRIP_DONE, bit 9 OVERRUN, bit 10 TLAST_ERROR (sticky,
+                                                         write 1 to clear)
+0x08      IRQ_ENABLE               R/W     0x0000_0000   bits 8, 9 and 10 enable the interrupt of the STATUS bits
+                                                         of the same number
+0x0C      TILES                    R/W     0x0000_0001   bits 15:0 tile count T of the next strip. Bits 31:16 read 0.
+0x10      DERAMP_PHASE             R/W     0x0000_0000   start phase of every bin frame
+0x14      DERAMP_FREQ              R/W     0x0000_0000   start frequency of every bin frame
+0x18      DERAMP_RATE              R/W     0x0000_0000   frequency step per sample
+0x1C      RERAMP_PHASE             R/W     0x0000_0000   start phase of block 0
+0x20      RERAMP_PHASE_STEP        R/W     0x0000_0000   start phase step per block
+0x24      RERAMP_FREQ              R/W     0x0000_0000   start frequency of bin 0
+0x28      RERAMP_FREQ_STEP         R/W     0x0000_0000   start frequency step per bin
+0x2C      RERAMP_RATE              R/W     0x0000_0000   frequency step per sample of bin 0
+0x30      RERAMP_RATE_STEP         R/W     0x0000_0000   frequency step change per bin
+0x34      RERAMP_BIN_PHASE         R/W     0x0000_0000   start phase step per bin, at block 0
+0x38      RERAMP_BIN_PHASE_STEP    R/W     0x0000_0000   change of the start phase step per bin, per block
+========  =======================  ======  ============  ===========================================================
+
+Addresses from 0x3C up are unmapped. The specification's section 2.8 gives the
+reramp's use of the parameters and the settings under which every bin's phase
+runs on across block boundaries.
 
 STATUS bits 0 and 1 and the three flags are read from the core domain. BUSY is
 1 while the core holds at least one strip, and QUEUE_FULL while it holds two.
-STRIP_DONE is set when the last beat of a strip is transferred on the output.
-Bits 31 to 11 and 7 to 2 of STATUS read 0, and writes to them are ignored.
+STRIP_DONE is set when the last beat of a strip is transferred on the output,
+and the strip stops being held on that same edge. Bits 31 to 11 and 7 to 2 of
+STATUS read 0, and writes to them are ignored.
+
+STRIP_DONE is one sticky bit, so two strips that end before software reads
+STATUS show as one. With T = 1 two queued strips end about 7.7 µs apart.
+Software counts completed strips as the STARTs accepted with OKAY less the
+strips still held (0, 1 or 2, from BUSY and QUEUE_FULL). A START that finds
+both sets held is refused with SLVERR, so it is never queued behind them, and
+the pending set stays as software wrote it until a START is accepted.
 
 ``s_axil_irq`` is 1 while any STATUS flag is set together with its enable bit.
 It is driven from a register in the cfg domain and is 0 during cfg reset.

@@ -78,9 +78,10 @@ File            Line content
 ==============  ======================================================================
 regs.hex        32-bit words (8 digits). Word 0 is the number of strips S, word 1 the
                 number of input beats and word 2 the number of expected output beats.
-                Then follow 10 words for each strip in the order TILES, DERAMP_PHASE,
+                Then follow 12 words for each strip in the order TILES, DERAMP_PHASE,
                 DERAMP_FREQ, DERAMP_RATE, RERAMP_PHASE, RERAMP_PHASE_STEP,
-                RERAMP_FREQ, RERAMP_FREQ_STEP, RERAMP_RATE, RERAMP_RATE_STEP.
+                RERAMP_FREQ, RERAMP_FREQ_STEP, RERAMP_RATE, RERAMP_RATE_STEP,
+                RERAMP_BIN_PHASE, RERAMP_BIN_PHASE_STEP.
 input.hex       one input beat in port order over all strips, 25 digits holding
                 {3'b000, tlast, tdata[95:0]}
 output.hex      one expected output beat in port order, 10 digits holding
@@ -94,29 +95,34 @@ case overruns.
 3. Cases
 ========
 
-The cases below are committed. A tile is 1,024 core cycles, so the five cases
-together take 16 tiles of traffic.
+The cases below are committed. A tile is 1,024 core cycles, so the six cases
+together take 18 tiles of traffic.
 
-=========  ======  =====  ========  =========  =================================================
-Case       Strips  Tiles  Beats in  Beats out  Exercises
-=========  ======  =====  ========  =========  =================================================
-workload   1       4      576       2,048      sustained workload, point targets with an azimuth
-                                               chirp and noise in all four bins
-strips     3       2 + 1  960       3,072      back-to-back strips on parameter sets 0, 1 and 0,
-                          + 3                  all ten registers different between strips
-fullscale  1       2      320       1,024      exponent clamp at e = 1, 2 and 3 at DC and
-                                               k = 192, input corner at e = 5
-tlast      2       1 + 1  349       1,024      early TLAST with zero fill, then late TLAST with
-                                               dropped beats
-small      1       1      192       512        random full-range data, for the reset, register
-                                               and stall runs
-=========  ======  =====  ========  =========  =================================================
+============  ======  =====  ========  =========  =================================================
+Case          Strips  Tiles  Beats in  Beats out  Exercises
+============  ======  =====  ========  =========  =================================================
+workload      1       4      576       2,048      sustained workload, point targets with an azimuth
+                                                  chirp and noise in all four bins
+strips        3       2 + 1  960       3,072      back-to-back strips on parameter sets 0, 1 and 0,
+                             + 3                  all twelve registers different between strips
+fullscale     1       2      320       1,024      exponent clamp at e = 1, 2 and 3 at DC and
+                                                  k = 192, input corner at e = 5
+tlast         2       1 + 1  349       1,024      early TLAST with zero fill, then late TLAST with
+                                                  dropped beats
+small         1       1      192       512        random full-range data, for the reset, register
+                                                  and stall runs
+short_strips  2       1 + 1  384       1,024      two strips of T = 1 back to back with random
+                                                  parameters, for counting strip completions
+============  ======  =====  ========  =========  =================================================
 
 In the workload and strips cases each target has a linear azimuth chirp over
 an aperture of 128 pulses. DERAMP_RATE matches the chirp rate and
 DERAMP_FREQ places frame sample 96 on DC, so the deramp turns every target
 into a tone. In the workload case (DERAMP_RATE 0x0100_0000, DERAMP_FREQ
-0xA080_0000) a target at frame sample n appears at output sample n − 32. The
+0xA080_0000) a target at frame sample n appears at output sample n − 32. Both
+cases set RERAMP_PHASE_STEP and RERAMP_BIN_PHASE_STEP to the values under
+which every bin's reramp phase runs on across block boundaries (Azimuth
+Focuser Specification, section 2.8), and a nonzero RERAMP_BIN_PHASE. The
 generator checks that every target inside a block's kept window gives a peak
 of at least eight times the median magnitude of its bin.
 
@@ -152,6 +158,10 @@ Exponent bound                         160 random and tone frames stay within ±
                                        a sum of 2^(15+e) − 1 gives 32,768 before the clamp
 Kept order                             a tone at frequency k peaks at output sample k + 64
 Reramp clamp                           limits a synthetic sample, never a sample within 2^15
+Reramp continuity                      with the continuity settings every bin's phase after the 128
+                                       samples of block b equals the start phase of block b + 1, and
+                                       with one block step for all bins (the bin registers at 0) bin 3
+                                       is 0.375 turn off, so the check fails
 TLAST handling                         zero fill, dropped beats and flags on a synthetic stream
 Mismatch                               one flipped bit of tdata, tuser or tlast is reported at its beat
 Cases                                  every committed case matches the model

@@ -201,9 +201,25 @@ bin to bin (range). All arithmetic is modulo 2^32.
 .. code-block:: text
 
    phase(0) = RERAMP_PHASE + b·RERAMP_PHASE_STEP
+              + r·(RERAMP_BIN_PHASE + b·RERAMP_BIN_PHASE_STEP)
    freq(0)  = RERAMP_FREQ  + r·RERAMP_FREQ_STEP
    rate     = RERAMP_RATE  + r·RERAMP_RATE_STEP
    phase(j+1) = phase(j) + freq(j)        freq(j+1) = freq(j) + rate
+
+Over the 128 samples of a block the phase of bin r advances by
+128·freq(0) + 8128·rate, which differs from bin to bin. The start phase
+therefore has a block step of its own for every bin, RERAMP_PHASE_STEP +
+r·RERAMP_BIN_PHASE_STEP. Every bin's phase runs on without a jump from one
+block to the next when software sets
+
+.. code-block:: text
+
+   RERAMP_PHASE_STEP     = 128·RERAMP_FREQ      + 8128·RERAMP_RATE
+   RERAMP_BIN_PHASE_STEP = 128·RERAMP_FREQ_STEP + 8128·RERAMP_RATE_STEP
+
+modulo 2^32. With a single block step, a range step in frequency of 1/1024
+turn per sample would leave bin 3 a jump of 0.375 turn (135 degrees) at every
+block boundary.
 
 The phasor of phase(j) is the CORDIC output of section 2.4 for
 ``phase(j)[31:16]``. The product of the 16-bit scaled sample u and the phasor
@@ -347,11 +363,20 @@ The reorder half being read is overwritten by the bin issued two slots later,
 so the output side must drain a bin within about 256 cycles of its completion.
 ``m_axis_tready`` may be low for at most 128 cycles in any bin's output window.
 An overrun is detected at the reorder write, when a kept output is about to be
-written over a sample of the other bin that has not been read yet. The bin
-being read then stops, the samples already read are delivered, and the bin is
-closed with one beat that carries zero data, the bin's exponent, tuser[3] = 1
-and TLAST. OVERRUN is set and the interrupt is raised if enabled. The bin being
-written is then output normally.
+written over a sample of the other bin that has not been read yet. The
+overwritten bin then stops, the samples already read are delivered, and the
+bin is closed with one beat that carries zero data, the bin's exponent,
+tuser[3] = 1 and TLAST. OVERRUN is set and the interrupt is raised if enabled.
+
+Every overwritten bin gets its own closing beat, in bin order, ahead of any
+later bin's samples. From an overrun until its closing beat has been
+transferred at the port, the sequencer issues no new bin. A stall of any
+length therefore closes only bins that were issued before it began to
+overrun, which are three at most (the bin being read, the next one, and the
+one issued just before the first overrun). The banks then fill and the input
+backs up to ``s_axis_tready``. Every strip still gives 4·T bins, each ending
+with a beat that carries TLAST, and the bins after the closed ones are output
+whole.
 
 5. Clocks, resets and modes
 ===========================
@@ -374,6 +399,15 @@ cfg_clk is a generated clock of core_clk, so the crossings between the two
 domains are timed paths with no synchronizers and no exceptions. The two clock
 trees are built to matched insertion delay. In shift mode both clock ports are
 driven with the same 20 MHz waveform.
+
+The edges of the two ports may be up to 0.5 ns apart at the block's pins, in
+either direction and in both modes. This port-to-port skew covers the chip's
+divider, pads, test multiplexers and separate clock branches, and the chip
+must keep within it. The constraints add it to the setup and hold uncertainty
+of every path between the two clocks, in both directions and both modes, so
+these paths are closed with 0.725 ns of setup and 0.55 ns of hold uncertainty.
+Scan chains cross between the domains only through a lockup flop (section 10),
+which makes shifting independent of this skew.
 
 5.2 Resets
 ----------
@@ -502,6 +536,7 @@ clamped to ±(2^(OUT_W−1) − 1) when SATURATE is set, else kept as OUT_W bits
      output logic                writer_done,      // pulse: last pulse of the strip written, zero fill included
      input  logic                seq_active, seq_parity,
      output logic                seq_done,         // pulse: last bin of the strip issued
+     input  logic                issue_hold,       // no bin is issued while high
      output logic                tlast_error,      // pulse
      output logic [7:0]          fft_count,        // n of the sample on fft_re/fft_im
      output logic signed [12:0]  fft_re, fft_im,
@@ -526,8 +561,10 @@ clamped to ±(2^(OUT_W−1) − 1) when SATURATE is set, else kept as OUT_W bits
      input  logic [1:0][31:0]    set_reramp_phase, set_reramp_phase_step,
      input  logic [1:0][31:0]    set_reramp_freq, set_reramp_freq_step,
      input  logic [1:0][31:0]    set_reramp_rate, set_reramp_rate_step,
+     input  logic [1:0][31:0]    set_reramp_bin_phase, set_reramp_bin_phase_step,
      output logic                out_done,         // pulse: last beat of a strip transferred
      output logic                overrun,          // pulse
+     output logic                close_pending,    // a closing beat is not yet transferred
      output logic [31:0]         m_axis_tdata,
      output logic [3:0]          m_axis_tuser,
      output logic                m_axis_tvalid, m_axis_tlast,
@@ -546,6 +583,9 @@ The strip control (az_strip_ctrl, core domain) holds the two parameter sets.
 Each consuming stage (writer, sequencer, output) has its own parity pointer and
 a to-do bit for each set. START loads the next set from the pending registers,
 marks it held and to-do for all three stages, and toggles the next-set pointer.
+The strip control's held bits feed BUSY and QUEUE_FULL, and a set stops being
+held on the edge where the strip's last beat is transferred, the same edge that
+sets STRIP_DONE.
 A stage's done pulse clears its to-do bit and toggles its pointer. A set is
 free again when the output stage is done with it. The stage is active while
 the to-do bit at its pointer is set.
@@ -684,13 +724,21 @@ the budget (doc/integration.rst).
 10. Scan and clock gating
 =========================
 
-All flops are scan flops (sg13g2_sdfrbpq_1 or sg13g2_sdfrbpq_2) in eight
-chains, stitched by location after a first global placement, with lengths
-within 10 % of each other. Lockup latches are not on the approved cell list, so
-chains that pass from cfg_clk to core_clk flops rely on the two shift clocks
-being one waveform, and on hold buffers. No chain ends on the first stage of a
-reset synchronizer. scan_en drives the test enable of every clock gate and is
-buffered as a tree.
+All flops of the design are scan flops (sg13g2_sdfrbpq_1 or
+sg13g2_sdfrbpq_2) in eight chains, stitched by location after a first global
+placement, with lengths within 10 % of each other. No chain ends on the first
+stage of a reset synchronizer. scan_en drives the test enable of every clock
+gate and is buffered as a tree.
+
+Within each chain the cfg_clk flops of its strip come first and the core_clk
+flops follow, so a chain crosses between the domains at most once, from
+cfg_clk to core_clk. Lockup latches are not on the approved cell list, so the
+crossing goes through a lockup flop: an sg13g2_dfrbpq_1 with its reset tied
+off, clocked on the falling edge of core_clk through an sg13g2_inv_1. Both
+halves of the crossing are then half-cycle paths. A chain shifts correctly
+with the two clock ports up to nearly half the shift period apart (25 ns at
+20 MHz), and in functional mode the crossing has no zero-cycle hold path. The
+lockup flops lie only on the chains.
 
 Clock gates are sg13g2_slgcp_1 behind a wrapper, with the test enable on
 scan_en. They gate the configuration registers, the core copies of the strip
@@ -728,6 +776,8 @@ stream input to first register   7.52 − 3.4 − 0.225 − 0.33 = 3.57 ns
 last register to stream output   7.52 − 4.1 − 0.225 − 0.49 = 2.71 ns
 AXI4-Lite input and output       15.04 − 7.5 − 0.225 − 0.49 = 6.83 ns
 reset input to synchronizer      7.52 ns, bounded as a maximum delay
+between cfg_clk and core_clk     7.52 − 0.725 − 0.49 − 0.33 = 5.98 ns, and 0.55 ns of hold uncertainty
+                                 against the port-to-port skew of section 5.1
 ===============================  ====================================================================
 
 The port budgets count from the mean clock arrival at the registers. The

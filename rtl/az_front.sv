@@ -44,20 +44,20 @@ module az_front #(
   logic        pulse_ready;
 
   az_input_stage u_input (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .s_axis_tdata (s_axis_tdata),
-    .s_axis_tvalid(s_axis_tvalid),
-    .s_axis_tlast (s_axis_tlast),
-    .s_axis_tready(s_axis_tready),
-    .set_tiles    (set_tiles),
-    .writer_active(writer_active),
-    .writer_parity(writer_parity),
-    .writer_done  (writer_done),
-    .tlast_error  (tlast_error),
-    .pulse_valid  (pulse_valid),
-    .pulse_data   (pulse_data),
-    .pulse_ready  (pulse_ready)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .set_tiles     (set_tiles),
+    .writer_active (writer_active),
+    .writer_parity (writer_parity),
+    .writer_done   (writer_done),
+    .tlast_error   (tlast_error),
+    .pulse_valid   (pulse_valid),
+    .pulse_data    (pulse_data),
+    .pulse_ready   (pulse_ready)
   );
 
   // --------------------------------------------------------------------------
@@ -72,18 +72,18 @@ module az_front #(
   logic [3:0][47:0] write_data;
 
   az_ct_writer u_writer (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .pulse_valid  (pulse_valid),
-    .pulse_data   (pulse_data),
-    .pulse_ready  (pulse_ready),
-    .write_slot   (write_slot),
-    .oldest_word  (oldest_word),
-    .write_commit (write_commit),
-    .write_address(write_address),
-    .write_pointer(write_pointer),
-    .write_data   (write_data)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .pulse_valid   (pulse_valid),
+    .pulse_data    (pulse_data),
+    .pulse_ready   (pulse_ready),
+    .write_slot    (write_slot),
+    .oldest_word   (oldest_word),
+    .write_commit  (write_commit),
+    .write_address (write_address),
+    .write_pointer (write_pointer),
+    .write_data    (write_data)
   );
 
   // --------------------------------------------------------------------------
@@ -100,28 +100,28 @@ module az_front #(
   logic            deramp_parity;
 
   az_sequencer u_sequencer (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .set_tiles     (set_tiles),
-    .seq_active    (seq_active),
-    .seq_parity    (seq_parity),
-    .seq_done      (seq_done),
-    .issue_hold    (issue_hold),
-    .write_pointer (write_pointer),
-    .write_commit  (write_commit),
-    .write_address (write_address),
-    .write_slot    (write_slot),
-    .oldest_word   (oldest_word),
-    .bank_enable   (bank_enable),
-    .bank_write    (bank_write),
-    .bank_address  (bank_address),
-    .mux_bank      (mux_bank),
-    .select_high   (select_high),
-    .select_valid  (select_valid),
-    .deramp_restart(deramp_restart),
-    .deramp_parity (deramp_parity),
-    .fft_count     (fft_count),
-    .fft_tag       (fft_tag)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .set_tiles      (set_tiles),
+    .seq_active     (seq_active),
+    .seq_parity     (seq_parity),
+    .seq_done       (seq_done),
+    .issue_hold     (issue_hold),
+    .write_pointer  (write_pointer),
+    .write_commit   (write_commit),
+    .write_address  (write_address),
+    .write_slot     (write_slot),
+    .oldest_word    (oldest_word),
+    .bank_enable    (bank_enable),
+    .bank_write     (bank_write),
+    .bank_address   (bank_address),
+    .mux_bank       (mux_bank),
+    .select_high    (select_high),
+    .select_valid   (select_valid),
+    .deramp_restart (deramp_restart),
+    .deramp_parity  (deramp_parity),
+    .fft_count      (fft_count),
+    .fft_tag        (fft_tag)
   );
 
   // --------------------------------------------------------------------------
@@ -132,12 +132,12 @@ module az_front #(
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     az_sram_1p_256x48 u_bank (
-      .clk         (clk),
-      .enable      (bank_enable[bank]),
-      .write_enable(bank_write[bank]),
-      .address     (bank_address[bank]),
-      .write_data  (write_data[bank]),
-      .read_data   (bank_data[bank])
+      .clk          (clk),
+      .enable       (bank_enable[bank]),
+      .write_enable (bank_write[bank]),
+      .address      (bank_address[bank]),
+      .write_data   (write_data[bank]),
+      .read_data    (bank_data[bank])
     );
   end
 
@@ -149,17 +149,17 @@ module az_front #(
   logic signed [11:0] sample_q;
 
   az_bank_mux u_bank_mux (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .bank_enable (bank_enable),
-    .bank_write  (bank_write),
-    .bank_data   (bank_data),
-    .mux_bank    (mux_bank),
-    .select_high (select_high),
-    .select_valid(select_valid),
-    .sample_i    (sample_i),
-    .sample_q    (sample_q)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .bank_enable  (bank_enable),
+    .bank_write   (bank_write),
+    .bank_data    (bank_data),
+    .mux_bank     (mux_bank),
+    .select_high  (select_high),
+    .select_valid (select_valid),
+    .sample_i     (sample_i),
+    .sample_q     (sample_q)
   );
 
   // --------------------------------------------------------------------------
@@ -167,19 +167,19 @@ module az_front #(
   // --------------------------------------------------------------------------
 
   az_deramp #(
-    .PHASOR_W(PHASOR_W)
+    .PHASOR_W (PHASOR_W)
   ) u_deramp (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .restart     (deramp_restart),
-    .parity      (deramp_parity),
-    .deramp_phase(set_deramp_phase),
-    .deramp_freq (set_deramp_freq),
-    .deramp_rate (set_deramp_rate),
-    .sample_i    (sample_i),
-    .sample_q    (sample_q),
-    .deramped_re (fft_re),
-    .deramped_im (fft_im)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .restart      (deramp_restart),
+    .parity       (deramp_parity),
+    .deramp_phase (set_deramp_phase),
+    .deramp_freq  (set_deramp_freq),
+    .deramp_rate  (set_deramp_rate),
+    .sample_i     (sample_i),
+    .sample_q     (sample_q),
+    .deramped_re  (fft_re),
+    .deramped_im  (fft_im)
   );
 
   // --------------------------------------------------------------------------
@@ -187,12 +187,12 @@ module az_front #(
   // --------------------------------------------------------------------------
 
   az_exponent u_exponent (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .fft_re        (fft_re),
-    .fft_im        (fft_im),
-    .fft_count     (fft_count),
-    .frame_exponent(frame_exponent)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fft_re         (fft_re),
+    .fft_im         (fft_im),
+    .fft_count      (fft_count),
+    .frame_exponent (frame_exponent)
   );
 
 endmodule
