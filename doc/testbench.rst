@@ -60,7 +60,12 @@ Output data                A beat differs from the expected beat, or a beat
                            arrives after the last expected one.
 Closing beat               A beat with tuser[3] = 1 in a run that allows no
                            overrun, or one without zero data, TLAST and the
-                           exponent of its bin.
+                           exponent of its bin. In a run that allows
+                           overruns, a first beat after a closing beat that
+                           belongs to a later bin than the next, which means
+                           that bins ended without a TLAST. The checker
+                           reports the lost bins and resumes at the bin that
+                           arrived.
 Unknown control outputs    $isunknown is true on s_axis_tready, m_axis_tvalid,
                            m_axis_tlast, m_axis_tuser, awready, wready, bvalid,
                            bresp, arready, rvalid, rresp or s_axil_irq at a
@@ -86,91 +91,123 @@ The runs and the cases they use are listed below. Each run is selected with
 ``+test=NAME``. The last column names the design review finding that the run
 covers (Azimuth Focuser Design Review, section 2).
 
-==================  =========  =====================================================  =========
-Run                 Case       Checks                                                 Finding
-==================  =========  =====================================================  =========
-workload            workload   Input always offered and m_axis_tready always high.    R2
-                               The largest interval between the first beats of
-                               consecutive bins, from the second bin on, must be
-                               256 cycles. Prints ``FIGURE cycles_per_bin``. This
-                               run also gives the activity for power.
-ready_after_valid   workload   m_axis_tready rises only while m_axis_tvalid is        R1
-                               high, with random stalls inside the limit.
-overrun             workload   m_axis_tready held low for 320 cycles after 24 beats   R8
-                               of bin 3, and for 750 cycles after 40 beats of bin 8.
-                               Bin 3 must end with one closing beat after at least
-                               its 24 delivered beats. Bins 8, 9 and 10 must each
-                               end with one closing beat, bin 8 after at least its
-                               40 delivered beats, so that four bins in all are
-                               closed while the output is held. Each closing beat
-                               must carry its own bin's exponent, and the case
-                               gives different exponents to bins closed one after
-                               the other. Every other bin must match. After each
-                               stall OVERRUN must be set, and s_axil_irq must rise
-                               with the flag enabled and fall at its clear.
-strips              strips     Three strips on parameter sets 0, 1 and 0 with         R5
-                               T = 2, 1 and 3 and different parameters. The second
-                               is started while the first runs, STATUS shows BUSY
-                               and QUEUE_FULL, a further START gets SLVERR, and the
-                               pending set is rewritten under the held strips. The
-                               third is started once the first has left, with
-                               STATUS showing BUSY alone before and BUSY and
-                               QUEUE_FULL after its start. After the second strip's
-                               last beat STATUS must show BUSY alone. Bins must
-                               follow every 256 cycles across both strip
-                               boundaries.
-slow_input          workload   Input offered in 10 % of the cycles, below the         R2
-                               consumed rate of one pulse per 8 cycles. Every bin
-                               must arrive and match.
-fullscale           fullscale  Saturation after the exponent shift at DC and at       R3
-                               k = 192.
-core_reset          workload   core_rst_n alone for 24 cycles in mid-traffic.         R6, R7
-                               s_axis_tready and m_axis_tvalid must stay low, a
-                               write issued in the reset must wait for its end, a
-                               read offered in the first cfg_clk cycle after it
-                               must complete, the registers must keep their values
-                               and STATUS must read 0. The strip is then started
-                               again. Two more core resets follow, each with
-                               m_axis_tready held low: one while an odd bin near
-                               the strip end still has samples to read and the
-                               next bin is complete, and one while the
-                               next-to-last bin is held and the last bin is
-                               complete. STATUS must read BUSY without OVERRUN
-                               before each and 0 after it. After every reset the
-                               strip is started again and must match from its
-                               first beat.
-cfg_reset           strips     cfg_rst_n alone for 12 cfg_clk cycles with two strips  R6, R7
-                               held. The core must finish both with matching
-                               output, s_axil_irq must stay low, a write issued in
-                               the reset must wait for its end, a read in the
-                               first cycle after it must complete, and the
-                               registers must read their reset values. The third
-                               strip is started after the reset and must match.
-events              tlast      The early TLAST beat, the late TLAST event and the     R4
-                               last beat of each strip are timed to land on a
-                               cfg_clk edge for one strip and between edges for
-                               the other. Each flag must be seen, must follow
-                               IRQ_ENABLE on s_axil_irq, must survive a write
-                               without its byte strobe and a write of 0, must
-                               clear on write 1 to clear and must not rise again.
-registers           small      Reset values, byte strobes on every register,          none
-                               STATUS bits that do not write, START without its
-                               byte strobe, START with TILES = 0 (SLVERR),
-                               unmapped addresses (SLVERR and zero data), address
-                               bits 1 and 0 ignored, address before data and data
-                               before address, and a write and read of one
-                               register on one edge, which returns the old value.
-                               For every writable register, a write to the next
-                               register with its address three cycles behind its
-                               data, then a write to the register with its data
-                               three cycles behind and byte 0 alone strobed; every
-                               register must then read as written. The case is
-                               then programmed with every address behind its data,
-                               read back and run.
-tlast               tlast      Early TLAST with zero fill and late TLAST with         none
-                               dropped beats. TLAST_ERROR must be set and every
-                               input beat taken.
-==================  =========  =====================================================  =========
+==================  ============  =====================================================  ============
+Run                 Case          Checks                                                 Finding
+==================  ============  =====================================================  ============
+workload            workload      Input always offered and m_axis_tready always high.    R2, R13
+                                  The largest interval between the first beats of
+                                  consecutive bins, from the second bin on, must be
+                                  256 cycles. Prints ``FIGURE cycles_per_bin``. This
+                                  run also gives the activity for power.
+ready_after_valid   workload      m_axis_tready rises only while m_axis_tvalid is        R1
+                                  high, with random stalls inside the limit.
+overrun             workload      m_axis_tready held low for 320 cycles after 24 beats   R8, R12
+                                  of bin 3, and for 750 cycles after 40 beats of bin 8.
+                                  Bin 3 must end with one closing beat after at least
+                                  its 24 delivered beats. The long stall must close
+                                  one to three consecutive bins from bin 8, bin 8
+                                  after at least its 40 delivered beats, and prints
+                                  the count. Each closing beat must carry its own
+                                  bin's exponent, and the case gives different
+                                  exponents to bins closed one after the other. Every
+                                  other bin must match. After each stall OVERRUN must
+                                  be set, and s_axil_irq must rise with the flag
+                                  enabled and fall at its clear.
+long_stall          workload      The workload played twice, as two strips started at    R12
+                                  once, with input always offered. m_axis_tready is
+                                  held low from the end of bin 13, so no beat of bin
+                                  14 is taken, for 900 cycles from the first beat of
+                                  bin 14. One to three consecutive bins from bin 14
+                                  must close, each with its model's beats up to the
+                                  closing beat, so three closed bins reach into the
+                                  second strip. Every later bin must match whole, and
+                                  each strip must give 4·T beats with TLAST. OVERRUN
+                                  and s_axil_irq as in overrun.
+blocked_output      workload      As long_stall, with a stall of 5,000 cycles from the   R12
+                                  first beat of bin 4. Input beats of the second strip
+                                  must remain at the end of the stall, and
+                                  s_axis_tready must stay low through its second half.
+                                  The run must then complete with every bin.
+strips              strips        Three strips on parameter sets 0, 1 and 0 with         R5, R13, R14
+                                  T = 2, 1 and 3 and different parameters. The second
+                                  is started while the first runs, STATUS shows BUSY
+                                  and QUEUE_FULL, a further START gets SLVERR, and the
+                                  pending set is rewritten under the held strips. The
+                                  third is started once the first has left, with
+                                  STATUS showing BUSY alone before and BUSY and
+                                  QUEUE_FULL after its start. After the second strip's
+                                  last beat STATUS must show BUSY alone. Bins must
+                                  follow every 256 cycles across both strip
+                                  boundaries.
+short_strips        short_strips  The two strips of one tile are started back to back,   R14
+                                  and STATUS is first read after both have ended. It
+                                  must show STRIP_DONE alone, so the accepted STARTs
+                                  less the held strips count two. A START written
+                                  before the first strip ends, after the pending set
+                                  has been rewritten with other values, must get
+                                  SLVERR and leave both strips' output unchanged. The
+                                  two strips then run again, the refused START is
+                                  repeated, and a fifth START is written as soon as
+                                  the last beat of the first of them has been
+                                  received, and must be accepted. At each
+                                  start and end the accepted STARTs less the held
+                                  strips (BUSY and QUEUE_FULL) must lie between the
+                                  strips whose last beat was received before and after
+                                  the STATUS read.
+slow_input          workload      Input offered in 10 % of the cycles, below the         R2
+                                  consumed rate of one pulse per 8 cycles. Every bin
+                                  must arrive and match.
+fullscale           fullscale     Saturation after the exponent shift at DC and at       R3
+                                  k = 192.
+core_reset          workload      core_rst_n alone for 24 cycles in mid-traffic.         R6, R7
+                                  s_axis_tready and m_axis_tvalid must stay low, a
+                                  write issued in the reset must wait for its end, a
+                                  read offered in the first cfg_clk cycle after it
+                                  must complete, the registers must keep their values
+                                  and STATUS must read 0. The strip is then started
+                                  again. Two more core resets follow, each with
+                                  m_axis_tready held low: one while an odd bin near
+                                  the strip end still has samples to read and the
+                                  next bin is complete, and one while the
+                                  next-to-last bin is held and the last bin is
+                                  complete. STATUS must read BUSY without OVERRUN
+                                  before each and 0 after it. After every reset the
+                                  strip is started again and must match from its
+                                  first beat.
+cfg_reset           strips        cfg_rst_n alone for 12 cfg_clk cycles with two strips  R6, R7
+                                  held. The core must finish both with matching
+                                  output, s_axil_irq must stay low, a write issued in
+                                  the reset must wait for its end, a read in the
+                                  first cycle after it must complete, and the
+                                  registers must read their reset values. The third
+                                  strip is started after the reset and must match.
+events              tlast         The early TLAST beat, the late TLAST event and the     R4
+                                  last beat of each strip are timed to land on a
+                                  cfg_clk edge for one strip and between edges for
+                                  the other. Each flag must be seen, must follow
+                                  IRQ_ENABLE on s_axil_irq, must survive a write
+                                  without its byte strobe and a write of 0, must
+                                  clear on write 1 to clear and must not rise again.
+registers           small         Reset values, byte strobes on every register,          R13
+                                  RERAMP_BIN_PHASE and RERAMP_BIN_PHASE_STEP included,
+                                  STATUS bits that do not write, START without its
+                                  byte strobe, START with TILES = 0 (SLVERR),
+                                  unmapped addresses from 0x3C up (SLVERR and zero
+                                  data), address bits 1 and 0 ignored, address before
+                                  data and data before address, and a write and read
+                                  of one register on one edge, which returns the old
+                                  value.
+                                  For every writable register, a write to the next
+                                  register with its address three cycles behind its
+                                  data, then a write to the register with its data
+                                  three cycles behind and byte 0 alone strobed; every
+                                  register must then read as written. The case is
+                                  then programmed with every address behind its data,
+                                  read back and run.
+tlast               tlast         Early TLAST with zero fill and late TLAST with         none
+                                  dropped beats. TLAST_ERROR must be set and every
+                                  input beat taken.
+==================  ============  =====================================================  ============
 
 R9 and R10 are covered by the flow, not by the testbench.
 
@@ -179,11 +216,23 @@ R9 and R10 are covered by the flow, not by the testbench.
 
 A check that fails prints ``BENCH FAIL`` with the run name and the cause and
 calls ``$error``. A run prints ``BENCH PASS`` as its last line only when no
-check failed. A case file that is missing, short or out of range fails the run,
-and so does a case that cannot exercise what its run needs (fewer than three
-tiles in the workload, one exponent for two bins that the overrun run closes
-one after the other, fewer than three strips in the strips case or one
-parameter set for two of them, fewer than two TLAST events in the tlast case).
+check failed. A case file that is missing, short or out of range fails the run.
+regs.hex must hold three header words and twelve parameter words per strip, in
+register order from TILES to RERAMP_BIN_PHASE_STEP. A case that cannot
+exercise what its run needs also fails the run (fewer than three tiles in the
+workload, one exponent for two bins that an overrun run closes one after the
+other, fewer than three strips in the strips case or one parameter set for two
+of them, other than two strips of one tile on two parameter sets in the
+short_strips case, fewer than two TLAST events in the tlast case).
+
+Some runs replay the strips of their case in a set order, each strip with its
+own input and expected output, so that they can start more strips than the case
+holds. long_stall and blocked_output play the workload twice, and short_strips
+plays its two strips as 0, 1, 0, 1, 0. The stall runs stall the first bin, of
+the last two of the first strip (long_stall) or of its second block
+(blocked_output), whose exponent differs from the next bin's, and that one's
+from the bin after it. In the present workload these are bins 14 and 4.
+
 The random streams come from the testbench's own generators, seeded by
 ``+seed=N`` (default fixed), so a run repeats exactly from any simulator seed.
 
@@ -198,29 +247,44 @@ Verilator 5.046, with the wall time of each run on one thread.
 ==================  =======  ========  =================================================
 Run                 Result   Time (s)  Observed
 ==================  =======  ========  =================================================
-workload            pass     0.07      cycles_per_bin = 256
-ready_after_valid   pass     0.07      535 stall cycles over 16 bins
-overrun             pass     0.06      bin 3 closed after 50 beats; bins 8, 9 and 10
-                                       closed after 66, 0 and 0 beats
-strips              pass     0.09      256 cycles between bins across both strip
+workload            pass     0.06      cycles_per_bin = 256
+ready_after_valid   pass     0.06      535 stall cycles over 16 bins
+overrun             pass     0.07      bin 3 closed after 50 beats; the long stall
+                                       closed bins 8 and 9, after 66 and 0 beats
+long_stall          pass     0.12      bins 14 and 15 closed, after 25 and 0 beats
+blocked_output      pass     0.14      bins 4 and 5 closed, after 25 and 0 beats;
+                                       s_axis_tready last high 533 cycles into the
+                                       stall, 380 input beats left at its end
+strips              pass     0.08      256 cycles between bins across both strip
                                        boundaries
+short_strips        pass     0.07      completions 2, 2, 2, 2, 3 and 5 at the six
+                                       STATUS reads, as seen at the port
 slow_input          pass     0.08      input at 0.096 beats per cycle
 fullscale           pass     0.05
-core_reset          pass     0.18      resets at output beats 40, 1,765 and 1,825,
+core_reset          pass     0.14      resets at output beats 40, 1,765 and 1,825,
                                        write accepted 6 core_clk edges after the
                                        first release
-cfg_reset           pass     0.07      reset at output beat 40 and input beat 384, write
+cfg_reset           pass     0.12      reset at output beat 40 and input beat 384, write
                                        accepted 8 core_clk edges after the release
 events              pass     0.06      both flags raised on both core_clk phases
-registers           pass     0.07
-tlast               pass     0.04
+registers           pass     0.05
+tlast               pass     0.07
 ==================  =======  ========  =================================================
 
-All eleven runs together take under one second. Every run also passes from
+All fourteen runs together take about 1.5 seconds. Every run also passes from
 twelve random start states and from all ones, with the RTL's assertions left
 out because they judge that state before the reset has acted. Every run passes
 in a four-state simulator, where no control output is unknown after reset and
 no assertion of the RTL fails.
+
+The stall runs were also made on the RTL before the sequencer held bin issue
+for an open closing beat, where both fail. The 900-cycle stall closes bins 14
+to 16 and then bin 17 after 92 beats, because the output is still behind when
+the stall ends, and OVERRUN is set again after its clear. The 5,000-cycle
+stall closes bins 4 to 7, drops bins 8 to 22 without a TLAST and closes bin 23
+after 87 beats. The input does not back up (s_axis_tready last high 3,537
+cycles into the stall), and the two strips give 8 and 9 of their 16 TLAST
+beats.
 
 6. Use
 ======

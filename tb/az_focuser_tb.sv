@@ -15,23 +15,26 @@ module az_focuser_tb;
   localparam int     MAX_INPUT       = 32768;
   localparam int     MAX_OUTPUT      = 131072;
   localparam int     MAX_BINS        = MAX_OUTPUT / 128;
-  localparam int     REGS_WORDS      = 3 + 10 * MAX_STRIPS;
+  localparam int     PARAMETERS      = 12;
+  localparam int     REGS_WORDS      = 3 + PARAMETERS * MAX_STRIPS;
   localparam longint WATCHDOG_CYCLES = 60000;
   localparam int     AXIL_TIMEOUT    = 4000;
 
-  localparam logic [7:0] CTRL              = 8'h00;
-  localparam logic [7:0] STATUS            = 8'h04;
-  localparam logic [7:0] IRQ_ENABLE        = 8'h08;
-  localparam logic [7:0] TILES             = 8'h0C;
-  localparam logic [7:0] DERAMP_PHASE      = 8'h10;
-  localparam logic [7:0] DERAMP_FREQ       = 8'h14;
-  localparam logic [7:0] DERAMP_RATE       = 8'h18;
-  localparam logic [7:0] RERAMP_PHASE      = 8'h1C;
-  localparam logic [7:0] RERAMP_PHASE_STEP = 8'h20;
-  localparam logic [7:0] RERAMP_FREQ       = 8'h24;
-  localparam logic [7:0] RERAMP_FREQ_STEP  = 8'h28;
-  localparam logic [7:0] RERAMP_RATE       = 8'h2C;
-  localparam logic [7:0] RERAMP_RATE_STEP  = 8'h30;
+  localparam logic [7:0] CTRL                  = 8'h00;
+  localparam logic [7:0] STATUS                = 8'h04;
+  localparam logic [7:0] IRQ_ENABLE            = 8'h08;
+  localparam logic [7:0] TILES                 = 8'h0C;
+  localparam logic [7:0] DERAMP_PHASE          = 8'h10;
+  localparam logic [7:0] DERAMP_FREQ           = 8'h14;
+  localparam logic [7:0] DERAMP_RATE           = 8'h18;
+  localparam logic [7:0] RERAMP_PHASE          = 8'h1C;
+  localparam logic [7:0] RERAMP_PHASE_STEP     = 8'h20;
+  localparam logic [7:0] RERAMP_FREQ           = 8'h24;
+  localparam logic [7:0] RERAMP_FREQ_STEP      = 8'h28;
+  localparam logic [7:0] RERAMP_RATE           = 8'h2C;
+  localparam logic [7:0] RERAMP_RATE_STEP      = 8'h30;
+  localparam logic [7:0] RERAMP_BIN_PHASE      = 8'h34;
+  localparam logic [7:0] RERAMP_BIN_PHASE_STEP = 8'h38;
 
   localparam logic [31:0] BUSY        = 32'h0000_0001;
   localparam logic [31:0] QUEUE_FULL  = 32'h0000_0002;
@@ -43,10 +46,10 @@ module az_focuser_tb;
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  // order of the ten per-strip words in regs.hex
-  localparam logic [7:0] PARAMETER_ADDRESS [10] = '{
-    TILES, DERAMP_PHASE, DERAMP_FREQ, DERAMP_RATE, RERAMP_PHASE,
-    RERAMP_PHASE_STEP, RERAMP_FREQ, RERAMP_FREQ_STEP, RERAMP_RATE, RERAMP_RATE_STEP};
+  // order of the per-strip words in regs.hex
+  localparam logic [7:0] PARAMETER_ADDRESS [PARAMETERS] = '{
+    TILES, DERAMP_PHASE, DERAMP_FREQ, DERAMP_RATE, RERAMP_PHASE, RERAMP_PHASE_STEP, RERAMP_FREQ,
+    RERAMP_FREQ_STEP, RERAMP_RATE, RERAMP_RATE_STEP, RERAMP_BIN_PHASE, RERAMP_BIN_PHASE_STEP};
 
   // ==========================================================================
   // Clocks and resets
@@ -191,7 +194,7 @@ module az_focuser_tb;
   int    total_tiles  = 0;
   int    tlast_events = 0;
 
-  logic [31:0] strip_parameter [MAX_STRIPS][10];
+  logic [31:0] strip_parameter [MAX_STRIPS][PARAMETERS];
   int          strip_input_end   [MAX_STRIPS];
   int          strip_event_beat  [MAX_STRIPS];
   int          strip_output_end  [MAX_STRIPS];
@@ -226,11 +229,19 @@ module az_focuser_tb;
       finish_run();
     end
 
+    // regs.hex holds the three header words and a full set per strip
+    if (regs_words[3 + PARAMETERS * strip_count - 1] == '1 ||
+        (3 + PARAMETERS * strip_count < REGS_WORDS && regs_words[3 + PARAMETERS * strip_count] != '1)) begin
+      fail($sformatf("case %s: regs.hex does not hold %0d words per strip for %0d strips",
+                     name, PARAMETERS, strip_count));
+      finish_run();
+    end
+
     // strips and their output spans
     total_tiles = 0;
     for (int s = 0; s < strip_count; s++) begin
-      for (int k = 0; k < 10; k++)
-        strip_parameter[s][k] = regs_words[3 + 10 * s + k];
+      for (int k = 0; k < PARAMETERS; k++)
+        strip_parameter[s][k] = regs_words[3 + PARAMETERS * s + k];
       if (strip_parameter[s][0] == '1 || strip_parameter[s][0] < 1 || strip_parameter[s][0] > 255)
         fail($sformatf("case %s: strip %0d has tile count %0d", name, s, strip_parameter[s][0]));
       total_tiles = total_tiles + int'(strip_parameter[s][0]);
@@ -282,6 +293,64 @@ module az_focuser_tb;
 
     note($sformatf("case %s: %0d strips, %0d tiles, %0d input beats, %0d output beats, %0d TLAST events",
                    name, strip_count, total_tiles, input_total, output_total, tlast_events));
+    reset_stream_state();
+  endtask
+
+  logic [99:0] input_copy  [MAX_INPUT];
+  logic [39:0] output_copy [MAX_OUTPUT];
+
+  // The loaded strips are replayed in the given order, each with its own input
+  // and expected output, so a run can start more strips than its case holds.
+  task automatic arrange_strips(input int order []);
+    logic [31:0] parameter_copy [MAX_STRIPS][PARAMETERS];
+    int          input_end_copy  [MAX_STRIPS];
+    int          output_end_copy [MAX_STRIPS];
+    int          event_copy      [MAX_STRIPS];
+    int          source;
+    int          input_first;
+    int          output_first;
+    int          input_next;
+    int          output_next;
+
+    input_copy      = input_beats;
+    output_copy     = output_beats;
+    parameter_copy  = strip_parameter;
+    input_end_copy  = strip_input_end;
+    output_end_copy = strip_output_end;
+    event_copy      = strip_event_beat;
+    if (order.size() > MAX_STRIPS)
+      fail($sformatf("%0d strips arranged, at most %0d", order.size(), MAX_STRIPS));
+
+    input_next   = 0;
+    output_next  = 0;
+    total_tiles  = 0;
+    tlast_events = 0;
+    for (int i = 0; i < order.size() && i < MAX_STRIPS; i++) begin
+      source       = order[i];
+      input_first  = (source == 0) ? 0 : input_end_copy[source - 1];
+      output_first = (source == 0) ? 0 : output_end_copy[source - 1];
+      if (input_next + input_end_copy[source] - input_first > MAX_INPUT ||
+          output_next + output_end_copy[source] - output_first > MAX_OUTPUT) begin
+        fail("arranged strips exceed the vector memories");
+        break;
+      end
+      strip_event_beat[i] = (event_copy[source] < 0) ? -1 : input_next + event_copy[source] - input_first;
+      for (int beat = input_first; beat < input_end_copy[source]; beat++)
+        input_beats[input_next++] = input_copy[beat];
+      for (int beat = output_first; beat < output_end_copy[source]; beat++)
+        output_beats[output_next++] = output_copy[beat];
+      strip_input_end[i]  = input_next;
+      strip_output_end[i] = output_next;
+      strip_parameter[i]  = parameter_copy[source];
+      total_tiles = total_tiles + int'(parameter_copy[source][0]);
+      if (event_copy[source] >= 0)
+        tlast_events++;
+    end
+    strip_count  = order.size();
+    input_total  = input_next;
+    output_total = output_next;
+    note($sformatf("case %s arranged as %0d strips, %0d input beats, %0d output beats",
+                   case_name, strip_count, input_total, output_total));
     reset_stream_state();
   endtask
 
@@ -376,6 +445,10 @@ module az_focuser_tb;
   int          closed_list [MAX_BINS];
   int          closed_kept [MAX_BINS];
   longint      bin_first_edge [MAX_BINS];
+  bit          after_closing      = 1'b0;
+  int          vanished_bins      = 0;
+  int          strips_ended       = 0;
+  int          tlast_seen [MAX_STRIPS];
 
   // Random stalls are bounded per received bin, so no output window sees
   // more than twice the budget of low ready cycles.
@@ -426,14 +499,42 @@ module az_focuser_tb;
     closed_bins       = 0;
     closed_bin        = -1;
     closed_prefix     = -1;
+    after_closing     = 1'b0;
+    vanished_bins     = 0;
+    strips_ended      = 0;
     output_align_beat = -1;
     output_align_seen = -1;
     foreach (bin_first_edge[i]) bin_first_edge[i] = -1;
+    foreach (tlast_seen[i]) tlast_seen[i] = 0;
   endtask
+
+  function automatic int strip_of_bin(input int bin);
+    for (int s = 0; s < strip_count; s++)
+      if (bin * 128 < strip_output_end[s])
+        return s;
+    return strip_count - 1;
+  endfunction
+
+  // A strip has ended once the beat that closes its last bin is received.
+  task automatic count_strip_ends();
+    while (strips_ended < strip_count && output_index >= strip_output_end[strips_ended])
+      strips_ended = strips_ended + 1;
+  endtask
+
+  // After a closing beat, a first beat that belongs to a later bin means that
+  // the bins in between were dropped without a TLAST. The checker reports them
+  // and resumes at the bin that arrived, so that one fault is reported once.
+  function automatic int arrived_bin(input int bin, input logic [39:0] beat);
+    for (int later = bin + 1; later < bin + 32 && later < output_total / 128; later++)
+      if (beat === output_beats[later * 128])
+        return later;
+    return -1;
+  endfunction
 
   task automatic receive_beat(input logic [39:0] beat);
     int          bin;
     int          sample;
+    int          later;
     logic [39:0] expected;
 
     received_beats = received_beats + 1;
@@ -464,14 +565,35 @@ module az_focuser_tb;
       if (beat !== {3'b000, 1'b1, 1'b1, output_beats[bin * 128][34:32], 32'h0})
         fail($sformatf("closing beat of bin %0d is %010h, expected exponent %0d, zero data and TLAST",
                        bin, beat, output_beats[bin * 128][34:32]));
-      output_index = (bin + 1) * 128;
+      tlast_seen[strip_of_bin(bin)]++;
+      after_closing = 1'b1;
+      output_index  = (bin + 1) * 128;
+      count_strip_ends();
       return;
     end
+
+    // bins lost after a closing beat
+    if (beat !== expected && after_closing && sample == 0 && closings_allowed > 0) begin
+      later = arrived_bin(bin, beat);
+      if (later >= 0) begin
+        fail($sformatf("bins %0d to %0d dropped without a closing beat; bin %0d follows bin %0d",
+                       bin, later - 1, later, bin - 1));
+        vanished_bins = vanished_bins + later - bin;
+        bin           = later;
+        output_index  = later * 128;
+        expected      = output_beats[output_index];
+        bin_first_edge[bin] = next_edge;
+      end
+    end
+    after_closing = 1'b0;
 
     if (beat !== expected)
       fail($sformatf("bin %0d sample %0d (beat %0d): expected %010h, got %010h",
                      bin, sample, output_index, expected, beat));
+    if (beat[36] === 1'b1)
+      tlast_seen[strip_of_bin(bin)]++;
     output_index = output_index + 1;
+    count_strip_ends();
   endtask
 
   always @(posedge core_clk) begin
@@ -688,7 +810,7 @@ module az_focuser_tb;
     case (word)
       IRQ_ENABLE: return FLAGS;
       TILES:      return 32'h0000_FFFF;
-      default:    return (word >= DERAMP_PHASE && word <= RERAMP_RATE_STEP) ? '1 : '0;
+      default:    return (word >= DERAMP_PHASE && word <= RERAMP_BIN_PHASE_STEP) ? '1 : '0;
     endcase
   endfunction
 
@@ -745,7 +867,7 @@ module az_focuser_tb;
 
   task automatic expect_pending_set();
     expect_register(IRQ_ENABLE, shadow[IRQ_ENABLE[5:2]]);
-    for (int k = 0; k < 10; k++)
+    for (int k = 0; k < PARAMETERS; k++)
       expect_register(PARAMETER_ADDRESS[k], shadow[PARAMETER_ADDRESS[k][5:2]]);
   endtask
 
@@ -758,7 +880,7 @@ module az_focuser_tb;
   // ==========================================================================
 
   task automatic program_strip(input int strip, input int address_delay = 0);
-    for (int k = 0; k < 10; k++)
+    for (int k = 0; k < PARAMETERS; k++)
       write_register(PARAMETER_ADDRESS[k], strip_parameter[strip][k], 4'hF, OKAY, address_delay);
   endtask
 
@@ -960,7 +1082,7 @@ module az_focuser_tb;
                      bin_exponent(long_bin + 2), short_bin, long_bin, long_bin + 2));
 
     write_register(IRQ_ENABLE, OVERRUN);
-    closings_allowed = 5;
+    closings_allowed = 4;
     input_enable = 1'b1;
     fork
       start_strips(0, strip_count - 1);
@@ -981,7 +1103,7 @@ module az_focuser_tb;
       fail($sformatf("closed bin kept %0d beats, %0d had been taken", closed_prefix, short_beats));
     expect_overrun();
 
-    // long stall: three bins in a row, closed while the output is held
+    // long stall: bins from bin 8 on closed while the output is held
     wait_output(long_bin * 128 + long_beats, output_limit());
     output_hold = 1'b1;
     if (s_axil_irq !== 1'b0)
@@ -992,16 +1114,135 @@ module az_focuser_tb;
     wait_output(output_total, output_limit());
     long_closed = closed_bins - 1;
     note($sformatf("long stall of %0d cycles closed %0d bins", long_hold, long_closed));
-    if (long_closed != 3)
-      fail($sformatf("long stall closed %0d bins, expected 3", long_closed));
-    for (int i = 0; i < long_closed && i < 3; i++)
-      if (closed_list[1 + i] != long_bin + i)
-        fail($sformatf("closing beat %0d of the long stall in bin %0d, expected bin %0d",
-                       i, closed_list[1 + i], long_bin + i));
+    expect_closed_run(1, long_bin);
     if (long_closed > 0 && closed_kept[1] < long_beats)
       fail($sformatf("bin %0d kept %0d beats, %0d had been taken", long_bin, closed_kept[1], long_beats));
     expect_overrun();
     finish_case(case_flags());
+    expect_whole_strips();
+  endtask
+
+  // The closings of one stall, from the given entry of the closed list on,
+  // must be consecutive bins from the stalled one, one to three of them.
+  task automatic expect_closed_run(input int first, input int bin);
+    int count;
+    count = closed_bins - first;
+    if (count < 1 || count > 3)
+      fail($sformatf("stall at bin %0d closed %0d bins, expected 1 to 3", bin, count));
+    for (int i = 0; i < count && first + i < MAX_BINS; i++)
+      if (closed_list[first + i] != bin + i)
+        fail($sformatf("closing beat %0d of the stall at bin %0d is in bin %0d, expected bin %0d",
+                       i, bin, closed_list[first + i], bin + i));
+    if (vanished_bins != 0)
+      fail($sformatf("%0d bins dropped without a closing beat", vanished_bins));
+  endtask
+
+  // every strip ends 4 T bins with a TLAST
+  task automatic expect_whole_strips();
+    for (int s = 0; s < strip_count; s++)
+      if (tlast_seen[s] != 4 * int'(strip_parameter[s][0]))
+        fail($sformatf("strip %0d gave %0d beats with TLAST, expected %0d",
+                       s, tlast_seen[s], 4 * int'(strip_parameter[s][0])));
+  endtask
+
+  // first bin from the given one whose exponent differs from the next bin's
+  // and that one's from the bin after it
+  function automatic int alternating_bin(input int first, input int last);
+    for (int bin = first; bin <= last; bin++)
+      if (bin_exponent(bin) != bin_exponent(bin + 1) && bin_exponent(bin + 1) != bin_exponent(bin + 2))
+        return bin;
+    return -1;
+  endfunction
+
+  // Output held from the end of the bin before the given one, so that no beat
+  // of it is taken, for the given number of cycles from its first beat.
+  task automatic hold_bin(input int bin, input int cycles, output longint first_edge,
+                          output longint ready_edge);
+    longint deadline;
+
+    wait_output(bin * 128, output_limit());
+    output_hold = 1'b1;
+    deadline = next_edge + 2000;
+    @(posedge core_clk);
+    while (m_axis_tvalid !== 1'b1 && next_edge < deadline)
+      @(posedge core_clk);
+    if (m_axis_tvalid !== 1'b1)
+      fail($sformatf("first beat of bin %0d never offered", bin));
+    first_edge = next_edge;
+    ready_edge = -1;
+    repeat (cycles) begin
+      @(posedge core_clk);
+      if (s_axis_tready === 1'b1)
+        ready_edge = next_edge;
+    end
+    output_hold = 1'b0;
+  endtask
+
+  // Output held far past the limit, with bins back to back and input always
+  // offered. The workload is played twice, so the banks hold input of a
+  // second strip that is already started. A stall must close no more bins
+  // than were issued when it began to overrun, and a long one must back the
+  // input up through the banks.
+  task automatic test_long_stall(input int cycles);
+    int     bin;
+    int     strip_bins;
+    int     remaining;
+    longint first_edge;
+    longint ready_edge;
+
+    load_case("workload");
+    if (strip_count != 1 || total_tiles < 3)
+      fail($sformatf("workload has %0d strips and %0d tiles, one strip of 3 or more needed",
+                     strip_count, total_tiles));
+    arrange_strips('{0, 0});
+    strip_bins = strip_output_end[0] / 128;
+
+    // The long stall goes into the second block of the first strip, the
+    // shorter one into its last bins, where three closed bins reach into the
+    // second strip.
+    if (cycles > 2000)
+      bin = alternating_bin(4, 7);
+    else
+      bin = alternating_bin(strip_bins - 2, strip_bins - 1);
+    if (bin < 0) begin
+      fail("workload has no three bins with alternating exponents where the stall goes");
+      finish_run();
+    end
+
+    write_register(IRQ_ENABLE, OVERRUN);
+    closings_allowed = 3;
+    input_enable     = 1'b1;
+    fork
+      start_strips(0, strip_count - 1);
+    join_none
+
+    if (s_axil_irq !== 1'b0)
+      fail("s_axil_irq high before the overrun");
+    hold_bin(bin, cycles, first_edge, ready_edge);
+    remaining = input_total - input_index;
+    note($sformatf("stall of %0d cycles at bin %0d (exponents %0d, %0d, %0d), %0d input beats left at its end",
+                   cycles, bin, bin_exponent(bin), bin_exponent(bin + 1), bin_exponent(bin + 2), remaining));
+    if (ready_edge < 0)
+      note("s_axis_tready low through the whole stall");
+    else
+      note($sformatf("s_axis_tready last high %0d cycles into the stall", ready_edge - first_edge));
+
+    // The sequencer issues nothing while a closing beat waits, so the banks
+    // fill and the input stops.
+    if (cycles > 2000) begin
+      if (remaining == 0)
+        fail("input complete during the stall, it did not back up");
+      if (ready_edge > first_edge + cycles / 2)
+        fail($sformatf("s_axis_tready high %0d cycles into a stall of %0d", ready_edge - first_edge, cycles));
+    end
+    expect_overrun();
+
+    wait_output(output_total, output_limit());
+    note($sformatf("stall of %0d cycles closed %0d bins from bin %0d, the first after %0d beats",
+                   cycles, closed_bins, bin, closed_bins > 0 ? closed_kept[0] : 0));
+    expect_closed_run(0, bin);
+    finish_case(case_flags());
+    expect_whole_strips();
   endtask
 
   // three strips back to back on sets 0, 1 and 0, queued starts and a refused one
@@ -1016,7 +1257,7 @@ module az_focuser_tb;
     end else begin
       for (int s = 0; s < 3; s++) begin
         same = 1'b1;
-        for (int k = 1; k < 10; k++)
+        for (int k = 1; k < PARAMETERS; k++)
           same = same && strip_parameter[s][k] == strip_parameter[(s + 1) % 3][k];
         if (same)
           fail($sformatf("case strips uses one parameter set for strips %0d and %0d", s, (s + 1) % 3));
@@ -1035,7 +1276,7 @@ module az_focuser_tb;
     start_strip(SLVERR);
 
     // pending set changes under the held strips
-    for (int k = 1; k < 10; k++)
+    for (int k = 1; k < PARAMETERS; k++)
       write_register(PARAMETER_ADDRESS[k], strip_parameter[1][k] ^ 32'h5A5A_A5A5);
     write_register(TILES, 32'h0000_0002);
 
@@ -1067,6 +1308,110 @@ module az_focuser_tb;
       fail($sformatf("bins every %0d cycles across the strip boundaries, expected 256", interval));
     finish_case(case_flags());
     expect_pending_set();
+  endtask
+
+  int accepted_starts = 0;
+
+  task automatic counted_start(input logic [1:0] expected);
+    logic [1:0] response;
+    axil_write(CTRL, 32'h1, 4'b0001, response);
+    if (response === OKAY)
+      accepted_starts++;
+    if (response !== expected)
+      fail($sformatf("START answered %s, expected %s with %0d strips started and %0d ended",
+                     response_name(response), response_name(expected), accepted_starts, strips_ended));
+  endtask
+
+  // Completed strips are the accepted STARTs less the strips held. The count
+  // must lie between the strips seen to end before and after the read.
+  task automatic check_completions(input string point, output logic [31:0] status);
+    int ended_before;
+    int ended_after;
+    int held;
+    int completed;
+
+    ended_before = strips_ended;
+    read_status(status);
+    ended_after = strips_ended;
+    held = ((status & QUEUE_FULL) != 0) ? 2 : ((status & BUSY) != 0) ? 1 : 0;
+    completed = accepted_starts - held;
+    note($sformatf("%s: STATUS %08h, %0d STARTs accepted, %0d held, %0d completed, %0d seen to end",
+                   point, status, accepted_starts, held, completed, ended_after));
+    if ((status & (BUSY | QUEUE_FULL)) == QUEUE_FULL)
+      fail($sformatf("%s: STATUS %08h shows QUEUE_FULL without BUSY", point, status));
+    if (completed < ended_before || completed > ended_after)
+      fail($sformatf("%s: %0d strips completed by STATUS, %0d seen to end", point, completed, ended_after));
+  endtask
+
+  // a pending set that differs from both strips of the case
+  task automatic program_other_set();
+    write_register(TILES, 32'h0000_0003);
+    for (int k = 1; k < PARAMETERS; k++)
+      write_register(PARAMETER_ADDRESS[k], ~(strip_parameter[0][k] ^ strip_parameter[1][k]));
+  endtask
+
+  // Two strips of one tile end before STATUS is read. Then the same strips
+  // again, counted at every start and end, with a START refused while two
+  // are held and one accepted on the last beat of the first.
+  task automatic test_short_strips();
+    logic [31:0] status;
+    bit          same;
+
+    load_case("short_strips");
+    if (strip_count != 2 || strip_parameter[0][0] != 1 || strip_parameter[1][0] != 1) begin
+      fail("case short_strips must hold two strips of one tile");
+      finish_run();
+    end
+    same = 1'b1;
+    for (int k = 1; k < PARAMETERS; k++)
+      same = same && strip_parameter[0][k] == strip_parameter[1][k];
+    if (same)
+      fail("case short_strips uses one parameter set for both strips");
+    arrange_strips('{0, 1, 0, 1, 0});
+    accepted_starts = 0;
+    input_enable    = 1'b1;
+
+    // both strips over before STATUS is read
+    program_strip(0);
+    counted_start(OKAY);
+    program_strip(1);
+    counted_start(OKAY);
+    program_other_set();
+    counted_start(SLVERR);
+    if (strips_ended != 0)
+      fail("first strip ended before the refused START was answered");
+    wait_output(strip_output_end[1], output_limit());
+    repeat (64) @(posedge core_clk);
+    check_completions("two strips ended, STATUS first read", status);
+    if ((status & (BUSY | QUEUE_FULL | FLAGS)) != STRIP_DONE)
+      fail($sformatf("STATUS %08h after two strips, expected STRIP_DONE alone", status));
+    write_register(STATUS, STRIP_DONE, 4'b0010);
+
+    // counted at every start and end
+    program_strip(2);
+    counted_start(OKAY);
+    check_completions("third strip started", status);
+    program_strip(3);
+    counted_start(OKAY);
+    check_completions("fourth strip started", status);
+    if (strips_ended == 2 && (status & (BUSY | QUEUE_FULL)) != (BUSY | QUEUE_FULL))
+      fail($sformatf("STATUS %08h with two strips held", status));
+    program_other_set();
+    counted_start(SLVERR);
+    if (strips_ended != 2)
+      fail("third strip ended before the refused START was answered");
+    check_completions("START refused", status);
+
+    // The set is free on the edge of the last beat, so the START goes at once.
+    program_strip(4);
+    wait_output(strip_output_end[2], output_limit());
+    counted_start(OKAY);
+    check_completions("START after the third strip's last beat", status);
+    finish_case(STRIP_DONE);
+    check_completions("all strips ended", status);
+    if (accepted_starts != 5)
+      fail($sformatf("%0d STARTs accepted, expected 5", accepted_starts));
+    expect_whole_strips();
   endtask
 
   // input below the consumed rate
@@ -1427,12 +1772,13 @@ module az_focuser_tb;
     logic [7:0]  address;
     logic [7:0]  other;
     logic [7:0]  unmapped [7];
-    logic [7:0]  writable [11];
+    logic [7:0]  writable [PARAMETERS + 1];
     longint      write_edge;
 
-    unmapped = '{8'h34, 8'h38, 8'h3C, 8'h40, 8'h80, 8'hC4, 8'hFC};
-    writable = '{IRQ_ENABLE, TILES, DERAMP_PHASE, DERAMP_FREQ, DERAMP_RATE, RERAMP_PHASE,
-                 RERAMP_PHASE_STEP, RERAMP_FREQ, RERAMP_FREQ_STEP, RERAMP_RATE, RERAMP_RATE_STEP};
+    unmapped = '{8'h3C, 8'h40, 8'h44, 8'h80, 8'hC4, 8'hF8, 8'hFC};
+    writable[0] = IRQ_ENABLE;
+    for (int k = 0; k < PARAMETERS; k++)
+      writable[k + 1] = PARAMETER_ADDRESS[k];
 
     // reset values
     expect_register(CTRL, 32'h0);
@@ -1592,7 +1938,10 @@ module az_focuser_tb;
       "workload":          test_workload();
       "ready_after_valid": test_ready_after_valid();
       "overrun":           test_overrun();
+      "long_stall":        test_long_stall(900);
+      "blocked_output":    test_long_stall(5000);
       "strips":            test_strips();
+      "short_strips":      test_short_strips();
       "slow_input":        test_slow_input();
       "fullscale":         run_plain("fullscale");
       "core_reset":        test_core_reset();
