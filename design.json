@@ -56,7 +56,10 @@
       "+test=cfg_reset",
       "+test=events",
       "+test=registers",
-      "+test=tlast"
+      "+test=tlast",
+      "+test=long_stall",
+      "+test=blocked_output",
+      "+test=short_strips"
     ]
   },
   "spec": "doc/specification.rst",
