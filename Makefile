@@ -206,7 +206,21 @@ check-floorplan-bad:
 	        echo "check-floorplan-bad: the checker missed the turned macro"; exit 1; fi; \
 	    echo "check-floorplan-bad: the checker failed as it should"
 
-.PHONY: check-cells check-cells-bad check-floorplan check-floorplan-bad
+# Passes only when the checker rejects chains that cross from cfg_clk to
+# core_clk without a lockup flop, cross back, or hold a lockup that is not
+# on the falling edge of core_clk.
+check-floorplan-scan-bad:
+	@mkdir -p $(FLOW_DIR)
+	@$(CHECK_FLOORPLAN) tests/cases/scan_crossing.def > $(FLOW_DIR)/check_floorplan_scan_bad.log 2>&1; status=$$?; \
+	    cat $(FLOW_DIR)/check_floorplan_scan_bad.log; \
+	    if [ $$status -eq 0 ] \
+	        || ! grep -q "chain 0 crosses from cfg_clk to core_clk without a lockup flop" $(FLOW_DIR)/check_floorplan_scan_bad.log \
+	        || ! grep -q "chain 0 passes from core_clk to cfg_clk" $(FLOW_DIR)/check_floorplan_scan_bad.log \
+	        || ! grep -q "chain 1 has a lockup off the falling edge of core_clk" $(FLOW_DIR)/check_floorplan_scan_bad.log; then \
+	        echo "check-floorplan-scan-bad: the checker missed a bad scan crossing"; exit 1; fi; \
+	    echo "check-floorplan-scan-bad: the checker failed as it should"
+
+.PHONY: check-cells check-cells-bad check-floorplan check-floorplan-bad check-floorplan-scan-bad
 
 # ============================================================================
 # Cleaning
@@ -424,17 +438,25 @@ $(SCAN_CHAINS): $(FINAL_V) scripts/scan_shift.py scripts/netlist.py
 	@rm -f $@
 	$(TRACE_SCAN) $(FINAL_V) --plusargs $@ > $(SCAN_DIR)/trace.rpt; status=$$?; cat $(SCAN_DIR)/trace.rpt; exit $$status
 
-# Shifts the pattern through a netlist: netlist, log.
+# Shifts the pattern through a netlist: netlist, log, skew of core_clk
+# behind cfg_clk in ns.
 define scan_shift
 printf '%s\n' $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v $(SRAM_MODELS) $(1) tests/scan/az_scan_tb.sv \
     > $(2:.log=.f); \
-$(SIM_RUN) az_scan_tb $(SIM_GATE_LEVEL) +define+FUNCTIONAL -f $(2:.log=.f) -f $(SCAN_CHAINS) > $(2) 2>&1; \
+$(SIM_RUN) az_scan_tb $(SIM_GATE_LEVEL) +define+FUNCTIONAL -f $(2:.log=.f) -f $(SCAN_CHAINS) +skew=$(or $(3),0) > $(2) 2>&1; \
     result=$$?; grep -E '^(scan:|SCAN| *chain | *[0-9]+ +[0-9]+ +[0-9]+ +[0-9]+$$)' $(2); \
     if [ $$result -ne 0 ] || ! grep -q '^SCAN PASS' $(2); then status=1; fi;
 endef
 
+# Runs with the clocks in step, with core_clk late and early by the port skew
+# that the chip guarantees, and late and early by 10 ns, which only a lockup
+# flop at each crossing rides out.
+SCAN_SKEWS := 0 0.5 -0.5 10 -10
+scan_log    = $(SCAN_DIR)/shift$(if $(filter 0,$(1)),,_skew_$(subst -,minus,$(1))).log
+
 scan-shift: $(SCAN_CHAINS) $(FINAL_V) tests/scan/az_scan_tb.sv
-	@status=0; $(call scan_shift,$(FINAL_V),$(SCAN_DIR)/shift.log) exit $$status
+	@status=0; $(foreach skew,$(SCAN_SKEWS),echo "scan-shift: core_clk $(skew) ns after cfg_clk"; \
+	    $(call scan_shift,$(FINAL_V),$(call scan_log,$(skew)),$(skew))) exit $$status
 
 # One chain is cut in a copy of the netlist. Both the trace and the shift
 # must fail on it, the shift with the lengths of the real chains.
@@ -500,7 +522,7 @@ own-checks: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V)
 
 own-checks-bad:
 	$(start_summary)
-	@failed=0; $(foreach check,$(OWN_CHECKS_BAD) check-cells-bad check-floorplan-bad,$(call run_check,$(check))) \
+	@failed=0; $(foreach check,$(OWN_CHECKS_BAD) check-cells-bad check-floorplan-bad check-floorplan-scan-bad,$(call run_check,$(check))) \
 	    cat $(CHECKS_DIR)/summary.txt; exit $$failed
 
 # The whole sign-off run is long, so it runs in the background while the

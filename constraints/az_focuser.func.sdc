@@ -10,6 +10,7 @@
 set core_period       7.52
 set setup_uncertainty 0.225
 set hold_uncertainty  0.05
+set port_skew         0.5    ;# chip limit between the core_clk and cfg_clk ports, either way
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
@@ -19,6 +20,14 @@ create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 [
 
 set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold  $hold_uncertainty  [all_clocks]
+
+# Paths between the two clocks also carry the skew between their ports.
+foreach {launch capture} {cfg_clk core_clk core_clk cfg_clk} {
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] \
+        -setup [expr {$setup_uncertainty + $port_skew}]
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] \
+        -hold  [expr {$hold_uncertainty + $port_skew}]
+}
 
 # ============================================================================
 # On-chip variation

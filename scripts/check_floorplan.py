@@ -19,6 +19,14 @@ NORTH_PORTS = re.compile(r"^(s_axil_|scan_|test_mode$|core_clk$|cfg_clk$|core_rs
 CENTRE_PORTS = {"core_clk", "cfg_clk", "core_rst_n", "cfg_rst_n"}
 RESET_PORTS = ("core_rst_n", "cfg_rst_n")
 REPEATERS = {re.compile(r"^sg13g2_buf_\d+$"): ("A", "X", 0), re.compile(r"^sg13g2_inv_\d+$"): ("A", "Y", 1)}
+CLOCK_CELLS = {**REPEATERS, re.compile(r"^sg13g2_slgcp_\d+$"): ("CLK", "GCLK", 0)}
+TIE_HIGH = {"sg13g2_tiehi": "L_HI"}
+
+# Clock ports in the order in which a chain passes their domains, and the
+# lockup flop that must stand where it passes from the first to the second,
+# clocked on the falling edge of the second.
+SCAN_DOMAINS = ("cfg_clk", "core_clk")
+LOCKUP = re.compile(r"^sg13g2_dfrbpq_\d+$")
 
 # Limits that the floorplan holds to, beside the flow settings
 UTILIZATION_TOLERANCE = 1.0      # points around the target, at the floorplan
@@ -608,6 +616,7 @@ def check_scan(layout, library, settings, report):
     master_of = {name: entry["master"] for name, entry in layout.components.items()}
     flops = {name for name, master in master_of.items()
              if "SCD" in library.masters.get(master, {}).get("pins", ())}
+    lockups = {name for name, master in master_of.items() if LOCKUP.match(master)}
     if not flops:
         report.miss("no scan flops")
         return
@@ -617,6 +626,35 @@ def check_scan(layout, library, settings, report):
         for inst, pin in connections:
             net_of[(inst, pin)] = net
             loads[net].append((inst, pin))
+
+    # Drivers of clock nets and tie nets
+    drivers = {}
+    for (inst, pin), net in net_of.items():
+        master = master_of.get(inst, "")
+        if TIE_HIGH.get(master) == pin:
+            drivers[net] = (inst, None, 0)
+        for pattern, (input_pin, output_pin, inversion) in CLOCK_CELLS.items():
+            if pattern.match(master) and pin == output_pin:
+                drivers[net] = (inst, input_pin, inversion)
+    clock_ports = {net_of[("PIN", port)]: port for port in SCAN_DOMAINS if ("PIN", port) in net_of}
+
+    def clock_domain(inst):
+        """Clock port and parity of inversion that reach a clock pin."""
+        net, parity, seen = net_of.get((inst, "CLK")), 0, set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            if net in clock_ports:
+                return clock_ports[net], parity
+            driver, input_pin, inversion = drivers.get(net, (None, None, 0))
+            if input_pin is None:
+                return None
+            parity ^= inversion
+            net = net_of.get((driver, input_pin))
+        return None
+
+    def tied_high(inst, pin):
+        driver = drivers.get(net_of.get((inst, pin)))
+        return driver is not None and driver[1] is None
 
     def repeater(inst):
         """Input pin, output pin and inversion of a buffer or an inverter."""
@@ -641,6 +679,8 @@ def check_scan(layout, library, settings, report):
                     ports.append((pin, parity))
                 elif pin == pin_name and inst in flops:
                     found.append((inst, parity))
+                elif pin_name == "SCD" and pin == "D" and inst in lockups:
+                    found.append((inst, parity))
                 elif pins and pin == pins[0] and (inst, pins[1]) in net_of:
                     pending.append((net_of[(inst, pins[1])], parity ^ pins[2]))
         return found, ports
@@ -655,6 +695,7 @@ def check_scan(layout, library, settings, report):
 
     visited = set()
     lengths = []
+    crossings = []
     for chain in range(chains):
         start = ("PIN", "scan_in[%d]" % chain)
         if start not in net_of:
@@ -663,6 +704,7 @@ def check_scan(layout, library, settings, report):
         net = net_of[start]
         length = 0
         last = None
+        sequence = []
         while True:
             found, ports = forward(net, "SCD")
             if len(found) > 1:
@@ -676,8 +718,10 @@ def check_scan(layout, library, settings, report):
                     report.miss("chain %d meets %s a second time" % (chain, flop))
                     break
                 visited.add(flop)
-                length += 1
-                last = flop
+                sequence.append(flop)
+                if flop in flops:
+                    length += 1
+                    last = flop
                 if (flop, "Q") not in net_of:
                     report.miss("chain %d stops at %s, whose Q is open" % (chain, flop))
                     break
@@ -693,7 +737,12 @@ def check_scan(layout, library, settings, report):
         if last in synchronizers:
             report.miss("chain %d ends on the reset synchronizer stage %s" % (chain, last))
         lengths.append(length)
+        crossings.append(check_chain_domains(chain, sequence, flops, clock_domain, tied_high, report))
     report.note("scan chains: %s" % ", ".join(str(length) for length in lengths))
+    report.note("domain changes per chain: %s" % ", ".join(str(count) for count in crossings))
+    stray = lockups - visited
+    if stray:
+        report.miss("%d lockup flops on no chain, such as %s" % (len(stray), sorted(stray)[0]))
     if len(lengths) == chains and min(lengths) > 0:
         if max(lengths) > (1 + CHAIN_SPREAD) * min(lengths):
             report.miss("chain lengths %d to %d differ by more than %.0f%%"
@@ -727,6 +776,59 @@ def check_scan(layout, library, settings, report):
         report.miss("%d scan flops whose SCE scan_en does not reach" % len(flops - reached))
     if fanout > SCAN_ENABLE_FANOUT:
         report.miss("a net of the scan_en tree drives %d pins, over %d" % (fanout, SCAN_ENABLE_FANOUT))
+
+
+def check_chain_domains(chain, sequence, flops, clock_domain, tied_high, report):
+    """Holds one chain to a single change of domain, from the first to the
+    second, through one lockup on the falling edge of the second. Returns the
+    number of changes."""
+    first, second = SCAN_DOMAINS
+    faults = collections.OrderedDict()
+
+    def fault(kind, where):
+        faults.setdefault(kind, []).append(where)
+
+    changes = 0
+    previous = None
+    waiting = []
+    for inst in sequence:
+        if inst not in flops:
+            waiting.append(inst)
+            continue
+        domain = clock_domain(inst)
+        if domain is None:
+            fault("has flops clocked from neither %s" % " nor ".join(SCAN_DOMAINS), "at " + inst)
+            continue
+        port, inverted = domain
+        if inverted:
+            fault("has flops on the falling edge of %s" % port, "at " + inst)
+        if previous is not None and port != previous[0]:
+            changes += 1
+            where = "between %s and %s" % (previous[1], inst)
+            if (previous[0], port) != SCAN_DOMAINS:
+                fault("passes from %s to %s" % (previous[0], port), where)
+            elif len(waiting) != 1:
+                fault("crosses from %s to %s without a lockup flop" % (first, second), where)
+            else:
+                lockup = waiting[0]
+                if clock_domain(lockup) != (second, 1):
+                    fault("has a lockup off the falling edge of %s" % second, "at " + lockup)
+                elif not tied_high(lockup, "RESET_B"):
+                    fault("has a lockup whose RESET_B is not tied high", "at " + lockup)
+                else:
+                    report.note("chain %d crosses from %s to %s through lockup %s" % (chain, first, second, lockup))
+        elif waiting:
+            fault("has a lockup where it stays in %s" % port, "at " + waiting[0])
+        waiting = []
+        previous = (port, inst)
+    if waiting:
+        fault("has a lockup after its last scan flop", "at " + waiting[0])
+    if changes > 1:
+        fault("changes clock domain %d times, at most once is allowed" % changes, "")
+    for kind, places in faults.items():
+        count = " %d times, first" % len(places) if len(places) > 1 else ""
+        report.miss(("chain %d %s%s %s" % (chain, kind, count, places[0])).rstrip())
+    return changes
 
 
 def main():

@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 
 SCAN_DATA = "SCD"
+LOCKUP = re.compile(r"^sg13g2_dfrbpq_\d+$")
 REPEATERS = {re.compile(r"^sg13g2_buf_\d+$"): ("A", False),
              re.compile(r"^sg13g2_inv_\d+$"): ("A", True)}
 
@@ -42,10 +43,11 @@ def drivers_of(design, masters):
 
 
 def trace_chain(chain, design, drivers, aliases):
-    """Walks back from scan_out[chain] to scan_in[chain]: flops in shift order and inversion."""
+    """Walks back from scan_out[chain] to scan_in[chain]: flops in shift order, inversion and lockups."""
     start = "scan_in[%d]" % chain
     net = "scan_out[%d]" % chain
     flops = []
+    lockups = []
     inverted = False
     seen = set()
     while True:
@@ -69,6 +71,16 @@ def trace_chain(chain, design, drivers, aliases):
             if net is None:
                 raise ChainError("chain %d: %s has an open scan input" % (chain, instance.name))
             continue
+
+        # A lockup flop on the falling edge passes its bit on within the
+        # same cycle, so it is no stage of the chain.
+        if LOCKUP.match(instance.cell) and pin == "Q":
+            lockups.append(instance.name)
+            net = instance.pins.get("D")
+            if net is None:
+                raise ChainError("chain %d: lockup %s has an open input" % (chain, instance.name))
+            continue
+
         for pattern, (input_pin, inverting) in REPEATERS.items():
             if pattern.match(instance.cell):
                 inverted ^= inverting
@@ -79,7 +91,8 @@ def trace_chain(chain, design, drivers, aliases):
         if net is None:
             raise ChainError("chain %d: %s has an open input" % (chain, instance.name))
     flops.reverse()
-    return flops, inverted
+    lockups.reverse()
+    return flops, inverted, lockups
 
 
 def trace(path, lef_paths):
@@ -97,7 +110,7 @@ def trace(path, lef_paths):
     chains = [trace_chain(chain, design, drivers, aliases) for chain in range(count)]
 
     scan_flops = {instance.name for instance in design.instances if SCAN_DATA in instance.pins}
-    on_chains = [flop for flops, _ in chains for flop in flops]
+    on_chains = [flop for flops, _, _ in chains for flop in flops]
     repeated = len(on_chains) - len(set(on_chains))
     if repeated:
         raise ChainError("%d flops stand on more than one chain" % repeated)
@@ -155,11 +168,13 @@ def main():
         print("scan: FAIL: %s" % error)
         return 1
 
-    lengths = [len(flops) for flops, _ in chains]
-    print("scan: %d chains, %d flops" % (len(chains), sum(lengths)))
-    print("%-6s %8s %9s  %s" % ("chain", "length", "inverted", "last flop"))
-    for index, (flops, inverted) in enumerate(chains):
-        print("%-6d %8d %9s  %s" % (index, len(flops), "yes" if inverted else "no", flops[-1] if flops else "-"))
+    lengths = [len(flops) for flops, _, _ in chains]
+    print("scan: %d chains, %d flops, %d lockups" % (len(chains), sum(lengths),
+                                                     sum(len(lockups) for _, _, lockups in chains)))
+    print("%-6s %8s %9s %8s  %s" % ("chain", "length", "inverted", "lockups", "last flop"))
+    for index, (flops, inverted, lockups) in enumerate(chains):
+        print("%-6d %8d %9s %8d  %s" % (index, len(flops), "yes" if inverted else "no", len(lockups),
+                                        flops[-1] if flops else "-"))
 
     failed = False
     if missing:
@@ -172,7 +187,7 @@ def main():
     if args.plusargs and not failed:
         with open(args.plusargs, "w", encoding="utf-8") as handle:
             handle.write("+chains=%d\n" % len(chains))
-            for index, (flops, inverted) in enumerate(chains):
+            for index, (flops, inverted, _) in enumerate(chains):
                 handle.write("+length_%d=%d\n+inverted_%d=%d\n" % (index, len(flops), index, int(inverted)))
     return 1 if failed else 0
 

@@ -181,6 +181,15 @@ clock_tree_synthesis \
     -distance_between_buffers  $cts_buffer_distance \
     -max_skew                  $cts_max_skew
 
+# The tree builder leaves the inverted clock of each scan lockup, a clock of
+# one register, without a tree, so it gets a buffer beside its flop.
+foreach lockup [instances_of $lockup_master scan_lockup_*] {
+    set name [$lockup getName]
+    lassign [$lockup getLocation] x y
+    insert_buffer -buffer_cell $lockup_clock_buffer -net [[[$lockup findITerm CLK] getNet] getName] \
+        -location [list [microns $x] [microns $y]] -buffer_name ${name}_clock_buffer -net_name ${name}_clock_tree
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -21,6 +21,7 @@ global_placement -timing_driven -density $place_density
 # Chains follow the first placement, and the cells settle again around the
 # new scan nets.
 scan_stitch_chains
+global_connect
 global_placement -incremental -timing_driven -density $place_density
 
 # ============================================================================

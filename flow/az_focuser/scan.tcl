@@ -167,6 +167,70 @@ proc connect_scan_out {chain net} {
     [$buffer findITerm X] connect $port_net
 }
 
+# ============================================================================
+# Clock domains and lockups
+# ============================================================================
+
+# Clock port that a flop's clock pin comes from, through buffers, inverters
+# and clock gates, and whether an odd number of inverters lies between.
+proc clock_domain {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    set inverted 0
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in $::scan_domains} { return [list [$bterm getName] $inverted] }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+            set input [$inst findITerm A]
+            if {$kind eq "inv"} { set inverted [expr {!$inverted}] }
+        } elseif {[regexp {^sg13g2_slgcp_} $master]} {
+            set input [$inst findITerm CLK]
+        } else {
+            break
+        }
+        set net [$input getNet]
+    }
+    error "scan: the clock of [$flop getName] reaches no clock port"
+}
+
+# A flop on the falling edge of the later domain's clock, between the last
+# flop of one domain and the first of the next. It takes the bit half a shift
+# cycle after the earlier domain launched it and holds it for half a cycle
+# after the later domain samples it, so the crossing rides out nearly half a
+# period of skew either way. The new cells start on the next flop's place and
+# are spread by the placement that follows.
+proc insert_lockup {chain data near clock_port} {
+    set block [block]
+    set db [ord::get_db]
+    set name "scan_lockup_$chain"
+    lassign [$near getLocation] x y
+
+    set tie [odb::dbInst_create $block [$db findMaster $::lockup_tie] ${name}_tie]
+    set tie_net [odb::dbNet_create $block ${name}_reset_b]
+    [$tie findITerm L_HI] connect $tie_net
+
+    set inverter [odb::dbInst_create $block [$db findMaster $::lockup_inverter] ${name}_inverter]
+    set clock_net [odb::dbNet_create $block ${name}_clock]
+    $clock_net setSigType CLOCK
+    [$inverter findITerm A] connect [port_net $clock_port]
+    [$inverter findITerm Y] connect $clock_net
+
+    set lockup [odb::dbInst_create $block [$db findMaster $::lockup_master] $name]
+    [$lockup findITerm CLK] connect $clock_net
+    [$lockup findITerm D] connect $data
+    [$lockup findITerm RESET_B] connect $tie_net
+
+    foreach inst [list $tie $inverter $lockup] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    return [output_net $lockup]
+}
+
 # Serpentine over the placement rows: rows in the given vertical order, the
 # direction along x turning at each row.
 proc serpentine {flops downward} {
@@ -188,9 +252,21 @@ proc serpentine {flops downward} {
     return $result
 }
 
-# Chains cut the core into vertical strips of equal flop count. Each chain
-# runs down the west half of its strip and back up the east half, so that it
-# starts and ends near its ports on the north edge.
+# Moves the last flop that is no synchronizer stage to the end of the order,
+# since a synchronizer stage never ends a chain.
+proc end_on_data_flop {order synchronizers chain} {
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {![dict exists $synchronizers [[lindex $order $index] getName]]} break
+    }
+    if {$index < 0} { error "scan: chain $chain ends in a run of synchronizer stages" }
+    return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+}
+
+# Chains cut the core into vertical strips of equal flop count. Within its
+# strip, each chain takes the cfg_clk flops first, down the strip, and then
+# the core_clk flops, down the west half and back up the east half, so that
+# it ends near its ports on the north edge. It crosses between the domains
+# once at most, from cfg_clk to core_clk, through a lockup flop.
 proc scan_stitch_chains {} {
     set block [block]
     set flops {}
@@ -203,26 +279,43 @@ proc scan_stitch_chains {} {
     if {$total < $::scan_chains} { error "scan: only $total scan flops" }
     set flops [lmap entry [lsort -integer -index 0 $flops] { lindex $entry 1 }]
     set synchronizers [reset_synchronizer_flops]
+    lassign $::scan_domains first_domain last_domain
 
     set lengths {}
+    set lockups 0
     for {set chain 0} {$chain < $::scan_chains} {incr chain} {
         set first [expr {($chain * $total) / $::scan_chains}]
         set last  [expr {(($chain + 1) * $total) / $::scan_chains - 1}]
         set strip [lrange $flops $first $last]
-        set half [expr {[llength $strip] / 2}]
-        set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] 1] \
-                          [serpentine [lrange $strip $half end] 0]]
 
-        # A synchronizer stage never ends the chain.
-        for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-            if {![dict exists $synchronizers [[lindex $order $index] getName]]} break
+        # Domains of the strip, in x order
+        set groups [dict create $first_domain {} $last_domain {}]
+        foreach flop $strip {
+            lassign [clock_domain $flop] domain inverted
+            if {$inverted} { error "scan: [$flop getName] takes the falling edge of $domain" }
+            dict lappend groups $domain $flop
         }
-        if {$index < 0} { error "scan: chain $chain holds only synchronizer stages" }
-        set end [lindex $order $index]
-        set order [concat [lreplace $order $index $index] [list $end]]
+        set early [dict get $groups $first_domain]
+        set late  [dict get $groups $last_domain]
+        set half [expr {[llength $late] / 2}]
+        set late [concat [serpentine [lrange $late 0 [expr {$half - 1}]] 1] \
+                         [serpentine [lrange $late $half end] 0]]
+        set early [serpentine $early 1]
+
+        # The flop that ends the chain comes from its last domain, so that the
+        # chain still crosses only once.
+        if {[llength $late]} {
+            set late [end_on_data_flop $late $synchronizers $chain]
+        } else {
+            set early [end_on_data_flop $early $synchronizers $chain]
+        }
 
         set previous [port_net "scan_in\[$chain\]"]
-        foreach flop $order {
+        foreach flop [concat $early $late] {
+            if {[llength $early] && $flop eq [lindex $late 0]} {
+                set previous [insert_lockup $chain $previous $flop $last_domain]
+                incr lockups
+            }
             set data [$flop findITerm SCD]
             if {[$data getNet] ne "NULL"} { $data disconnect }
             $data connect $previous
@@ -230,8 +323,9 @@ proc scan_stitch_chains {} {
         }
 
         connect_scan_out $chain $previous
-        lappend lengths [llength $order]
+        lappend lengths [expr {[llength $early] + [llength $late]}]
+        flow_message "scan: chain $chain has [llength $early] $first_domain and [llength $late] $last_domain flops"
     }
-    flow_message "scan: $total flops in $::scan_chains chains of [join $lengths {, }]"
+    flow_message "scan: $total flops in $::scan_chains chains of [join $lengths {, }], $lockups lockup flops"
     return $lengths
 }

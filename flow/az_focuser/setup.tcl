@@ -117,6 +117,14 @@ set scan_chains     8
 set free_mode_ports {scan_en}
 set reset_ports     {core_rst_n cfg_rst_n}
 
+# Chains shift through the cfg_clk flops first and cross to core_clk once,
+# through a lockup flop on the falling edge of core_clk, since the two clock
+# ports may arrive up to 0.5 ns apart.
+set scan_domains    {cfg_clk core_clk}
+set lockup_master   sg13g2_dfrbpq_1
+set lockup_inverter sg13g2_inv_1
+set lockup_tie      sg13g2_tiehi
+
 # ============================================================================
 # Clock trees
 # ============================================================================
@@ -129,6 +137,7 @@ set cts_max_skew        0.15
 # cfg_clk has far fewer sinks than core_clk, so its tree is delayed at the
 # root by a chain of these until the two insertion delays match.
 set cts_match_buffer    sg13g2_buf_2
+set lockup_clock_buffer sg13g2_buf_2
 
 # The SRAM clock pins are driven ahead of the registers, as useful skew on
 # the read path and as hold margin on the SRAM inputs. Each macro gets its own

@@ -64,6 +64,18 @@ proc flow_read_clocked_constraints {} {
 proc set_hold_margins {general macro} {
     if {![info exists ::hold_uncertainty]} { error "the constraints set no hold_uncertainty" }
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $general}] [all_clocks]
+
+    # The uncertainty between two clocks overrides that of each, so paths
+    # between the clocks get the margin on top of the port skew again.
+    if {[info exists ::port_skew]} {
+        foreach launch [all_clocks] {
+            foreach capture [all_clocks] {
+                if {[get_name $launch] eq [get_name $capture]} continue
+                set_clock_uncertainty -from $launch -to $capture -hold \
+                    [expr {$::hold_uncertainty + $::port_skew + $general}]
+            }
+        }
+    }
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $macro}] [get_pins [macro_clock_pins]]
 }
 
@@ -257,10 +269,11 @@ proc macro_clock_pins {} {
     return $found
 }
 
-# Register clock pins of a clock, without macros and clock gates.
+# Register clock pins of a clock, without macros and clock gates. The scan
+# lockups, on the falling edge, are left out too.
 proc register_clock_pins {clock} {
     set found {}
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
         if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
         if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} continue

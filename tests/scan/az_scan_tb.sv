@@ -17,6 +17,8 @@ module az_scan_tb;
   // ==========================================================================
 
   logic              clock;
+  logic              core_clock;
+  logic              cfg_clock;
   logic [CHAINS-1:0] scan_in;
   wire  [CHAINS-1:0] scan_out;
 
@@ -35,11 +37,12 @@ module az_scan_tb;
   wire               s_axil_rvalid;
   wire               s_axil_irq;
 
-  // Both clock ports take the one shift waveform, and the resets stay
-  // released, since test_mode hands the reset ports straight to the flops.
+  // Both clock ports take the one shift waveform, the later of them delayed
+  // by the skew. The resets stay released, since test_mode hands the reset
+  // ports straight to the flops.
   az_focuser dut (
-    .core_clk       (clock),
-    .cfg_clk        (clock),
+    .core_clk       (core_clock),
+    .cfg_clk        (cfg_clock),
     .core_rst_n     (1'b1),
     .cfg_rst_n      (1'b1),
     .s_axis_tdata   (96'd0),
@@ -104,6 +107,31 @@ module az_scan_tb;
   end
 
   // ==========================================================================
+  // Clock skew
+  // ==========================================================================
+
+  // +skew=NS delays core_clk behind cfg_clk, or cfg_clk behind core_clk where
+  // it is negative. The outputs are sampled a quarter period after the
+  // earlier edge, so the skew must stay below that.
+  real skew;
+  real core_delay;
+  real cfg_delay;
+
+  initial begin
+    if (!$value$plusargs("skew=%f", skew)) skew = 0.0;
+    if (skew >= HALF / 2.0 || skew <= -HALF / 2.0) begin
+      $error("scan: skew %0.3f ns must stay within a quarter period", skew);
+      $finish;
+    end
+    core_delay = skew > 0.0 ? skew : 0.0;
+    cfg_delay  = skew < 0.0 ? -skew : 0.0;
+    $display("scan: core_clk %0.3f ns after cfg_clk", skew);
+  end
+
+  always @(clock) core_clock <= #(core_delay) clock;
+  always @(clock) cfg_clock  <= #(cfg_delay) clock;
+
+  // ==========================================================================
   // Pattern
   // ==========================================================================
 
@@ -124,7 +152,11 @@ module az_scan_tb;
   // Shift
   // ==========================================================================
 
-  initial clock = 1'b0;
+  initial begin
+    clock      = 1'b0;
+    core_clock = 1'b0;
+    cfg_clock  = 1'b0;
+  end
   always #(HALF) clock = ~clock;
 
   int errors  [CHAINS];
