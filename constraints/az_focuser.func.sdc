@@ -42,11 +42,26 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ============================================================================
 
-# Scan shift is off in functional mode, so the scan data paths are not timed.
+# Scan shift is off in functional mode. The scan data pins keep their setup
+# and hold checks, because the Liberty does not tie them to the scan enable.
 set_case_analysis 0 [get_ports scan_en]
 
 # Reset synchronizers are in use and clock gates follow their enables.
 set_case_analysis 0 [get_ports test_mode]
+
+# ============================================================================
+# Parameter copy
+# ============================================================================
+
+# The core copies the pending parameter set one core_clk cycle after START
+# rises, on the core_clk edge between two cfg_clk edges, and the pending set
+# changes only on a cfg_clk edge that writes it. No copy is taken on the edge
+# where the pending set changes, so the hold check moves one core_clk cycle
+# back. The strip control's assertion a_load_hold checks this in every
+# testbench run.
+set pending_set [get_cells {u_regs.g_parameter*.stored* u_regs.g_tiles*.stored*}]
+set core_sets   [get_pins {u_strip.g_set*.stored*/D}]
+set_multicycle_path -hold -end 1 -from $pending_set -to $core_sets
 
 # ============================================================================
 # Port environment

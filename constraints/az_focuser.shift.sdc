@@ -50,6 +50,17 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # ============================================================================
+# Parameter copy
+# ============================================================================
+
+# The core's parameter sets take the pending set only on a functional START,
+# and in shift mode every flop takes its scan input, so the hold check of the
+# copy moves one cycle back as in functional mode.
+set pending_set [get_cells {u_regs.g_parameter*.stored* u_regs.g_tiles*.stored*}]
+set core_sets   [get_pins {u_strip.g_set*.stored*/D}]
+set_multicycle_path -hold -end 1 -from $pending_set -to $core_sets
+
+# ============================================================================
 # Port environment
 # ============================================================================
 

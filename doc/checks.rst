@@ -29,8 +29,9 @@ No.  Make target             Measures                                    Passes 
 4    power-sources           IR-drop feed points on the TopMetal1        every VDD and VSS strap gets at least
                              straps                                      one point
 5    scan-shift              a pattern shifted through all eight         every chain traces from scan_in[i] to
-                             chains of the final netlist                 scan_out[i] and returns the pattern
-                                                                         after exactly its length
+                             chains of the final netlist, with core_clk  scan_out[i] and returns the pattern
+                             0, +0.5, −0.5, +10 and −10 ns against       after exactly its length, in every run
+                             cfg_clk
 6    xprop                   control outputs of the RTL in a             no control output is unknown once
                              four-state simulation after reset           the reset has reached the registers
 ===  ======================  ==========================================  ======================================
@@ -123,10 +124,12 @@ generated and by which script, and is not edited by hand.
 --------------
 
 scripts/scan_shift.py traces each chain back from scan_out[i] through buffers,
-inverters and the scan flops' Q and SCD pins to scan_in[i]. It fails on a chain
-that ends on a constant, an undriven net, another port or any other cell, on a
-flop that stands on two chains, and on a scan flop that no chain reaches. The
-chain lengths go to the testbench as plusargs.
+inverters and the scan flops' Q and SCD pins to scan_in[i]. A lockup flop
+(sg13g2_dfrbpq) is passed from Q to D, counts as no stage, and is reported
+with its chain. The trace fails on a chain that ends on a constant, an
+undriven net, another port or any other cell, on a flop that stands on two
+chains, and on a scan flop that no chain reaches. The chain lengths go to the
+testbench as plusargs.
 
 tests/scan/az_scan_tb.sv simulates the final netlist in four states, with the
 kit's cell models, the SRAM models under FUNCTIONAL and the cells' specify
@@ -135,6 +138,23 @@ waveform, and the resets are held inactive. Each chain gets a pattern from a
 16-bit LFSR of its own, for its length plus 256 cycles. From cycle L on,
 scan_out[i] of a chain of length L must equal the bit shifted in L cycles
 earlier, with no unknown value, so a chain one flop longer or shorter fails.
+
+The plusarg ``+skew=NS`` delays core_clk behind cfg_clk, or cfg_clk behind
+core_clk when it is negative, by up to a quarter period. The simulation has no
+delays, so a chain that passes between the domains without a lockup flop loses
+a bit at the crossing under any skew. The runs are listed below.
+
+===============================================  ===========================  ==========================
+Log                                              core_clk against cfg_clk     Shows
+===============================================  ===========================  ==========================
+shift.log                                        in step                      the chains as stitched
+shift_skew_0.5.log, shift_skew_minus0.5.log      0.5 ns late, 0.5 ns early    the chip's skew limit
+shift_skew_10.log, shift_skew_minus10.log        10 ns late, 10 ns early      the lockups' margin
+===============================================  ===========================  ==========================
+
+On the layout of run r05, whose chains crossed between the domains without
+lockup flops, chains 1 to 4 failed every skewed run, with 112 to 150 wrong bits
+each.
 
 2.6 Unknown outputs after reset
 -------------------------------
@@ -177,6 +197,9 @@ scan-shift-bad             a copy of the final netlist with the SCD   the trace 
                            of a flop in mid-chain 3 tied low          with the real chain lengths fails on chain 3
 xprop-bad                  a run in which the reset is never          unknown control outputs, and the write never
                            asserted (``+skip_reset``)                 completes
+check-floorplan-scan-bad   tests/cases/scan_crossing.def              chain 0 passes from cfg_clk to core_clk
+                                                                      without a lockup flop and back, and chain 1
+                                                                      has a lockup off the falling edge of core_clk
 =========================  =========================================  ===============================================
 
 4. Hand-off views

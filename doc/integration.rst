@@ -61,4 +61,6 @@ Metal1 to Metal3. Its Metal5 and TopMetal1 straps cross it.
 
 Eight scan chains run from scan_in[i] to scan_out[i], shifted at 20 MHz with
 scan_en and test_mode high. test_mode bypasses the reset synchronizers, so in
-shift mode the reset ports act directly.
+shift mode the reset ports act directly. Each chain shifts through its cfg_clk flops
+first and reaches its core_clk flops through one lockup flop, which adds no
+shift cycle, so a chain's length in shift cycles is its number of scan flops.

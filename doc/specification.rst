@@ -409,6 +409,14 @@ these paths are closed with 0.725 ns of setup and 0.55 ns of hold uncertainty.
 Scan chains cross between the domains only through a lockup flop (section 10),
 which makes shifting independent of this skew.
 
+The core copies the pending parameter set one core_clk cycle after START
+rises, on the core_clk edge between two cfg_clk edges, and the pending set
+changes only on the cfg_clk edge of a write. No copy is taken on an edge where
+the pending set changes, so the hold of these paths is checked one core_clk
+cycle back. An assertion in the strip control checks the relation in every
+testbench run. Without it, about 620 copy paths would each need 0.5 ns of hold
+buffers for the port-to-port skew.
+
 5.2 Resets
 ----------
 
@@ -734,8 +742,10 @@ Within each chain the cfg_clk flops of its strip come first and the core_clk
 flops follow, so a chain crosses between the domains at most once, from
 cfg_clk to core_clk. Lockup latches are not on the approved cell list, so the
 crossing goes through a lockup flop: an sg13g2_dfrbpq_1 with its reset tied
-off, clocked on the falling edge of core_clk through an sg13g2_inv_1. Both
-halves of the crossing are then half-cycle paths. A chain shifts correctly
+off, clocked on the falling edge of core_clk through an sg13g2_inv_1. It
+samples the last cfg_clk flop on the falling edge and is sampled by the first
+core_clk flop on the next rising edge, so it adds no shift cycle. Both halves
+of the crossing are then half-cycle paths. A chain shifts correctly
 with the two clock ports up to nearly half the shift period apart (25 ns at
 20 MHz), and in functional mode the crossing has no zero-cycle hold path. The
 lockup flops lie only on the chains.
@@ -748,7 +758,10 @@ parameters, the bank capture registers and the writer's pairing registers.
 ----------------
 
 The two clocks get separate trees, built to the fanout limit of 8 that the
-Liberty sets, and balanced afterwards. The crossings between them are timed
+Liberty sets, and balanced afterwards. The inverter of each lockup flop hangs
+on the core_clk tree like a register's clock pin, and a buffer beside the
+lockup drives its clock pin, because the tree builder builds no tree for a
+clock of one register. The crossings between them are timed
 paths, so the difference of their mean insertion is real skew. A chain of
 buffers at the root of the smaller tree (cfg_clk, 400 registers) brings its
 insertion to that of core_clk (7,474 registers). The clock pins of the eight

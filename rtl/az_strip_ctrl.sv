@@ -209,6 +209,11 @@ module az_strip_ctrl (
   // Assertions
   // --------------------------------------------------------------------------
 
+  // The pending set never changes on the edge that copies it, which the
+  // constraints rely on for the hold of the copy.
+  a_load_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (|load_set) |=> $stable(pending_set));
+
   a_start_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     start_edge |-> !held[next_set]);
 
