@@ -56,9 +56,7 @@
       "+test=cfg_reset",
       "+test=events",
       "+test=registers",
-      "+test=tlast",
-      "+test=long_stall",
-      "+test=blocked_output",
+      "+test=long_stalls",
       "+test=short_strips"
     ]
   },

@@ -60,9 +60,9 @@ R11    Skew between the clock ports was never budgeted. With       serious   Por
        loses a bit, and the cfg-to-core paths fail hold in                   grouped by domain, with a lockup flop on
        functional mode (the flag paths with the opposite skew).              the falling edge of core_clk at each
                                                                              crossing (specification 5.1, 10)
-R12    A stall of m_axis_tready far past the limit overwrites      serious   Every overwritten bin gets its own closing   bench runs overrun, long_stall and
+R12    A stall of m_axis_tready far past the limit overwrites      serious   Every overwritten bin gets its own closing   bench runs overrun and long_stalls
        bin after bin. Each got a closing beat only while four                beat, in order, and no bin is issued while
-       closes fitted in the queue, so a longer stall folded                  a closing beat is open, so one stall closes  blocked_output
+       closes fitted in the queue, so a longer stall folded                  a closing beat is open, so one stall closes
        bins into one beat, and they left no TLAST.                           three bins at most (specification 4.3)
 R13    The reramp start phase had one block step for all four      moderate  A start-phase step per bin that advances     model test of phase continuity, bench runs
        bins, but each bin advances by 128·freq + 8128·rate per               by a programmed amount every block           workload and strips

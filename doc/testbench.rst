@@ -113,21 +113,25 @@ overrun             workload      m_axis_tready held low for 320 cycles after 24
                                   other bin must match. After each stall OVERRUN must
                                   be set, and s_axil_irq must rise with the flag
                                   enabled and fall at its clear.
-long_stall          workload      The workload played twice, as two strips started at    R12
-                                  once, with input always offered. m_axis_tready is
-                                  held low from the end of bin 13, so no beat of bin
-                                  14 is taken, for 900 cycles from the first beat of
-                                  bin 14. One to three consecutive bins from bin 14
-                                  must close, each with its model's beats up to the
-                                  closing beat, so three closed bins reach into the
-                                  second strip. Every later bin must match whole, and
-                                  each strip must give 4·T beats with TLAST. OVERRUN
-                                  and s_axil_irq as in overrun.
-blocked_output      workload      As long_stall, with a stall of 5,000 cycles from the   R12
-                                  first beat of bin 4. Input beats of the second strip
-                                  must remain at the end of the stall, and
-                                  s_axis_tready must stay low through its second half.
-                                  The run must then complete with every bin.
+long_stalls         workload      The workload played three times, as three strips       R12
+                                  started as soon as the queue takes them, with input
+                                  always offered. m_axis_tready is held low from the
+                                  end of bin 13, so no beat of bin 14 is taken, for
+                                  900 cycles from the first beat of bin 14. One to
+                                  three consecutive bins from bin 14 must close, each
+                                  with its model's beats up to the closing beat, so
+                                  three closed bins reach into the second strip. A
+                                  second stall of 5,000 cycles is made in the same way
+                                  at bin 20, in the second block of the second strip,
+                                  and must also close one to three consecutive bins
+                                  from there. Input beats of the third strip must
+                                  remain at the end of this stall, and s_axis_tready
+                                  must stay low through its second half. After each
+                                  stall OVERRUN and s_axil_irq as in overrun, with
+                                  s_axil_irq low before each stall. Every other bin
+                                  must match whole, each strip must give 4·T beats
+                                  with TLAST, and the run must complete with every
+                                  bin.
 strips              strips        Three strips on parameter sets 0, 1 and 0 with         R5, R13, R14
                                   T = 2, 1 and 3 and different parameters. The second
                                   is started while the first runs, STATUS shows BUSY
@@ -188,6 +192,12 @@ events              tlast         The early TLAST beat, the late TLAST event and
                                   IRQ_ENABLE on s_axil_irq, must survive a write
                                   without its byte strobe and a write of 0, must
                                   clear on write 1 to clear and must not rise again.
+                                  Both strips are then run again, started back to
+                                  back with input always offered. The early TLAST
+                                  must give zero fill and the late one dropped beats,
+                                  as the model's output shows, every input beat must
+                                  be taken, and STATUS must end with TLAST_ERROR and
+                                  STRIP_DONE set.
 registers           small         Reset values, byte strobes on every register,          R13
                                   RERAMP_BIN_PHASE and RERAMP_BIN_PHASE_STEP included,
                                   STATUS bits that do not write, START without its
@@ -204,9 +214,6 @@ registers           small         Reset values, byte strobes on every register, 
                                   register must then read as written. The case is
                                   then programmed with every address behind its data,
                                   read back and run.
-tlast               tlast         Early TLAST with zero fill and late TLAST with         none
-                                  dropped beats. TLAST_ERROR must be set and every
-                                  input beat taken.
 ==================  ============  =====================================================  ============
 
 R9 and R10 are covered by the flow, not by the testbench.
@@ -223,15 +230,16 @@ exercise what its run needs also fails the run (fewer than three tiles in the
 workload, one exponent for two bins that an overrun run closes one after the
 other, fewer than three strips in the strips case or one parameter set for two
 of them, other than two strips of one tile on two parameter sets in the
-short_strips case, fewer than two TLAST events in the tlast case).
+short_strips case, fewer than two TLAST events in the tlast case, or no strip
+ending early and none ending late in it).
 
 Some runs replay the strips of their case in a set order, each strip with its
 own input and expected output, so that they can start more strips than the case
-holds. long_stall and blocked_output play the workload twice, and short_strips
-plays its two strips as 0, 1, 0, 1, 0. The stall runs stall the first bin, of
-the last two of the first strip (long_stall) or of its second block
-(blocked_output), whose exponent differs from the next bin's, and that one's
-from the bin after it. In the present workload these are bins 14 and 4.
+holds. long_stalls plays the workload three times, and short_strips plays its
+two strips as 0, 1, 0, 1, 0. long_stalls stalls the first bin, of the last two
+of the first strip and of the second block of the second strip, whose exponent
+differs from the next bin's, and that one's from the bin after it. In the
+present workload these are bins 14 and 20.
 
 The random streams come from the testbench's own generators, seeded by
 ``+seed=N`` (default fixed), so a run repeats exactly from any simulator seed.
@@ -247,44 +255,44 @@ Verilator 5.046, with the wall time of each run on one thread.
 ==================  =======  ========  =================================================
 Run                 Result   Time (s)  Observed
 ==================  =======  ========  =================================================
-workload            pass     0.06      cycles_per_bin = 256
-ready_after_valid   pass     0.06      535 stall cycles over 16 bins
-overrun             pass     0.07      bin 3 closed after 50 beats; the long stall
+workload            pass     0.10      cycles_per_bin = 256
+ready_after_valid   pass     0.10      535 stall cycles over 16 bins
+overrun             pass     0.11      bin 3 closed after 50 beats; the long stall
                                        closed bins 8 and 9, after 66 and 0 beats
-long_stall          pass     0.12      bins 14 and 15 closed, after 25 and 0 beats
-blocked_output      pass     0.14      bins 4 and 5 closed, after 25 and 0 beats;
-                                       s_axis_tready last high 533 cycles into the
-                                       stall, 380 input beats left at its end
-strips              pass     0.08      256 cycles between bins across both strip
+long_stalls         pass     0.27      900-cycle stall: bins 14 and 15 closed, after 25
+                                       and 0 beats. 5,000-cycle stall: bins 20 and 21
+                                       closed, after 25 and 0 beats; s_axis_tready
+                                       last high 533 cycles into the stall, 380 input
+                                       beats left at its end
+strips              pass     0.12      256 cycles between bins across both strip
                                        boundaries
-short_strips        pass     0.07      completions 2, 2, 2, 2, 3 and 5 at the six
+short_strips        pass     0.11      completions 2, 2, 2, 2, 3 and 5 at the six
                                        STATUS reads, as seen at the port
-slow_input          pass     0.08      input at 0.096 beats per cycle
-fullscale           pass     0.05
-core_reset          pass     0.14      resets at output beats 40, 1,765 and 1,825,
+slow_input          pass     0.11      input at 0.096 beats per cycle
+fullscale           pass     0.07
+core_reset          pass     0.21      resets at output beats 40, 1,765 and 1,825,
                                        write accepted 6 core_clk edges after the
                                        first release
-cfg_reset           pass     0.12      reset at output beat 40 and input beat 384, write
+cfg_reset           pass     0.13      reset at output beat 40 and input beat 384, write
                                        accepted 8 core_clk edges after the release
-events              pass     0.06      both flags raised on both core_clk phases
-registers           pass     0.05
-tlast               pass     0.07
+events              pass     0.13      both flags raised on both core_clk phases; the
+                                       back-to-back replay matched all 1,024 beats
+registers           pass     0.08
 ==================  =======  ========  =================================================
 
-All fourteen runs together take about 1.5 seconds. Every run also passes from
+All twelve runs together take about 1.5 seconds. Every run also passes from
 twelve random start states and from all ones, with the RTL's assertions left
 out because they judge that state before the reset has acted. Every run passes
 in a four-state simulator, where no control output is unknown after reset and
 no assertion of the RTL fails.
 
-The stall runs were also made on the RTL before the sequencer held bin issue
-for an open closing beat, where both fail. The 900-cycle stall closes bins 14
-to 16 and then bin 17 after 92 beats, because the output is still behind when
-the stall ends, and OVERRUN is set again after its clear. The 5,000-cycle
-stall closes bins 4 to 7, drops bins 8 to 22 without a TLAST and closes bin 23
-after 87 beats. The input does not back up (s_axis_tready last high 3,537
-cycles into the stall), and the two strips give 8 and 9 of their 16 TLAST
-beats.
+long_stalls was also run on the RTL before the sequencer held bin issue for an
+open closing beat, where it fails. The 900-cycle stall closes bins 14 to 16
+and then bin 17 after 92 beats, because the output is still behind when the
+stall ends, and s_axil_irq is high again before the second stall. The
+5,000-cycle stall finds the input complete, with s_axis_tready last high 3,537
+cycles into the stall, closes bins 20 to 22 and then bin 23 after 88 beats,
+and the run ends at the watchdog.
 
 6. Use
 ======

@@ -1114,7 +1114,7 @@ module az_focuser_tb;
     wait_output(output_total, output_limit());
     long_closed = closed_bins - 1;
     note($sformatf("long stall of %0d cycles closed %0d bins", long_hold, long_closed));
-    expect_closed_run(1, long_bin);
+    expect_closed_run(1, closed_bins, long_bin);
     if (long_closed > 0 && closed_kept[1] < long_beats)
       fail($sformatf("bin %0d kept %0d beats, %0d had been taken", long_bin, closed_kept[1], long_beats));
     expect_overrun();
@@ -1122,11 +1122,11 @@ module az_focuser_tb;
     expect_whole_strips();
   endtask
 
-  // The closings of one stall, from the given entry of the closed list on,
+  // The closings of one stall, entries first to last - 1 of the closed list,
   // must be consecutive bins from the stalled one, one to three of them.
-  task automatic expect_closed_run(input int first, input int bin);
+  task automatic expect_closed_run(input int first, input int last, input int bin);
     int count;
-    count = closed_bins - first;
+    count = last - first;
     if (count < 1 || count > 3)
       fail($sformatf("stall at bin %0d closed %0d bins, expected 1 to 3", bin, count));
     for (int i = 0; i < count && first + i < MAX_BINS; i++)
@@ -1178,46 +1178,17 @@ module az_focuser_tb;
     output_hold = 1'b0;
   endtask
 
-  // Output held far past the limit, with bins back to back and input always
-  // offered. The workload is played twice, so the banks hold input of a
-  // second strip that is already started. A stall must close no more bins
-  // than were issued when it began to overrun, and a long one must back the
-  // input up through the banks.
-  task automatic test_long_stall(input int cycles);
-    int     bin;
-    int     strip_bins;
+  // One stall far past the limit at the given bin, with OVERRUN and the
+  // interrupt checked and cleared after it. A stall longer than 2,000 cycles
+  // must back the input up through the banks.
+  task automatic stall_output(input int bin, input int cycles);
     int     remaining;
     longint first_edge;
     longint ready_edge;
 
-    load_case("workload");
-    if (strip_count != 1 || total_tiles < 3)
-      fail($sformatf("workload has %0d strips and %0d tiles, one strip of 3 or more needed",
-                     strip_count, total_tiles));
-    arrange_strips('{0, 0});
-    strip_bins = strip_output_end[0] / 128;
-
-    // The long stall goes into the second block of the first strip, the
-    // shorter one into its last bins, where three closed bins reach into the
-    // second strip.
-    if (cycles > 2000)
-      bin = alternating_bin(4, 7);
-    else
-      bin = alternating_bin(strip_bins - 2, strip_bins - 1);
-    if (bin < 0) begin
-      fail("workload has no three bins with alternating exponents where the stall goes");
-      finish_run();
-    end
-
-    write_register(IRQ_ENABLE, OVERRUN);
-    closings_allowed = 3;
-    input_enable     = 1'b1;
-    fork
-      start_strips(0, strip_count - 1);
-    join_none
-
+    wait_output(bin * 128, output_limit());
     if (s_axil_irq !== 1'b0)
-      fail("s_axil_irq high before the overrun");
+      fail($sformatf("s_axil_irq high before the stall at bin %0d", bin));
     hold_bin(bin, cycles, first_edge, ready_edge);
     remaining = input_total - input_index;
     note($sformatf("stall of %0d cycles at bin %0d (exponents %0d, %0d, %0d), %0d input beats left at its end",
@@ -1236,11 +1207,57 @@ module az_focuser_tb;
         fail($sformatf("s_axis_tready high %0d cycles into a stall of %0d", ready_edge - first_edge, cycles));
     end
     expect_overrun();
+  endtask
 
+  // Two stalls far past the limit, with bins back to back and input always
+  // offered. The workload is played three times, so the banks always hold
+  // input of a strip that is already started. The 900-cycle stall goes into
+  // the last bins of the first strip, where three closed bins reach into the
+  // second. The 5,000-cycle stall goes into the second block of the second
+  // strip and must back the third strip's input up. Each stall must close no
+  // more bins than were issued when it began to overrun.
+  task automatic test_long_stalls();
+    int strip_bins;
+    int short_bin;
+    int long_bin;
+    int short_closed;
+
+    load_case("workload");
+    if (strip_count != 1 || total_tiles < 3)
+      fail($sformatf("workload has %0d strips and %0d tiles, one strip of 3 or more needed",
+                     strip_count, total_tiles));
+    arrange_strips('{0, 0, 0});
+    strip_bins = strip_output_end[0] / 128;
+    short_bin  = alternating_bin(strip_bins - 2, strip_bins - 1);
+    long_bin   = alternating_bin(strip_bins + 4, strip_bins + 7);
+    if (short_bin < 0 || long_bin < 0) begin
+      fail("workload has no three bins with alternating exponents where a stall goes");
+      finish_run();
+    end
+
+    write_register(IRQ_ENABLE, OVERRUN);
+    closings_allowed = 3;
+    input_enable     = 1'b1;
+    fork
+      start_strips(0, strip_count - 1);
+    join_none
+
+    // 900 cycles across the end of the first strip
+    stall_output(short_bin, 900);
+    wait_output(long_bin * 128, output_limit());
+    short_closed = closed_bins;
+    note($sformatf("stall of 900 cycles closed %0d bins from bin %0d, the first after %0d beats",
+                   short_closed, short_bin, short_closed > 0 ? closed_kept[0] : 0));
+    expect_closed_run(0, short_closed, short_bin);
+
+    // 5,000 cycles in the second strip, with the third one queued
+    closings_allowed = short_closed + 3;
+    stall_output(long_bin, 5000);
     wait_output(output_total, output_limit());
-    note($sformatf("stall of %0d cycles closed %0d bins from bin %0d, the first after %0d beats",
-                   cycles, closed_bins, bin, closed_bins > 0 ? closed_kept[0] : 0));
-    expect_closed_run(0, bin);
+    note($sformatf("stall of 5000 cycles closed %0d bins from bin %0d, the first after %0d beats",
+                   closed_bins - short_closed, long_bin,
+                   closed_bins > short_closed ? closed_kept[short_closed] : 0));
+    expect_closed_run(short_closed, closed_bins, long_bin);
     finish_case(case_flags());
     expect_whole_strips();
   endtask
@@ -1701,11 +1718,30 @@ module az_focuser_tb;
     int          event_number;
     int          phases_tlast [2];
     int          phases_done  [2];
+    int          first_beat;
+    int          pulses;
+    int          early;
+    int          late;
 
     load_case("tlast");
     if (strip_count < 2 || tlast_events < 2)
       fail($sformatf("case tlast has %0d strips and %0d TLAST events, two of each needed",
                      strip_count, tlast_events));
+
+    // one strip ends early and one late
+    early = 0;
+    late  = 0;
+    for (int s = 0; s < strip_count; s++) begin
+      first_beat = (s == 0) ? 0 : strip_input_end[s - 1];
+      pulses     = 64 + 128 * int'(strip_parameter[s][0]);
+      if (strip_input_end[s] - first_beat < pulses)
+        early++;
+      if (strip_input_end[s] - first_beat > pulses)
+        late++;
+    end
+    if (early == 0 || late == 0)
+      fail($sformatf("case tlast has %0d early and %0d late TLAST events, one of each needed", early, late));
+
     phases_tlast = '{0, 0};
     phases_done  = '{0, 0};
     event_number = 0;
@@ -1760,6 +1796,14 @@ module az_focuser_tb;
     if (phases_tlast[0] == 0 || phases_tlast[1] == 0 || phases_done[0] == 0 || phases_done[1] == 0)
       fail("events not raised on both core phases");
     finish_case(32'h0);
+
+    // both strips again, back to back with input always offered
+    load_case("tlast");
+    input_enable = 1'b1;
+    fork
+      start_strips(0, strip_count - 1);
+    join_none
+    finish_case(STRIP_DONE | TLAST_ERROR);
   endtask
 
   // every register, byte strobes, errors and collisions
@@ -1897,17 +1941,6 @@ module az_focuser_tb;
     finish_case(case_flags());
   endtask
 
-  task automatic test_tlast();
-    load_case("tlast");
-    if (tlast_events == 0)
-      fail("case tlast holds no early or late TLAST");
-    input_enable = 1'b1;
-    fork
-      start_strips(0, strip_count - 1);
-    join_none
-    finish_case(case_flags());
-  endtask
-
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1938,8 +1971,7 @@ module az_focuser_tb;
       "workload":          test_workload();
       "ready_after_valid": test_ready_after_valid();
       "overrun":           test_overrun();
-      "long_stall":        test_long_stall(900);
-      "blocked_output":    test_long_stall(5000);
+      "long_stalls":       test_long_stalls();
       "strips":            test_strips();
       "short_strips":      test_short_strips();
       "slow_input":        test_slow_input();
@@ -1948,7 +1980,6 @@ module az_focuser_tb;
       "cfg_reset":         test_cfg_reset();
       "events":            test_events();
       "registers":         test_registers();
-      "tlast":             test_tlast();
       default:             fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();

@@ -15,8 +15,8 @@ BENCH_LOGS    := $(BENCH_DIR)/logs
 BENCH_PERIOD  := 7.52
 BENCH_THREADS := 4
 
-BENCH_TESTS := workload ready_after_valid overrun long_stall blocked_output strips \
-               short_strips slow_input fullscale core_reset cfg_reset events registers tlast
+BENCH_TESTS := workload ready_after_valid overrun long_stalls strips short_strips \
+               slow_input fullscale core_reset cfg_reset events registers
 
 BENCH_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_CELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
