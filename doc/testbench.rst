@@ -121,7 +121,7 @@ long_stalls         workload      The workload played three times, as three stri
                                   three consecutive bins from bin 14 must close, each
                                   with its model's beats up to the closing beat, so
                                   three closed bins reach into the second strip. A
-                                  second stall of 5,000 cycles is made in the same way
+                                  second stall of 5,001 cycles is made in the same way
                                   at bin 20, in the second block of the second strip,
                                   and must also close one to three consecutive bins
                                   from there. Input beats of the third strip must
@@ -260,7 +260,7 @@ ready_after_valid   pass     0.10      535 stall cycles over 16 bins
 overrun             pass     0.11      bin 3 closed after 50 beats; the long stall
                                        closed bins 8 and 9, after 66 and 0 beats
 long_stalls         pass     0.27      900-cycle stall: bins 14 and 15 closed, after 25
-                                       and 0 beats. 5,000-cycle stall: bins 20 and 21
+                                       and 0 beats. 5,001-cycle stall: bins 20 and 21
                                        closed, after 25 and 0 beats; s_axis_tready
                                        last high 533 cycles into the stall, 380 input
                                        beats left at its end
@@ -290,7 +290,7 @@ long_stalls was also run on the RTL before the sequencer held bin issue for an
 open closing beat, where it fails. The 900-cycle stall closes bins 14 to 16
 and then bin 17 after 92 beats, because the output is still behind when the
 stall ends, and s_axil_irq is high again before the second stall. The
-5,000-cycle stall finds the input complete, with s_axis_tready last high 3,537
+5,001-cycle stall finds the input complete, with s_axis_tready last high 3,537
 cycles into the stall, closes bins 20 to 22 and then bin 23 after 88 beats,
 and the run ends at the watchdog.
 

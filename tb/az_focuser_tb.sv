@@ -1213,9 +1213,11 @@ module az_focuser_tb;
   // offered. The workload is played three times, so the banks always hold
   // input of a strip that is already started. The 900-cycle stall goes into
   // the last bins of the first strip, where three closed bins reach into the
-  // second. The 5,000-cycle stall goes into the second block of the second
+  // second. The 5,001-cycle stall goes into the second block of the second
   // strip and must back the third strip's input up. Each stall must close no
-  // more bins than were issued when it began to overrun.
+  // more bins than were issued when it began to overrun. The two stalls differ
+  // in parity, so queued closing beats wait both odd and even numbers of
+  // cycles, which shows a queue entry that does not hold its value.
   task automatic test_long_stalls();
     int strip_bins;
     int short_bin;
@@ -1250,11 +1252,11 @@ module az_focuser_tb;
                    short_closed, short_bin, short_closed > 0 ? closed_kept[0] : 0));
     expect_closed_run(0, short_closed, short_bin);
 
-    // 5,000 cycles in the second strip, with the third one queued
+    // 5,001 cycles in the second strip, with the third one queued
     closings_allowed = short_closed + 3;
-    stall_output(long_bin, 5000);
+    stall_output(long_bin, 5001);
     wait_output(output_total, output_limit());
-    note($sformatf("stall of 5000 cycles closed %0d bins from bin %0d, the first after %0d beats",
+    note($sformatf("stall of 5001 cycles closed %0d bins from bin %0d, the first after %0d beats",
                    closed_bins - short_closed, long_bin,
                    closed_bins > short_closed ? closed_kept[short_closed] : 0));
     expect_closed_run(short_closed, closed_bins, long_bin);
