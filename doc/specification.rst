@@ -217,9 +217,10 @@ block to the next when software sets
    RERAMP_PHASE_STEP     = 128·RERAMP_FREQ      + 8128·RERAMP_RATE
    RERAMP_BIN_PHASE_STEP = 128·RERAMP_FREQ_STEP + 8128·RERAMP_RATE_STEP
 
-modulo 2^32. With a single block step, a range step in frequency of 1/1024
-turn per sample would leave bin 3 a jump of 0.375 turn (135 degrees) at every
-block boundary.
+modulo 2^32. RERAMP_BIN_PHASE is free and sets the phase of bin r against
+bin 0 in block 0. With a single block step, a range step in frequency of
+1/1024 turn per sample would leave bin 3 a jump of 0.375 turn (135 degrees) at
+every block boundary.
 
 The phasor of phase(j) is the CORDIC output of section 2.4 for
 ``phase(j)[31:16]``. The product of the 16-bit scaled sample u and the phasor

@@ -19,6 +19,8 @@ r02     9bb5a80     placement           +0.367     0         –          –   
 r03     949ba42     routed, GDS         +0.615     0         +0.062     0         0 [4]      886,158         r03_first_route.rst
 r04     949ba42     whole sign-off      +0.785     0         +0.066     0         0          888,076         r04_first_signoff.rst
 r05     ecf3584     SIGNOFF PASS        +0.615     0         +0.062     0         0          886,158         r05_signoff_freeze.rst
+r06     c28f4f6     whole sign-off      +0.455     0         +0.021     0         0          914,771         r06_review_cases.rst
+r07     0e201f7     SIGNOFF PASS        +0.455     0         +0.021     0         0          914,771         r06_review_cases.rst
 ======  ==========  ==================  =========  ========  =========  ========  =========  ==============  ==================================
 
 Notes on the table:
