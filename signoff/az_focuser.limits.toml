@@ -105,3 +105,13 @@ load_ff   = 20
 [[goal]]
 figure = "bench_cycles_per_bin"
 max    = 256
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# frozen at RTL freeze, 2019.84 x 1262.52 um (W = 1.6 H, 52 % utilization)
+[[goal]]
+figure = "die_area_um2"
+min    = 2550087
+max    = 2550089
