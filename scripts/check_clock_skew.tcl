@@ -11,10 +11,10 @@ set spef     [flow_env SKEW_SPEF ""]
 set sdc      $::env(SKEW_SDC)
 set_thread_count [flow_env SKEW_THREADS 4]
 
-# Limits in ns. The macro offset is the useful skew of the SRAM read budget,
-# which is set at the slow corner. At the other corners the macros must only
+# Limits in ns. The macro offset is the lead of the SRAM clock pins that the
+# flow aims at, at the slow corner. At the other corners the macros must only
 # stay early.
-set macro_offset_target  -0.30
+set macro_offset_target  [expr {-$macro_clock_lead}]
 set macro_offset_margin   0.15
 set macro_offset_corner   slow
 set tree_skew_limit       0.15

@@ -53,7 +53,9 @@ proc tap_candidates {root} {
     set candidates {}
     dict for {name parity} [clock_tree_nets $root] {
         if {$parity} continue
-        set driver [[[block] findNet $name] getFirstOutput]
+        set net [[block] findNet $name]
+        if {[llength [$net getITerms]] > $::cts_cluster_size} continue
+        set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         lassign [$driver getAvgXY] - x y
         lappend candidates $name [clock_pin_arrival [iterm_pin $driver] $::setup_corner] $x $y
@@ -178,7 +180,8 @@ flow_message "[llength [concat {*}[dict values $macro_pins]]] SRAM clock pins ta
 
 clock_tree_synthesis \
     -sink_clustering_size      $cts_cluster_size \
-    -distance_between_buffers  $cts_buffer_distance \
+    -root_buf                  $cts_root_buffer \
+    -buf_list                  $cts_buffers \
     -max_skew                  $cts_max_skew
 
 # The tree builder leaves the inverted clock of each scan lockup, a clock of
@@ -232,6 +235,7 @@ estimate_parasitics -global_routing
 flow_read_clocked_constraints
 
 report_clock_trees clock_tree
+report_clock_structure clock_tree
 report_stage_timing clock_tree
 
 # ============================================================================
@@ -253,7 +257,9 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 report_clock_trees clock
+report_clock_structure clock
 report_stage_timing clock
+report_macro_inputs clock
 report_hold_buffers clock
 
 flow_check_design clock

@@ -38,6 +38,7 @@ if {[dict size $spef_files] == [dict size $corner_libs]} {
         read_spef -corner $corner $path
         flow_message "eco: $corner corner from $path"
     }
+    flow_read_clocked_constraints
 } else {
     read_extraction eco
     flow_message "eco: no sign-off parasitics of this layout, extracted here"

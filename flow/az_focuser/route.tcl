@@ -22,6 +22,7 @@ global_route -congestion_report_file [file join $reports route_congestion.rpt] -
 flow_message "global route: [expr {[clock seconds] - $started}] s"
 
 estimate_parasitics -global_routing
+flow_read_clocked_constraints
 report_stage_timing global_route
 
 # ============================================================================
@@ -113,7 +114,9 @@ check_placement -verbose
 # ============================================================================
 
 report_clock_trees final
+report_clock_structure final
 report_stage_timing final
+report_macro_inputs final
 report_hold_buffers final
 flow_message "final: [check_antennas -report_file [file join $reports final_antennas.rpt]] nets break the antenna rules"
 

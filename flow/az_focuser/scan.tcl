@@ -167,6 +167,17 @@ proc connect_scan_out {chain net} {
     [$buffer findITerm X] connect $port_net
 }
 
+# The RTL leaves scan_in unread, so placement gave it no port buffer. Each
+# chain starts behind one of its own.
+proc buffer_scan_in {chain} {
+    set block [block]
+    set net [odb::dbNet_create $block "scan_in_$chain"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+    [$buffer findITerm X] connect $net
+    return $net
+}
+
 # ============================================================================
 # Clock domains and lockups
 # ============================================================================
@@ -310,7 +321,7 @@ proc scan_stitch_chains {} {
             set early [end_on_data_flop $early $synchronizers $chain]
         }
 
-        set previous [port_net "scan_in\[$chain\]"]
+        set previous [buffer_scan_in $chain]
         foreach flop [concat $early $late] {
             if {[llength $early] && $flop eq [lindex $late 0]} {
                 set previous [insert_lockup $chain $previous $flop $last_domain]

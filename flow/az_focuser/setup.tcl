@@ -129,10 +129,13 @@ set lockup_tie      sg13g2_tiehi
 # Clock trees
 # ============================================================================
 
-# Leaves drive at most the library's fanout limit of 8, on clocks too.
+# Leaves drive at most the library's fanout limit of 8, on clocks too. The
+# tree is built of buffers alone, strong ones above the leaves, and spaces
+# them by its slew aim rather than by a fixed distance.
 set cts_cluster_size    8
-set cts_buffer_distance 200.0
 set cts_max_skew        0.15
+set cts_root_buffer     sg13g2_buf_16
+set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # cfg_clk has far fewer sinks than core_clk, so its tree is delayed at the
 # root by a chain of these until the two insertion delays match.
@@ -140,12 +143,15 @@ set cts_match_buffer    sg13g2_buf_2
 set lockup_clock_buffer sg13g2_buf_2
 
 # The SRAM clock pins are driven ahead of the registers, as useful skew on
-# the read path and as hold margin on the SRAM inputs. Each macro gets its own
-# buffer on an earlier net of the tree, whose driver stands within reach of
-# the clock pins.
-set macro_clock_lead    0.3
+# the read path and as hold margin on the SRAM inputs. Run r07 left the SRAM
+# inputs at least 5.0 ns of setup slack at the slow corner and the read
+# paths 0.89 ns, so a lead of 0.85 ns costs the inputs nothing that they
+# need. Each macro gets its own buffer on an earlier net of the tree, whose
+# driver stands within reach of the clock pins; in a tree of eight levels
+# such nets lie far from most macros, so the buffer drives a long wire.
+set macro_clock_lead    0.85
 set macro_clock_buffer  sg13g2_buf_4
-set macro_clock_reach   400.0
+set macro_clock_reach   1200.0
 
 # ============================================================================
 # Timing repair
@@ -173,3 +179,9 @@ set route_end_iteration 64
 # Fill cells only: the decap cells break rule M1.b.
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules    $platform_dir/rcx_patterns.rules
+
+# The rules hold one nominal model. Sign-off times the slow corner with its
+# capacitance scaled up and the fast one scaled down by the spread of the
+# kit's other rule sets, and the flow's extraction does the same.
+set corner_capacitance  {slow 1.12 fast 0.88}
+set python              [flow_env PYTHON python3]

@@ -524,11 +524,19 @@ proc router_violations {stage} {
 }
 
 # Timing on the extracted wires. The timer takes them through a SPEF file.
+# Each corner reads the extraction with its own capacitance scale, as
+# sign-off does. The constraints are read again on the new wires, because
+# the port budgets count from the registers' mean clock arrival.
 proc read_extraction {stage} {
     set spef [file join $::build_dir $stage.spef]
     extract_parasitics -ext_model_file $::extraction_rules
     write_spef $spef
-    read_spef $spef
+    foreach corner [dict keys $::corner_libs] {
+        set scaled [file join $::build_dir ${stage}_$corner.spef]
+        exec $::python scripts/spef_corner.py $spef $scaled --scale [dict get $::corner_capacitance $corner]
+        read_spef -corner $corner $scaled
+    }
+    flow_read_clocked_constraints
 }
 
 proc timing_misses {} {
@@ -539,4 +547,82 @@ proc timing_misses {} {
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
     incr misses [regexp -all -line {\(VIOLATED\)} $text]
     return $misses
+}
+
+# Cells of each clock's tree from its port, by level, and the depth of its
+# registers: buffers, inverters and clock gates count as levels.
+proc report_clock_structure {stage} {
+    set report [file join $::build_dir reports ${stage}_clock_cells.rpt]
+    set handle [open $report w]
+    foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        set port [[block] findBTerm [get_full_name [get_property [get_clocks $clock] sources]]]
+        set pending [list [list [$port getNet] 0]]
+        set seen {}
+        set cells 0
+        set area 0.0
+        set depths {}
+        while {[llength $pending]} {
+            set pending [lassign $pending entry]
+            lassign $entry net depth
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                set output ""
+                if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+                    set output [$inst getFirstOutput]
+                } elseif {[$master findMTerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+                    set output [$inst findITerm GCLK]
+                }
+                if {$output ne "" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                    incr cells
+                    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+                    lappend pending [list [$output getNet] [expr {$depth + 1}]]
+                } elseif {[$iterm isClocked]} {
+                    dict incr depths $depth
+                }
+            }
+        }
+        set levels [lsort -integer [dict keys $depths]]
+        set line [format "clock %-8s %5d tree cells, %.0f um2, registers %d to %d levels deep (%s)" \
+            $clock $cells $area [lindex $levels 0] [lindex $levels end] \
+            [join [lmap level $levels { format "%d:%d" $level [dict get $depths $level] }] " "]]
+        puts $handle $line
+        flow_message $line
+    }
+    close $handle
+}
+
+# Worst setup and hold slack at the data, address and enable pins of each
+# SRAM, with the hold margin of the flow left out.
+proc report_macro_inputs {stage} {
+    set report [file join $::build_dir reports ${stage}_macro_inputs.rpt]
+    set handle [open $report w]
+    set margin [expr {$::macro_hold_margin}]
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set setup Inf
+        set hold Inf
+        set count 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+            set pin [iterm_pin $iterm]
+            set late [get_property $pin slack_max]
+            set early [get_property $pin slack_min]
+            if {$late eq "" || $early eq "" || abs($late) > 1e20} continue
+            incr count
+            set setup [expr {min($setup, $late)}]
+            set hold [expr {min($hold, $early)}]
+        }
+        if {!$count} continue
+        set line [format "macro inputs %-55s %3d pins, setup %.3f ns, hold %.3f ns (%.3f with the flow's margin)" \
+            [$inst getName] $count $setup [expr {$hold + $margin}] $hold]
+        puts $handle $line
+        flow_message $line
+    }
+    close $handle
 }
