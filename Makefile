@@ -124,7 +124,8 @@ route:     $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.png
 gds:       $(FLOW_DIR)/final.gds
 eco:       $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.png $(FLOW_DIR)/eco.gds
 
-$(FLOW_DIR)/floorplan.sig: $(FLOW_COMMON) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan.tcl $(SYNTH_NETLIST) FORCE
+$(FLOW_DIR)/floorplan.sig: $(FLOW_COMMON) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/spares.tcl \
+                           $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(TOOL_VERSIONS))
 $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/floorplan.v &: $(FLOW_DIR)/floorplan.sig
 	$(call run_stage,floorplan)
@@ -220,7 +221,22 @@ check-floorplan-scan-bad:
 	        echo "check-floorplan-scan-bad: the checker missed a bad scan crossing"; exit 1; fi; \
 	    echo "check-floorplan-scan-bad: the checker failed as it should"
 
-.PHONY: check-cells check-cells-bad check-floorplan check-floorplan-bad check-floorplan-scan-bad
+# Passes only when the checker rejects spare cells that stand on a chain,
+# take a clock, have an input that no tie holds, or are not fixed.
+check-floorplan-spares-bad:
+	@mkdir -p $(FLOW_DIR)
+	@$(CHECK_FLOORPLAN) tests/cases/spare_misuse.def > $(FLOW_DIR)/check_floorplan_spares_bad.log 2>&1; status=$$?; \
+	    cat $(FLOW_DIR)/check_floorplan_spares_bad.log; \
+	    if [ $$status -eq 0 ] \
+	        || ! grep -q "chain 0 passes through the spare flop spare_00_flop" $(FLOW_DIR)/check_floorplan_spares_bad.log \
+	        || ! grep -q "spare flop spare_00_flop is clocked from cfg_clk" $(FLOW_DIR)/check_floorplan_spares_bad.log \
+	        || ! grep -q "spare inputs held by no spare tie cell" $(FLOW_DIR)/check_floorplan_spares_bad.log \
+	        || ! grep -q "spare cells not fixed, such as spare_01_nand" $(FLOW_DIR)/check_floorplan_spares_bad.log; then \
+	        echo "check-floorplan-spares-bad: the checker missed a misused spare cell"; exit 1; fi; \
+	    echo "check-floorplan-spares-bad: the checker failed as it should"
+
+.PHONY: check-cells check-cells-bad check-floorplan check-floorplan-bad check-floorplan-scan-bad \
+        check-floorplan-spares-bad
 
 # ============================================================================
 # Cleaning
@@ -431,7 +447,11 @@ CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS  := $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
                 $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-TRACE_SCAN    = $(PYTHON) scripts/scan_shift.py $(CELL_LEFS)
+
+# Spare flops, named with the prefix that the flow settings give, stay off
+# the chains.
+SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix[[:space:]]*\([^[:space:]]*\).*/\1/p' $(FLOW_SCRIPTS)/setup.tcl)
+TRACE_SCAN    = $(PYTHON) scripts/scan_shift.py $(CELL_LEFS) --spare-prefix=$(SPARE_PREFIX)
 
 $(SCAN_CHAINS): $(FINAL_V) scripts/scan_shift.py scripts/netlist.py
 	@mkdir -p $(@D)
@@ -522,7 +542,8 @@ own-checks: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V)
 
 own-checks-bad:
 	$(start_summary)
-	@failed=0; $(foreach check,$(OWN_CHECKS_BAD) check-cells-bad check-floorplan-bad check-floorplan-scan-bad,$(call run_check,$(check))) \
+	@failed=0; $(foreach check,$(OWN_CHECKS_BAD) check-cells-bad check-floorplan-bad check-floorplan-scan-bad \
+	    check-floorplan-spares-bad,$(call run_check,$(check))) \
 	    cat $(CHECKS_DIR)/summary.txt; exit $$failed
 
 # The whole sign-off run is long, so it runs in the background while the

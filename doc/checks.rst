@@ -128,8 +128,9 @@ inverters and the scan flops' Q and SCD pins to scan_in[i]. A lockup flop
 (sg13g2_dfrbpq) is passed from Q to D, counts as no stage, and is reported
 with its chain. The trace fails on a chain that ends on a constant, an
 undriven net, another port or any other cell, on a flop that stands on two
-chains, and on a scan flop that no chain reaches. The chain lengths go to the
-testbench as plusargs.
+chains, and on a scan flop that no chain reaches. The spare flops, named with
+the prefix that the flow settings give, are left out, and one that stands on a
+chain fails the trace. The chain lengths go to the testbench as plusargs.
 
 tests/scan/az_scan_tb.sv simulates the final netlist in four states, with the
 kit's cell models, the SRAM models under FUNCTIONAL and the cells' specify
@@ -184,23 +185,26 @@ Every check is shown to fail on a bad input. Each target below passes only when
 its check fails on that input with the expected message, and
 ``make own-checks-bad`` runs them all.
 
-=========================  =========================================  ===============================================
-Make target                Bad input                                  Expected failure
-=========================  =========================================  ===============================================
-check-hold-buffers-bad     tests/cases/hold_heavy.v                   hold buffers at 12.8 % of the cell area
-check-keepout-bad          tests/cases/keepout_intrusion.def          a cell, a row, a Metal2 and Metal3 wire, a pin
-                                                                      and a Metal4 supply strap in the square
-check-clock-skew-bad       the placed layout, which has no clock      macro offset and tree skew out of bounds
-                           tree
-power-sources-bad          tests/cases/short_straps.def               a VSS strap too short for a feed point
-scan-shift-bad             a copy of the final netlist with the SCD   the trace stops at the tie, and the shift
-                           of a flop in mid-chain 3 tied low          with the real chain lengths fails on chain 3
-xprop-bad                  a run in which the reset is never          unknown control outputs, and the write never
-                           asserted (``+skip_reset``)                 completes
-check-floorplan-scan-bad   tests/cases/scan_crossing.def              chain 0 passes from cfg_clk to core_clk
-                                                                      without a lockup flop and back, and chain 1
-                                                                      has a lockup off the falling edge of core_clk
-=========================  =========================================  ===============================================
+===========================  =========================================  ===============================================
+Make target                  Bad input                                  Expected failure
+===========================  =========================================  ===============================================
+check-hold-buffers-bad       tests/cases/hold_heavy.v                   hold buffers at 12.8 % of the cell area
+check-keepout-bad            tests/cases/keepout_intrusion.def          a cell, a row, a Metal2 and Metal3 wire, a pin
+                                                                        and a Metal4 supply strap in the square
+check-clock-skew-bad         the placed layout, which has no clock      macro offset and tree skew out of bounds
+                             tree
+power-sources-bad            tests/cases/short_straps.def               a VSS strap too short for a feed point
+scan-shift-bad               a copy of the final netlist with the SCD   the trace stops at the tie, and the shift
+                             of a flop in mid-chain 3 tied low          with the real chain lengths fails on chain 3
+xprop-bad                    a run in which the reset is never          unknown control outputs, and the write never
+                             asserted (``+skip_reset``)                 completes
+check-floorplan-scan-bad     tests/cases/scan_crossing.def              chain 0 passes from cfg_clk to core_clk
+                                                                        without a lockup flop and back, and chain 1
+                                                                        has a lockup off the falling edge of core_clk
+check-floorplan-spares-bad   tests/cases/spare_misuse.def               chain 0 passes through a spare flop that is
+                                                                        clocked from cfg_clk, a spare input is held
+                                                                        by no tie, and a spare cell is not fixed
+===========================  =========================================  ===============================================
 
 4. Hand-off views
 =================

@@ -64,3 +64,25 @@ scan_en and test_mode high. test_mode bypasses the reset synchronizers, so in
 shift mode the reset ports act directly. Each chain shifts through its cfg_clk flops
 first and reaches its core_clk flops through one lockup flop, which adds no
 shift cycle, so a chain's length in shift cycles is its number of scan flops.
+
+6. Spare cells
+==============
+
+The block holds 18 groups of spare cells, 162 cells and 2,449.4 µm² in all,
+for a functional change after release that keeps the base layers (a
+metal-only ECO). They are placed and fixed at the floorplan on a grid of
+6 × 4 tiles over the core, more of them where the registers are, as the
+Azimuth Focuser Specification gives in section 8.5. Every group has a NAND2, a
+NOR2, two inverters, a buffer, an XOR2, a MUX2 and a scan flop with reset
+(sg13g2_sdfrbpq_1), named ``spare_NN_CELL``. The group's tie cell holds all
+their inputs low on the net ``spare_NN_low``, and their outputs are open.
+
+A change takes a spare into use by moving the inputs that it needs from the
+tie net to the new logic and wiring its output, on Metal1 to Metal5 only. A
+spare flop then takes its clock from a nearby leaf buffer of its domain's tree
+and its reset from the domain's synchronized reset. Its SCE and SCD stay on
+the tie net, so it stays off the scan chains and is not tested by scan. The
+floorplan check holds every cell with the prefix ``spare_`` to tied inputs and
+open outputs, so a cell taken into use is renamed without the prefix.
+Sign-off's frozen check, started from the released layout with the base
+layers kept, shows that a change touched the metal layers only.

@@ -628,10 +628,10 @@ and reads on port B.
 
 The outline is a rectangle whose width W is 1.6 times its height H, with a
 10 µm margin between die and core. Utilization is the standard-cell area plus
-the macro area, at the floorplan with the synthesized scan netlist, over the
-core area less the keep-out. The project's own floorplan check measures it,
-because the sign-off figure ``utilisation_pct`` counts the keep-out as core and
-reads lower. For a target utilization u the height follows from
+the macro area, at the floorplan with the synthesized scan netlist and the
+spare cells of section 8.5, over the core area less the keep-out. The
+project's own floorplan check measures it, because the sign-off figure
+``utilisation_pct`` counts the keep-out as core and reads lower. For a target utilization u the height follows from
 
 .. code-block:: text
 
@@ -704,6 +704,61 @@ on the west, the stream output on the east above the keep-out, and the
 AXI4-Lite, clock, reset and test ports on the north, with the clocks and resets
 at the centre. Signal pins and wires use Metal1 to Metal5 only.
 
+8.5 Spare cells
+---------------
+
+Groups of spare cells are placed so that a functional change after release
+can be made on the metal layers alone. Each group abuts in one row. Its tie
+cell holds every input of the group low on a net of its own, the flop's clock
+and reset included, so the spare flop is held in reset and is on no clock
+tree and no scan chain. The outputs are left open. A group contains the cells
+below, all from the approved list.
+
+=================  =======================  =====  ===========
+Cell               Name in the group        Count  Width (µm)
+=================  =======================  =====  ===========
+sg13g2_tielo       tie                      1      1.92
+sg13g2_nand2_1     nand                     1      1.92
+sg13g2_nor2_1      nor                      1      1.92
+sg13g2_inv_1       inverter_a, inverter_b   2      2 × 1.44
+sg13g2_buf_1       buffer                   1      1.92
+sg13g2_xor2_1      xor                      1      3.84
+sg13g2_mux2_1      mux                      1      4.80
+sg13g2_sdfrbpq_1   flop                     1      16.80
+=================  =======================  =====  ===========
+
+A group is 36.00 µm wide and takes 136.08 µm². Cells are named
+``spare_NN_NAME``, with the group number NN from 00, and the tie net
+``spare_NN_low``. The prefix ``spare_`` is reserved for them.
+
+The groups are spread over the core in proportion to its logic. The core is
+cut into a grid of tiles, and a first global placement of the scan netlist,
+run by the floorplan script and then taken back, weighs the cells in each
+tile, a register as 1 and any other cell as 0.25. Each tile gets its share of
+the groups by the largest remainder, so the groups are densest where the
+registers are. A group aims at the weighted centre of its tile's cells, or of
+one of the parts of equal weight into which a tile with several groups is cut
+along x. It takes the nearest place on a row piece of at least 80 µm that
+keeps clear of the macros with their halos and of the keep-out. The groups
+are fixed at the floorplan, so placement works around them. Their figures are
+given below.
+
+==================================  ==========================================
+Figure                              Value
+==================================  ==========================================
+Groups                              18
+Cells                               162
+Area                                2,449.4 µm²
+Grid                                6 × 4 tiles of 333.3 × 310.0 µm
+Utilization added at the floorplan  0.10 point
+==================================  ==========================================
+
+The frozen outline leaves little room for them. Run r07 had 52.89 % at the
+floorplan, and the groups take it to 52.99 %, within the 53.0 % that the
+floorplan check allows. The spares are not part of the synthesized netlist,
+so sign-off's size figure (logic cells) leaves them out, and they are counted
+apart. They are included in the standard-cell area of the layout.
+
 9. Power
 ========
 
@@ -737,7 +792,8 @@ All flops of the design are scan flops (sg13g2_sdfrbpq_1 or
 sg13g2_sdfrbpq_2) in eight chains, stitched by location after a first global
 placement, with lengths within 10 % of each other. No chain ends on the first
 stage of a reset synchronizer. scan_en drives the test enable of every clock
-gate and is buffered as a tree.
+gate and is buffered as a tree. The spare flops of section 8.5 are left out of
+the chains, so the chains hold exactly the design's flops.
 
 Within each chain the cfg_clk flops of its strip come first and the core_clk
 flops follow, so a chain crosses between the domains at most once, from

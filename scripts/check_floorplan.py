@@ -21,6 +21,7 @@ RESET_PORTS = ("core_rst_n", "cfg_rst_n")
 REPEATERS = {re.compile(r"^sg13g2_buf_\d+$"): ("A", "X", 0), re.compile(r"^sg13g2_inv_\d+$"): ("A", "Y", 1)}
 CLOCK_CELLS = {**REPEATERS, re.compile(r"^sg13g2_slgcp_\d+$"): ("CLK", "GCLK", 0)}
 TIE_HIGH = {"sg13g2_tiehi": "L_HI"}
+TIES = {"sg13g2_tielo": "L_LO", **TIE_HIGH}
 
 # Clock ports in the order in which a chain passes their domains, and the
 # lockup flop that must stand where it passes from the first to the second,
@@ -60,7 +61,8 @@ def read_setup(path):
                 value = value[1:-1]
             settings[match.group(1)] = value
     needed = ["aspect_ratio", "target_utilization", "keepout_ratio", "core_margin_x",
-              "core_margin_y", "signal_layers", "clock_layers", "scan_chains", "die_height"]
+              "core_margin_y", "signal_layers", "clock_layers", "scan_chains", "die_height",
+              "spare_prefix", "spare_groups"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise ParseError("%s does not set %s" % (path, ", ".join(missing)))
@@ -122,16 +124,24 @@ def read_lef(path, library):
                     break
         elif words[0] == "MACRO" and len(words) == 2:
             name = words[1]
-            master = {"class": "", "size": None, "pins": set()}
+            master = {"class": "", "size": None, "pins": {}, "supplies": set()}
+            pin = None
             while index < len(lines):
                 inner = lines[index].split()
                 index += 1
-                if inner[:1] == ["CLASS"]:
+                if inner[:1] == ["CLASS"] and pin is None:
                     master["class"] = " ".join(inner[1:]).rstrip(" ;")
                 elif inner[:1] == ["SIZE"]:
                     master["size"] = (float(inner[1]), float(inner[3]))
                 elif inner[:1] == ["PIN"] and len(inner) >= 2:
-                    master["pins"].add(inner[1])
+                    pin = inner[1]
+                    master["pins"][pin] = None
+                elif inner[:1] == ["DIRECTION"] and pin is not None:
+                    master["pins"][pin] = inner[1].rstrip(";")
+                elif inner[:1] == ["USE"] and pin is not None and inner[1].rstrip(";") in ("POWER", "GROUND"):
+                    master["supplies"].add(pin)
+                elif inner[:2] == ["END", pin]:
+                    pin = None
                 elif inner[:2] == ["END", name]:
                     break
             if master["size"] is None:
@@ -614,8 +624,10 @@ def check_layers(layout, library, settings, report):
 
 def check_scan(layout, library, settings, report):
     master_of = {name: entry["master"] for name, entry in layout.components.items()}
-    flops = {name for name, master in master_of.items()
-             if "SCD" in library.masters.get(master, {}).get("pins", ())}
+    scan_cells = {name for name, master in master_of.items()
+                  if "SCD" in library.masters.get(master, {}).get("pins", ())}
+    spare_flops = {name for name in scan_cells if name.startswith(settings["spare_prefix"])}
+    flops = scan_cells - spare_flops
     lockups = {name for name, master in master_of.items() if LOCKUP.match(master)}
     if not flops:
         report.miss("no scan flops")
@@ -677,7 +689,7 @@ def check_scan(layout, library, settings, report):
                 pins = repeater(inst)
                 if inst == "PIN":
                     ports.append((pin, parity))
-                elif pin == pin_name and inst in flops:
+                elif pin == pin_name and inst in scan_cells:
                     found.append((inst, parity))
                 elif pin_name == "SCD" and pin == "D" and inst in lockups:
                     found.append((inst, parity))
@@ -718,7 +730,10 @@ def check_scan(layout, library, settings, report):
                     report.miss("chain %d meets %s a second time" % (chain, flop))
                     break
                 visited.add(flop)
-                sequence.append(flop)
+                if flop in spare_flops:
+                    report.miss("chain %d passes through the spare flop %s" % (chain, flop))
+                else:
+                    sequence.append(flop)
                 if flop in flops:
                     length += 1
                     last = flop
@@ -750,6 +765,10 @@ def check_scan(layout, library, settings, report):
     missing = flops - visited
     if missing:
         report.miss("%d scan flops on no chain, such as %s" % (len(missing), sorted(missing)[0]))
+    for flop in sorted(spare_flops):
+        domain = clock_domain(flop)
+        if domain is not None:
+            report.miss("spare flop %s is clocked from %s" % (flop, domain[0]))
 
     if ("PIN", "scan_en") not in net_of:
         report.miss("scan_en drives nothing")
@@ -764,14 +783,17 @@ def check_scan(layout, library, settings, report):
         fanout = max(fanout, len(loads[current]) - 1)
         for inst, pin in loads[current]:
             pins = repeater(inst)
-            if pin == "SCE" and inst in flops:
+            if pin == "SCE" and inst in scan_cells:
                 (inverted if parity else reached).add(inst)
             elif pins and pin == pins[0] and (inst, pins[1]) in net_of:
                 pending.append((net_of[(inst, pins[1])], parity ^ pins[2]))
+    for flop in sorted((reached | inverted) & spare_flops):
+        report.miss("spare flop %s takes scan_en" % flop)
+    inverted -= spare_flops
     if inverted:
         report.miss("%d scan flops take scan_en inverted" % len(inverted))
     report.note("scan_en tree: %d nets, largest fanout %d, %d of %d flops"
-                % (len(seen), fanout, len(reached), len(flops)))
+                % (len(seen), fanout, len(reached & flops), len(flops)))
     if flops - reached:
         report.miss("%d scan flops whose SCE scan_en does not reach" % len(flops - reached))
     if fanout > SCAN_ENABLE_FANOUT:
@@ -831,6 +853,48 @@ def check_chain_domains(chain, sequence, flops, clock_domain, tied_high, report)
     return changes
 
 
+def check_spares(layout, library, settings, report):
+    """Holds the spare cells to fixed places, inputs held by a spare tie cell
+    and open outputs."""
+    prefix = settings["spare_prefix"]
+    spares = {name: entry for name, entry in layout.components.items() if name.startswith(prefix)}
+    net_of = {}
+    loads = collections.Counter()
+    for net, connections in layout.nets.items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+            loads[net] += 1
+    tie_nets = {net_of.get((name, TIES[entry["master"]])) for name, entry in spares.items()
+                if entry["master"] in TIES}
+    tie_nets.discard(None)
+
+    groups = {match.group(1) for match in (re.match(re.escape(prefix) + r"(\d+)_", name) for name in spares) if match}
+    area = 0.0
+    faults = collections.OrderedDict()
+    for name, entry in sorted(spares.items()):
+        master = library.masters.get(entry["master"])
+        if master is None:
+            raise ParseError("no LEF for %s" % entry["master"])
+        area += master["size"][0] * master["size"][1]
+        if entry["status"] != "FIXED":
+            faults.setdefault("spare cells not fixed", []).append(name)
+        if entry["master"] in TIES:
+            continue
+        for pin, direction in sorted(master["pins"].items()):
+            if pin in master["supplies"]:
+                continue
+            net = net_of.get((name, pin))
+            if direction == "INPUT" and net not in tie_nets:
+                faults.setdefault("spare inputs held by no spare tie cell", []).append("%s/%s" % (name, pin))
+            elif direction == "OUTPUT" and net is not None and loads[net] > 1:
+                faults.setdefault("spare outputs with loads", []).append("%s/%s" % (name, pin))
+    report.note("spare cells: %d groups, %d cells, %.1f um2" % (len(groups), len(spares), area))
+    if len(groups) != int(settings["spare_groups"]):
+        report.miss("%d spare groups, the flow sets %s" % (len(groups), settings["spare_groups"]))
+    for kind, places in faults.items():
+        report.miss("%d %s, such as %s" % (len(places), kind, places[0]))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a layout to the floorplan and scan targets.")
     parser.add_argument("def_file", help="placed or later DEF")
@@ -853,6 +917,7 @@ def main():
         check_pins(layout, library, die, keepout, macros, boxes, report)
         check_layers(layout, library, settings, report)
         check_scan(layout, library, settings, report)
+        check_spares(layout, library, settings, report)
         check_utilization(layout, library, core, keepout, settings, report, "layout", False)
         if options.floorplan:
             floorplan = read_def(options.floorplan)

@@ -95,7 +95,7 @@ def trace_chain(chain, design, drivers, aliases):
     return flops, inverted, lockups
 
 
-def trace(path, lef_paths):
+def trace(path, lef_paths, spare_prefix):
     design = netlist.read(path)
     masters = netlist.read_lef(lef_paths)
     for port in ("scan_in", "scan_out"):
@@ -109,11 +109,15 @@ def trace(path, lef_paths):
 
     chains = [trace_chain(chain, design, drivers, aliases) for chain in range(count)]
 
-    scan_flops = {instance.name for instance in design.instances if SCAN_DATA in instance.pins}
+    scan_flops = {instance.name for instance in design.instances
+                  if SCAN_DATA in instance.pins and not instance.name.startswith(spare_prefix)}
     on_chains = [flop for flops, _, _ in chains for flop in flops]
     repeated = len(on_chains) - len(set(on_chains))
     if repeated:
         raise ChainError("%d flops stand on more than one chain" % repeated)
+    spares = sorted(flop for flop in on_chains if flop.startswith(spare_prefix))
+    if spares:
+        raise ChainError("%d spare flops stand on chains, such as %s" % (len(spares), spares[0]))
     missing = sorted(scan_flops - set(on_chains))
     return chains, missing
 
@@ -122,8 +126,8 @@ def trace(path, lef_paths):
 # Cut chain for the bad-input case
 # ----------------------------------------------------------------------------
 
-def cut_chain(path, output, chain, lef_paths):
-    chains, _ = trace(path, lef_paths)
+def cut_chain(path, output, chain, lef_paths, spare_prefix):
+    chains, _ = trace(path, lef_paths, spare_prefix)
     flops = chains[chain][0]
     victim = flops[len(flops) // 2]
     with open(path, encoding="utf-8") as handle:
@@ -151,19 +155,22 @@ def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a flat netlist.")
     parser.add_argument("netlist")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the cells' pin directions")
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells, which stay off the chains")
     parser.add_argument("--plusargs", help="write the chain lengths as simulator plusargs")
     parser.add_argument("--cut", type=int, metavar="CHAIN", help="tie the scan input of a flop in mid-chain low")
     parser.add_argument("--output", help="netlist written by --cut")
     args = parser.parse_args()
+    if not args.spare_prefix:
+        parser.error("--spare-prefix is empty")
 
     try:
         if args.cut is not None:
             if not args.output:
                 parser.error("--cut needs --output")
-            victim = cut_chain(args.netlist, args.output, args.cut, args.lef)
+            victim = cut_chain(args.netlist, args.output, args.cut, args.lef, args.spare_prefix)
             print("scan: chain %d cut at %s, written to %s" % (args.cut, victim, args.output))
             return 0
-        chains, missing = trace(args.netlist, args.lef)
+        chains, missing = trace(args.netlist, args.lef, args.spare_prefix)
     except (netlist.ParseError, ChainError, OSError) as error:
         print("scan: FAIL: %s" % error)
         return 1

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # floorplan.tcl
-# Die, keep-out, macros, pins and scan flops of az_focuser
+# Die, keep-out, macros, pins, scan flops and spares of az_focuser
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -231,6 +231,12 @@ if {[llength $unplaced]} { error "floorplan: ports without a pin: $unplaced" }
 # ============================================================================
 
 scan_replace_flops
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+source [file join [file dirname [info script]] spares.tcl]
 
 # ============================================================================
 # Report

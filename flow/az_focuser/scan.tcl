@@ -23,6 +23,11 @@ proc scan_twin {inst} {
     return $master
 }
 
+# Spare cells stay out of the swap and the chains.
+proc is_spare {inst} {
+    return [string match "${::spare_prefix}*" [$inst getName]]
+}
+
 proc master_area {master} {
     return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
@@ -44,6 +49,7 @@ proc scan_replace_flops {} {
     set count 0
     set kept 0
     foreach inst [$block getInsts] {
+        if {[is_spare $inst]} continue
         set twin [scan_twin $inst]
         if {$twin eq ""} {
             if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr kept }
@@ -271,7 +277,7 @@ proc scan_stitch_chains {} {
     set block [block]
     set flops {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+        if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [is_spare $inst]} continue
         if {![$inst isPlaced]} { error "scan: [$inst getName] is not placed" }
         lappend flops [list [lindex [$inst getLocation] 0] $inst]
     }

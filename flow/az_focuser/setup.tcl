@@ -109,6 +109,35 @@ set pin_pitch_north      1.92
 set pin_pitch_east       3.84
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Groups of spare cells for metal-only changes, placed and fixed at the
+# floorplan. Each group abuts in one row, its tie cell first and then the
+# cells below. The tie holds every input low, the flop's clock and reset
+# included, so the flop stays in reset and off the clock trees. Outputs are
+# left open.
+set spare_prefix    spare_
+set spare_groups    18
+set spare_tie       sg13g2_tielo
+set spare_cells [list \
+    nand        sg13g2_nand2_1 \
+    nor         sg13g2_nor2_1 \
+    inverter_a  sg13g2_inv_1 \
+    inverter_b  sg13g2_inv_1 \
+    buffer      sg13g2_buf_1 \
+    xor         sg13g2_xor2_1 \
+    mux         sg13g2_mux2_1 \
+    flop        sg13g2_sdfrbpq_1]
+
+# The groups are shared out over a grid of tiles on the core, columns by
+# rows, by the weight of the cells that a first global placement puts in
+# each tile. A register weighs as much as four other cells. That placement
+# runs on one thread, so that the spares do not move with FLOW_THREADS.
+set spare_grid      {6 4}
+set spare_weights   {register 1.0 logic 0.25}
+
+# ============================================================================
 # Placement and scan
 # ============================================================================
 

@@ -189,11 +189,28 @@ proc flow_check_design {stage {constraints 1}} {
     if {$constraints} {
         set report [file join $::build_dir reports ${stage}_check_setup.rpt]
         file mkdir [file dirname $report]
-        check_setup -verbose -no_clock -generated_clocks -loops > $report
+        check_setup -verbose -generated_clocks -loops > $report
         set handle [open $report r]
         set text [string trim [read $handle]]
         close $handle
         if {$text ne ""} { error "$stage: constraints leave gaps, see $report" }
+
+        # The spare flops have their clocks tied low, so they are the only
+        # registers allowed without a clock.
+        with_output_to_variable listing { check_setup -verbose -no_clock }
+        set unclocked {}
+        foreach line [split $listing "\n"] {
+            set line [string trim $line]
+            if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unclocked register} $line]} continue
+            if {[string match "${::spare_prefix}*" $line]} continue
+            lappend unclocked $line
+        }
+        set handle [open $report a]
+        puts -nonewline $handle $listing
+        close $handle
+        if {[llength $unclocked]} {
+            error "$stage: [llength $unclocked] unclocked register pins, such as [lindex $unclocked 0], see $report"
+        }
 
         # Endpoints that only the asynchronous resets reach are bounded by
         # set_max_delay, which check_setup does not count.
