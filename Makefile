@@ -496,6 +496,35 @@ xprop-bad: $(XPROP_DIR)/files.f tests/xprop/az_xprop_tb.sv $(RTL_FILES)
 .PHONY: xprop xprop-bad
 
 # ----------------------------------------------------------------------------
+# Checks of the build as it stands
+# ----------------------------------------------------------------------------
+
+# These run a check on the built files where they lie, with no prerequisite
+# that could bring the flow up to date first. Sign-off plants each fault in a
+# copy of the project and its build and runs them there, where a rebuild
+# would start the layout tool or overwrite the planted file. The feed points
+# go to build/checks, so the committed file is left alone.
+check-floorplan-as-built:
+	$(CHECK_FLOORPLAN) --floorplan $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def
+
+check-keepout-as-built:
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_KEEPOUT) $(FINAL_DEF) --gds $(FINAL_GDS) --gds-map $(PLATFORM_DIR)/sg13g2.map \
+	    > $(CHECKS_DIR)/keepout.rpt; status=$$?; cat $(CHECKS_DIR)/keepout.rpt; exit $$status
+
+check-hold-buffers-as-built:
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_HOLD) $(FINAL_V) > $(CHECKS_DIR)/hold_buffers.rpt; status=$$?; \
+	    cat $(CHECKS_DIR)/hold_buffers.rpt; exit $$status
+
+power-sources-as-built:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) $(LAYOUT_LEFS) \
+	    --output $(CHECKS_DIR)/$(notdir $(POWER_SOURCES))
+
+.PHONY: check-floorplan-as-built check-keepout-as-built check-hold-buffers-as-built power-sources-as-built
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 

@@ -202,6 +202,53 @@ check-floorplan-scan-bad   tests/cases/scan_crossing.def              chain 0 pa
                                                                       has a lockup off the falling edge of core_clk
 =========================  =========================================  ===============================================
 
+3.1 Faults in sign-off
+----------------------
+
+The bad inputs above that come as files, and those of the team's cell and
+floorplan checks (check-cells-bad, check-floorplan-bad), are entered as faults
+in the sign-off configuration, together with one deliberate RTL bug for the
+testbench. Sign-off plants each fault in a copy of the project and its build.
+The check must pass on the clean copy and fail once the fault is planted,
+printing the text given below.
+
+In the copy the own checks run through their as-built targets, which check the
+built files as they stand and have no prerequisite in the flow. A target that
+brings the flow up to date would start the layout tool there, or write over
+the planted file. check-cells has no such prerequisite and is called as it is.
+power-sources-as-built writes its feed points to build/checks and leaves the
+committed file alone.
+
+The faults are listed below.
+
+===================  =======================================  ===============================  ========================================
+Fault                Planted                                  Caught by                        Text
+===================  =======================================  ===============================  ========================================
+scan_crossing        tests/cases/scan_crossing.def            check-floorplan-as-built         chain 0 crosses from cfg_clk to core_clk
+                     copied over build/flow/place.def                                          without a lockup flop
+keepout_intrusion    tests/cases/keepout_intrusion.def        check-keepout-as-built           u_inside (sg13g2_buf_1)
+                     copied over build/flow/final.def
+macro_r90            tests/cases/macro_r90.def                check-floorplan-as-built         macro u_fft_delay.u_sram in orientation
+                     copied over build/flow/place.def                                          R90
+short_straps         tests/cases/short_straps.def             power-sources-as-built           1 VSS straps get no feed point
+                     copied over build/flow/final.def
+disallowed_mux4      tests/cases/disallowed_mux4.v            check-cells                      sg13g2_mux4_1
+                     copied over the synthesized netlist
+hold_heavy           tests/cases/hold_heavy.v                 check-hold-buffers-as-built      hold: share 12.77 % of the standard-cell
+                     copied over build/flow/final.v                                            area, limit 8.0 %
+dropped_close_tlast  tests/faults/dropped_close_tlast.patch,  the testbench (sign-off bench),  closing beat of bin 3 is 0900000000,
+                     in which a closing beat from the         runs overrun and long_stalls     expected exponent 1, zero data and TLAST
+                     close queue of the reorder reader
+                     loses TLAST
+===================  =======================================  ===============================  ========================================
+
+On the build of run r07 the faults check caught all seven, each with the
+expected check and text, in 179 s.
+
+The RTL bug is placed in the close queue, because no testbench run closes a
+bin from a token already in flight (the close_at path of the reorder reader).
+A bug on that path passes the testbench, so it is not used as a fault.
+
 4. Hand-off views
 =================
 

@@ -92,3 +92,50 @@ reason = "scan flops are swapped in and the eight chains stitched after placemen
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Each own check runs through its as-built target on the build as it stands,
+# so that a planted file is never rebuilt over and the flow is not started.
+[[fault]]
+name    = "scan_crossing"
+build   = "cp tests/cases/scan_crossing.def build/flow/place.def"
+command = "make check-floorplan-as-built"
+says    = "chain 0 crosses from cfg_clk to core_clk without a lockup flop"
+
+[[fault]]
+name    = "keepout_intrusion"
+build   = "cp tests/cases/keepout_intrusion.def build/flow/final.def"
+command = "make check-keepout-as-built"
+says    = "u_inside (sg13g2_buf_1)"
+
+[[fault]]
+name    = "macro_r90"
+build   = "cp tests/cases/macro_r90.def build/flow/place.def"
+command = "make check-floorplan-as-built"
+says    = "macro u_fft_delay.u_sram in orientation R90"
+
+[[fault]]
+name    = "short_straps"
+build   = "cp tests/cases/short_straps.def build/flow/final.def"
+command = "make power-sources-as-built"
+says    = "1 VSS straps get no feed point"
+
+[[fault]]
+name    = "disallowed_mux4"
+build   = "cp tests/cases/disallowed_mux4.v build/flow/synth/az_focuser.v"
+command = "make check-cells"
+says    = "sg13g2_mux4_1"
+
+[[fault]]
+name    = "hold_heavy"
+build   = "cp tests/cases/hold_heavy.v build/flow/final.v"
+command = "make check-hold-buffers-as-built"
+says    = "hold: share 12.77 % of the standard-cell area, limit 8.0 %"
+
+[[fault]]
+name    = "dropped_close_tlast"
+patch   = "tests/faults/dropped_close_tlast.patch"
+fails   = "bench"
