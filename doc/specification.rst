@@ -814,19 +814,56 @@ parameters, the bank capture registers and the writer's pairing registers.
 10.1 Clock trees
 ----------------
 
-The two clocks get separate trees, built to the fanout limit of 8 that the
-Liberty sets, and balanced afterwards. The inverter of each lockup flop hangs
-on the core_clk tree like a register's clock pin, and a buffer beside the
-lockup drives its clock pin, because the tree builder builds no tree for a
-clock of one register. The crossings between them are timed
-paths, so the difference of their mean insertion is real skew. A chain of
-buffers at the root of the smaller tree (cfg_clk, 400 registers) brings its
-insertion to that of core_clk (7,474 registers). The clock pins of the eight
-SRAM ports are taken off the tree before it is built and hung on tree nets
-about 0.3 ns nearer the root, which gives the read path useful skew and
-relaxes the hold of the SRAM inputs. The clock-tree stage reports the
-insertion and spread of each clock at both corners and the lead of every
-macro pin.
+The clock and reset pins are at the north centre of the die. The core_clk
+registers lie in four regions that follow the data flow: the front end along
+the west edge beside the banks, the FFT in the centre and along the south edge
+beside its delay-line macros, the back end in the east under the reorder
+buffer, and the control registers under the AXI4-Lite pins. The farthest
+register is about 1,000 µm from the pin in x and 1,240 µm in y. The tree is
+planned from these figures.
+
+- Leaves. The Liberty limits every net to a fanout of 8, clock nets included,
+  so the 7,673 core_clk registers, 86 clock gates and 5 lockup inverters need
+  five levels of clustering (8^5 = 32,768; 8^4 = 4,096 is too few).
+- Trunk. Three more levels of sg13g2_buf_16 and sg13g2_buf_8 carry the clock
+  from the pin to the four regions. The root buffer is an sg13g2_buf_16 at the
+  pin.
+- Cells. The tree is built of buffers alone (sg13g2_buf_4 at the leaves,
+  sg13g2_buf_8 and sg13g2_buf_16 above), so that no level pair of inverters is
+  needed and every path has the same parity. The buffers are spaced by the
+  slew aim of the tree builder, not by a fixed distance, because a fixed 200 µm
+  spacing gave 18 to 24 levels (run r07).
+- Skew. The tree is built to a skew limit of 0.15 ns. Registers behind a
+  clock gate are balanced against the others, with the gate one level above
+  the leaves.
+
+Every core_clk register is then 8 levels from the pin (a few behind clock
+gates 9 or 10), and the insertion is about 1.45 ns at the slow corner and
+0.66 ns at the fast one. Run r08 gives the measured figures against those of
+run r07.
+
+cfg_clk (464 registers) gets its own tree of the same cells. The crossings
+between the clocks are timed paths, so the difference of their mean insertion
+is real skew. A chain of sg13g2_buf_2 at the root of cfg_clk brings its
+insertion to that of core_clk, and is set again on the extracted wires after
+routing. The inverter of each lockup flop hangs on the core_clk tree like a
+register's clock pin, and a buffer beside the lockup drives its clock pin,
+because the tree builder builds no tree for a clock of one register.
+
+The clock pins of the eight SRAM ports are taken off the tree before it is
+built. Each macro gets an sg13g2_buf_4 of its own, hung on the tree net whose
+arrival gives the lead nearest 0.85 ns at the slow corner (about 0.35 ns at
+the fast one), within 1,200 µm of the macro. The lead is useful skew on the
+read path and hold margin on the macro inputs, whose hold time is about
+0.34 ns at the fast corner. It is taken from the slack of run r07, where the
+SRAM inputs (address, data, enables) had at least 5.0 ns of setup slack at the
+slow corner and the read paths 0.89 ns, so that the inputs lose none of the
+time they need. With the 0.3 ns lead of run r07, about 3,270 of the 3,821
+hold buffers stood in chains of about eight on the SRAM inputs.
+
+The clock-tree stage reports the insertion and spread of each clock at both
+corners, the tree cells and register depths, the lead of every macro pin and
+the setup and hold slack of the macro inputs.
 
 11. Timing budgets
 ==================
@@ -841,7 +878,7 @@ Path                             Budget
 register to register             (7.52 − 0.225 − 0.49 − 0.33) / 1.05 = 6.2 ns of logic and wire, so
                                  pipelines are cut at about 6.1 ns
 SRAM read to capture register    7.52 − 0.225 − 5.59 − 0.33 = 1.38 ns for wire, skew and margin, plus
-                                 about 0.3 ns of useful skew on the macro clock pins
+                                 about 0.85 ns of useful skew on the macro clock pins
 stream input to first register   7.52 − 3.4 − 0.225 − 0.33 = 3.57 ns
 last register to stream output   7.52 − 4.1 − 0.225 − 0.49 = 2.71 ns
 AXI4-Lite input and output       15.04 − 7.5 − 0.225 − 0.49 = 6.83 ns
@@ -852,6 +889,6 @@ between cfg_clk and core_clk     7.52 − 0.725 − 0.49 − 0.33 = 5.98 ns, and
 
 The port budgets count from the mean clock arrival at the registers. The
 macros' input hold time is large (about 0.34 ns for the address at the fast
-corner), so the macros' clock pins are taken from the tree about 0.3 ns ahead
+corner), so the macros' clock pins are taken from the tree about 0.85 ns ahead
 of the registers, and approved buffers fix the hold that remains. Hold buffers
 must stay under 8 % of the cell area.

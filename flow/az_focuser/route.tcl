@@ -89,11 +89,13 @@ if {$correction} {
 # Repair on extracted wires
 # ============================================================================
 
-for {set round 1} {$round <= 2 && [timing_misses]} {incr round} {
+# Setup is repaired to the same margin as at global route, which sign-off
+# reads within about 0.1 ns of the flow's extraction.
+for {set round 1} {$round <= 2 && ([timing_misses] || [worst_slack -max] < $route_setup_margin)} {incr round} {
     set snapshot [layout_snapshot]
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0.0
+    repair_timing -setup -setup_margin $route_setup_margin
     repair_timing -hold -hold_margin $hold_repair_margin
     route_changes $snapshot route_repair_$round
     router_violations route_repair_$round
