@@ -12,8 +12,12 @@ BUILD       := build
 THREADS     := 8
 PYTHON      := python3
 OPENROAD    := openroad
+STA         := sta
 KLAYOUT     := klayout
 TCLSH       := tclsh
+
+# Python with KLayout's module, for the scripts that read GDS
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),$(PYTHON))
 
 KLAYOUT_VERSION := $(shell $(KLAYOUT) -v 2>/dev/null)
 DESIGN_JSON := design.json
@@ -345,6 +349,173 @@ $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
 .PHONY: handoff
 
 # ----------------------------------------------------------------------------
+# Read-back of the hand-off views
+# ----------------------------------------------------------------------------
+
+READBACK_DIR := $(HANDOFF_DIR)/readback
+GDS_MAP      := $(PLATFORM_DIR)/sg13g2.map
+
+# Sessions by the name of their log, each with the views that it reads.
+READBACK_SESSIONS := \
+    $(foreach corner,$(HANDOFF_CORNERS),router_$(corner)=$(DESIGN).lef$(comma)$(DESIGN).$(corner).lib \
+        liberty_$(corner)=$(DESIGN).$(corner).lib \
+        $(foreach mode,$(HANDOFF_MODES),netlist_$(corner)_$(mode)=$(DESIGN).v$(comma)$(DESIGN).$(corner).spef$(comma)$(DESIGN).$(mode).sdc)) \
+    layout=$(DESIGN).gds$(comma)$(DESIGN).lef
+
+READBACK_SUMMARY = $(PYTHON) scripts/readback_summary.py --views $(HANDOFF_DIR) \
+                       $(addprefix --view ,$(notdir $(HANDOFF_VIEWS))) $(addprefix --session ,$(READBACK_SESSIONS))
+
+# Runs one session and keeps its log, closed by its exit status: name,
+# command, folder of the log where it is not the read-back's own.
+define readback_session
+( $(2) ) > $(or $(3),$(READBACK_DIR))/$(1).log 2>&1; echo "exit status $$?" >> $(or $(3),$(READBACK_DIR))/$(1).log;
+endef
+
+# The router's database reads an abstract with one timing view: corner,
+# abstract, folder of the log.
+define readback_router
+$(call readback_session,router_$(1),env READBACK_LEF=$(2) READBACK_LIB=$(HANDOFF_DIR)/$(DESIGN).$(1).lib \
+    READBACK_DEF=$(FINAL_DEF) $(PNR_RUN) scripts/readback_abstract.tcl,$(3))
+endef
+
+READBACK_SCRIPTS := scripts/readback_abstract.tcl scripts/readback_liberty.tcl scripts/readback_netlist.tcl \
+                    scripts/readback_gds.py scripts/readback_summary.py
+
+handoff-readback: $(HANDOFF_VIEWS) $(FINAL_DEF) $(READBACK_SCRIPTS)
+	@rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)
+	@$(foreach corner,$(HANDOFF_CORNERS),echo "handoff-readback: $(corner) corner"; \
+	    $(call readback_router,$(corner),$(HANDOFF_DIR)/$(DESIGN).lef) \
+	    $(call readback_session,liberty_$(corner),env READBACK_LIB=$(HANDOFF_DIR)/$(DESIGN).$(corner).lib \
+	        $(STA) -no_splash -exit scripts/readback_liberty.tcl) \
+	    $(foreach mode,$(HANDOFF_MODES),$(call readback_session,netlist_$(corner)_$(mode),env READBACK_CORNER=$(corner) \
+	        READBACK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v READBACK_SPEF=$(HANDOFF_DIR)/$(DESIGN).$(corner).spef \
+	        READBACK_SDC=$(HANDOFF_DIR)/$(DESIGN).$(mode).sdc \
+	        $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/readback_netlist.tcl))) \
+	    echo "handoff-readback: GDS"; \
+	    $(call readback_session,layout,$(KLAYOUT_PYTHON) scripts/readback_gds.py $(HANDOFF_DIR)/$(DESIGN).gds \
+	        --lef $(HANDOFF_DIR)/$(DESIGN).lef --map $(GDS_MAP))
+	$(READBACK_SUMMARY) --logs $(READBACK_DIR) --output $(READBACK_DIR)/summary.txt
+
+# The views of a copy, in which the abstract is the keep-out case and the
+# typical timing view is missing. Only the router's sessions run on it.
+READBACK_BAD_DIR := $(CHECKS_DIR)/readback_bad
+
+handoff-readback-bad: $(HANDOFF_VIEWS) $(FINAL_DEF) $(READBACK_SCRIPTS) tests/cases/keepout_blocked.lef
+	@rm -rf $(READBACK_BAD_DIR) && mkdir -p $(READBACK_BAD_DIR)
+	@for view in $(filter-out %.lef %.typ.lib,$(notdir $(HANDOFF_VIEWS))); do \
+	    ln -s $(abspath $(HANDOFF_DIR))/$$view $(READBACK_BAD_DIR)/$$view; done
+	@cp tests/cases/keepout_blocked.lef $(READBACK_BAD_DIR)/$(DESIGN).lef
+	@$(foreach corner,slow fast,$(call readback_router,$(corner),$(READBACK_BAD_DIR)/$(DESIGN).lef,$(READBACK_BAD_DIR)))
+	$(call expect_failure,$@,$(PYTHON) scripts/readback_summary.py --views $(READBACK_BAD_DIR) \
+	    $(addprefix --view ,$(notdir $(HANDOFF_VIEWS))) \
+	    $(addprefix --session ,$(filter router_slow=% router_fast=%,$(READBACK_SESSIONS))) \
+	    --logs $(READBACK_BAD_DIR) --output $(READBACK_BAD_DIR)/summary.txt,$(DESIGN).typ.lib *FAIL: missing)
+
+.PHONY: handoff-readback handoff-readback-bad
+
+# ----------------------------------------------------------------------------
+# Timing views against the layout at the ports
+# ----------------------------------------------------------------------------
+
+PORT_DIR     := $(CHECKS_DIR)/port_timing
+PORT_CORNERS := slow fast
+PORT_TABLE   := $(CHECKS_DIR)/port_timing.rst
+
+# Each corner is timed in a session of its own from the SDC that the views
+# were written from.
+$(PORT_DIR)/%.tsv: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).%.spef $(NODRIVE_SDC) scripts/port_timing.tcl
+	@mkdir -p $(@D)
+	env PORT_CORNER=$* PORT_DB=$(FINAL_ODB) PORT_SPEF=$(HANDOFF_DIR)/$(DESIGN).$*.spef PORT_SDC=$(NODRIVE_SDC) \
+	    PORT_OUT=$@ PORT_THREADS=$(CHECK_THREADS) $(PNR_RUN) scripts/port_timing.tcl > $(PORT_DIR)/$*.log 2>&1 \
+	    || { rm -f $@; tail -20 $(PORT_DIR)/$*.log; exit 1; }
+	@if grep -E '$(PNR_FAIL_MESSAGES)' $(PORT_DIR)/$*.log; then \
+	    echo "port-timing: a constraint matches nothing"; rm -f $@; exit 1; fi
+
+PORT_COMPARE = $(PYTHON) scripts/port_timing.py --sdc $(NODRIVE_SDC) $(if $(RUN),--run $(RUN))
+
+port-timing: $(foreach corner,$(PORT_CORNERS),$(PORT_DIR)/$(corner).tsv $(HANDOFF_DIR)/$(DESIGN).$(corner).lib) \
+             scripts/port_timing.py scripts/liberty.py
+	$(PORT_COMPARE) $(foreach corner,$(PORT_CORNERS),--corner $(corner):$(HANDOFF_DIR)/$(DESIGN).$(corner).lib:$(PORT_DIR)/$(corner).tsv) \
+	    --output $(PORT_TABLE)
+
+# The fast view against the slow corner's timing.
+port-timing-bad: $(PORT_DIR)/slow.tsv $(HANDOFF_DIR)/$(DESIGN).fast.lib scripts/port_timing.py scripts/liberty.py
+	$(call expect_failure,$@,$(PORT_COMPARE) --corner slow:$(HANDOFF_DIR)/$(DESIGN).fast.lib:$(PORT_DIR)/slow.tsv \
+	    --output $(CHECKS_DIR)/port_timing_bad.rst,differences are not explained)
+
+.PHONY: port-timing port-timing-bad
+
+# ----------------------------------------------------------------------------
+# Abstract layers and keep-out
+# ----------------------------------------------------------------------------
+
+lef-summary: $(HANDOFF_DIR)/$(DESIGN).lef scripts/lef_summary.py scripts/abstract_keepout.py
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/lef_summary.py $< > $(CHECKS_DIR)/lef_summary.rpt; status=$$?; \
+	    cat $(CHECKS_DIR)/lef_summary.rpt; exit $$status
+
+lef-summary-bad:
+	$(call expect_failure,$@,$(PYTHON) scripts/lef_summary.py tests/cases/keepout_blocked.lef,keep-out is obstructed on Metal1)
+
+.PHONY: lef-summary lef-summary-bad
+
+# ----------------------------------------------------------------------------
+# Layer density
+# ----------------------------------------------------------------------------
+
+KIT_KLAYOUT       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_LYP           := $(KIT_KLAYOUT)/tech/sg13g2.lyp
+KIT_DENSITY_RULES := $(KIT_KLAYOUT)/tech/drc/rule_decks/sg13g2_tech_default.json \
+                     $(KIT_KLAYOUT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+DENSITY_TABLE     := $(CHECKS_DIR)/metal_density.rst
+
+DENSITY = $(KLAYOUT_PYTHON) scripts/metal_density.py --lyp $(KIT_LYP) $(addprefix --rules ,$(KIT_DENSITY_RULES))
+
+metal-density: $(HANDOFF_DIR)/$(DESIGN).gds scripts/metal_density.py
+	@mkdir -p $(CHECKS_DIR)
+	$(DENSITY) $< $(if $(RUN),--run $(RUN)) --output $(DENSITY_TABLE)
+
+metal-density-bad: tests/cases/density_missing_layer.py scripts/metal_density.py
+	@mkdir -p $(CHECKS_DIR)
+	$(KLAYOUT_PYTHON) tests/cases/density_missing_layer.py --lyp $(KIT_LYP) $(CHECKS_DIR)/density_missing_metal3.gds
+	$(call expect_failure,$@,$(DENSITY) $(CHECKS_DIR)/density_missing_metal3.gds \
+	    --output $(CHECKS_DIR)/density_bad.rst,Metal3 (30/0) has no shapes)
+
+.PHONY: metal-density metal-density-bad
+
+# ----------------------------------------------------------------------------
+# Workload power
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+POWER_TABLE := $(CHECKS_DIR)/power.rst
+
+# Reads the report of a finished sign-off run, so it is not one of the checks
+# that run beside it.
+power-summary: scripts/power_summary.py signoff/$(DESIGN).toml
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/power_summary.py --signoff $(SIGNOFF_OUT) --config signoff/$(DESIGN).toml \
+	    $(if $(RUN),--run $(RUN)) --output $(POWER_TABLE)
+
+.PHONY: power-summary
+
+# ----------------------------------------------------------------------------
+# Tables of the integration notes
+# ----------------------------------------------------------------------------
+
+INTEGRATION_DOC := doc/integration.rst
+
+# Rewrites the generated tables of the integration notes from one build and
+# its sign-off run, named by RUN.
+integration-tables:
+	@if [ -z "$(RUN)" ]; then echo "integration-tables: name the run, as in make integration-tables RUN=r08"; exit 1; fi
+	$(MAKE) --no-print-directory port-timing metal-density power-summary RUN=$(RUN)
+	$(PYTHON) scripts/insert_tables.py $(INTEGRATION_DOC) --run $(RUN) --table port-timing=$(PORT_TABLE) \
+	    --table metal-density=$(DENSITY_TABLE) --table power=$(POWER_TABLE)
+
+.PHONY: integration-tables
+
+# ----------------------------------------------------------------------------
 # Hold buffers
 # ----------------------------------------------------------------------------
 
@@ -499,7 +670,8 @@ xprop-bad: $(XPROP_DIR)/files.f tests/xprop/az_xprop_tb.sv $(RTL_FILES)
 # All checks
 # ----------------------------------------------------------------------------
 
-OWN_CHECKS     := check-hold-buffers check-keepout check-clock-skew power-sources scan-shift xprop
+OWN_CHECKS     := check-hold-buffers check-keepout check-clock-skew power-sources scan-shift xprop \
+                  handoff-readback port-timing lef-summary metal-density
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 TEAM_CHECKS    := check-cells check-floorplan
 

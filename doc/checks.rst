@@ -34,6 +34,17 @@ No.  Make target             Measures                                    Passes 
                              cfg_clk
 6    xprop                   control outputs of the RTL in a             no control output is unknown once
                              four-state simulation after reset           the reset has reached the registers
+7    handoff-readback        every hand-off view, read back by the       every view is there and every session
+                             router's database, static timing and        reads it without an error
+                             KLayout
+8    port-timing             setup, hold and clock-to-output of the      every difference over 10 ps is
+                             timing views against static timing of the   explained by the clock uncertainty or
+                             routed block, per interface, slow and fast  the derates
+9    lef-summary             pins and obstructions of the abstract by    keep-out open on Metal1 to Metal3,
+                             layer                                       supply pins on TopMetal1, every other
+                                                                         layer in use obstructed
+10   metal-density           density of each drawn layer of the GDS      every layer that the block draws has
+                             over the die and over 800 µm windows        shapes
 ===  ======================  ==========================================  ======================================
 
 ``make own-checks`` runs them all, with the team's cell and floorplan checks,
@@ -177,6 +188,62 @@ AXI4-Lite            s_axil_awready, s_axil_wready, s_axil_bvalid,
 
 The RTL's own assertions stay on, so a failed assertion also fails the run.
 
+2.7 Hand-off read-back
+----------------------
+
+``make handoff-readback`` reads every view in build/handoff, each session
+with a log of its own in build/handoff/readback. A session fails on an error
+message, a non-zero exit and a missing pass line of its script.
+
+=================================  ==========================================  ==========================================
+Session                            Reads                                       Checks
+=================================  ==========================================  ==========================================
+router_CORNER (layout tool)        technology, cell and block LEF, the         size against the DIEAREA of the final
+                                   corner's timing view                        DEF, pins against the timing view, supply
+                                                                               pins on TopMetal1 alone, obstructions on
+                                                                               Metal1 to TopMetal1
+liberty_CORNER (OpenSTA)           the corner's timing view                    pins and arcs by role, every output with
+                                                                               a clock-to-output arc
+netlist_CORNER_MODE (OpenSTA)      cell and SRAM Liberty of the corner, the    every driver without parasitics drives
+                                   netlist, the corner's SPEF, the mode's SDC  nothing, check_setup, worst paths
+layout (KLayout)                   the GDS, with the abstract                  one top cell of the abstract's name, die
+                                                                               outline equal to its SIZE
+=================================  ==========================================  ==========================================
+
+build/handoff/readback/summary.txt gives each view with the sessions that
+read it and their result, and every warning by message ID.
+
+2.8 Port timing
+---------------
+
+scripts/port_timing.tcl runs in the layout tool, one corner a session, on the
+final database with the corner's SPEF and the functional SDC without
+set_driving_cell, which is how the timing views are written. The SDC is read
+before the tree's mean arrival is resolved, so every figure counts from the
+clock port. The session measures each port three times, as signed off,
+without the clock uncertainty, and without the derates as well.
+scripts/port_timing.py reads the timing views at zero slew and at the SDC's
+output load, takes the worst figure of each interface, and writes the table
+into build/checks/port_timing.rst.
+
+2.9 Abstract layers
+-------------------
+
+scripts/lef_summary.py reads the block LEF and gives, per layer, the pins and
+their shapes, the obstructions and their area, and whether the keep-out square
+(side H/5 at the south-east corner, as scripts/abstract_keepout.py places it)
+is open or covered.
+
+2.10 Layer density
+------------------
+
+scripts/metal_density.py reads the block GDS with KLayout. The layer numbers
+come from the kit's layer properties (sg13g2.lyp), and the window size of
+800 µm and the limits from the kit's DRC rule values, which the kit's density
+deck also reads. Windows step by half their size, with a last column and row
+flush with the die's east and north edges. The table goes to
+build/checks/metal_density.rst.
+
 3. Bad inputs
 =============
 
@@ -200,6 +267,15 @@ xprop-bad                  a run in which the reset is never          unknown co
 check-floorplan-scan-bad   tests/cases/scan_crossing.def              chain 0 passes from cfg_clk to core_clk
                                                                       without a lockup flop and back, and chain 1
                                                                       has a lockup off the falling edge of core_clk
+handoff-readback-bad       a copy of the views with                   the typical timing view is missing, and the
+                           tests/cases/keepout_blocked.lef as the     router finds the supply pins on Metal5 and
+                           abstract and no typical timing view        the signal pins missing
+port-timing-bad            the fast timing view against the slow      every difference is left unexplained
+                           corner's static timing
+lef-summary-bad            tests/cases/keepout_blocked.lef            Metal1 over the keep-out, no supply pins on
+                                                                      TopMetal1
+metal-density-bad          a GDS without Metal3, written by           Metal3 has no shapes
+                           tests/cases/density_missing_layer.py
 =========================  =========================================  ===============================================
 
 4. Hand-off views
@@ -229,6 +305,12 @@ az_focuser.MODE.sdc         the constraints of each mode (func, shift) as read o
 The typical corner takes sg13g2_stdcell_typ_1p20V_25C from the platform and the
 SRAMs' typ_1p20V_25C views from the PDK. The slow and fast corners take the
 flow's libraries.
+
+The tables of the Azimuth Focuser Integration Notes (port timing, power on the
+workload, layer density) are generated. ``make integration-tables RUN=NAME``
+makes them again from the build and its finished sign-off run and writes them
+between their markers in the notes, each with a line that names its script and
+the run.
 
 5. Sign-off run
 ===============

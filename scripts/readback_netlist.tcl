@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# readback_netlist.tcl
+# Netlist, SPEF and constraints read by static timing
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow az_focuser setup.tcl]
+
+set corner  $::env(READBACK_CORNER)
+set netlist $::env(READBACK_NETLIST)
+set spef    $::env(READBACK_SPEF)
+set sdc     $::env(READBACK_SDC)
+
+dict set corner_libs typ [concat $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    [lmap master $macro_masters { file join $sram_dir lib ${master}_typ_1p20V_25C.lib }]]
+
+# ============================================================================
+# Reading
+# ============================================================================
+
+foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
+read_verilog $netlist
+link_design $design
+read_spef $spef
+read_sdc $sdc
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# Drivers that the SPEF does not annotate must drive nothing.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts $annotation
+set loaded {}
+set dangling 0
+foreach line [split $annotation "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads {}
+    if {$net ne ""} {
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
+    if {[llength $loads]} { lappend loaded $name } else { incr dangling }
+}
+puts "readback: note: $dangling drivers have no parasitics, and none of them drives a load"
+if {[llength $loaded]} {
+    puts "readback: FAIL: drivers with loads but no parasitics: [join [lrange $loaded 0 9] {, }]"
+    exit 1
+}
+
+check_setup -verbose
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+puts "readback: netlist PASS, $design at $corner with [file tail $spef] and [file tail $sdc]"
