@@ -892,3 +892,22 @@ macros' input hold time is large (about 0.34 ns for the address at the fast
 corner), so the macros' clock pins are taken from the tree about 0.85 ns ahead
 of the registers, and approved buffers fix the hold that remains. Hold buffers
 must stay under 8 % of the cell area.
+
+The flow repairs to the margins below, on top of the constraints. It times
+each corner on its own extraction with sign-off's capacitance scale (1.12 at
+slow, 0.88 at fast), and it reads the constraints again whenever the wires
+change, so that the reference register of the port budgets is chosen on the
+current clock arrivals.
+
+=================================  ========  ====================================================
+Margin                             Value     Reason
+=================================  ========  ====================================================
+setup, after the clock tree        0.15 ns   room for what global and detailed routing add
+setup, at and after global route   0.05 ns   sign-off read setup 0.08 ns better than the flow's
+                                             routed extraction (run r08)
+hold, every path                   0.03 ns   reaches sign-off: +0.034 ns in the flow, +0.042 ns
+                                             in sign-off at the fast corner (run r08)
+hold, SRAM inputs                  0.10 ns   repaired on global-route estimates, which read the
+                                             SRAM inputs' hold up to 0.04 ns better than the
+                                             routed extraction (run r08)
+=================================  ========  ====================================================

@@ -187,10 +187,14 @@ set macro_clock_reach   1200.0
 # ============================================================================
 
 # Setup is repaired with room for what detailed routing adds. The hold
-# margins are carried by the hold uncertainty, and the SRAM inputs, whose hold
-# estimated wires have been seen to miss, get the larger one. Hold repair then
-# aims just under zero, so that it spends no buffers on ends that already
-# meet the margins.
+# margins are carried by the hold uncertainty. Hold repair then aims just
+# under zero, so that it spends no buffers on ends that already meet the
+# margins. On the flow's extraction, which scales its corners as sign-off
+# does, the general margin reaches sign-off (run r08: +0.034 ns in the flow,
+# +0.042 ns in sign-off). The SRAM inputs are repaired on global-route
+# estimates that read their hold up to 0.04 ns better than the routed
+# extraction (run r08), with long clock wires to the macros, so they get the
+# larger margin.
 set cts_setup_margin    0.15
 set route_setup_margin  0.05
 set hold_margin         0.03
