@@ -249,9 +249,9 @@ dropped_close_tlast  tests/faults/dropped_close_tlast.patch,  the testbench (sig
 On the build of run r07 the faults check caught all seven, each with the
 expected check and text, in 179 s.
 
-The RTL bug is placed in the close queue, because no testbench run closes a
-bin from a token already in flight (the close_at path of the reorder reader).
-A bug on that path passes the testbench, so it is not used as a fault.
+The RTL bug is placed in the close queue. The testbench run overrun also closes
+a bin from a token already in flight (the close_at path of the reorder reader),
+so a closing beat that loses TLAST on either path fails that run.
 
 4. Hand-off views
 =================

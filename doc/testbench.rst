@@ -41,8 +41,9 @@ Stream input     Offers the beats of input.hex in order. A beat once offered is
 Stream output    Raises m_axis_tready always, only while m_axis_tvalid is high,
                  or with random stalls. Random stalls are capped at 56 low
                  cycles per received bin, so no output window sees more than
-                 112. A run can also hold m_axis_tready low, or time the
-                 transfer of a chosen beat to a core_clk phase.
+                 112. A run can also hold m_axis_tready low, raise it in
+                 one core_clk cycle of four, or time the transfer of a
+                 chosen beat to a core_clk phase.
 AXI4-Lite        One write and one read may be in flight at once. Address and
                  data can be offered in either order, a number of cfg_clk
                  cycles apart.
@@ -107,12 +108,21 @@ overrun             workload      m_axis_tready held low for 320 cycles after 24
                                   its 24 delivered beats. The long stall must close
                                   one to three consecutive bins from bin 8, bin 8
                                   after at least its 40 delivered beats, and prints
-                                  the count. Each closing beat must carry its own
-                                  bin's exponent, and the case gives different
-                                  exponents to bins closed one after the other. Every
-                                  other bin must match. After each stall OVERRUN must
-                                  be set, and s_axil_irq must rise with the flag
-                                  enabled and fall at its clear.
+                                  the count. After 16 beats of bin 12, m_axis_tready
+                                  is then high in one cycle of four until a closing
+                                  beat arrives. The reader still has samples of bin
+                                  12 in flight when bin 14 overwrites it, so the
+                                  closing beat is made from one of them and is not
+                                  taken from the close queue. One to three
+                                  consecutive bins from bin 12 must close, bin 12
+                                  after at least its 16 delivered beats. Each closing
+                                  beat must carry zero data, TLAST and its own bin's
+                                  exponent, and the case gives different exponents to
+                                  bins closed one after the other and to bin 12 and
+                                  its neighbours. Every other bin must match, and
+                                  the strip must give 4·T beats with TLAST. After
+                                  each stall OVERRUN must be set, and s_axil_irq must
+                                  rise with the flag enabled and fall at its clear.
 long_stalls         workload      The workload played three times, as three strips       R12
                                   started as soon as the queue takes them, with input
                                   always offered. m_axis_tready is held low from the
@@ -227,11 +237,12 @@ check failed. A case file that is missing, short or out of range fails the run.
 regs.hex must hold three header words and twelve parameter words per strip, in
 register order from TILES to RERAMP_BIN_PHASE_STEP. A case that cannot
 exercise what its run needs also fails the run (fewer than three tiles in the
-workload, one exponent for two bins that an overrun run closes one after the
-other, fewer than three strips in the strips case or one parameter set for two
-of them, other than two strips of one tile on two parameter sets in the
-short_strips case, fewer than two TLAST events in the tlast case, or no strip
-ending early and none ending late in it).
+workload, or fewer than 16 bins in it for the overrun run, one exponent for two
+bins that an overrun run closes one after the other, or for bin 12 of the
+overrun run and a neighbour, fewer than three strips in the strips case or one
+parameter set for two of them, other than two strips of one tile on two
+parameter sets in the short_strips case, fewer than two TLAST events in the
+tlast case, or no strip ending early and none ending late in it).
 
 Some runs replay the strips of their case in a set order, each strip with its
 own input and expected output, so that they can start more strips than the case
@@ -258,7 +269,9 @@ Run                 Result   Time (s)  Observed
 workload            pass     0.10      cycles_per_bin = 256
 ready_after_valid   pass     0.10      535 stall cycles over 16 bins
 overrun             pass     0.11      bin 3 closed after 50 beats; the long stall
-                                       closed bins 8 and 9, after 66 and 0 beats
+                                       closed bins 8 and 9, after 66 and 0 beats;
+                                       the throttle closed bin 12 after 95 beats,
+                                       315 cycles after it began
 long_stalls         pass     0.27      900-cycle stall: bins 14 and 15 closed, after 25
                                        and 0 beats. 5,001-cycle stall: bins 20 and 21
                                        closed, after 25 and 0 beats; s_axis_tready

@@ -431,6 +431,7 @@ module az_focuser_tb;
   int          stall_used         = 0;
   int          stall_budget       = 56;
   int          stall_total        = 0;
+  int          output_throttle    = 0;
   int          output_align_beat  = -1;
   int          output_align_phase = 0;
   int          output_align_seen  = -1;
@@ -475,6 +476,8 @@ module az_focuser_tb;
       end
     end
 
+    if (output_throttle > 0 && next_edge % output_throttle != 0)
+      ready = 1'b0;
     if (output_hold || !output_enable)
       ready = 1'b0;
     if (output_align_beat >= 0 && output_index == output_align_beat)
@@ -1054,14 +1057,21 @@ module az_focuser_tb;
     return output_beats[bin * 128][34:32];
   endfunction
 
-  // one short and one long stall far past the limit
+  // One short and one long stall far past the limit, then a throttled output
+  // that keeps samples of the read bin in flight when it is overwritten, so
+  // that its closing beat is made from one of them rather than queued.
   task automatic test_overrun();
-    int short_bin;
-    int short_beats;
-    int long_bin;
-    int long_beats;
-    int long_hold;
-    int long_closed;
+    int     short_bin;
+    int     short_beats;
+    int     long_bin;
+    int     long_beats;
+    int     long_hold;
+    int     long_closed;
+    int     slow_bin;
+    int     slow_beats;
+    int     slow_first;
+    longint slow_start;
+    longint deadline;
 
     load_case("workload");
     short_bin   = 3;
@@ -1069,7 +1079,9 @@ module az_focuser_tb;
     long_bin    = 8;
     long_beats  = 40;
     long_hold   = 750;
-    if (output_total / 128 < long_bin + 6)
+    slow_bin    = 12;
+    slow_beats  = 16;
+    if (output_total / 128 < slow_bin + 4)
       fail("workload too short for the overrun run");
 
     // A closing beat that carries another bin's exponent shows only when
@@ -1080,6 +1092,11 @@ module az_focuser_tb;
       fail($sformatf("workload exponents %0d, %0d, %0d, %0d of bins %0d and %0d to %0d do not alternate",
                      bin_exponent(short_bin), bin_exponent(long_bin), bin_exponent(long_bin + 1),
                      bin_exponent(long_bin + 2), short_bin, long_bin, long_bin + 2));
+    if (bin_exponent(slow_bin) == bin_exponent(slow_bin - 1) ||
+        bin_exponent(slow_bin) == bin_exponent(slow_bin + 1))
+      fail($sformatf("workload exponents %0d, %0d, %0d of bins %0d to %0d do not alternate",
+                     bin_exponent(slow_bin - 1), bin_exponent(slow_bin), bin_exponent(slow_bin + 1),
+                     slow_bin - 1, slow_bin + 1));
 
     write_register(IRQ_ENABLE, OVERRUN);
     closings_allowed = 4;
@@ -1111,12 +1128,37 @@ module az_focuser_tb;
     repeat (long_hold) @(posedge core_clk);
     output_hold = 1'b0;
 
-    wait_output(output_total, output_limit());
+    wait_output((slow_bin - 1) * 128, output_limit());
     long_closed = closed_bins - 1;
     note($sformatf("long stall of %0d cycles closed %0d bins", long_hold, long_closed));
     expect_closed_run(1, closed_bins, long_bin);
     if (long_closed > 0 && closed_kept[1] < long_beats)
       fail($sformatf("bin %0d kept %0d beats, %0d had been taken", long_bin, closed_kept[1], long_beats));
+    expect_overrun();
+
+    // throttled output: m_axis_tready high in one cycle of four until a bin closes
+    wait_output(slow_bin * 128 + slow_beats, output_limit());
+    if (s_axil_irq !== 1'b0)
+      fail("s_axil_irq high before the third overrun");
+    closings_allowed = closed_bins + 3;
+    slow_first       = closed_bins;
+    slow_start       = next_edge;
+    deadline         = next_edge + 4000;
+    output_throttle  = 4;
+    while (closed_bins == slow_first && next_edge < deadline)
+      @(posedge core_clk);
+    output_throttle = 0;
+    if (closed_bins == slow_first)
+      fail($sformatf("no bin closed in %0d cycles of throttled output", next_edge - slow_start));
+    else
+      note($sformatf("throttled output closed bin %0d after %0d beats, %0d cycles from the throttle",
+                     closed_list[slow_first], closed_kept[slow_first], next_edge - slow_start));
+
+    wait_output(output_total, output_limit());
+    expect_closed_run(slow_first, closed_bins, slow_bin);
+    if (closed_bins > slow_first && closed_kept[slow_first] < slow_beats)
+      fail($sformatf("bin %0d kept %0d beats, %0d had been taken", slow_bin, closed_kept[slow_first],
+                     slow_beats));
     expect_overrun();
     finish_case(case_flags());
     expect_whole_strips();
