@@ -301,33 +301,36 @@ committed file alone.
 
 The faults are listed below.
 
-===================  =======================================  ===============================  ========================================
-Fault                Planted                                  Caught by                        Text
-===================  =======================================  ===============================  ========================================
-scan_crossing        tests/cases/scan_crossing.def            check-floorplan-as-built         chain 0 crosses from cfg_clk to core_clk
-                     copied over build/flow/place.def                                          without a lockup flop
-keepout_intrusion    tests/cases/keepout_intrusion.def        check-keepout-as-built           u_inside (sg13g2_buf_1)
-                     copied over build/flow/final.def
-macro_r90            tests/cases/macro_r90.def                check-floorplan-as-built         macro u_fft_delay.u_sram in orientation
-                     copied over build/flow/place.def                                          R90
-short_straps         tests/cases/short_straps.def             power-sources-as-built           1 VSS straps get no feed point
-                     copied over build/flow/final.def
-disallowed_mux4      tests/cases/disallowed_mux4.v            check-cells                      sg13g2_mux4_1
-                     copied over the synthesized netlist
-hold_heavy           tests/cases/hold_heavy.v                 check-hold-buffers-as-built      hold: share 12.77 % of the standard-cell
-                     copied over build/flow/final.v                                            area, limit 8.0 %
-dropped_close_tlast  tests/faults/dropped_close_tlast.patch,  the testbench (sign-off bench),  closing beat of bin 3 is 0900000000,
-                     in which a closing beat from the         runs overrun and long_stalls     expected exponent 1, zero data and TLAST
-                     close queue of the reorder reader
-                     loses TLAST
-===================  =======================================  ===============================  ========================================
+========================  =======================================  ===============================  ========================================
+Fault                     Planted                                  Caught by                        Text
+========================  =======================================  ===============================  ========================================
+scan_crossing             tests/cases/scan_crossing.def            check-floorplan-as-built         chain 0 crosses from cfg_clk to core_clk
+                          copied over build/flow/place.def                                          without a lockup flop
+keepout_intrusion         tests/cases/keepout_intrusion.def        check-keepout-as-built           u_inside (sg13g2_buf_1)
+                          copied over build/flow/final.def
+macro_r90                 tests/cases/macro_r90.def                check-floorplan-as-built         macro u_fft_delay.u_sram in orientation
+                          copied over build/flow/place.def                                          R90
+short_straps              tests/cases/short_straps.def             power-sources-as-built           1 VSS straps get no feed point
+                          copied over build/flow/final.def
+disallowed_mux4           tests/cases/disallowed_mux4.v            check-cells                      sg13g2_mux4_1
+                          copied over the synthesized netlist
+hold_heavy                tests/cases/hold_heavy.v                 check-hold-buffers-as-built      hold: share 12.77 % of the standard-cell
+                          copied over build/flow/final.v                                            area, limit 8.0 %
+dropped_close_tlast       tests/faults/dropped_close_tlast.patch,  the testbench (sign-off bench),  closing beat of bin 3 is 0900000000,
+                          in which a closing beat from the         runs overrun and long_stalls     expected exponent 1, zero data and TLAST
+                          close queue of the reorder reader
+                          loses TLAST
+dropped_inflight_tlast    tests/faults/dropped_inflight_tlast.     the testbench (sign-off bench),  closing beat of bin 12 is 0a00000000,
+                          patch, in which a closing beat from a    run overrun                      expected exponent 2, zero data and TLAST
+                          token in flight (the close_at path of
+                          the reorder reader) loses TLAST
+========================  =======================================  ===============================  ========================================
 
-On the build of run r07 the faults check caught all seven, each with the
-expected check and text, in 179 s.
-
-The RTL bug is placed in the close queue. The testbench run overrun also closes
-a bin from a token already in flight (the close_at path of the reorder reader),
-so a closing beat that loses TLAST on either path fails that run.
+The two RTL bugs cover both ways in which the reorder reader closes an
+overwritten bin: from the close queue, and from a token already in flight,
+which the overrun run reaches by throttling the output after its stalls.
+The faults check ran on the build of run r07 with the first seven entries
+(seven of seven caught, 179 s); run r09 gives the result with all eight.
 
 4. Hand-off views
 =================

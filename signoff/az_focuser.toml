@@ -139,3 +139,8 @@ says    = "hold: share 12.77 % of the standard-cell area, limit 8.0 %"
 name    = "dropped_close_tlast"
 patch   = "tests/faults/dropped_close_tlast.patch"
 fails   = "bench"
+
+[[fault]]
+name    = "dropped_inflight_tlast"
+patch   = "tests/faults/dropped_inflight_tlast.patch"
+fails   = "bench"
