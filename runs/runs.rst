@@ -21,6 +21,7 @@ r04     949ba42     whole sign-off      +0.785     0         +0.066     0       
 r05     ecf3584     SIGNOFF PASS        +0.615     0         +0.062     0         0          886,158         r05_signoff_freeze.rst
 r06     c28f4f6     whole sign-off      +0.455     0         +0.021     0         0          914,771         r06_review_cases.rst
 r07     0e201f7     SIGNOFF PASS        +0.455     0         +0.021     0         0          914,771         r06_review_cases.rst
+r08     821ea3b     SIGNOFF PASS        +0.171     0         +0.042     0         0          892,995         r08_closure.rst
 ======  ==========  ==================  =========  ========  =========  ========  =========  ==============  ==================================
 
 Notes on the table:
