@@ -27,7 +27,7 @@ Each view is read back by the tool that chip integration uses, with
 timing view and compares the block's size, pins and obstructions with the
 layout. Static timing reads each timing view, and reads the netlist with the
 SPEF and each constraint file at every corner. KLayout reads the GDS against
-the abstract. In run r07 every view read without an error. The timing sessions
+the abstract. In run r09 every view read without an error. The timing sessions
 gave the warnings below, each with its cause.
 
 ==========================================  ====================================================
@@ -39,10 +39,15 @@ two input ports without an input delay      core_rst_n and cfg_rst_n, which are 
                                             set_max_delay instead
 unconstrained endpoints                     the first stages of the two reset synchronizers,
                                             and in shift mode also u_regs.core_alive
+18 unclocked register pins                  the clock pins of the spare flops, tied low
+                                            (section 8)
+STA-101, object 'NULL' not found (144)      the read-back's lookup of the nets on the open
+                                            outputs of the spare cells
 ==========================================  ====================================================
 
-The netlist sessions also find 44 SRAM outputs without parasitics. None of
-them drives a load. OpenSTA's report_lib_cell stops with a crash on the
+The netlist sessions also find 189 drivers without parasitics: the 144 open
+outputs of the spare cells, 44 unread SRAM outputs and one buffer of the
+timing repair that drives nothing. None of them drives a load. OpenSTA's report_lib_cell stops with a crash on the
 clock tree path arcs of the timing views, which have no related pin. Timing
 with the views is not affected.
 

@@ -652,7 +652,9 @@ Core                                1999.68 × 1239.84 µm
 Keep-out                            252.50 µm square at (1767.34, 0)
 Rows                                328 rows of 4,166 sites
 Utilization at the floorplan        52.03 % over the core less the
-                                    keep-out, 50.80 % over the core
+                                    keep-out at RTL freeze (run r05);
+                                    52.99 % with the review changes and
+                                    the spare cells (run r08)
 ==================================  ==================================
 
 8.2 Keep-out

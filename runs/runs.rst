@@ -22,6 +22,7 @@ r05     ecf3584     SIGNOFF PASS        +0.615     0         +0.062     0       
 r06     c28f4f6     whole sign-off      +0.455     0         +0.021     0         0          914,771         r06_review_cases.rst
 r07     0e201f7     SIGNOFF PASS        +0.455     0         +0.021     0         0          914,771         r06_review_cases.rst
 r08     821ea3b     SIGNOFF PASS        +0.171     0         +0.042     0         0          892,995         r08_closure.rst
+r09     d067759     release 1.0 [5]     +0.171     0         +0.042     0         0          892,995         r09_release.rst
 ======  ==========  ==================  =========  ========  =========  ========  =========  ==============  ==================================
 
 Notes on the table:
@@ -32,3 +33,5 @@ Notes on the table:
 3. Standard cells of the scan netlist at the floorplan.
 4. Router violations in the sign-off routing check. The kit's DRC deck ran in
    run r04.
+5. SIGNOFF PASS in ``make signoff`` and with ``--release``, on the commit
+   tagged v1.0.
