@@ -39,6 +39,19 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ============================================================================
+# Transition limits
+# ============================================================================
+
+# Specification section 11.1: a tenth of the core period, taken down to the
+# last point of the cells' slow delay tables below it, and a tighter limit on
+# the clock network.
+set data_transition  0.64
+set clock_transition 0.35
+
+set_max_transition $data_transition [current_design]
+set_max_transition -clock_path $clock_transition [all_clocks]
+
+# ============================================================================
 # Mode
 # ============================================================================
 

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # az_focuser.shift.sdc
-# Scan shift mode constraints of az_focuser
+# Scan shift and capture constraints of az_focuser
 # ----------------------------------------------------------------------------
 
 # ============================================================================
@@ -40,25 +40,24 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ============================================================================
+# Transition limits
+# ============================================================================
+
+# As in functional mode, specification section 11.1.
+set data_transition  0.64
+set clock_transition 0.35
+
+set_max_transition $data_transition [current_design]
+set_max_transition -clock_path $clock_transition [all_clocks]
+
+# ============================================================================
 # Mode
 # ============================================================================
 
-# Every flop takes its scan input, so only the chains are timed.
-set_case_analysis 1 [get_ports scan_en]
-
-# Reset synchronizers are bypassed and clock gates are held open.
-set_case_analysis 1 [get_ports test_mode]
-
-# ============================================================================
-# Parameter copy
-# ============================================================================
-
-# The core's parameter sets take the pending set only on a functional START,
-# and in shift mode every flop takes its scan input, so the hold check of the
-# copy moves one cycle back as in functional mode.
-set pending_set [get_cells {u_regs.g_parameter*.stored* u_regs.g_tiles*.stored*}]
-set core_sets   [get_pins {u_strip.g_set*.stored*/D}]
-set_multicycle_path -hold -end 1 -from $pending_set -to $core_sets
+# scan_en and test_mode are left free, so that this mode times the shift
+# paths, the capture cycle between the last shift and the first unload, and
+# the scan_en and test_mode nets, all at the shift rate. A capture may load
+# any state, so the parameter copy keeps its full hold check here.
 
 # ============================================================================
 # Port environment

@@ -397,8 +397,9 @@ cfg_clk     cfg_clk      15.04 ns       core_clk divided by two at chip level, r
 ==========  ===========  =============  =====================================================
 
 cfg_clk is a generated clock of core_clk, so the crossings between the two
-domains are timed paths with no synchronizers and no exceptions. The two clock
-trees are built to matched insertion delay. In shift mode both clock ports are
+domains are timed paths with no synchronizers. The cfg_clk tree is built
+1.0 ns later than the core_clk tree at the slow corner (about 0.45 ns at the
+fast one), for the capture cycle below. In shift mode both clock ports are
 driven with the same 20 MHz waveform.
 
 The edges of the two ports may be up to 0.5 ns apart at the block's pins, in
@@ -417,6 +418,18 @@ the pending set changes, so the hold of these paths is checked one core_clk
 cycle back. An assertion in the strip control checks the relation in every
 testbench run. Without it, about 620 copy paths would each need 0.5 ns of hold
 buffers for the port-to-port skew.
+
+The relation does not hold in the capture cycle of a scan test, because the
+scan load can put the strip control in any state, and the pending set and a
+core set can then change on the same edge. The shift mode therefore keeps the
+full hold check on the copy. The copy is a bare wire from a cfg_clk flop to a
+core_clk flop, and on matched trees it missed hold by up to 0.39 ns at the
+fast corner (layout of run r09). Hold buffers for it cost about 7,900 buffers
+(8.3 % of the cell area, over the 8 % limit) in a trial at the clock tree
+stage, so the cfg_clk tree is delayed instead. The delay costs hold margin
+only on the few paths from core_clk to cfg_clk (17 endpoints in run r09), and
+setup only on paths from cfg_clk to core_clk, which had at least 1.96 ns of
+slack at the slow corner.
 
 5.2 Resets
 ----------
@@ -463,8 +476,19 @@ The two modes are named as below in the constraints and in sign-off.
 Mode     scan_en  test_mode  Clocks
 =======  =======  =========  ============================================
 func     0        0          core_clk 7.52 ns, cfg_clk 15.04 ns
-shift    1        1          both 50 ns (20 MHz), same waveform
+shift    free     free       both 50 ns (20 MHz), same waveform
 =======  =======  =========  ============================================
+
+The shift mode times scan shift and the capture cycle together. scan_en and
+test_mode are not held by case analysis there. They are inputs with the
+shift budget of every port (10 ns of the 50 ns period), so the mode times
+the shift paths (scan_en high), the capture paths from the last shift edge to
+the first unload edge (scan_en low, test_mode high, both clocks at the shift
+rate with the same waveform), and the scan_en and test_mode nets to every pin
+that they reach. It also times test_mode low at the shift clocks, which only
+adds paths. A separate capture mode would need the same clocks and budgets as
+shift, and the specification's limits name only these two modes. Capture is
+timed at the shift rate only, so tests at speed are not supported.
 
 6. Memories
 ===========
@@ -847,13 +871,13 @@ run r07.
 cfg_clk (464 registers) gets its own tree of the same cells. The crossings
 between the clocks are timed paths, so the difference of their mean insertion
 is real skew. A chain of sg13g2_buf_2 at the root of cfg_clk brings its
-insertion to that of core_clk, and is set again on the extracted wires after
-routing. The inverter of each lockup flop hangs on the core_clk tree like a
+insertion to 1.0 ns after that of core_clk at the slow corner (section 5.1),
+and is set again on the extracted wires after routing. The inverter of each lockup flop hangs on the core_clk tree like a
 register's clock pin, and a buffer beside the lockup drives its clock pin,
 because the tree builder builds no tree for a clock of one register.
 
 The clock pins of the eight SRAM ports are taken off the tree before it is
-built. Each macro gets an sg13g2_buf_4 of its own, hung on the tree net whose
+built. Each macro gets an sg13g2_buf_16 of its own, hung on the tree net whose
 arrival gives the lead nearest 0.85 ns at the slow corner (about 0.35 ns at
 the fast one), within 1,200 µm of the macro. The lead is useful skew on the
 read path and hold margin on the macro inputs, whose hold time is about
@@ -862,6 +886,11 @@ SRAM inputs (address, data, enables) had at least 5.0 ns of setup slack at the
 slow corner and the read paths 0.89 ns, so that the inputs lose none of the
 time they need. With the 0.3 ns lead of run r07, about 3,270 of the 3,821
 hold buffers stood in chains of about eight on the SRAM inputs.
+
+The buffer drives a wire of up to 1,200 µm to the macro. An sg13g2_buf_4
+there gave 0.53 ns of transition at one SRAM clock pin at the slow corner
+(run r09), over the clock limit of section 11.1, so the buffer is an
+sg13g2_buf_16.
 
 The clock-tree stage reports the insertion and spread of each clock at both
 corners, the tree cells and register depths, the lead of every macro pin and
@@ -912,4 +941,33 @@ hold, every path                   0.03 ns   reaches sign-off: +0.034 ns in the 
 hold, SRAM inputs                  0.10 ns   repaired on global-route estimates, which read the
                                              SRAM inputs' hold up to 0.04 ns better than the
                                              routed extraction (run r08)
+transition, before routing         10 %      room for what the routed wires add to the transition
+                                             of a net
 =================================  ========  ====================================================
+
+11.1 Transition limits
+----------------------
+
+Both modes set a maximum transition for every net and a tighter one for the
+clock network. The flow repairs to them after placement, at global route and
+on the extracted wires, and sign-off holds them. They are derived at the slow
+corner, as below.
+
+=============  ========  ============================================================
+Net            Limit     Derivation
+=============  ========  ============================================================
+every net      0.64 ns   a tenth of the core period is 0.752 ns. The cells' slow delay
+                         tables are characterized at 0.641 ns and next at 1.263 ns, so
+                         the limit is taken down to the table point, where delays are
+                         read from the table and not interpolated over a wide step
+clock network  0.35 ns   under 5 % of the core period (0.376 ns), at the point of the
+                         SRAM clock-pin tables (0.350 ns) and near that of the cells'
+                         delay tables (0.329 ns)
+=============  ========  ============================================================
+
+The SRAM inputs keep the 0.595 ns limit of their Liberty, which is tighter.
+Without these limits the Liberty default of 2.507 ns at the slow corner was the
+only one. On the layout of run r09, 48 pins were above 1.5 ns, 179 above
+1.0 ns and 532 above 0.75 ns, and the worst setup path ended in an
+sg13g2_o21ai_1 driving 130 fF at 1.95 ns. Design repair leaves the port
+buffers as they are, so a port that misses the limit gets an sg13g2_buf_8.
