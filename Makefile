@@ -101,7 +101,7 @@ $(SYNTH_DIR)/synth.sig: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(D
 # ============================================================================
 
 FLOW_SCRIPTS := flow/$(DESIGN)
-FLOW_COMMON  := flow/lib/flow.tcl $(FLOW_SCRIPTS)/setup.tcl $(SDC_FUNC) $(DONT_USE) $(wildcard $(FLOW_HOOKS)/*.tcl)
+FLOW_COMMON  := flow/lib/flow.tcl $(FLOW_SCRIPTS)/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(DONT_USE) $(wildcard $(FLOW_HOOKS)/*.tcl)
 FLOW_ENV      = env FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) DONT_USE_FILE=$(DONT_USE) \
                     FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF_DIR)
 

@@ -18,6 +18,7 @@ set macro_offset_target  [expr {-$macro_clock_lead}]
 set macro_offset_margin   0.15
 set macro_offset_corner   slow
 set tree_skew_limit       0.15
+set tree_skew_target      $cfg_clock_delay
 
 # ============================================================================
 # Session
@@ -155,9 +156,14 @@ dict for {pin count} $reached {
 
 if {[dict exists $means core_clk] && [dict exists $means cfg_clk]} {
     set tree_skew [expr {[dict get $means cfg_clk] - [dict get $means core_clk]}]
-    puts [format "skew: cfg_clk mean insertion minus core_clk's %.3f ns, limit %.2f" $tree_skew $tree_skew_limit]
-    if {abs($tree_skew) > $tree_skew_limit} {
-        lappend failures [format "tree skew %.3f ns over %.2f" $tree_skew $tree_skew_limit]
+    puts [format "skew: cfg_clk mean insertion minus core_clk's %.3f ns, target %.2f +- %.2f at %s" \
+        $tree_skew $tree_skew_target $tree_skew_limit $macro_offset_corner]
+    if {$corner eq $macro_offset_corner} {
+        if {abs($tree_skew - $tree_skew_target) > $tree_skew_limit} {
+            lappend failures [format "tree skew %.3f ns, outside %.2f +- %.2f" $tree_skew $tree_skew_target $tree_skew_limit]
+        }
+    } elseif {$tree_skew <= 0.0} {
+        lappend failures [format "cfg_clk is %.3f ns ahead of core_clk" [expr {-$tree_skew}]]
     }
 } else {
     lappend failures "core_clk or cfg_clk reaches no register"

@@ -5,6 +5,10 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# The tree is built in functional mode alone, and the shift mode joins once
+# the tree stands.
+set all_timing_modes $timing_modes
+set timing_modes     func
 flow_open place
 set reports [file join $build_dir reports]
 file mkdir $reports
@@ -63,22 +67,22 @@ proc tap_candidates {root} {
     return $candidates
 }
 
-# Delays the earlier tree at its root, one buffer at a time, until the mean
-# arrivals at the slow corner are nearest.
-proc match_insertion {early late} {
-    set target [mean_arrival $late $::setup_corner]
-    set arrival [mean_arrival $early $::setup_corner]
+# Delays one tree at its root, one buffer at a time, until its mean arrival
+# at the slow corner is nearest to that of the other tree plus a delay.
+proc match_insertion {clock other {delay 0.0}} {
+    set target [expr {[mean_arrival $other $::setup_corner] + $delay}]
+    set arrival [mean_arrival $clock $::setup_corner]
     set step 0.0
     while {$target - $arrival > $step / 2} {
-        lengthen_root_chain $early
+        lengthen_root_chain $clock
         estimate_parasitics -placement
         set previous $arrival
-        set arrival [mean_arrival $early $::setup_corner]
+        set arrival [mean_arrival $clock $::setup_corner]
         set step [expr {$arrival - $previous}]
-        if {$step <= 0.0} { error "clock: a buffer at the root of $early added no delay" }
+        if {$step <= 0.0} { error "clock: a buffer at the root of $clock added no delay" }
     }
-    flow_message [format "%s delayed by %d buffers at its root, %+.3f ns against %s at %s" \
-        $early [llength [root_chain $early]] [expr {$arrival - $target}] $late $::setup_corner]
+    flow_message [format "%s delayed by %d buffers at its root, %+.3f ns against %s plus %.2f ns at %s" \
+        $clock [llength [root_chain $clock]] [expr {$arrival - $target}] $other $delay $::setup_corner]
 }
 
 # Hangs the clock pins of one SRAM on a buffer of their own, placed beside
@@ -197,14 +201,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ============================================================================
-# Matched insertion
+# Insertion of cfg_clk
 # ============================================================================
 
-if {[mean_arrival cfg_clk $setup_corner] < [mean_arrival core_clk $setup_corner]} {
-    match_insertion cfg_clk core_clk
-} else {
-    match_insertion core_clk cfg_clk
-}
+match_insertion cfg_clk core_clk $cfg_clock_delay
 
 # ============================================================================
 # SRAM clock taps
@@ -232,6 +232,7 @@ estimate_parasitics -global_routing
 # Constraints after the tree
 # ============================================================================
 
+set timing_modes $all_timing_modes
 flow_read_clocked_constraints
 
 report_clock_trees clock_tree

@@ -30,7 +30,9 @@ report_stage_timing global_route
 # ============================================================================
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
+estimate_parasitics -global_routing
+strengthen_port_buffers $port_buffer
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement
@@ -71,7 +73,7 @@ read_extraction route
 report_clock_trees detailed_route
 report_stage_timing detailed_route
 
-set correction [root_chain_correction cfg_clk core_clk]
+set correction [root_chain_correction cfg_clk core_clk $cfg_clock_delay]
 flow_message "clock balance: cfg_clk root chain changed by $correction buffers"
 if {$correction} {
     set snapshot [layout_snapshot]

@@ -14,6 +14,7 @@ set build_dir     [flow_env FLOW_BUILD   build/flow]
 set netlist       [flow_env FLOW_NETLIST build/flow/synth/az_focuser.v]
 set dont_use_file [flow_env DONT_USE_FILE build/cells/dont_use.txt]
 set sdc_file      constraints/az_focuser.func.sdc
+set shift_sdc     constraints/az_focuser.shift.sdc
 set thread_count  [flow_env FLOW_THREADS 8]
 
 set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -143,7 +144,6 @@ set spare_weights   {register 1.0 logic 0.25}
 
 set place_density   0.60
 set scan_chains     8
-set free_mode_ports {scan_en}
 set reset_ports     {core_rst_n cfg_rst_n}
 
 # Chains shift through the cfg_clk flops first and cross to core_clk once,
@@ -167,8 +167,14 @@ set cts_root_buffer     sg13g2_buf_16
 set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # cfg_clk has far fewer sinks than core_clk, so its tree is delayed at the
-# root by a chain of these until the two insertion delays match.
+# root by a chain of these. It is built a set delay after core_clk's at the
+# slow corner, about 0.45 ns at the fast one. In capture, the core's copy of
+# the pending parameter set is a bare wire from cfg_clk to core_clk flops,
+# and with the 0.5 ns port skew it misses hold by up to 0.39 ns at the fast
+# corner on matched trees. The delay covers that, and costs hold only on
+# the few paths from core_clk to cfg_clk.
 set cts_match_buffer    sg13g2_buf_2
+set cfg_clock_delay     1.0
 set lockup_clock_buffer sg13g2_buf_2
 
 # The SRAM clock pins are driven ahead of the registers, as useful skew on
@@ -179,12 +185,17 @@ set lockup_clock_buffer sg13g2_buf_2
 # driver stands within reach of the clock pins; in a tree of eight levels
 # such nets lie far from most macros, so the buffer drives a long wire.
 set macro_clock_lead    0.85
-set macro_clock_buffer  sg13g2_buf_4
+set macro_clock_buffer  sg13g2_buf_16
 set macro_clock_reach   1200.0
 
 # ============================================================================
 # Timing repair
 # ============================================================================
+
+# Both modes are timed, so that the repairs see the shift and capture paths
+# at the shift clocks as sign-off does. The clock tree is built in
+# functional mode alone.
+set timing_modes        {func shift}
 
 # Setup is repaired with room for what detailed routing adds. The hold
 # margins are carried by the hold uncertainty. Hold repair then aims just
@@ -200,6 +211,12 @@ set route_setup_margin  0.05
 set hold_margin         0.03
 set macro_hold_margin   0.1
 set hold_repair_margin  -0.001
+
+# The transition limits of the constraints are repaired with a tenth in hand
+# before routing, for what the routed wires add. Design repair leaves the
+# port buffers alone, so those that miss a limit are made stronger.
+set slew_margin         10
+set port_buffer         sg13g2_buf_8
 
 # ============================================================================
 # Routing and fill

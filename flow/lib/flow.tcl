@@ -39,13 +39,19 @@ proc flow_read_libraries {} {
 }
 
 proc flow_read_constraints {} {
+    set_mode func
     read_sdc $::sdc_file
+    if {"shift" ni $::timing_modes} { return }
 
-    # The placer and the repairs must see scan_en switch, so that its net
-    # gets a buffer tree and the shift paths get hold repair. Sign-off holds
-    # it by case analysis in each mode. test_mode stays at 0, because freeing
-    # it would time the reset bypass against the port budget.
-    unset_case_analysis [get_ports $::free_mode_ports]
+    # The shift mode gets scenes of its own at each corner. They take their
+    # parasitics by name once the wires are extracted, and the estimates of
+    # the placement or global routes until then.
+    read_sdc -mode shift $::shift_sdc
+    if {![info exists ::shift_scenes_defined]} {
+        dict for {corner libs} $::corner_libs { define_scene shift_$corner -mode shift -liberty $libs }
+        set ::shift_scenes_defined 1
+    }
+    set_mode func
 }
 
 # Port budgets count from the mean arrival at the registers once the tree
@@ -57,8 +63,19 @@ proc flow_read_constraints {} {
 proc flow_read_clocked_constraints {} {
     set ::clock_tree_built 1
     flow_read_constraints
-    set_propagated_clock [all_clocks]
-    set_hold_margins $::hold_margin $::macro_hold_margin
+    foreach mode $::timing_modes {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+        set_hold_margins $::hold_margin $::macro_hold_margin
+    }
+    set_mode func
+}
+
+# Scenes of every mode that the flow times, by corner.
+proc timing_scenes {} {
+    set scenes [dict keys $::corner_libs]
+    if {"shift" in $::timing_modes} { lappend scenes {*}[lmap corner $scenes { string cat shift_ $corner }] }
+    return $scenes
 }
 
 proc set_hold_margins {general macro} {
@@ -361,15 +378,15 @@ proc shorten_root_chain {clock} {
 }
 
 # Buffers added or taken out of the chain for the nearest match of the
-# insertion delays at the slow corner, counting one buffer's delay as that of
-# the chain's first.
-proc root_chain_correction {clock other} {
+# insertion delays at the slow corner, the clock being a given delay after
+# the other, counting one buffer's delay as that of the chain's first.
+proc root_chain_correction {clock other {delay 0.0}} {
     set chain [root_chain $clock]
     if {![llength $chain]} { return 0 }
     set inst [lindex $chain 0]
     set step [expr {[clock_pin_arrival [iterm_pin [$inst findITerm X]] $::setup_corner] \
                   - [clock_pin_arrival [iterm_pin [$inst findITerm A]] $::setup_corner]}]
-    set offset [expr {[mean_arrival $clock $::setup_corner] - [mean_arrival $other $::setup_corner]}]
+    set offset [expr {[mean_arrival $clock $::setup_corner] - [mean_arrival $other $::setup_corner] - $delay}]
     return [expr {-round($offset / $step)}]
 }
 
@@ -427,19 +444,39 @@ proc report_stage_timing {stage} {
     set reports [file join $::build_dir reports]
     report_checks -path_delay max -group_path_count 20 -scenes $::setup_corner \
         -fields {slew capacitance fanout} -digits 3 > [file join $reports ${stage}_setup.rpt]
-    report_checks -path_delay min -group_path_count 20 -scenes $::hold_corner \
+    report_checks -path_delay min -group_path_count 20 -scenes [timing_scenes] \
         -fields {slew capacitance fanout} -digits 3 > [file join $reports ${stage}_hold.rpt]
     report_check_types -max_slew -max_capacitance -max_fanout -violators \
         > [file join $reports ${stage}_electrical.rpt]
-    foreach corner [dict keys $::corner_libs] {
-        flow_message [format "%s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $stage $corner \
-            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
-            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    foreach scene [timing_scenes] {
+        flow_message [format "%s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $stage $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
     }
     set handle [open [file join $reports ${stage}_electrical.rpt] r]
     set violations [regexp -all -line {\(VIOLATED\)} [read $handle]]
     close $handle
     flow_message "$stage: $violations slew, capacitance or fanout violations"
+}
+
+# Design repair leaves the port buffers as they are, so a port that misses
+# the transition limit gets a stronger buffer.
+proc strengthen_port_buffers {master} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set count 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+        set bterm [[block] findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            set current [[$inst getMaster] getName]
+            if {![string match sg13g2_buf_* $current] || $current eq $master} continue
+            replace_cell [get_cells [$inst getName]] $master
+            incr count
+        }
+    }
+    flow_message "$count port buffers changed to $master for the transition limit"
 }
 
 # Cell area without fill and macros, and the count and area of the cells
@@ -552,14 +589,18 @@ proc read_extraction {stage} {
         set scaled [file join $::build_dir ${stage}_$corner.spef]
         exec $::python scripts/spef_corner.py $spef $scaled --scale [dict get $::corner_capacitance $corner]
         read_spef -corner $corner $scaled
+        if {"shift" in $::timing_modes} {
+            read_spef -name shift_$corner $scaled
+            define_scene shift_$corner -mode shift -liberty [dict get $::corner_libs $corner] -spef shift_$corner
+        }
     }
     flow_read_clocked_constraints
 }
 
 proc timing_misses {} {
     set misses 0
-    foreach corner [dict keys $::corner_libs] {
-        if {[worst_slack -max -scene $corner] < 0.0 || [worst_slack -min -scene $corner] < 0.0} { incr misses }
+    foreach scene [timing_scenes] {
+        if {[worst_slack -max -scene $scene] < 0.0 || [worst_slack -min -scene $scene] < 0.0} { incr misses }
     }
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
     incr misses [regexp -all -line {\(VIOLATED\)} $text]
