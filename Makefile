@@ -50,7 +50,12 @@ RTL_LIST      := $(SYNTH_DIR)/rtl.f
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 RTL_INCS  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))' 2>/dev/null)
 
-CHECK_CELLS := $(PYTHON) scripts/check_cells.py --approved $(APPROVED) $(foreach macro,$(MACROS),--macro $(macro))
+# Spare cells carry the prefix that the flow settings give. Their outputs are
+# open by design.
+SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix[[:space:]]*\([^[:space:]]*\).*/\1/p' flow/$(DESIGN)/setup.tcl)
+
+CHECK_CELLS := $(PYTHON) scripts/check_cells.py --approved $(APPROVED) $(foreach macro,$(MACROS),--macro $(macro)) \
+                   --lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --spare-prefix=$(SPARE_PREFIX)
 
 empty :=
 space := $(empty) $(empty)
@@ -199,6 +204,19 @@ check-cells-bad: $(APPROVED)
 	        echo "check-cells-bad: the checker missed the disallowed cell"; exit 1; fi; \
 	    echo "check-cells-bad: the checker failed as it should"
 
+# Passes only when the checker names the repair inverter that drives nothing,
+# in a netlist and in a DEF, and passes over the spare cells and a flop with
+# one output open.
+check-cells-dangling-bad: $(APPROVED)
+	@mkdir -p $(FLOW_DIR)
+	@$(CHECK_CELLS) tests/cases/dangling_repair.v tests/cases/dangling_repair.def \
+	    > $(FLOW_DIR)/check_cells_dangling_bad.log 2>&1; status=$$?; \
+	    cat $(FLOW_DIR)/check_cells_dangling_bad.log; \
+	    if [ $$status -ne 1 ] || [ $$(grep -c '^  drives nothing  rebuffer483 ' $(FLOW_DIR)/check_cells_dangling_bad.log) -ne 2 ] \
+	        || grep -q '^  drives nothing  \($(SPARE_PREFIX)\|u_flop \)' $(FLOW_DIR)/check_cells_dangling_bad.log; then \
+	        echo "check-cells-dangling-bad: the checker missed the cell that drives nothing"; exit 1; fi; \
+	    echo "check-cells-dangling-bad: the checker failed as it should"
+
 check-floorplan: $(FLOW_DIR)/place.def $(FLOW_DIR)/floorplan.def
 	$(CHECK_FLOORPLAN) --floorplan $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def
 
@@ -239,8 +257,8 @@ check-floorplan-spares-bad:
 	        echo "check-floorplan-spares-bad: the checker missed a misused spare cell"; exit 1; fi; \
 	    echo "check-floorplan-spares-bad: the checker failed as it should"
 
-.PHONY: check-cells check-cells-bad check-floorplan check-floorplan-bad check-floorplan-scan-bad \
-        check-floorplan-spares-bad
+.PHONY: check-cells check-cells-bad check-cells-dangling-bad check-floorplan check-floorplan-bad \
+        check-floorplan-scan-bad check-floorplan-spares-bad
 
 # ============================================================================
 # Cleaning
@@ -619,9 +637,7 @@ SRAM_MODELS  := $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
                 $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-# Spare flops, named with the prefix that the flow settings give, stay off
-# the chains.
-SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix[[:space:]]*\([^[:space:]]*\).*/\1/p' $(FLOW_SCRIPTS)/setup.tcl)
+# Spare flops stay off the chains.
 TRACE_SCAN    = $(PYTHON) scripts/scan_shift.py $(CELL_LEFS) --spare-prefix=$(SPARE_PREFIX)
 
 $(SCAN_CHAINS): $(FINAL_V) scripts/scan_shift.py scripts/netlist.py
@@ -743,8 +759,8 @@ own-checks: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V)
 
 own-checks-bad:
 	$(start_summary)
-	@failed=0; $(foreach check,$(OWN_CHECKS_BAD) check-cells-bad check-floorplan-bad check-floorplan-scan-bad \
-	    check-floorplan-spares-bad,$(call run_check,$(check))) \
+	@failed=0; $(foreach check,$(OWN_CHECKS_BAD) check-cells-bad check-cells-dangling-bad check-floorplan-bad \
+	    check-floorplan-scan-bad check-floorplan-spares-bad,$(call run_check,$(check))) \
 	    cat $(CHECKS_DIR)/summary.txt; exit $$failed
 
 # The whole sign-off run is long, so it runs in the background while the

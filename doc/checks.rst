@@ -271,6 +271,9 @@ check-floorplan-scan-bad     tests/cases/scan_crossing.def              chain 0 
 check-floorplan-spares-bad   tests/cases/spare_misuse.def               chain 0 passes through a spare flop that is
                                                                         clocked from cfg_clk, a spare input is held
                                                                         by no tie, and a spare cell is not fixed
+check-cells-dangling-bad     tests/cases/dangling_repair.v and the      the repair inverter rebuffer483 drives
+                             same layout in                             nothing, in the netlist and in the DEF,
+                             tests/cases/dangling_repair.def            while the open spare cells pass
 handoff-readback-bad         a copy of the views with                   the typical timing view is missing, and the
                              tests/cases/keepout_blocked.lef as the     router finds the supply pins on Metal5 and
                              abstract and no typical timing view        the signal pins missing

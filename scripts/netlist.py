@@ -122,6 +122,27 @@ def statements(body):
     return found
 
 
+# Ports declared in the module header, as a small hand-written netlist does.
+def read_header_ports(header, netlist):
+    listing = re.match(r"\s*%s\s*\((.*)\)\s*$" % IDENTIFIER, header, re.S)
+    if not listing or not re.search(r"\b(input|output|inout)\b", listing.group(1)):
+        return
+    kind = None
+    width = None
+    for item in split_concatenation(listing.group(1)):
+        declaration = DECLARATION.match(item.strip())
+        if declaration:
+            kind, high, low, names = declaration.groups()
+            width = abs(int(high) - int(low)) + 1 if high is not None else None
+        elif kind is None:
+            raise ParseError("port '%s' has no direction" % item.strip()[:40])
+        else:
+            names = item
+        names = re.sub(r"^\s*(wire|logic|reg)\b", " ", names)
+        for name in re.findall(IDENTIFIER, names):
+            netlist.ports[clean_name(name)] = (kind, width)
+
+
 def read(path):
     try:
         with open(path, encoding="utf-8", errors="replace") as handle:
@@ -140,6 +161,7 @@ def read(path):
     if not header:
         raise ParseError("%s: no module name" % path)
     netlist.module = clean_name(header.group(1))
+    read_header_ports(body[0], netlist)
 
     for statement in body[1:]:
         if not statement:

@@ -30,18 +30,43 @@ read_sdc $sdc
 # Drivers that the SPEF does not annotate must drive nothing.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 puts $annotation
+set listed 0
+foreach {- count} [regexp -all -inline -line {^Found (\d+) (?:partially )?unannotated drivers\.$} $annotation] {
+    incr listed $count
+}
+set names [regexp -all -inline -line {^ \S+$} $annotation]
+if {[llength $names] != $listed} {
+    puts "readback: FAIL: the annotation report lists [llength $names] drivers where it counts $listed"
+    exit 1
+}
+
+# The timer gives the handle NULL as the net of a pin that no net joins, such
+# as a spare cell's output. Its loads are not looked up, because that lookup
+# warns, and the pin counts as driving nothing. The timer finds no net of a
+# port, so an input port is taken by the net of its own name.
 set loaded {}
+set unknown {}
 set dangling 0
-foreach line [split $annotation "\n"] {
-    if {![regexp {^ (\S+)$} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} { set pin [get_ports -quiet $name] }
-    set net [get_nets -quiet -of_objects $pin]
-    set loads {}
-    if {$net ne ""} {
-        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+foreach name $names {
+    set name [string trim $name]
+    if {[llength [get_pins -quiet $name]]} {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+    } else {
+        lappend unknown $name
+        continue
     }
-    if {[llength $loads]} { lappend loaded $name } else { incr dangling }
+    set loads 0
+    if {[llength $net] && $net ne "NULL"} {
+        set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+                       + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+    }
+    if {$loads} { lappend loaded $name } else { incr dangling }
+}
+if {[llength $unknown]} {
+    puts "readback: FAIL: drivers that the netlist does not hold: [join [lrange $unknown 0 9] {, }]"
+    exit 1
 }
 puts "readback: note: $dangling drivers have no parasitics, and none of them drives a load"
 if {[llength $loaded]} {

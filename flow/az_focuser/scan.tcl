@@ -124,7 +124,10 @@ proc output_net {inst} {
     return $net
 }
 
-# Removes tie cells and buffers that are left driving nothing.
+# Removes tie cells, buffers and inverters left driving nothing, back along
+# the drivers, and counts them in ::scan_dead_drivers. The timing-driven
+# placement may buffer a tie through inverters, and run r09 kept one of them
+# (rebuffer483) while only buffers were removed.
 proc remove_dead_drivers {net} {
     while {$net ne "NULL"} {
         if {[$net getBTermCount] > 0} return
@@ -134,12 +137,14 @@ proc remove_dead_drivers {net} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { odb::dbNet_destroy $net; return }
         set inst [$driver getInst]
-        if {![regexp {^sg13g2_(tielo|tiehi|buf_\d+)$} [[$inst getMaster] getName]]} return
+        if {[is_spare $inst]} return
+        if {![regexp {^sg13g2_(tielo|tiehi|buf_\d+|inv_\d+)$} [[$inst getMaster] getName]]} return
         set upstream "NULL"
         set input [$inst getFirstInput]
         if {$input ne "NULL"} { set upstream [$input getNet] }
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
+        incr ::scan_dead_drivers
         set net $upstream
     }
 }
@@ -300,6 +305,7 @@ proc scan_stitch_chains {} {
 
     set lengths {}
     set lockups 0
+    set ::scan_dead_drivers 0
     for {set chain 0} {$chain < $::scan_chains} {incr chain} {
         set first [expr {($chain * $total) / $::scan_chains}]
         set last  [expr {(($chain + 1) * $total) / $::scan_chains - 1}]
@@ -334,7 +340,11 @@ proc scan_stitch_chains {} {
                 incr lockups
             }
             set data [$flop findITerm SCD]
-            if {[$data getNet] ne "NULL"} { $data disconnect }
+            set held [$data getNet]
+            if {$held ne "NULL"} {
+                $data disconnect
+                remove_dead_drivers $held
+            }
             $data connect $previous
             set previous [output_net $flop]
         }
@@ -344,5 +354,6 @@ proc scan_stitch_chains {} {
         flow_message "scan: chain $chain has [llength $early] $first_domain and [llength $late] $last_domain flops"
     }
     flow_message "scan: $total flops in $::scan_chains chains of [join $lengths {, }], $lockups lockup flops"
+    flow_message "scan: $::scan_dead_drivers cells left driving nothing by the stitch were removed"
     return $lengths
 }
