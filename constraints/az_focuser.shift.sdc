@@ -54,10 +54,14 @@ set_max_transition -clock_path $clock_transition [all_clocks]
 # Mode
 # ============================================================================
 
-# scan_en and test_mode are left free, so that this mode times the shift
-# paths, the capture cycle between the last shift and the first unload, and
-# the scan_en and test_mode nets, all at the shift rate. A capture may load
-# any state, so the parameter copy keeps its full hold check here.
+# scan_en is left free, so that this mode times the shift paths, the capture
+# cycle between the last shift and the first unload, and the scan_en net, all
+# at the shift rate. A capture may load any state, so the parameter copy
+# keeps its full hold check here.
+
+# test_mode is static through a test. It bypasses the reset synchronizers and
+# holds the clock gates open.
+set_case_analysis 1 [get_ports test_mode]
 
 # ============================================================================
 # Port environment

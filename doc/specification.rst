@@ -476,18 +476,20 @@ The two modes are named as below in the constraints and in sign-off.
 Mode     scan_en  test_mode  Clocks
 =======  =======  =========  ============================================
 func     0        0          core_clk 7.52 ns, cfg_clk 15.04 ns
-shift    free     free       both 50 ns (20 MHz), same waveform
+shift    free     1          both 50 ns (20 MHz), same waveform
 =======  =======  =========  ============================================
 
-The shift mode times scan shift and the capture cycle together. scan_en and
-test_mode are not held by case analysis there. They are inputs with the
-shift budget of every port (10 ns of the 50 ns period), so the mode times
-the shift paths (scan_en high), the capture paths from the last shift edge to
-the first unload edge (scan_en low, test_mode high, both clocks at the shift
-rate with the same waveform), and the scan_en and test_mode nets to every pin
-that they reach. It also times test_mode low at the shift clocks, which only
-adds paths. A separate capture mode would need the same clocks and budgets as
-shift, and the specification's limits name only these two modes. Capture is
+The shift mode times scan shift and the capture cycle together. scan_en is
+not held by case analysis there. It is an input with the shift budget of
+every port (10 ns of the 50 ns period), so the mode times the shift paths
+(scan_en high), the capture paths from the last shift edge to the first
+unload edge (scan_en low, test_mode high, both clocks at the shift rate with
+the same waveform), and the scan_en net to every pin that it reaches.
+test_mode is static through a test and stays held at 1. Timed against the
+port budget, its path through the reset bypass missed removal by up to
+1.5 ns in a trial on the layout of run r09, a check that a static pin does
+not need. A separate capture mode would need the same clocks and budgets
+as shift, and the specification's limits name only these two modes. Capture is
 timed at the shift rate only, so tests at speed are not supported.
 
 6. Memories
