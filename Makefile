@@ -480,6 +480,25 @@ port-timing-bad: $(PORT_DIR)/slow.tsv $(HANDOFF_DIR)/$(DESIGN).fast.lib scripts/
 .PHONY: port-timing port-timing-bad
 
 # ----------------------------------------------------------------------------
+# Scan enable and test mode trees
+# ----------------------------------------------------------------------------
+
+TREE_DIR := $(CHECKS_DIR)/scan_enable
+
+# Each corner in a session of its own, in the shift mode, where both ports
+# are free.
+$(TREE_DIR)/%.tsv: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).%.spef $(SDC_SHIFT) scripts/scan_enable_tree.tcl
+	@mkdir -p $(@D)
+	env TREE_CORNER=$* TREE_DB=$(FINAL_ODB) TREE_SPEF=$(HANDOFF_DIR)/$(DESIGN).$*.spef TREE_SDC=$(SDC_SHIFT) \
+	    TREE_OUT=$@ TREE_THREADS=$(CHECK_THREADS) $(PNR_RUN) scripts/scan_enable_tree.tcl > $(TREE_DIR)/$*.log 2>&1 \
+	    || { rm -f $@; tail -20 $(TREE_DIR)/$*.log; exit 1; }
+	@grep '^flow: tree:' $(TREE_DIR)/$*.log
+
+scan-enable-tree: $(TREE_DIR)/slow.tsv $(TREE_DIR)/fast.tsv
+
+.PHONY: scan-enable-tree
+
+# ----------------------------------------------------------------------------
 # Abstract layers and keep-out
 # ----------------------------------------------------------------------------
 
