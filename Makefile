@@ -294,6 +294,19 @@ endef
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 
+# Timing views by mode and corner. Shift is timed at the slow and fast
+# corners, where its setup and hold are worst.
+VIEW_CORNERS_func  := slow typ fast
+VIEW_CORNERS_shift := slow fast
+TIMING_VIEWS       := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode).,$(VIEW_CORNERS_$(mode))))
+
+MODE_SDC_func  = $(SDC_FUNC)
+MODE_SDC_shift = $(SDC_SHIFT)
+
+# Mode and corner of a view's stem, such as shift.slow
+view_mode   = $(word 1,$(subst ., ,$(1)))
+view_corner = $(word 2,$(subst ., ,$(1)))
+
 # The extraction rules hold one nominal model. The slow and fast SPEF scale
 # its capacitance by the spread of the kit's other rule sets, which is also
 # how sign-off times those corners.
@@ -301,11 +314,14 @@ SPEF_SCALE_slow := 1.12
 SPEF_SCALE_typ  := 1.00
 SPEF_SCALE_fast := 0.88
 
-NODRIVE_SDC := $(HANDOFF_WORK)/$(DESIGN).func.nodrive.sdc
+nodrive_sdc = $(HANDOFF_WORK)/$(DESIGN).$(1).nodrive.sdc
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds lef v \
-                     $(addsuffix .lib,$(HANDOFF_CORNERS)) $(addsuffix .spef,$(HANDOFF_CORNERS)) \
+                     $(addsuffix .lib,$(TIMING_VIEWS)) $(addsuffix .spef,$(HANDOFF_CORNERS)) \
                      $(addsuffix .sdc,$(HANDOFF_MODES)))
+
+# The rules below take the mode and corner of a view from its stem.
+.SECONDEXPANSION:
 
 HANDOFF_ENV = env HANDOFF_DB=$(FINAL_ODB) HANDOFF_THREADS=$(CHECK_THREADS)
 
@@ -342,22 +358,32 @@ $(HANDOFF_WORK)/$(DESIGN).nominal.spef: $(FINAL_ODB) scripts/handoff.tcl
 $(HANDOFF_DIR)/$(DESIGN).%.spef: $(HANDOFF_WORK)/$(DESIGN).nominal.spef scripts/spef_corner.py
 	$(PYTHON) scripts/spef_corner.py $< $@ --scale $(SPEF_SCALE_$*)
 
+# The stamp of a mode's SDC holds its path and content, so that the views
+# follow a change of either, also to an older file.
+SDC_STAMPS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(DESIGN).$(mode).sdc.sig)
+
+$(SDC_STAMPS): $(HANDOFF_WORK)/$(DESIGN).%.sdc.sig: $$(MODE_SDC_$$*) FORCE
+	@test -n "$(MODE_SDC_$*)" || { echo "handoff: no SDC for the mode $*"; exit 1; }
+	$(call content_stamp)
+
 # A driving cell on the clock ports would be counted into every arc of the
-# timing views, so they are written from the functional SDC without it.
-$(NODRIVE_SDC): $(SDC_FUNC)
+# timing views, so they are written from each mode's SDC without it.
+$(foreach mode,$(HANDOFF_MODES),$(call nodrive_sdc,$(mode))): $(call nodrive_sdc,%): $(HANDOFF_WORK)/$(DESIGN).%.sdc.sig
 	@mkdir -p $(@D)
-	@grep -q '^[[:space:]]*set_driving_cell' $< || { echo "handoff: no set_driving_cell in $<"; exit 1; }
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	@grep -q '^[[:space:]]*set_driving_cell' $(MODE_SDC_$*) || { echo "handoff: no set_driving_cell in $(MODE_SDC_$*)"; exit 1; }
+	grep -v '^[[:space:]]*set_driving_cell' $(MODE_SDC_$*) > $@
 	@if grep -q 'set_driving_cell' $@; then echo "handoff: $@ still sets a driving cell"; rm -f $@; exit 1; fi
 
-$(HANDOFF_DIR)/$(DESIGN).%.lib: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).%.spef $(NODRIVE_SDC) scripts/handoff.tcl
-	$(call handoff_view,liberty,$@,HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN).$*.spef \
-	    HANDOFF_SDC=$(NODRIVE_SDC))
+$(HANDOFF_DIR)/$(DESIGN).%.lib: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).$$(call view_corner,$$*).spef \
+                                $(call nodrive_sdc,$$(call view_mode,$$*)) scripts/handoff.tcl
+	$(call handoff_view,liberty,$@,HANDOFF_MODE=$(call view_mode,$*) HANDOFF_CORNER=$(call view_corner,$*) \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN).$(call view_corner,$*).spef \
+	    HANDOFF_SDC=$(call nodrive_sdc,$(call view_mode,$*)))
 
-$(HANDOFF_DIR)/$(DESIGN).%.sdc: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).slow.spef constraints/$(DESIGN).%.sdc \
+$(HANDOFF_DIR)/$(DESIGN).%.sdc: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).slow.spef $(HANDOFF_WORK)/$(DESIGN).%.sdc.sig \
                                 scripts/handoff.tcl
 	$(call handoff_view,sdc,$@,HANDOFF_CORNER=slow HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN).slow.spef \
-	    HANDOFF_SDC=constraints/$(DESIGN).$*.sdc)
+	    HANDOFF_SDC=$(MODE_SDC_$*))
 
 $(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_VIEWS)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS
@@ -373,9 +399,10 @@ GDS_MAP      := $(PLATFORM_DIR)/sg13g2.map
 
 # Sessions by the name of their log, each with the views that it reads.
 READBACK_SESSIONS := \
-    $(foreach corner,$(HANDOFF_CORNERS),router_$(corner)=$(DESIGN).lef$(comma)$(DESIGN).$(corner).lib \
-        liberty_$(corner)=$(DESIGN).$(corner).lib \
-        $(foreach mode,$(HANDOFF_MODES),netlist_$(corner)_$(mode)=$(DESIGN).v$(comma)$(DESIGN).$(corner).spef$(comma)$(DESIGN).$(mode).sdc)) \
+    $(foreach view,$(TIMING_VIEWS),router_$(subst .,_,$(view))=$(DESIGN).lef$(comma)$(DESIGN).$(view).lib \
+        liberty_$(subst .,_,$(view))=$(DESIGN).$(view).lib) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+        netlist_$(corner)_$(mode)=$(DESIGN).v$(comma)$(DESIGN).$(corner).spef$(comma)$(DESIGN).$(mode).sdc)) \
     layout=$(DESIGN).gds$(comma)$(DESIGN).lef
 
 READBACK_SUMMARY = $(PYTHON) scripts/readback_summary.py --views $(HANDOFF_DIR) \
@@ -387,10 +414,10 @@ define readback_session
 ( $(2) ) > $(or $(3),$(READBACK_DIR))/$(1).log 2>&1; echo "exit status $$?" >> $(or $(3),$(READBACK_DIR))/$(1).log;
 endef
 
-# The router's database reads an abstract with one timing view: corner,
-# abstract, folder of the log.
+# The router's database reads an abstract with one timing view: view (mode
+# and corner, such as func.slow), abstract, folder of the log.
 define readback_router
-$(call readback_session,router_$(1),env READBACK_LEF=$(2) READBACK_LIB=$(HANDOFF_DIR)/$(DESIGN).$(1).lib \
+$(call readback_session,router_$(subst .,_,$(1)),env READBACK_LEF=$(2) READBACK_LIB=$(HANDOFF_DIR)/$(DESIGN).$(1).lib \
     READBACK_DEF=$(FINAL_DEF) $(PNR_RUN) scripts/readback_abstract.tcl,$(3))
 endef
 
@@ -399,33 +426,35 @@ READBACK_SCRIPTS := scripts/readback_abstract.tcl scripts/readback_liberty.tcl s
 
 handoff-readback: $(HANDOFF_VIEWS) $(FINAL_DEF) $(READBACK_SCRIPTS)
 	@rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)
-	@$(foreach corner,$(HANDOFF_CORNERS),echo "handoff-readback: $(corner) corner"; \
-	    $(call readback_router,$(corner),$(HANDOFF_DIR)/$(DESIGN).lef) \
-	    $(call readback_session,liberty_$(corner),env READBACK_LIB=$(HANDOFF_DIR)/$(DESIGN).$(corner).lib \
-	        $(STA) -no_splash -exit scripts/readback_liberty.tcl) \
-	    $(foreach mode,$(HANDOFF_MODES),$(call readback_session,netlist_$(corner)_$(mode),env READBACK_CORNER=$(corner) \
-	        READBACK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v READBACK_SPEF=$(HANDOFF_DIR)/$(DESIGN).$(corner).spef \
-	        READBACK_SDC=$(HANDOFF_DIR)/$(DESIGN).$(mode).sdc \
-	        $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/readback_netlist.tcl))) \
+	@$(foreach view,$(TIMING_VIEWS),echo "handoff-readback: $(view) timing view"; \
+	    $(call readback_router,$(view),$(HANDOFF_DIR)/$(DESIGN).lef) \
+	    $(call readback_session,liberty_$(subst .,_,$(view)),env READBACK_LIB=$(HANDOFF_DIR)/$(DESIGN).$(view).lib \
+	        $(STA) -no_splash -exit scripts/readback_liberty.tcl)) \
+	    $(foreach corner,$(HANDOFF_CORNERS),echo "handoff-readback: $(corner) netlist"; \
+	        $(foreach mode,$(HANDOFF_MODES),$(call readback_session,netlist_$(corner)_$(mode),env READBACK_CORNER=$(corner) \
+	            READBACK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v READBACK_SPEF=$(HANDOFF_DIR)/$(DESIGN).$(corner).spef \
+	            READBACK_SDC=$(HANDOFF_DIR)/$(DESIGN).$(mode).sdc \
+	            $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/readback_netlist.tcl))) \
 	    echo "handoff-readback: GDS"; \
 	    $(call readback_session,layout,$(KLAYOUT_PYTHON) scripts/readback_gds.py $(HANDOFF_DIR)/$(DESIGN).gds \
 	        --lef $(HANDOFF_DIR)/$(DESIGN).lef --map $(GDS_MAP))
 	$(READBACK_SUMMARY) --logs $(READBACK_DIR) --output $(READBACK_DIR)/summary.txt
 
 # The views of a copy, in which the abstract is the keep-out case and the
-# typical timing view is missing. Only the router's sessions run on it.
+# functional typical timing view is missing. Only the router's sessions run
+# on it.
 READBACK_BAD_DIR := $(CHECKS_DIR)/readback_bad
 
 handoff-readback-bad: $(HANDOFF_VIEWS) $(FINAL_DEF) $(READBACK_SCRIPTS) tests/cases/keepout_blocked.lef
 	@rm -rf $(READBACK_BAD_DIR) && mkdir -p $(READBACK_BAD_DIR)
-	@for view in $(filter-out %.lef %.typ.lib,$(notdir $(HANDOFF_VIEWS))); do \
+	@for view in $(filter-out %.lef %.func.typ.lib,$(notdir $(HANDOFF_VIEWS))); do \
 	    ln -s $(abspath $(HANDOFF_DIR))/$$view $(READBACK_BAD_DIR)/$$view; done
 	@cp tests/cases/keepout_blocked.lef $(READBACK_BAD_DIR)/$(DESIGN).lef
-	@$(foreach corner,slow fast,$(call readback_router,$(corner),$(READBACK_BAD_DIR)/$(DESIGN).lef,$(READBACK_BAD_DIR)))
+	@$(foreach view,func.slow func.fast,$(call readback_router,$(view),$(READBACK_BAD_DIR)/$(DESIGN).lef,$(READBACK_BAD_DIR)))
 	$(call expect_failure,$@,$(PYTHON) scripts/readback_summary.py --views $(READBACK_BAD_DIR) \
 	    $(addprefix --view ,$(notdir $(HANDOFF_VIEWS))) \
-	    $(addprefix --session ,$(filter router_slow=% router_fast=%,$(READBACK_SESSIONS))) \
-	    --logs $(READBACK_BAD_DIR) --output $(READBACK_BAD_DIR)/summary.txt,$(DESIGN).typ.lib *FAIL: missing)
+	    $(addprefix --session ,$(filter router_func_slow=% router_func_fast=%,$(READBACK_SESSIONS))) \
+	    --logs $(READBACK_BAD_DIR) --output $(READBACK_BAD_DIR)/summary.txt,$(DESIGN).func.typ.lib *func *typ *FAIL: missing)
 
 .PHONY: handoff-readback handoff-readback-bad
 
@@ -435,29 +464,36 @@ handoff-readback-bad: $(HANDOFF_VIEWS) $(FINAL_DEF) $(READBACK_SCRIPTS) tests/ca
 
 PORT_DIR     := $(CHECKS_DIR)/port_timing
 PORT_CORNERS := slow fast
+PORT_VIEWS   := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode).,$(PORT_CORNERS)))
 PORT_TABLE   := $(CHECKS_DIR)/port_timing.rst
 
-# Each corner is timed in a session of its own from the SDC that the views
-# were written from.
-$(PORT_DIR)/%.tsv: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).%.spef $(NODRIVE_SDC) scripts/port_timing.tcl
+# Each mode and corner is timed in a session of its own from the SDC that
+# the mode's views were written from.
+$(PORT_DIR)/%.tsv: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).$$(call view_corner,$$*).spef \
+                   $(call nodrive_sdc,$$(call view_mode,$$*)) scripts/port_timing.tcl
 	@mkdir -p $(@D)
-	env PORT_CORNER=$* PORT_DB=$(FINAL_ODB) PORT_SPEF=$(HANDOFF_DIR)/$(DESIGN).$*.spef PORT_SDC=$(NODRIVE_SDC) \
+	env PORT_MODE=$(call view_mode,$*) PORT_CORNER=$(call view_corner,$*) PORT_DB=$(FINAL_ODB) \
+	    PORT_SPEF=$(HANDOFF_DIR)/$(DESIGN).$(call view_corner,$*).spef PORT_SDC=$(call nodrive_sdc,$(call view_mode,$*)) \
 	    PORT_OUT=$@ PORT_THREADS=$(CHECK_THREADS) $(PNR_RUN) scripts/port_timing.tcl > $(PORT_DIR)/$*.log 2>&1 \
 	    || { rm -f $@; tail -20 $(PORT_DIR)/$*.log; exit 1; }
 	@if grep -E '$(PNR_FAIL_MESSAGES)' $(PORT_DIR)/$*.log; then \
 	    echo "port-timing: a constraint matches nothing"; rm -f $@; exit 1; fi
 
-PORT_COMPARE = $(PYTHON) scripts/port_timing.py --sdc $(NODRIVE_SDC) $(if $(RUN),--run $(RUN))
+# Compares timing views with static timing: views (as mode.corner), and the
+# timing that one view is compared against where it is not its own.
+port_modes   = $(sort $(foreach view,$(1),$(call view_mode,$(view))))
+port_view    = --view $(subst .,:,$(2)):$(HANDOFF_DIR)/$(DESIGN).$(1).lib:$(PORT_DIR)/$(2).tsv
+port_compare = $(PYTHON) scripts/port_timing.py $(if $(RUN),--run $(RUN)) \
+                   $(foreach mode,$(call port_modes,$(1)),--sdc $(mode):$(call nodrive_sdc,$(mode))) \
+                   $(foreach view,$(1),$(call port_view,$(view),$(or $(2),$(view))))
 
-port-timing: $(foreach corner,$(PORT_CORNERS),$(PORT_DIR)/$(corner).tsv $(HANDOFF_DIR)/$(DESIGN).$(corner).lib) \
+port-timing: $(foreach view,$(PORT_VIEWS),$(PORT_DIR)/$(view).tsv $(HANDOFF_DIR)/$(DESIGN).$(view).lib) \
              scripts/port_timing.py scripts/liberty.py
-	$(PORT_COMPARE) $(foreach corner,$(PORT_CORNERS),--corner $(corner):$(HANDOFF_DIR)/$(DESIGN).$(corner).lib:$(PORT_DIR)/$(corner).tsv) \
-	    --output $(PORT_TABLE)
+	$(call port_compare,$(PORT_VIEWS)) --output $(PORT_TABLE)
 
-# The fast view against the slow corner's timing.
-port-timing-bad: $(PORT_DIR)/slow.tsv $(HANDOFF_DIR)/$(DESIGN).fast.lib scripts/port_timing.py scripts/liberty.py
-	$(call expect_failure,$@,$(PORT_COMPARE) --corner slow:$(HANDOFF_DIR)/$(DESIGN).fast.lib:$(PORT_DIR)/slow.tsv \
-	    --output $(CHECKS_DIR)/port_timing_bad.rst,differences are not explained)
+# The functional fast view against the slow corner's timing.
+port-timing-bad: $(PORT_DIR)/func.slow.tsv $(HANDOFF_DIR)/$(DESIGN).func.fast.lib scripts/port_timing.py scripts/liberty.py
+	$(call expect_failure,$@,$(call port_compare,func.fast,func.slow) --output $(CHECKS_DIR)/port_timing_bad.rst,differences are not explained)
 
 .PHONY: port-timing port-timing-bad
 

@@ -39,7 +39,8 @@ No.  Make target             Measures                                    Passes 
                              KLayout
 8    port-timing             setup, hold and clock-to-output of the      every difference over 10 ps is
                              timing views against static timing of the   explained by the clock uncertainty or
-                             routed block, per interface, slow and fast  the derates
+                             routed block, per interface, in both modes  the derates
+                             at the slow and fast corners
 9    lef-summary             pins and obstructions of the abstract by    keep-out open on Metal1 to Metal3,
                              layer                                       supply pins on TopMetal1, every other
                                                                          layer in use obstructed
@@ -199,11 +200,11 @@ message, a non-zero exit and a missing pass line of its script.
 =================================  ==========================================  ==========================================
 Session                            Reads                                       Checks
 =================================  ==========================================  ==========================================
-router_CORNER (layout tool)        technology, cell and block LEF, the         size against the DIEAREA of the final
-                                   corner's timing view                        DEF, pins against the timing view, supply
+router_MODE_CORNER (layout tool)   technology, cell and block LEF, the         size against the DIEAREA of the final
+                                   timing view of the mode and corner          DEF, pins against the timing view, supply
                                                                                pins on TopMetal1 alone, obstructions on
                                                                                Metal1 to TopMetal1
-liberty_CORNER (OpenSTA)           the corner's timing view                    pins and arcs by role, every output with
+liberty_MODE_CORNER (OpenSTA)      the timing view of the mode and corner      pins and arcs by role, every output with
                                                                                a clock-to-output arc
 netlist_CORNER_MODE (OpenSTA)      cell and SRAM Liberty of the corner, the    every driver without parasitics drives
                                    netlist, the corner's SPEF, the mode's SDC  nothing, check_setup, worst paths
@@ -211,18 +212,21 @@ layout (KLayout)                   the GDS, with the abstract                  o
                                                                                outline equal to its SIZE
 =================================  ==========================================  ==========================================
 
-build/handoff/readback/summary.txt gives each view with the sessions that
-read it and their result, and every warning by message ID.
+build/handoff/readback/summary.txt gives each view, with its mode and corner,
+the sessions that read it and their result, and every warning by message ID. A
+view of the hand-off list that is missing fails the read-back.
 
 2.8 Port timing
 ---------------
 
-scripts/port_timing.tcl runs in the layout tool, one corner a session, on the
-final database with the corner's SPEF and the functional SDC without
-set_driving_cell, which is how the timing views are written. The SDC is read
-before the tree's mean arrival is resolved, so every figure counts from the
-clock port. The session measures each port three times, as signed off,
-without the clock uncertainty, and without the derates as well.
+scripts/port_timing.tcl runs in the layout tool, one mode and corner a
+session, on the final database with the corner's SPEF and the mode's SDC
+without set_driving_cell, which is how the timing views are written. The SDC is
+read before the tree's mean arrival is resolved, so every figure counts from
+the clock port. The session measures each port three times, as signed off,
+without the clock uncertainty, and without the derates as well. A port that
+reaches registers of both clocks, such as scan_en in shift mode, is timed
+against each clock, as the views give it an arc to each.
 scripts/port_timing.py reads the timing views at zero slew and at the SDC's
 output load, takes the worst figure of each interface, and writes the table
 into build/checks/port_timing.rst.
@@ -271,11 +275,12 @@ check-floorplan-scan-bad     tests/cases/scan_crossing.def              chain 0 
 check-floorplan-spares-bad   tests/cases/spare_misuse.def               chain 0 passes through a spare flop that is
                                                                         clocked from cfg_clk, a spare input is held
                                                                         by no tie, and a spare cell is not fixed
-handoff-readback-bad         a copy of the views with                   the typical timing view is missing, and the
-                             tests/cases/keepout_blocked.lef as the     router finds the supply pins on Metal5 and
-                             abstract and no typical timing view        the signal pins missing
-port-timing-bad              the fast timing view against the slow      every difference is left unexplained
-                             corner's static timing
+handoff-readback-bad         a copy of the views with                   the functional typical timing view is
+                             tests/cases/keepout_blocked.lef as the     missing, and the router finds the supply
+                             abstract and no functional typical timing  pins on Metal5 and the signal pins missing
+                             view
+port-timing-bad              the functional fast timing view against    every difference is left unexplained
+                             the slow corner's static timing
 lef-summary-bad              tests/cases/keepout_blocked.lef            Metal1 over the keep-out, no supply pins on
                                                                         TopMetal1
 metal-density-bad            a GDS without Metal3, written by           Metal3 has no shapes
@@ -350,8 +355,10 @@ az_focuser.lef              an abstract of the final database, each layer in use
                             opened over the keep-out, where the chip places its process monitor.
 az_focuser.CORNER.spef      one extraction of the final database with the platform's rules, written for slow,
                             typ and fast. The slow and fast files scale capacitance by 1.12 and 0.88.
-az_focuser.CORNER.lib       a timing model per corner, from the corner's Liberty and SPEF and the functional
-                            SDC without its set_driving_cell line, with the clocks propagated
+az_focuser.MODE.CORNER.lib  a timing model per mode and corner (func at slow, typ and fast, shift at slow and
+                            fast), from the corner's Liberty and SPEF and the mode's SDC without its
+                            set_driving_cell line, with the clocks propagated. Its library is named
+                            az_focuser_MODE_CORNER.
 az_focuser.MODE.sdc         the constraints of each mode (func, shift) as read on the final layout at the slow
                             corner, with the port budgets resolved against the registers' mean clock arrival
 ==========================  ==================================================================================

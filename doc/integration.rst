@@ -14,13 +14,26 @@ View                Content
 GDS                 routed layout with fill cells, top cell az_focuser
 LEF                 abstract with pins on Metal2 (north edge) and Metal3 (west
                     and east edges) and the TopMetal1 supply straps
-Liberty             one timing view per corner (slow, typical, fast), each written
-                    in its own session from a constraint file without a driving
-                    cell
+Liberty             one timing view per mode and corner, each written in its own
+                    session of one corner from the mode's constraint file without
+                    a driving cell
 netlist             the signed-off Verilog netlist with scan chains
 SPEF                extracted parasitics for the slow, typical and fast corners
 SDC                 one constraint file per mode (func, shift)
 ==================  ==============================================================
+
+The timing views are named by mode and corner, and so are the libraries that
+they hold. They are listed below.
+
+=====  ======  =========================  ======================
+Mode   Corner  File                       Library
+=====  ======  =========================  ======================
+func   slow    az_focuser.func.slow.lib   az_focuser_func_slow
+func   typ     az_focuser.func.typ.lib    az_focuser_func_typ
+func   fast    az_focuser.func.fast.lib   az_focuser_func_fast
+shift  slow    az_focuser.shift.slow.lib  az_focuser_shift_slow
+shift  fast    az_focuser.shift.fast.lib  az_focuser_shift_fast
+=====  ======  =========================  ======================
 
 Each view is read back by the tool that chip integration uses, with
 ``make handoff-readback``. The router's database reads the abstract with each
@@ -87,10 +100,10 @@ including the 0.5 ns of port-to-port skew on paths between the two clocks, and
 apply 5 % late and early cell derates to the block's arcs, as the block's own
 constraints do.
 
-``make port-timing`` compares the views with static timing of the routed block
-at the slow and fast corners, for every interface, and fails on a difference
-that the uncertainty and the derates do not explain. The tables below were
-generated from run r08.
+``make port-timing`` compares the views of both modes with static timing of the
+routed block at the slow and fast corners, for every interface, and fails on a
+difference that the uncertainty and the derates do not explain. The tables
+below were generated from run r08.
 
 .. generated table: port-timing
 

@@ -51,7 +51,8 @@ switch -- $view {
     }
     liberty {
         set corner [open_corner]
-        write_timing_model -library_name ${design}_$corner -cell_name $design $output
+        set mode   $::env(HANDOFF_MODE)
+        write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $output
     }
     sdc {
         open_corner

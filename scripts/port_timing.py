@@ -31,6 +31,7 @@ FIGURES = (
 )
 
 PASSES = ("signoff", "no_uncertainty", "no_derate")
+MODE_NAMES = {"func": "functional", "shift": "shift"}
 UNREAD_ARCS = {"setup_falling", "hold_falling", "falling_edge"}
 LIMIT_PS = 10.0
 
@@ -81,10 +82,10 @@ def derated_match(views, paths, derates):
         if name != "signoff" or sides["direction"] != "output":
             continue
         for side, factor in (("max", derates["late"]), ("min", derates["early"])):
-            row = sides.get(side)
-            view = views.get(port, {}).get(side, {}).get(row["register_clock"]) if row else None
-            if view is not None:
-                largest = max(largest, abs(row["value"] - view * factor))
+            for clock, row in sides.get(side, {}).items():
+                view = views.get(port, {}).get(side, {}).get(clock)
+                if view is not None:
+                    largest = max(largest, abs(row["value"] - view * factor))
     return largest
 
 
@@ -137,8 +138,9 @@ def liberty_figures(path, design, load):
     return found
 
 
-def timing_figures(path):
-    """Per pass {port: {side: row}} and the mean clock arrivals, from the timing session."""
+def timing_figures(path, mode, corner):
+    """Per pass and port {side: {register clock: row}} with the port's direction, and the mean
+    clock arrivals, from the timing session."""
     paths = collections.defaultdict(dict)
     means = {}
     try:
@@ -153,17 +155,23 @@ def timing_figures(path):
         fields = dict(zip(header, line.split("\t")))
         if len(fields) != len(header):
             raise InputError("%s:%d: %d fields, not %d" % (path, number, len(line.split("\t")), len(header)))
+        if (fields.get("mode"), fields.get("corner")) != (mode, corner):
+            raise InputError("%s:%d: timed in mode %s at corner %s, not in mode %s at corner %s" % (
+                path, number, fields.get("mode"), fields.get("corner"), mode, corner))
         try:
             if fields["record"] == "mean":
                 means[fields["clock"]] = float(fields["value_ns"])
             elif fields["record"] == "path":
-                row = None
+                sides = paths[(fields["pass"], fields["port"])]
+                sides["direction"] = fields["direction"]
+                rows = sides.setdefault(fields["side"], {})
                 if fields["clock"] != "-":
-                    row = {"clock": fields["clock"], "register_clock": fields["register_clock"],
-                           "value": float(fields["value_ns"]), "external": float(fields["external_ns"]),
-                           "interval": float(fields["interval_ns"])}
-                paths[(fields["pass"], fields["port"])][fields["side"]] = row
-                paths[(fields["pass"], fields["port"])]["direction"] = fields["direction"]
+                    clock = fields["register_clock"]
+                    if clock in rows:
+                        raise ValueError("a second %s path to %s" % (fields["side"], clock))
+                    rows[clock] = {"clock": fields["clock"], "register_clock": clock,
+                                   "value": float(fields["value_ns"]), "external": float(fields["external_ns"]),
+                                   "interval": float(fields["interval_ns"])}
             else:
                 raise ValueError(fields["record"])
         except ValueError as error:
@@ -199,7 +207,7 @@ def worst(items, pick):
     return value, sorted(port for item_value, port in items if item_value == value)[0]
 
 
-def compare(corner, views, paths, means):
+def compare(mode, corner, views, paths, means):
     rows = []
     ports = sorted({port for _, port in paths})
     unknown = [port for port in ports if interface_of(port) is None]
@@ -213,18 +221,16 @@ def compare(corner, views, paths, means):
         for figure, direction, side, pick in FIGURES:
             chosen = [port for port in members if paths[("signoff", port)]["direction"] == direction]
             clocks = sorted({clock for port in chosen for clock in views.get(port, {}).get(side, {})} |
-                            {row["register_clock"] for port in chosen
-                             for row in [paths[("signoff", port)].get(side)] if row})
+                            {clock for port in chosen for clock in paths[("signoff", port)].get(side, {})})
             for clock in clocks:
-                entry = {"corner": corner, "interface": interface, "figure": figure, "clock": clock}
+                entry = {"mode": mode, "corner": corner, "interface": interface, "figure": figure, "clock": clock}
                 entry["view"] = worst([(views[port][side][clock], port) for port in chosen
                                        if clock in views.get(port, {}).get(side, {})], pick)
                 for name in PASSES:
                     entry[name] = worst([(row["value"], port) for port in chosen
-                                         for row in [paths[(name, port)].get(side)]
-                                         if row and row["register_clock"] == clock], pick)
+                                         for row in [paths[(name, port)].get(side, {}).get(clock)] if row], pick)
                 budgets = [(allowed(figure, row, means[row["clock"]]), row) for port in chosen
-                           for row in [paths[("signoff", port)].get(side)] if row and row["register_clock"] == clock]
+                           for row in [paths[("signoff", port)].get(side, {}).get(clock)] if row]
                 entry["budget"] = None
                 if budgets:
                     tight = (max if figure == "clock to output, best" else min)(value for value, _ in budgets)
@@ -242,8 +248,8 @@ def per_pin(views, paths, ports, side, clock):
     for port in ports:
         view = views.get(port, {}).get(side, {}).get(clock)
         for name in PASSES:
-            row = paths[(name, port)].get(side)
-            timed = row["value"] if row and row["register_clock"] == clock else None
+            row = paths[(name, port)].get(side, {}).get(clock)
+            timed = row["value"] if row else None
             if (view is None) != (timed is None):
                 if name == "signoff":
                     one_sided.append(port)
@@ -314,109 +320,137 @@ def cause(entry):
     return differences, text
 
 
-def report(rows, corners, means, load, run, silent, derated):
+def mode_name(mode):
+    return MODE_NAMES.get(mode, mode)
+
+
+def report(rows, views, means, loads, run, silent, derated):
+    """The report's lines and the listed differences, for views as (mode, corner)."""
     lines = []
     if run:
         lines += [".. Generated by scripts/port_timing.py from run %s. Do not edit; rerun" % run,
                   "   the port-timing target instead.", ""]
-    lines += [
-        "The views are read at zero slew on the clock and data pins, which is how they",
-        "were written (no driving cell), and at %.3f pF of external load on every output" % load,
-        "(the SDC's set_load) plus the output pin's own capacitance, interpolated on the",
-        "load axis. Static timing reads the routed block at the same corner with its",
-        "SPEF and the functional SDC without set_driving_cell. Every figure counts from",
-        "the clock edge at the block's clock port. The SDC counts its budgets from the",
-        "mean clock arrival L at the registers, so each budget is moved to the port by",
-        "L: setup at most T − D − L, hold at most L, worst clock-to-output at most",
-        "T − D + L and best clock-to-output at least L, for the external delay D and",
-        "the launch-to-capture interval T. L is measured in the same session.",
-        "",
-    ]
-    mean_rows = [[corner, clock, ns(means[corner][clock])] for corner in corners for clock in sorted(means[corner])]
+    modes = list(dict.fromkeys(mode for mode, _ in views))
+    if len(set(loads.values())) == 1:
+        load_text = "%.3f pF of external load on every output (the SDC's set_load)" % list(loads.values())[0]
+    else:
+        load_text = "the external load of the mode's SDC on every output (%s)" % ", ".join(
+            "%.3f pF in %s mode" % (loads[mode], mode_name(mode)) for mode in modes)
+    lines += wrap(
+        "The views are read at zero slew on the clock and data pins, which is how they were written (no "
+        "driving cell), and at %s plus the output pin's own capacitance, interpolated on the load axis. "
+        "Static timing reads the routed block at the same corner with its SPEF and the SDC of the view's "
+        "mode without set_driving_cell. Every figure counts from the clock edge at the block's clock port. "
+        "The SDC counts its budgets from the mean clock arrival L at the registers, so each budget is moved "
+        "to the port by L: setup at most T − D − L, hold at most L, worst clock-to-output at most T − D + L "
+        "and best clock-to-output at least L, for the external delay D and the launch-to-capture interval T. "
+        "L is measured in the same session." % load_text) + [""]
+    mean_rows = [[mode, corner, clock, ns(means[(mode, corner)][clock])]
+                 for mode, corner in views for clock in sorted(means[(mode, corner)])]
     lines += ["The mean clock arrival L is given below in ns.", ""]
-    lines += table(["Corner", "Clock", "L"], mean_rows) + [""]
+    lines += table(["Mode", "Corner", "Clock", "L"], mean_rows) + [""]
 
     header = ["Interface", "Clock", "Figure", "View", "Timing", "Diff. (ps)", "At the port", "SDC, from L"]
-    for corner in corners:
+    for mode, corner in views:
         body = []
-        for entry in (entry for entry in rows if entry["corner"] == corner):
+        for entry in (entry for entry in rows if (entry["mode"], entry["corner"]) == (mode, corner)):
             view, timed = entry["view"], entry["signoff"]
             difference = ps(timed[0] - view[0]) if view and timed else "–"
             budget, sdc = budget_text(entry["figure"], entry["budget"])
             body.append([entry["interface"], entry["clock"], entry["figure"], ns(view[0] if view else None),
                          ns(timed[0] if timed else None), difference, budget, sdc])
-        lines += ["At the %s corner the ports give the figures below, in ns." % corner, ""]
+        lines += ["In %s mode at the %s corner the ports give the figures below, in ns." % (
+            mode_name(mode), corner), ""]
         lines += table(header, body) + [""]
 
     listed = []
     for entry in rows:
         view, timed = entry["view"], entry["signoff"]
         one_sided, _ = entry["pins"]
+        place = [entry["mode"], entry["corner"], entry["interface"], entry["clock"], entry["figure"]]
         if one_sided:
-            listed.append([entry["corner"], entry["interface"], entry["clock"], entry["figure"], "–", "–", "–",
-                           "not explained: arc and path disagree on %s" % ", ".join(one_sided[:4])])
+            text = "not explained: arc and path disagree on %s" % ", ".join(one_sided[:4])
+            listed.append(place + ["–", "–", "–", text])
             continue
         if not view or not timed:
             continue
         differences, text = cause(entry)
         if abs(differences[0]) * 1000.0 > LIMIT_PS or text.startswith("not explained"):
-            listed.append([entry["corner"], entry["interface"], entry["clock"], entry["figure"]] +
-                          [ps(value) for value in differences] + [text])
+            listed.append(place + [ps(value) for value in differences] + [text])
     lines += ["Every difference over %d ps between a view and static timing is listed below." % LIMIT_PS,
               "The same session times the ports again without the clock uncertainty, and",
               "then without the derates as well. A pass that comes within %d ps of the view" % LIMIT_PS,
               "at every port names the cause. Differences are timing less view, in ps.", ""]
     if listed:
-        lines += table(["Corner", "Interface", "Clock", "Figure", "As signed off", "No uncertainty",
+        lines += table(["Mode", "Corner", "Interface", "Clock", "Figure", "As signed off", "No uncertainty",
                         "No derates", "Cause"], listed)
     else:
         lines += ["No difference is over %d ps." % LIMIT_PS]
-    if derated is None:
-        lines += ["", "The SDC sets no early and late cell derates to scale the views with."]
-    else:
-        factors, largest = derated
+    for mode in modes:
+        if mode not in derated:
+            lines += [""] + wrap("The %s SDC sets no early and late cell derates to scale the views with." %
+                                 mode_name(mode))
+            continue
+        factors, largest = derated[mode]
         lines += [""] + wrap(
-            "With the SDC's cell derates (%.2f late, %.2f early) applied to the views' clock-to-output arcs, "
-            "the views come within %.0f ps of static timing at every output." % (
-                factors["late"], factors["early"], max(largest.values()) * 1000.0 + 0.5))
-    if silent:
-        lines += [""] + wrap(
-            "The ports %s have neither an arc in the views nor a timed path. The functional SDC holds them "
-            "constant by case analysis, or the design does not read them." % ", ".join(silent))
+            "With the cell derates of the %s SDC (%.2f late, %.2f early) applied to the views' clock-to-output "
+            "arcs, the %s views come within %.0f ps of static timing at every output." % (
+                mode_name(mode), factors["late"], factors["early"], mode_name(mode), largest * 1000.0 + 0.5))
+    for mode in modes:
+        if silent.get(mode):
+            lines += [""] + wrap(
+                "In %s mode the ports %s have neither an arc in the views nor a timed path. The mode's SDC holds "
+                "them constant by case analysis, or the design does not read them." % (
+                    mode_name(mode), ", ".join(silent[mode])))
     return lines, listed
 
 
 def main():
     parser = argparse.ArgumentParser(description="Compare the timing views with static timing at the ports.")
-    parser.add_argument("--corner", action="append", required=True, metavar="NAME:LIB:TSV",
-                        help="corner name, its timing view and the port timing session's table")
-    parser.add_argument("--sdc", required=True, help="the functional SDC that the views were written from")
+    parser.add_argument("--view", action="append", required=True, metavar="MODE:CORNER:LIB:TSV",
+                        help="mode and corner of the timing, the view and the port timing session's table")
+    parser.add_argument("--sdc", action="append", required=True, metavar="MODE:SDC",
+                        help="the SDC that a mode's views were written from")
     parser.add_argument("--design", default="az_focuser")
     parser.add_argument("--run", help="run name for the generated line")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     try:
-        load = output_load(args.sdc)
-        factors = cell_derates(args.sdc)
-        largest = {}
+        sdcs = {}
+        for spec in args.sdc:
+            mode, _, path = spec.partition(":")
+            if not mode or not path or mode in sdcs:
+                raise InputError("--sdc %s is not MODE:SDC for a mode of its own" % spec)
+            sdcs[mode] = path
+        loads = {mode: output_load(path) for mode, path in sdcs.items()}
+        factors = {mode: cell_derates(path) for mode, path in sdcs.items()}
+        largest = collections.defaultdict(float)
         rows = []
-        corners = []
+        views = []
         means = {}
-        silent = set()
-        for spec in args.corner:
-            if spec.count(":") != 2:
-                raise InputError("--corner %s is not NAME:LIB:TSV" % spec)
-            corner, lib_path, tsv_path = spec.split(":")
-            views = liberty_figures(lib_path, args.design, load)
-            paths, means[corner] = timing_figures(tsv_path)
-            corners.append(corner)
-            rows += compare(corner, views, paths, means[corner])
-            silent |= set(silent_ports(paths, views))
-            if factors:
-                largest[corner] = derated_match(views, paths, factors)
-        lines, listed = report(rows, corners, means, load, args.run, sorted(silent),
-                               (factors, largest) if factors else None)
+        silent = collections.defaultdict(set)
+        for spec in args.view:
+            if spec.count(":") != 3:
+                raise InputError("--view %s is not MODE:CORNER:LIB:TSV" % spec)
+            mode, corner, lib_path, tsv_path = spec.split(":")
+            if mode not in sdcs:
+                raise InputError("--view %s is of the mode %s, which no --sdc names" % (spec, mode))
+            if (mode, corner) in means:
+                raise InputError("--view %s repeats mode %s at corner %s" % (spec, mode, corner))
+            view_figures = liberty_figures(lib_path, args.design, loads[mode])
+            paths, means[(mode, corner)] = timing_figures(tsv_path, mode, corner)
+            views.append((mode, corner))
+            rows += compare(mode, corner, view_figures, paths, means[(mode, corner)])
+            silent[mode] |= set(silent_ports(paths, view_figures))
+            if factors[mode]:
+                largest[mode] = max(largest[mode], derated_match(view_figures, paths, factors[mode]))
+        unused = sorted(set(sdcs) - {mode for mode, _ in views})
+        if unused:
+            raise InputError("no view of the mode %s, which --sdc names" % ", ".join(unused))
+        derated = {mode: (factors[mode], largest[mode]) for mode in sdcs if factors[mode]}
+        lines, listed = report(rows, views, means, loads, args.run,
+                               {mode: sorted(ports) for mode, ports in silent.items()}, derated)
     except (InputError, liberty.ParseError) as error:
         print("port-timing: FAIL: %s" % error)
         return 1
@@ -425,8 +459,8 @@ def main():
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
     unexplained = [line for line in listed if line[-1].startswith("not explained")]
-    print("port-timing: %d rows, %d differences over %d ps, %d not explained, table %s" % (
-        len(rows), len(listed), LIMIT_PS, len(unexplained), args.output))
+    print("port-timing: %d views, %d rows, %d differences over %d ps, %d not explained, table %s" % (
+        len(views), len(rows), len(listed), LIMIT_PS, len(unexplained), args.output))
     if unexplained:
         print("port-timing: FAIL: %d differences are not explained by the uncertainty or the derates" %
               len(unexplained))

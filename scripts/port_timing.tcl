@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] .. flow az_focuser setup.tcl]
 
+set mode     $::env(PORT_MODE)
 set corner   $::env(PORT_CORNER)
 set database $::env(PORT_DB)
 set spef     $::env(PORT_SPEF)
@@ -42,14 +43,25 @@ foreach clock [all_clocks] {
 # Paths
 # ============================================================================
 
-# The worst path from or to a port as a dict of the report's times, or {}
-# where the port has none.
-proc worst_path {port direction side} {
-    set through [expr {$direction eq "input" ? "-from" : "-to"}]
-    with_output_to_variable text {
-        report_checks $through [get_ports $port] -path_delay $side -format full -digits 6
+# The worst paths from or to a port, one for each clock of the registers at
+# the other end, as dicts of the report's times by that clock. A port such as
+# scan_en reaches registers of both clocks, and each clock has its own arc in
+# the views. Each clock is reported on its own, because the asynchronous path
+# group keeps only the worst recovery or removal check of all clocks.
+proc worst_paths {port direction side} {
+    set text ""
+    foreach clock [all_clocks] {
+        if {$direction eq "input"} {
+            set through [list -from [get_ports $port] -to $clock]
+        } else {
+            set through [list -from $clock -to [get_ports $port]]
+        }
+        with_output_to_variable report {
+            report_checks {*}$through -path_delay $side -format full -digits 6
+        }
+        append text $report
     }
-    set best {}
+    set worst {}
     foreach block [lrange [split [string map [list "Startpoint:" \x01] $text] \x01] 1 end] {
         set edges {}
         set found {}
@@ -82,27 +94,34 @@ proc worst_path {port direction side} {
             dict set found clock $capture_clock
             dict set found register_clock $launch_clock
         }
-        if {$best eq "" || [dict get $found slack] < [dict get $best slack]} { set best $found }
+        set register_clock [dict get $found register_clock]
+        if {![dict exists $worst $register_clock]
+            || [dict get $found slack] < [dict get $worst $register_clock slack]} {
+            dict set worst $register_clock $found
+        }
     }
-    return $best
+    return $worst
 }
 
 # Setup or hold needed at an input, or clock-to-output at an output, with the
 # clock of the SDC's external delay, the clock of the register at the other
-# end, the external delay and the launch-to-capture interval.
-proc figure {port direction side} {
-    set path [worst_path $port $direction $side]
-    if {$path eq ""} { return {} }
-    dict with path {
-        if {$direction eq "input" && $side eq "max"} {
-            set value [expr {$capture - $port_time - $slack}]
-        } elseif {$direction eq "input"} {
-            set value [expr {$port_time - $slack - $capture}]
-        } else {
-            set value [expr {$arrival - $launch}]
+# end, the external delay and the launch-to-capture interval, for each clock
+# of the registers.
+proc figures {port direction side} {
+    set results {}
+    foreach path [dict values [worst_paths $port $direction $side]] {
+        dict with path {
+            if {$direction eq "input" && $side eq "max"} {
+                set value [expr {$capture - $port_time - $slack}]
+            } elseif {$direction eq "input"} {
+                set value [expr {$port_time - $slack - $capture}]
+            } else {
+                set value [expr {$arrival - $launch}]
+            }
+            lappend results [list $clock $register_clock $value $external [expr {$capture - $launch}]]
         }
-        return [list $clock $register_clock $value $external [expr {$capture - $launch}]]
     }
+    return [lsort -index 1 $results]
 }
 
 set ports {}
@@ -114,9 +133,9 @@ foreach pattern $port_patterns {
 set ports [lsort -unique -command {apply {{a b} { string compare [get_name $a] [get_name $b] }}} $ports]
 
 set handle [open $output w]
-puts $handle [join {record corner pass port direction side clock register_clock value_ns external_ns interval_ns} \t]
+puts $handle [join {record mode corner pass port direction side clock register_clock value_ns external_ns interval_ns} \t]
 dict for {clock mean} $means {
-    puts $handle [join [list mean $corner - - - - $clock - [format %.4f $mean] - -] \t]
+    puts $handle [join [list mean $mode $corner - - - - $clock - [format %.4f $mean] - -] \t]
 }
 
 proc measure {pass} {
@@ -125,18 +144,20 @@ proc measure {pass} {
         set name [get_name $port]
         set direction [get_property $port direction]
         foreach side {max min} {
-            set result [figure $name $direction $side]
-            if {$result eq ""} {
-                puts $::handle [join [list path $::corner $pass $name $direction $side - - - - -] \t]
+            set results [figures $name $direction $side]
+            if {![llength $results]} {
+                puts $::handle [join [list path $::mode $::corner $pass $name $direction $side - - - - -] \t]
                 continue
             }
-            lassign $result clock register_clock value external interval
-            puts $::handle [join [list path $::corner $pass $name $direction $side $clock $register_clock \
-                [format %.4f $value] [format %.4f $external] [format %.4f $interval]] \t]
-            incr count
+            foreach result $results {
+                lassign $result clock register_clock value external interval
+                puts $::handle [join [list path $::mode $::corner $pass $name $direction $side $clock $register_clock \
+                    [format %.4f $value] [format %.4f $external] [format %.4f $interval]] \t]
+                incr count
+            }
         }
     }
-    flow_message "port_timing: $::corner $pass, [llength $::ports] ports, $count paths"
+    flow_message "port_timing: $::mode $::corner $pass, [llength $::ports] ports, $count paths"
 }
 
 # ============================================================================

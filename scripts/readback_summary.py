@@ -72,6 +72,18 @@ def read_session(path):
     return session
 
 
+def mode_and_corner(view):
+    """Mode and corner in a view's name: DESIGN.MODE.CORNER.lib, DESIGN.CORNER.spef, DESIGN.MODE.sdc."""
+    parts = view.split(".")
+    if parts[-1] == "lib" and len(parts) == 4:
+        return parts[1], parts[2]
+    if parts[-1] == "spef" and len(parts) == 3:
+        return "-", parts[1]
+    if parts[-1] == "sdc" and len(parts) == 3:
+        return parts[1], "-"
+    return "-", "-"
+
+
 def result(sessions):
     if any(session["errors"] for session in sessions):
         return "FAIL"
@@ -107,7 +119,7 @@ def main():
         for view in sessions[name]["views"]:
             readers[view].append(name)
 
-    lines += ["%-24s %-22s %s" % ("View", "Result", "Read by")]
+    lines += ["%-28s %-6s %-6s %-22s %s" % ("View", "Mode", "Corner", "Result", "Read by")]
     for view in args.view:
         path = os.path.join(args.views, view)
         names = readers.get(view, [])
@@ -118,7 +130,8 @@ def main():
         else:
             outcome = result([sessions[name] for name in names])
         failed |= outcome.startswith("FAIL")
-        lines.append("%-24s %-22s %s" % (view, outcome, ", ".join(names) or "-"))
+        mode, corner = mode_and_corner(view)
+        lines.append("%-28s %-6s %-6s %-22s %s" % (view, mode, corner, outcome, ", ".join(names) or "-"))
     unknown = sorted(set(readers) - set(args.view))
     if unknown:
         lines.append("sessions read views outside the hand-off list: %s" % ", ".join(unknown))
