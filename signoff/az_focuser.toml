@@ -144,3 +144,9 @@ fails   = "bench"
 name    = "dropped_inflight_tlast"
 patch   = "tests/faults/dropped_inflight_tlast.patch"
 fails   = "bench"
+
+[[fault]]
+name    = "dangling_repair"
+build   = "cp tests/cases/dangling_repair.def build/flow/final.def"
+command = "make check-cells"
+says    = "rebuffer483 (sg13g2_inv_1)"
