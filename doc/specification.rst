@@ -971,5 +971,4 @@ The SRAM inputs keep the 0.595 ns limit of their Liberty, which is tighter.
 Without these limits the Liberty default of 2.507 ns at the slow corner was the
 only one. On the layout of run r09, 48 pins were above 1.5 ns, 179 above
 1.0 ns and 532 above 0.75 ns, and the worst setup path ended in an
-sg13g2_o21ai_1 driving 130 fF at 1.95 ns. Design repair leaves the port
-buffers as they are, so a port that misses the limit gets an sg13g2_buf_8.
+sg13g2_o21ai_1 driving 130 fF at 1.95 ns.

@@ -30,8 +30,6 @@ global_placement -incremental -timing_driven -density $place_density
 
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
-estimate_parasitics -placement
-strengthen_port_buffers $port_buffer
 detailed_placement
 check_placement -verbose
 

@@ -31,8 +31,6 @@ report_stage_timing global_route
 
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
-estimate_parasitics -global_routing
-strengthen_port_buffers $port_buffer
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement

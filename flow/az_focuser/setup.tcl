@@ -213,10 +213,8 @@ set macro_hold_margin   0.1
 set hold_repair_margin  -0.001
 
 # The transition limits of the constraints are repaired with a tenth in hand
-# before routing, for what the routed wires add. Design repair leaves the
-# port buffers alone, so those that miss a limit are made stronger.
+# before routing, for what the routed wires add.
 set slew_margin         10
-set port_buffer         sg13g2_buf_8
 
 # ============================================================================
 # Routing and fill

@@ -459,26 +459,6 @@ proc report_stage_timing {stage} {
     flow_message "$stage: $violations slew, capacitance or fanout violations"
 }
 
-# Design repair leaves the port buffers as they are, so a port that misses
-# the transition limit gets a stronger buffer.
-proc strengthen_port_buffers {master} {
-    with_output_to_variable text { report_check_types -max_slew -violators }
-    set count 0
-    foreach line [split $text "\n"] {
-        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-        set bterm [[block] findBTerm $name]
-        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
-        foreach iterm [[$bterm getNet] getITerms] {
-            set inst [$iterm getInst]
-            set current [[$inst getMaster] getName]
-            if {![string match sg13g2_buf_* $current] || $current eq $master} continue
-            replace_cell [get_cells [$inst getName]] $master
-            incr count
-        }
-    }
-    flow_message "$count port buffers changed to $master for the transition limit"
-}
-
 # Cell area without fill and macros, and the count and area of the cells
 # whose names match a pattern. Hold repair names its buffers hold*.
 proc cell_area {{pattern *}} {
