@@ -54,7 +54,7 @@ proc port_tree {port} {
     return [list $buffers $depth $pins]
 }
 
-# Delay from the port to the end of its worst path, late or early.
+# Delay from the port to the end of its worst setup or hold path.
 proc port_delay {port kind} {
     with_output_to_variable text {
         report_checks -from [get_ports $port] -path_delay $kind -format full -digits 4
@@ -73,14 +73,22 @@ proc port_delay {port kind} {
 # Report
 # ============================================================================
 
+# test_mode is held by case analysis in both modes, so only its tree is
+# given.
 set handle [open $output w]
 foreach port {scan_en test_mode} {
     lassign [port_tree $port] buffers depth pins
+    if {$port eq "test_mode"} {
+        puts $handle [join [list $port $corner $buffers $depth $pins held - held -] "\t"]
+        flow_message [format "tree: %s at %s: %d buffers in %d levels to %d pins, held by case analysis" \
+            $port $corner $buffers $depth $pins]
+        continue
+    }
     lassign [port_delay $port max] latest latest_end
     lassign [port_delay $port min] earliest earliest_end
     puts $handle [join [list $port $corner $buffers $depth $pins \
         [format %.3f $latest] $latest_end [format %.3f $earliest] $earliest_end] "\t"]
-    flow_message [format "tree: %s at %s: %d buffers in %d levels to %d pins, latest %.3f ns (%s), earliest %.3f ns (%s)" \
+    flow_message [format "tree: %s at %s: %d buffers in %d levels to %d pins, worst setup path %.3f ns (%s), worst hold path %.3f ns (%s)" \
         $port $corner $buffers $depth $pins $latest $latest_end $earliest $earliest_end]
 }
 close $handle
