@@ -661,7 +661,13 @@ check-clock-skew: $(FINAL_ODB) $(foreach corner,$(SKEW_CORNERS),$(HANDOFF_DIR)/$
 check-clock-skew-bad: $(PLACE_ODB)
 	$(call expect_failure,$@,status=0; $(call clock_skew,slow,$(PLACE_ODB),,$(CHECKS_DIR)/clock_skew_place.log) exit $$status,skew: FAIL$$)
 
-.PHONY: check-clock-skew check-clock-skew-bad
+# The routed layout against matched trees, where the flow builds cfg_clk
+# later on purpose.
+check-clock-skew-delay-bad: SKEW_ENV += SKEW_TREE_TARGET=0.0
+check-clock-skew-delay-bad: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).slow.spef
+	$(call expect_failure,$@,status=0; $(call clock_skew,slow,$(FINAL_ODB),$(HANDOFF_DIR)/$(DESIGN).slow.spef,$(CHECKS_DIR)/clock_skew_delay.log) exit $$status,skew: FAIL: tree skew)
+
+.PHONY: check-clock-skew check-clock-skew-bad check-clock-skew-delay-bad
 
 # ----------------------------------------------------------------------------
 # IR-drop feed points
@@ -814,7 +820,7 @@ own-checks: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V)
 
 own-checks-bad:
 	$(start_summary)
-	@failed=0; $(foreach check,$(OWN_CHECKS_BAD) check-cells-bad check-cells-dangling-bad check-floorplan-bad \
+	@failed=0; $(foreach check,$(OWN_CHECKS_BAD) check-clock-skew-delay-bad check-cells-bad check-cells-dangling-bad check-floorplan-bad \
 	    check-floorplan-scan-bad check-floorplan-spares-bad,$(call run_check,$(check))) \
 	    cat $(CHECKS_DIR)/summary.txt; exit $$failed
 

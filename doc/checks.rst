@@ -23,9 +23,10 @@ No.  Make target             Measures                                    Passes 
 2    check-keepout           cells, rows and shapes inside the           no cell, row or Metal1 to Metal3
                              south-east square of side H/5, in the       shape in the square, and supply
                              routed DEF and in the GDS                   shapes only on Metal5 and TopMetal1
-3    check-clock-skew        insertion delay and skew at the register    macro offset within −0.30 ± 0.15 ns at
+3    check-clock-skew        insertion delay and skew at the register    macro offset within −0.85 ± 0.15 ns at
                              and macro clock pins, per clock, at the     the slow corner and early at the fast
-                             slow and fast corners                       one, tree means within 0.15 ns
+                             slow and fast corners                       one, cfg_clk 1.00 ± 0.15 ns after
+                                                                         core_clk at slow and after it at fast
 4    power-sources           IR-drop feed points on the TopMetal1        every VDD and VSS strap gets at least
                              straps                                      one point
 5    scan-shift              a pattern shifted through all eight         every chain traces from scan_in[i] to
@@ -101,16 +102,17 @@ Figure                      Definition                                   Limit
 ==========================  ===========================================  ===================================
 Insertion delay             mean, least and largest arrival, per clock   reported
 Register skew               largest minus least register arrival         reported
-Macro offset                mean macro arrival minus mean register       −0.30 ± 0.15 ns at the slow corner,
+Macro offset                mean macro arrival minus mean register       −0.85 ± 0.15 ns at the slow corner,
                             arrival of the same clock                    no macro pin after the register
                                                                          mean at the fast corner
-Tree skew                   mean cfg_clk register arrival minus mean     at most 0.15 ns either way
-                            core_clk register arrival
+Tree skew                   mean cfg_clk register arrival minus mean     1.00 ± 0.15 ns at the slow corner,
+                            core_clk register arrival                    above 0 at the fast corner
 ==========================  ===========================================  ===================================
 
 The macro offset is the useful skew of the SRAM read budget (Azimuth Focuser
 Specification, section 11), which is derived at the slow corner. The tree skew
-limit is 2 % of the core_clk period. Without a SPEF, the script estimates wires
+is the delay of the cfg_clk tree for the capture cycle (Azimuth Focuser
+Specification, section 5.1), and its tolerance is 2 % of the core_clk period. Without a SPEF, the script estimates wires
 from the placement, so that it also serves the clock tree stage.
 
 2.4 IR-drop feed points
@@ -264,6 +266,8 @@ check-keepout-bad            tests/cases/keepout_intrusion.def          a cell, 
                                                                         and a Metal4 supply strap in the square
 check-clock-skew-bad         the placed layout, which has no clock      macro offset and tree skew out of bounds
                              tree
+check-clock-skew-delay-bad   the routed layout, checked against        tree skew out of bounds
+                             matched trees (SKEW_TREE_TARGET=0.0)
 power-sources-bad            tests/cases/short_straps.def               a VSS strap too short for a feed point
 scan-shift-bad               a copy of the final netlist with the SCD   the trace stops at the tie, and the shift
                              of a flop in mid-chain 3 tied low          with the real chain lengths fails on chain 3

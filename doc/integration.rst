@@ -54,13 +54,11 @@ unconstrained endpoints                     the first stages of the two reset sy
                                             and in shift mode also u_regs.core_alive
 18 unclocked register pins                  the clock pins of the spare flops, tied low
                                             (section 8)
-STA-101, object 'NULL' not found (144)      the read-back's lookup of the nets on the open
-                                            outputs of the spare cells
 ==========================================  ====================================================
 
-The netlist sessions also find 189 drivers without parasitics: the 144 open
-outputs of the spare cells, 44 unread SRAM outputs and one buffer of the
-timing repair that drives nothing. None of them drives a load. OpenSTA's report_lib_cell stops with a crash on the
+The netlist sessions also find 188 drivers without parasitics: the 144 open
+outputs of the spare cells and 44 unread SRAM outputs. None of them drives a
+load, and the read-back fails on a driver with a load and no parasitics. OpenSTA's report_lib_cell stops with a crash on the
 clock tree path arcs of the timing views, which have no related pin. Timing
 with the views is not affected.
 
@@ -77,6 +75,14 @@ on every path between the two clocks. In shift mode both clock ports take the
 same 20 MHz waveform from the tester. The scan chains cross from cfg_clk to
 core_clk flops only through lockup flops on the falling edge of core_clk, so
 shifting tolerates a much larger skew between the two tester clocks.
+
+The block's cfg_clk tree is built 1.0 ns later than its core_clk tree at the
+slow corner (about 0.4 ns at the fast one), so that the capture cycle of a
+scan test meets hold on the copy of the strip parameters from cfg_clk to
+core_clk flops (Azimuth Focuser Specification, section 5.1). The timing
+views carry each clock's own insertion. The chip balances each of the two
+clock ports against the block's insertion of that clock, and keeps the two
+ports within the 0.5 ns above.
 
 core_rst_n and cfg_rst_n are asynchronous inputs. Each reaches its two-stage
 synchronizer within one core_clk period (7.52 ns). The clocks must run while a
@@ -99,6 +105,13 @@ without derates. The chip's constraints must add the clock uncertainty,
 including the 0.5 ns of port-to-port skew on paths between the two clocks, and
 apply 5 % late and early cell derates to the block's arcs, as the block's own
 constraints do.
+
+Both modes limit the transition of every net to 0.64 ns and of the clock
+network to 0.35 ns at the slow corner (Azimuth Focuser Specification,
+section 11.1). The timing views carry the limit of every net (0.64 ns, less
+what the block's own input wire takes) on each input pin, clock pins
+included. The clock network's limit of 0.35 ns is not written to the views,
+so the chip must hold its clocks at the two clock ports to it.
 
 ``make port-timing`` compares the views of both modes with static timing of the
 routed block at the slow and fast corners, for every interface, and fails on a
@@ -371,6 +384,24 @@ shift mode the reset ports act directly. Each chain shifts through its cfg_clk
 flops first and reaches its core_clk flops through one lockup flop, which adds
 no shift cycle, so a chain's length in shift cycles is its number of scan
 flops.
+
+The shift mode of the constraints and timing views also times the capture
+cycle: scan_en is a timed input there, with the 10 ns budget of every port at
+the 50 ns shift period, and captures are timed at the shift rate with both
+clocks on one waveform. Tests at speed are not timed. test_mode is static: it
+is held at 1 by case analysis in the shift mode and at 0 in the functional
+mode, so it has no timing arcs in any view. The chip must set it before the
+first shift and keep it through the test.
+
+scan_en reaches the scan enable of every flop and the test enable of every
+clock gate through a buffer tree that the flow built for the transition limits
+and the hold of the capture paths, with a hold chain at its root. test_mode
+reaches the two reset bypass multiplexers. Their trees in run r11 are given
+below (``make scan-enable-tree``, the shift constraints with the slow and fast
+SPEF), with the arrival from the port at the end of the worst setup path and
+of the worst hold path.
+
+.. scan-enable table
 
 7.2 SRAM test
 -------------

@@ -18,7 +18,7 @@ set macro_offset_target  [expr {-$macro_clock_lead}]
 set macro_offset_margin   0.15
 set macro_offset_corner   slow
 set tree_skew_limit       0.15
-set tree_skew_target      $cfg_clock_delay
+set tree_skew_target      [flow_env SKEW_TREE_TARGET $cfg_clock_delay]
 
 # ============================================================================
 # Session
