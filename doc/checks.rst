@@ -266,7 +266,7 @@ check-keepout-bad            tests/cases/keepout_intrusion.def          a cell, 
                                                                         and a Metal4 supply strap in the square
 check-clock-skew-bad         the placed layout, which has no clock      macro offset and tree skew out of bounds
                              tree
-check-clock-skew-delay-bad   the routed layout, checked against        tree skew out of bounds
+check-clock-skew-delay-bad   the routed layout, checked against         tree skew out of bounds
                              matched trees (SKEW_TREE_TARGET=0.0)
 power-sources-bad            tests/cases/short_straps.def               a VSS strap too short for a feed point
 scan-shift-bad               a copy of the final netlist with the SCD   the trace stops at the tie, and the shift
