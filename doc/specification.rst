@@ -951,8 +951,8 @@ transition, before routing         10 %      room for what the routed wires add 
 ----------------------
 
 Both modes set a maximum transition for every net and a tighter one for the
-clock network. The flow repairs to them after placement, at global route and
-on the extracted wires, and sign-off holds them. They are derived at the slow
+clock network. The flow repairs to them after placement, after the clock
+tree, at global route and on the extracted wires, and sign-off holds them. They are derived at the slow
 corner, as below.
 
 =============  ========  ============================================================

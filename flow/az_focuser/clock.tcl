@@ -246,6 +246,7 @@ report_stage_timing clock_tree
 # The repairs, too, are timed on global routes, on which the SRAM taps were
 # chosen.
 global_route -start_incremental
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement
