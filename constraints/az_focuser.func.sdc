@@ -123,12 +123,18 @@ set_output_delay {*}$cfg_outside -max $control_budget $control_outputs
 set_output_delay {*}$cfg_outside -min 0               $control_outputs
 
 # Test ports
-set test_inputs  [get_ports {scan_en test_mode scan_in[*]}]
+set test_inputs  [get_ports {scan_en test_mode}]
 set test_outputs [get_ports {scan_out[*]}]
 set_input_delay  {*}$core_outside -max $test_budget $test_inputs
 set_input_delay  {*}$core_outside -min 0            $test_inputs
 set_output_delay {*}$core_outside -max $test_budget $test_outputs
 set_output_delay {*}$core_outside -min 0            $test_outputs
+
+# The chains start with their cfg_clk flops, whose tree is built later than
+# core_clk's, so scan_in counts from cfg_clk.
+set chain_inputs [get_ports {scan_in[*]}]
+set_input_delay  {*}$cfg_outside -max $test_budget $chain_inputs
+set_input_delay  {*}$cfg_outside -min 0            $chain_inputs
 
 # ============================================================================
 # Asynchronous resets

@@ -82,19 +82,22 @@ set cfg_outside  [at_mean_arrival cfg_clk]
 
 set shift_budget 10.0
 
-set core_inputs  [get_ports -filter "direction == input"  {s_axis_* m_axis_* scan_en test_mode scan_in[*]}]
+set core_inputs  [get_ports -filter "direction == input"  {s_axis_* m_axis_* test_mode}]
 set core_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_* scan_out[*]}]
 set_input_delay  {*}$core_outside -max $shift_budget $core_inputs
 set_input_delay  {*}$core_outside -min 0             $core_inputs
 set_output_delay {*}$core_outside -max $shift_budget $core_outputs
 set_output_delay {*}$core_outside -min 0             $core_outputs
 
-set control_inputs  [get_ports -filter "direction == input"  s_axil_*]
-set control_outputs [get_ports -filter "direction == output" s_axil_*]
-set_input_delay  {*}$cfg_outside -max $shift_budget $control_inputs
-set_input_delay  {*}$cfg_outside -min 0             $control_inputs
-set_output_delay {*}$cfg_outside -max $shift_budget $control_outputs
-set_output_delay {*}$cfg_outside -min 0             $control_outputs
+# The chains start with their cfg_clk flops, and scan_en reaches every flop.
+# The cfg_clk tree is built later than core_clk's, so scan_in and scan_en
+# count from cfg_clk.
+set cfg_inputs  [get_ports -filter "direction == input"  {s_axil_* scan_en scan_in[*]}]
+set cfg_outputs [get_ports -filter "direction == output" s_axil_*]
+set_input_delay  {*}$cfg_outside -max $shift_budget $cfg_inputs
+set_input_delay  {*}$cfg_outside -min 0             $cfg_inputs
+set_output_delay {*}$cfg_outside -max $shift_budget $cfg_outputs
+set_output_delay {*}$cfg_outside -min 0             $cfg_outputs
 
 # ============================================================================
 # Asynchronous resets

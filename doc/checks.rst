@@ -25,7 +25,7 @@ No.  Make target             Measures                                    Passes 
                              routed DEF and in the GDS                   shapes only on Metal5 and TopMetal1
 3    check-clock-skew        insertion delay and skew at the register    macro offset within −0.85 ± 0.15 ns at
                              and macro clock pins, per clock, at the     the slow corner and early at the fast
-                             slow and fast corners                       one, cfg_clk 1.00 ± 0.15 ns after
+                             slow and fast corners                       one, cfg_clk 1.20 ± 0.15 ns after
                                                                          core_clk at slow and after it at fast
 4    power-sources           IR-drop feed points on the TopMetal1        every VDD and VSS strap gets at least
                              straps                                      one point
@@ -105,7 +105,7 @@ Register skew               largest minus least register arrival         reporte
 Macro offset                mean macro arrival minus mean register       −0.85 ± 0.15 ns at the slow corner,
                             arrival of the same clock                    no macro pin after the register
                                                                          mean at the fast corner
-Tree skew                   mean cfg_clk register arrival minus mean     1.00 ± 0.15 ns at the slow corner,
+Tree skew                   mean cfg_clk register arrival minus mean     1.20 ± 0.15 ns at the slow corner,
                             core_clk register arrival                    above 0 at the fast corner
 ==========================  ===========================================  ===================================
 

@@ -76,8 +76,8 @@ same 20 MHz waveform from the tester. The scan chains cross from cfg_clk to
 core_clk flops only through lockup flops on the falling edge of core_clk, so
 shifting tolerates a much larger skew between the two tester clocks.
 
-The block's cfg_clk tree is built 1.0 ns later than its core_clk tree at the
-slow corner (about 0.4 ns at the fast one), so that the capture cycle of a
+The block's cfg_clk tree is built 1.2 ns later than its core_clk tree at the
+slow corner (about 0.5 ns at the fast one), so that the capture cycle of a
 scan test meets hold on the copy of the strip parameters from cfg_clk to
 core_clk flops (Azimuth Focuser Specification, section 5.1). The timing
 views carry each clock's own insertion. The chip balances each of the two

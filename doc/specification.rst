@@ -398,7 +398,7 @@ cfg_clk     cfg_clk      15.04 ns       core_clk divided by two at chip level, r
 
 cfg_clk is a generated clock of core_clk, so the crossings between the two
 domains are timed paths with no synchronizers. The cfg_clk tree is built
-1.0 ns later than the core_clk tree at the slow corner (about 0.45 ns at the
+1.2 ns later than the core_clk tree at the slow corner (about 0.5 ns at the
 fast one), for the capture cycle below. In shift mode both clock ports are
 driven with the same 20 MHz waveform.
 
@@ -485,7 +485,11 @@ every port (10 ns of the 50 ns period), so the mode times the shift paths
 (scan_en high), the capture paths from the last shift edge to the first
 unload edge (scan_en low, test_mode high, both clocks at the shift rate with
 the same waveform), and the scan_en net to every pin that it reaches.
-test_mode is static through a test and stays held at 1. Timed against the
+scan_in and scan_en count from cfg_clk in both modes, because every chain that
+holds cfg_clk flops starts with them, scan_en reaches them too, and the cfg_clk
+tree is built later than core_clk's (section 5.1). Counted from core_clk,
+their hold needed 25 to 28 hold buffers on each of the four scan_in ports
+that feed cfg_clk flops and a chain of 25 at the root of scan_en (run r10). test_mode is static through a test and stays held at 1. Timed against the
 port budget, its path through the reset bypass missed removal by up to
 1.5 ns in a trial on the layout of run r09, a check that a static pin does
 not need. A separate capture mode would need the same clocks and budgets
@@ -873,7 +877,7 @@ run r07.
 cfg_clk (464 registers) gets its own tree of the same cells. The crossings
 between the clocks are timed paths, so the difference of their mean insertion
 is real skew. A chain of sg13g2_buf_2 at the root of cfg_clk brings its
-insertion to 1.0 ns after that of core_clk at the slow corner (section 5.1),
+insertion to 1.2 ns after that of core_clk at the slow corner (section 5.1),
 and is set again on the extracted wires after routing. The inverter of each lockup flop hangs on the core_clk tree like a
 register's clock pin, and a buffer beside the lockup drives its clock pin,
 because the tree builder builds no tree for a clock of one register.

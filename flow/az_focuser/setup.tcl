@@ -168,13 +168,13 @@ set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # cfg_clk has far fewer sinks than core_clk, so its tree is delayed at the
 # root by a chain of these. It is built a set delay after core_clk's at the
-# slow corner, about 0.45 ns at the fast one. In capture, the core's copy of
+# slow corner, about 0.5 ns at the fast one. In capture, the core's copy of
 # the pending parameter set is a bare wire from cfg_clk to core_clk flops,
 # and with the 0.5 ns port skew it misses hold by up to 0.39 ns at the fast
 # corner on matched trees. The delay covers that, and costs hold only on
 # the few paths from core_clk to cfg_clk.
 set cts_match_buffer    sg13g2_buf_2
-set cfg_clock_delay     1.0
+set cfg_clock_delay     1.2
 set lockup_clock_buffer sg13g2_buf_2
 
 # The SRAM clock pins are driven ahead of the registers, as useful skew on
@@ -205,10 +205,13 @@ set timing_modes        {func shift}
 # +0.042 ns in sign-off). The SRAM inputs are repaired on global-route
 # estimates that read their hold up to 0.04 ns better than the routed
 # extraction (run r08), with long clock wires to the macros, so they get the
-# larger margin.
+# larger margin. Paths between the two clocks share no clock path, so the
+# errors of the two trees add: sign-off read the parameter copy up to
+# 0.041 ns worse than the flow in run r10, and they get a larger margin too.
 set cts_setup_margin    0.15
 set route_setup_margin  0.05
 set hold_margin         0.03
+set cross_hold_margin   0.1
 set macro_hold_margin   0.1
 set hold_repair_margin  -0.001
 

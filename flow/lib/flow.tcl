@@ -83,13 +83,13 @@ proc set_hold_margins {general macro} {
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $general}] [all_clocks]
 
     # The uncertainty between two clocks overrides that of each, so paths
-    # between the clocks get the margin on top of the port skew again.
+    # between the clocks get their own margin on top of the port skew.
     if {[info exists ::port_skew]} {
         foreach launch [all_clocks] {
             foreach capture [all_clocks] {
                 if {[get_name $launch] eq [get_name $capture]} continue
                 set_clock_uncertainty -from $launch -to $capture -hold \
-                    [expr {$::hold_uncertainty + $::port_skew + $general}]
+                    [expr {$::hold_uncertainty + $::port_skew + $::cross_hold_margin}]
             }
         }
     }
