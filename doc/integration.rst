@@ -394,14 +394,26 @@ mode, so it has no timing arcs in any view. The chip must set it before the
 first shift and keep it through the test.
 
 scan_en reaches the scan enable of every flop and the test enable of every
-clock gate through a buffer tree that the flow built for the transition limits
-and the hold of the capture paths, with a hold chain at its root. test_mode
+clock gate through a buffer tree that the flow built for the transition
+limits, with one hold buffer. test_mode
 reaches the two reset bypass multiplexers. Their trees in run r11 are given
 below (``make scan-enable-tree``, the shift constraints with the slow and fast
 SPEF), with the arrival from the port at the end of the worst setup path and
 of the worst hold path.
 
-.. scan-enable table
+=========  ======  =======  ======  ======  ===================================  ==================================
+Port       Corner  Buffers  Levels  Pins    Worst setup path                     Worst hold path
+=========  ======  =======  ======  ======  ===================================  ==================================
+scan_en    slow    2,129    20      8,223   4.922 ns, test enable of the gate    1.544 ns, u_regs.g_parameter[5]
+                                            of u_regs.g_parameter[9] lane 0      lane 0, bit 0
+scan_en    fast    2,129    20      8,223   1.806 ns, the same pin               0.542 ns, the same pin
+test_mode  both    5        5       2       held by case analysis                held by case analysis
+=========  ======  =======  ======  ======  ===================================  ==================================
+
+The scan_en tree is large for its 8,223 pins because it is built for the
+transition limit of every net and the fan-out limit of 8, not as a clock
+tree. Its latest arrival leaves about 35 ns of the 50 ns shift period after
+the 10 ns budget.
 
 7.2 SRAM test
 -------------

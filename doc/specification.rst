@@ -947,6 +947,9 @@ hold, every path                   0.03 ns   reaches sign-off: +0.034 ns in the 
 hold, SRAM inputs                  0.10 ns   repaired on global-route estimates, which read the
                                              SRAM inputs' hold up to 0.04 ns better than the
                                              routed extraction (run r08)
+hold, between the two clocks       0.10 ns   the paths share no clock path, so the errors of both
+                                             trees add: sign-off read the parameter copy up to
+                                             0.041 ns worse than the flow (run r10)
 transition, before routing         10 %      room for what the routed wires add to the transition
                                              of a net
 =================================  ========  ====================================================
