@@ -98,7 +98,17 @@ $(RTL_LIST): FORCE
 	@printf '%s\n' $(RTL_FILES) $(addprefix +incdir+,$(RTL_INCS)) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-$(SYNTH_DIR)/synth.sig: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(DONT_USE) FORCE
+# Synthesis takes the functional constraints without the transition limits,
+# which the layout repairs once the wires are known. With them, synthesis
+# added 75 cells by fan-out alone, and the floorplan's utilization
+# rose from 52.99 % to 53.02 %, over its target (run r11).
+SYNTH_SDC := $(SYNTH_DIR)/$(DESIGN).synth.sdc
+
+$(SYNTH_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_max_transition' $< > $@
+
+$(SYNTH_DIR)/synth.sig: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) $(DONT_USE) FORCE
 	$(call content_stamp,$(TOOL_VERSIONS) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) $(THREADS))
 
 # ============================================================================
