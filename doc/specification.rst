@@ -429,7 +429,11 @@ fast corner (layout of run r09). Hold buffers for it cost about 7,900 buffers
 stage, so the cfg_clk tree is delayed instead. The delay costs hold margin
 only on the few paths from core_clk to cfg_clk (17 endpoints in run r09), and
 setup only on paths from cfg_clk to core_clk, which had at least 1.96 ns of
-slack at the slow corner.
+slack at the slow corner. The clock gates of the pending and the core sets
+take about 0.1 ns of the delay back, and the flow keeps 0.1 ns of hold margin
+between the clocks (section 11), so run r10 built the tree 1.0 ns late and
+missed, and the tree is built 1.2 ns late. In run r12 the copy paths hold 6
+hold buffers.
 
 5.2 Resets
 ----------

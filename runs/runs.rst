@@ -23,6 +23,9 @@ r06     c28f4f6     whole sign-off      +0.455     0         +0.021     0       
 r07     0e201f7     SIGNOFF PASS        +0.455     0         +0.021     0         0          914,771         r06_review_cases.rst
 r08     821ea3b     SIGNOFF PASS        +0.171     0         +0.042     0         0          892,995         r08_closure.rst
 r09     d067759     release 1.0 [5]     +0.171     0         +0.042     0         0          892,995         r09_release.rst
+r10     7513531     sign-off, hold [6]  +0.302     0         −0.007     0         –          912,030         r12_release.rst
+r11     b291e82     sign-off [7]        +0.505     0         +0.057     0         0          920,706         r12_release.rst
+r12     eba781d     release 1.1 [8]     +0.598     0         +0.049     0         0          910,934         r12_release.rst
 ======  ==========  ==================  =========  ========  =========  ========  =========  ==============  ==================================
 
 Notes on the table:
@@ -35,3 +38,10 @@ Notes on the table:
    run r04.
 5. SIGNOFF PASS in ``make signoff`` and with ``--release``, on the commit
    tagged v1.0.
+6. Setup and area are the flow's, since the sign-off run was stopped after
+   its timing checks. The hold figure is sign-off's, in the shift mode at the
+   fast corner (10 endpoints of the parameter copy). DRC did not finish.
+7. The release run failed the faults and record checks, and ``make
+   signoff`` failed the floorplan check (utilization 53.02 %).
+8. SIGNOFF PASS in ``make signoff`` and with ``--release``, on the commit
+   tagged v1.1. Hold is the least of both modes at the fast corner.
