@@ -43,11 +43,18 @@ summary shows every own check passing.
    check-floorplan              pass   build/checks/logs/check-floorplan.log
    signoff run                  pass   build/checks/signoff.log
 
-The release run gave the lines below.
+The release run gave the lines below. Its DRC left out the kit's extra
+rules, which the run of ``make signoff`` above ran and passed.
 
 .. code-block:: text
 
-   @RELEASE_VERDICT@
+   PASS  drc          3 of 3 items passed, 1096 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 127 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS az_focuser: 31 passed; not applicable: frozen, rebuilt, levels
 
 The own checks' lines were read from the summary while the sign-off command
 was still running. ``make own-checks-bad`` then ran on the same build, and
