@@ -135,10 +135,10 @@ Offset    Name                     Access  Reset         Content
 ========  =======================  ======  ============  ===========================================================
 0x00      CTRL                     W       0x0000_0000   bit 0 START: writing 1 queues a strip. Reads as 0.
 0x04      STATUS                   R/W1C   0x0000_0000   bit 0 BUSY, bit 1 QUEUE_FULL (read-only), bit 8
-                                                         STRIP_DONE, bit 9 OVERRUN, bit 10 TLAST_ERROR (sticky,
-                                                         write 1 to clear)
-0x08      IRQ_ENABLE               R/W     0x0000_0000   bits 8, 9 and 10 enable the interrupt of the STATUS bits
-                                                         of the same number
+                                                         STRIP_DONE, bit 9 OVERRUN, bit 10 TLAST_ERROR, bit 11
+                                                         DONE_LOST (sticky, write 1 to clear)
+0x08      IRQ_ENABLE               R/W     0x0000_0000   bits 8 to 11 enable the interrupt of the STATUS bits of
+                                                         the same number
 0x0C      TILES                    R/W     0x0000_0001   bits 15:0 tile count T of the next strip. Bits 31:16 read 0.
 0x10      DERAMP_PHASE             R/W     0x0000_0000   start phase of every bin frame
 0x14      DERAMP_FREQ              R/W     0x0000_0000   start frequency of every bin frame
@@ -157,18 +157,46 @@ Addresses from 0x3C up are unmapped. The specification's section 2.8 gives the
 reramp's use of the parameters and the settings under which every bin's phase
 runs on across block boundaries.
 
-STATUS bits 0 and 1 and the three flags are read from the core domain. BUSY is
+STATUS bits 0 and 1 and the four flags are read from the core domain. BUSY is
 1 while the core holds at least one strip, and QUEUE_FULL while it holds two.
 STRIP_DONE is set when the last beat of a strip is transferred on the output,
-and the strip stops being held on that same edge. Bits 31 to 11 and 7 to 2 of
-STATUS read 0, and writes to them are ignored.
+and the strip stops being held on that same edge. Bits 31 to 12 and 7 to 2 of
+STATUS read 0, and writes to them are ignored. Bits 31 to 12 and 7 to 0 of
+IRQ_ENABLE read 0. Before release 1.2, bit 11 of both registers read 0 and
+ignored writes.
 
 STRIP_DONE is one sticky bit, so two strips that end before software reads
 STATUS show as one. With T = 1 two queued strips end about 7.7 µs apart.
-Software counts completed strips as the STARTs accepted with OKAY less the
-strips still held (0, 1 or 2, from BUSY and QUEUE_FULL). A START that finds
-both sets held is refused with SLVERR, so it is never queued behind them, and
-the pending set stays as software wrote it until a START is accepted.
+From release 1.2, DONE_LOST (STATUS bit 11) is set on the edge where the last
+beat of a strip is transferred while STRIP_DONE is set and is not cleared on
+that same edge, so software sees that a completion was merged. Software still
+counts completed strips as the STARTs accepted with OKAY less the strips still
+held (0, 1 or 2, from BUSY and QUEUE_FULL). A START that finds both sets held
+is refused with SLVERR, so it is never queued behind them, and the pending set
+stays as software wrote it until a START is accepted.
+
+The flag clears of STATUS take effect in the core a fixed number of cycles
+after the write, the same for every flag, and a flag raised in the core cycle
+where its clear arrives stays set. The cases where a DONE_LOST event meets a
+clear or a reset are below (from release 1.2).
+
+=============================================  ========================================================
+Case                                           Outcome
+=============================================  ========================================================
+Second completion in the core cycle where a    STRIP_DONE stays set and DONE_LOST stays 0
+STRIP_DONE clear arrives
+Second completion after the STRIP_DONE clear   STRIP_DONE is set again and DONE_LOST stays 0
+has arrived
+Second completion before the STRIP_DONE clear  DONE_LOST is set and STRIP_DONE is cleared
+arrives
+DONE_LOST clear in the core cycle where        DONE_LOST stays set
+DONE_LOST is set
+Write of 1 to both bits 8 and 11               Both clears arrive in the same core cycle
+Core reset alone, in mid-strip                 STRIP_DONE, OVERRUN, TLAST_ERROR and DONE_LOST read 0.
+                                               IRQ_ENABLE keeps its value
+cfg reset alone, in mid-strip                  The four flags keep their values. IRQ_ENABLE and
+                                               s_axil_irq are 0
+=============================================  ========================================================
 
 ``s_axil_irq`` is 1 while any STATUS flag is set together with its enable bit.
 It is driven from a register in the cfg domain and is 0 during cfg reset.

@@ -471,6 +471,33 @@ long and are edge-detected in the core, so none is lost or doubled whichever
 core_clk phase it falls on. A flag raised in the same core cycle as its clear
 arrives stays set.
 
+From release 1.2 a fourth flag, DONE_LOST, shows that strip completions were
+merged in STRIP_DONE. It is set on the core edge where the last output beat of
+a strip is transferred while STRIP_DONE is already set and is not cleared on
+that same edge. It follows every rule of the other flags: it is sticky in the
+core domain, read as a level in the cfg domain, cleared by a write of 1 to its
+STATUS bit through a clear command one cfg_clk cycle long that the core
+edge-detects, stays set when it is raised in the cycle of its clear, and is
+cleared by the core reset. The cases where these events meet are below.
+
+=============================================  ==========================================
+Case                                           Outcome
+=============================================  ==========================================
+Second completion on the edge of a             STRIP_DONE stays set and DONE_LOST is not
+STRIP_DONE clear                               set, because the clear took the first
+                                               completion
+Second completion after the STRIP_DONE clear   STRIP_DONE is set again, DONE_LOST is not
+                                               set
+Second completion before the STRIP_DONE clear  DONE_LOST is set, STRIP_DONE is then
+                                               cleared
+DONE_LOST clear on the edge where it is set    DONE_LOST stays set
+Core reset alone                               All four flags are cleared. IRQ_ENABLE
+                                               keeps its value
+cfg reset alone                                The flags keep their values in the core.
+                                               IRQ_ENABLE and the interrupt register are
+                                               cleared
+=============================================  ==========================================
+
 5.4 Modes
 ---------
 
