@@ -196,6 +196,46 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/lib/image.tcl
 .PHONY: cells synth floorplan pdn place cts route gds eco
 
 # ============================================================================
+# ECO sources and synthesis
+# ============================================================================
+
+# A functional ECO keeps the released RTL, testbench and model as they are.
+# Its changes are patches in eco/, applied to a copy in the build folder, and
+# the copy's design description names the patched files.
+ECO_DIR         := $(BUILD)/eco
+ECO_SRC         := $(ECO_DIR)/src
+ECO_FLOW        := $(ECO_DIR)/flow
+ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN_JSON := $(ECO_SRC)/design.json
+ECO_COPIED      := rtl tb model
+
+$(ECO_SRC)/source.sig: $(ECO_PATCHES) $(DESIGN_JSON) $(shell find $(ECO_COPIED) -type f 2>/dev/null) FORCE
+	$(call content_stamp)
+
+$(ECO_DESIGN_JSON): $(ECO_SRC)/source.sig
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
+	@cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco-source: $$patch"; \
+	    patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch -i $(abspath $$patch) || exit 1; \
+	done
+	$(PYTHON) -c 'import json, sys; \
+	    prefix = "$(ECO_SRC)/"; \
+	    design = json.load(open("$(DESIGN_JSON)")); \
+	    design["files"] = [prefix + name for name in design["files"]]; \
+	    design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	    design["model"] = prefix + design["model"]; \
+	    json.dump(design, open("$@", "w"), indent=2); print(file=open("$@", "a"))'
+
+eco-source: $(ECO_DESIGN_JSON)
+
+# Synthesis of the patched RTL, with the settings of the released netlist
+eco-synth: $(ECO_DESIGN_JSON)
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN_JSON)
+
+.PHONY: eco-source eco-synth
+
+# ============================================================================
 # Checks
 # ============================================================================
 
