@@ -236,6 +236,38 @@ eco-synth: $(ECO_DESIGN_JSON)
 .PHONY: eco-source eco-synth
 
 # ============================================================================
+# ECO layout
+# ============================================================================
+
+# The metal-only ECO starts from the routed layout that the frozen scripts
+# rebuild, and writes its layout, its table of spare cells and a picture of
+# its nets to a folder of its own.
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_SCRIPT := $(FLOW_SCRIPTS)/eco_done_lost.tcl
+ECO_FILES  := $(addprefix $(ECO_LAYOUT)/,final.odb final.def final.v spares.rst)
+
+$(ECO_LAYOUT)/eco.sig: $(FLOW_COMMON) $(ECO_SCRIPT) $(FLOW_DIR)/final.odb FORCE
+	$(call content_stamp,$(TOOL_VERSIONS) $(THREADS))
+
+$(ECO_FILES) &: $(ECO_LAYOUT)/eco.sig
+	@mkdir -p $(ECO_LAYOUT)/logs
+	env FLOW_BUILD=$(FLOW_DIR) ECO_BASE=$(FLOW_DIR) ECO_OUT=$(ECO_LAYOUT) DONT_USE_FILE=$(DONT_USE) \
+	    FLOW_THREADS=$(THREADS) $(PNR_RUN) $(ECO_SCRIPT) > $(ECO_LAYOUT)/logs/eco.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/logs/eco.log; exit 1; }
+	@grep -h "^flow: eco:" $(ECO_LAYOUT)/logs/eco.log | grep -v "^flow: eco: [a-z_]* *[_a-z0-9\\[]*$$" || true
+	$(CHECK_CELLS) $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v > $(ECO_LAYOUT)/logs/cells.rpt; \
+	    status=$$?; cat $(ECO_LAYOUT)/logs/cells.rpt; exit $$status
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def $(FLOW_SCRIPTS)/finish.tcl flow/lib/stream.py
+	env FLOW_BUILD=$(ECO_LAYOUT) GDS_STAGE=final KLAYOUT=$(KLAYOUT) \
+	    $(TCLSH) $(FLOW_SCRIPTS)/finish.tcl > $(ECO_LAYOUT)/logs/gds.log 2>&1 \
+	    || { rm -f $@; tail -20 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
+
+eco-layout: $(ECO_FILES) $(ECO_LAYOUT)/final.gds
+
+.PHONY: eco-layout
+
+# ============================================================================
 # Checks
 # ============================================================================
 
