@@ -587,6 +587,9 @@ spare flop then takes its clock from a nearby leaf buffer of its domain's tree
 and its reset from the domain's synchronized reset. Its SCE and SCD stay on
 the tie net, so it stays off the scan chains and is not tested by scan. The
 floorplan check holds every cell with the prefix ``spare_`` to tied inputs and
-open outputs, so a cell taken into use is renamed without the prefix.
-Sign-off's frozen check, started from the released layout with the base
-layers kept, shows that a change touched the metal layers only.
+open outputs in the placed layout, before any change. A cell taken into use
+keeps its name, so that sign-off's frozen check, started from the released
+layout with the base layers kept, compares every cell's master and place and
+shows that a change touched the metal layers only. The change's table of
+spare cells names the cells taken.
+

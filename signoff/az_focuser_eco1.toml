@@ -25,10 +25,32 @@ keep   = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a metal-only ECO: the cells, their places and the pins of release 1.1 stay, and so do the layers above Metal5 (the key names the layers that must not change), so only Metal1 to Metal5 and their vias change"
 
-# The start is the released layout, shown by its digest.
+# A metal-only change adds, removes, moves and resizes no cell.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The start is the released layout, shown by its digest, and the spare cells
+# taken are those of the committed table.
 [[rebuilt]]
 committed = "eco/base_layout.digest"
 built     = "build/flow/final.digest"
+
+[[rebuilt]]
+committed = "eco/spares.rst"
+built     = "build/eco/layout/spares.rst"
 
 # ----------------------------------------------------------------------------
 # Macros

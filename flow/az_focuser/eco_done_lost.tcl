@@ -465,8 +465,8 @@ dict for {name entry} $taken {
         connect_pin $inst CLK $clock_net
         connect_pin $inst RESET_B $reset
         lappend touched [$clock_net getName] [$reset getName]
-        dict set taken $name clock [$clock_net getName]
-        dict set taken $name reset [$reset getName]
+        dict set taken $name clock [[[net_driver $clock_net] getInst] getName]
+        dict set taken $name reset [[[net_driver $reset] getInst] getName]
     }
 }
 
@@ -529,7 +529,10 @@ proc take_repeater {name point} {
     lassign $best gap group cell
     dict set ::groups $group free [lsearch -all -inline -not -exact [dict get $::groups $group free] $cell]
     set inst [dict get $::groups $group cells $cell]
-    dict set ::taken $name [dict create group $group cell $inst function repeater gap $gap domain - inputs {}]
+    set domain -
+    set logic_name [regsub {_\d+$} $name ""]
+    if {[dict exists $::taken $logic_name]} { set domain [dict get $::taken $logic_name domain] }
+    dict set ::taken $name [dict create group $group cell $inst function repeater gap $gap domain $domain inputs {}]
     return [list $inst $cell $group]
 }
 
@@ -646,14 +649,27 @@ foreach scene [timing_scenes] {
 # ============================================================================
 
 set handle [open $map_file w]
-puts $handle "..\n   Written by flow/az_focuser/eco_done_lost.tcl from the routed layout of release 1.1.\n"
-set rule "====================  ========  ======================  =====  ============  =========="
+puts $handle ".. Written by flow/az_focuser/eco_done_lost.tcl from the routed layout of release 1.1.\n"
+puts $handle "The distance runs from the place that the cell was chosen for (the mean of"
+puts $handle "what it joins) to its group, in µm.\n"
+set rule "=====================  ========  =====================  =====  ======  ========"
 puts $handle $rule
-puts $handle [format "%-20s  %-8s  %-22s  %-5s  %-12s  %-10s" "New logic" Function "Spare cell" Group Domain "Gap (µm)"]
+puts $handle [format "%-21s  %-8s  %-21s  %-5s  %-6s  %8s" "New logic" Function "Spare cell" Group Domain Distance]
 puts $handle $rule
 dict for {name entry} $taken {
-    puts $handle [format "%-20s  %-8s  %-22s  %-5s  %-12s  %10.1f" $name [dict get $entry function] \
+    puts $handle [format "%-21s  %-8s  %-21s  %-5s  %-6s  %8.1f" $name [dict get $entry function] \
         [[dict get $entry cell] getName] [dict get $entry group] [dict get $entry domain] [dict get $entry gap]]
+}
+puts $handle "$rule\n"
+puts $handle "The flops take their clock and reset from these nets.\n"
+set rule "=====================  ==================  ==============================  ==============="
+puts $handle $rule
+puts $handle [format "%-21s  %-18s  %-30s  %-15s" "New logic" "Spare cell" "Clock" "Reset"]
+puts $handle $rule
+dict for {name entry} $taken {
+    if {![dict exists $entry clock]} continue
+    puts $handle [format "%-21s  %-18s  %-30s  %-15s" $name [[dict get $entry cell] getName] \
+        [dict get $entry clock] [dict get $entry reset]]
 }
 puts $handle $rule
 close $handle
