@@ -229,11 +229,16 @@ $(ECO_DESIGN_JSON): $(ECO_SRC)/source.sig
 
 eco-source: $(ECO_DESIGN_JSON)
 
+# The patched model's self-test reads the cases where the project keeps them.
+eco-model-test: $(ECO_DESIGN_JSON)
+	@ln -sfn $(abspath tests) $(ECO_SRC)/tests
+	$(PYTHON) $(ECO_SRC)/model/test_model.py
+
 # Synthesis of the patched RTL, with the settings of the released netlist
 eco-synth: $(ECO_DESIGN_JSON)
 	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN_JSON)
 
-.PHONY: eco-source eco-synth
+.PHONY: eco-source eco-model-test eco-synth
 
 # ============================================================================
 # ECO layout
@@ -263,9 +268,30 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def $(FLOW_SCRIPTS)/finish.tcl flow
 	    $(TCLSH) $(FLOW_SCRIPTS)/finish.tcl > $(ECO_LAYOUT)/logs/gds.log 2>&1 \
 	    || { rm -f $@; tail -20 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
 
-eco-layout: $(ECO_FILES) $(ECO_LAYOUT)/final.gds
+# Picture of the ECO's nets and spare cells over the die
+$(ECO_LAYOUT)/eco_nets.png: $(ECO_FILES) scripts/eco_picture.py scripts/def_layout.py
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py $(ECO_LAYOUT)/final.def $(LAYOUT_LEFS) \
+	    --nets $(ECO_LAYOUT)/reports/eco_nets.txt --taken $(ECO_LAYOUT)/spares.rst \
+	    --title "Release 1.2: nets of the DONE_LOST ECO" --output $@
 
-.PHONY: eco-layout
+# Slack of the paths through the spare cells, on the parasitics of the ECO's
+# sign-off run. It reads a finished run, so it is not one of the checks that
+# run beside it.
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)_eco1
+
+eco-paths: $(ECO_FILES) scripts/eco_paths.tcl
+	@mkdir -p $(ECO_DIR)/checks
+	env PATHS_DB=$(ECO_LAYOUT)/final.odb PATHS_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
+	    PATHS_OUT=$(ECO_DIR)/checks/eco_paths.rst PATHS_RUN=$(RUN) FLOW_THREADS=$(CHECK_THREADS) \
+	    $(PNR_RUN) scripts/eco_paths.tcl > $(ECO_DIR)/checks/eco_paths.log 2>&1; status=$$?; \
+	    grep -h "^flow: eco paths" $(ECO_DIR)/checks/eco_paths.log; \
+	    if [ $$status -ne 0 ]; then tail -5 $(ECO_DIR)/checks/eco_paths.log; exit 1; fi; \
+	    cat $(ECO_DIR)/checks/eco_paths.rst
+
+eco-layout: $(ECO_FILES) $(ECO_LAYOUT)/final.gds
+eco-picture: $(ECO_LAYOUT)/eco_nets.png
+
+.PHONY: eco-layout eco-picture eco-paths
 
 # ============================================================================
 # Checks
@@ -906,21 +932,34 @@ own-checks-bad:
 	    check-floorplan-scan-bad check-floorplan-spares-bad,$(call run_check,$(check))) \
 	    cat $(CHECKS_DIR)/summary.txt; exit $$failed
 
-# The whole sign-off run is long, so it runs in the background while the
-# views and the own checks are made. The feed points come first, since its
-# configuration reads them.
-signoff: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V) $(SYNTH_NETLIST) $(POWER_SOURCES)
+# The whole sign-off runs are long, so they run in the background while the
+# views and the own checks are made: release 1.1's layout with its
+# configuration, and the ECO's layout with its own, side by side. The feed
+# points come first, since both configurations read them.
+ECO_CONFIG      := signoff/$(DESIGN)_eco1.toml
+ECO_OWN_CHECKS  := eco-handoff eco-own-checks eco-lef-compare eco-gds-layers
+ECO_SIGNOFF_LOG := $(CHECKS_DIR)/signoff_eco1.log
+
+signoff: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V) $(SYNTH_NETLIST) $(POWER_SOURCES) \
+         $(FLOW_DIR)/final.digest $(ECO_FILES) $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/eco_nets.png eco-synth
 	$(start_summary)
-	@echo "signoff: running in the background, log $(CHECKS_DIR)/signoff.log"
+	@echo "signoff: running in the background, logs $(CHECKS_DIR)/signoff.log and $(ECO_SIGNOFF_LOG)"
 	@failed=0; \
 	    $(SIGNOFF) run $(SIGNOFF_ARGS) signoff/$(DESIGN).toml > $(CHECKS_DIR)/signoff.log 2>&1 & signoff_pid=$$!; \
-	    $(foreach check,handoff $(OWN_CHECKS) $(TEAM_CHECKS),$(call run_check,$(check))) \
+	    $(SIGNOFF) run $(SIGNOFF_ARGS) $(ECO_CONFIG) > $(ECO_SIGNOFF_LOG) 2>&1 & eco_pid=$$!; \
+	    $(foreach check,handoff $(OWN_CHECKS) $(TEAM_CHECKS) $(ECO_OWN_CHECKS),$(call run_check,$(check))) \
 	    wait $$signoff_pid; signoff_status=$$?; \
+	    wait $$eco_pid; eco_status=$$?; \
 	    verdict=$$(grep -E '^SIGNOFF ' $(CHECKS_DIR)/signoff.log | tail -1); \
+	    eco_verdict=$$(grep -E '^SIGNOFF ' $(ECO_SIGNOFF_LOG) | tail -1); \
 	    printf '%-28s %-6s %s\n' "signoff run" $$([ $$signoff_status -eq 0 ] && echo pass || echo FAIL) \
 	        $(CHECKS_DIR)/signoff.log >> $(CHECKS_DIR)/summary.txt; \
-	    cat $(CHECKS_DIR)/summary.txt; echo "$${verdict:-SIGNOFF gave no verdict}"; \
-	    if [ $$signoff_status -ne 0 ] || [ -z "$$verdict" ]; then failed=1; fi; \
+	    printf '%-28s %-6s %s\n' "signoff run, ECO" $$([ $$eco_status -eq 0 ] && echo pass || echo FAIL) \
+	        $(ECO_SIGNOFF_LOG) >> $(CHECKS_DIR)/summary.txt; \
+	    cat $(CHECKS_DIR)/summary.txt; \
+	    echo "$${verdict:-SIGNOFF gave no verdict}"; echo "$${eco_verdict:-SIGNOFF gave no verdict for the ECO}"; \
+	    if [ $$signoff_status -ne 0 ] || [ -z "$$verdict" ] || [ $$eco_status -ne 0 ] || [ -z "$$eco_verdict" ]; then \
+	        failed=1; fi; \
 	    exit $$failed
 
 .PHONY: own-checks own-checks-bad signoff

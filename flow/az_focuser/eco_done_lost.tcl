@@ -373,8 +373,8 @@ proc connect_pin {inst pin net} {
     if {$held} { $inst setDoNotTouch true }
 }
 
-# The leaf of a clock's own tree nearest to a place, that has room for one
-# more sink under the fan-out limit. A leaf counts when every cell between it
+# The leaf of a clock's own tree nearest to a place, that drives only
+# flops (no clock gate) and has room for one more under the fan-out limit. A leaf counts when every cell between it
 # and the clock port is a buffer, so no clock gate lies on its way.
 proc clock_leaf {clock point} {
     set best {}
@@ -387,9 +387,10 @@ proc clock_leaf {clock point} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             incr loads
-            if {[[$iterm getMTerm] getName] eq "CLK"} { incr registers }
+            set master [[$iterm getInst] getMaster]
+            if {[string match sg13g2_*df* [$master getName]]} { incr registers }
         }
-        if {$registers == 0 || $loads >= $::max_fanout} continue
+        if {$registers == 0 || $registers < $loads || $loads >= $::max_fanout} continue
         set source [[$inst findITerm A] getNet]
         while {[llength [$source getBTerms]] == 0} {
             set driver [[net_driver $source] getInst]
@@ -577,6 +578,9 @@ while {[llength $pending]} {
 }
 
 set touched [lsort -unique $touched]
+set handle [open [file join $eco_dir reports eco_nets.txt] w]
+puts $handle [join $touched "\n"]
+close $handle
 flow_message "eco: [dict size $taken] spare cells taken, $repeaters of them repeaters, [llength $touched] nets touched"
 
 # ============================================================================
