@@ -288,10 +288,17 @@ eco-paths: $(ECO_FILES) scripts/eco_paths.tcl
 	    if [ $$status -ne 0 ]; then tail -5 $(ECO_DIR)/checks/eco_paths.log; exit 1; fi; \
 	    cat $(ECO_DIR)/checks/eco_paths.rst
 
+# Passes only when the report fails the same layout with 0.2 ns more hold
+# margin than the new paths have.
+eco-paths-bad: $(ECO_FILES) scripts/eco_paths.tcl
+	$(call expect_failure,$@,env PATHS_DB=$(ECO_LAYOUT)/final.odb PATHS_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
+	    PATHS_OUT=$(CHECKS_DIR)/eco_paths_bad.rst PATHS_HOLD_MARGIN=0.2 FLOW_THREADS=$(CHECK_THREADS) \
+	    $(PNR_RUN) scripts/eco_paths.tcl,eco_paths: FAIL)
+
 eco-layout: $(ECO_FILES) $(ECO_LAYOUT)/final.gds
 eco-picture: $(ECO_LAYOUT)/eco_nets.png
 
-.PHONY: eco-layout eco-picture eco-paths
+.PHONY: eco-layout eco-picture eco-paths eco-paths-bad
 
 # ============================================================================
 # Checks

@@ -14,6 +14,7 @@ set database [flow_env PATHS_DB build/eco/layout/final.odb]
 set spef_dir [flow_env PATHS_SPEF_DIR build/signoff/az_focuser_eco1/parasitics]
 set output   [flow_env PATHS_OUT build/eco/checks/eco_paths.rst]
 set run_name [flow_env PATHS_RUN ""]
+set margin   [flow_env PATHS_HOLD_MARGIN 0.0]
 
 flow_read_libraries
 read_db $database
@@ -28,11 +29,11 @@ foreach corner [dict keys $corner_libs] {
 
 # The port budgets count from the registers' mean clock arrival, so the
 # constraints are read again on the parasitics, and the flow's hold margins
-# are taken off again.
+# are taken off again. PATHS_HOLD_MARGIN adds one only to see the check fail.
 flow_read_clocked_constraints
 foreach mode $timing_modes {
     set_mode $mode
-    set_hold_margins 0.0 0.0
+    set_hold_margins $margin $margin
 }
 set_mode func
 
