@@ -6,7 +6,7 @@ Run r09: Release 1.0
 ========
 
 Run r09 is the release run of release 1.0, on a clean clone of commit
-d067759 (tag v1.0). It ran ``make signoff``, which builds the block from
+d067759 (release 1.0). It ran ``make signoff``, which builds the block from
 synthesis to GDS, runs the sign-off command and every check of the project's
 own, and builds and reads back the hand-off views. Once the flow had built
 the layout, ``signoff run signoff/az_focuser.toml --release`` ran beside it

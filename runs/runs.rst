@@ -36,12 +36,12 @@ Notes on the table:
 3. Standard cells of the scan netlist at the floorplan.
 4. Router violations in the sign-off routing check. The kit's DRC deck ran in
    run r04.
-5. SIGNOFF PASS in ``make signoff`` and with ``--release``, on the commit
-   tagged v1.0.
+5. SIGNOFF PASS in ``make signoff`` and with ``--release``, on commit
+   d067759 (release 1.0).
 6. Setup and area are the flow's, since the sign-off run was stopped after
    its timing checks. The hold figure is sign-off's, in the shift mode at the
    fast corner (10 endpoints of the parameter copy). DRC did not finish.
 7. The release run failed the faults and record checks, and ``make
    signoff`` failed the floorplan check (utilization 53.02 %).
-8. SIGNOFF PASS in ``make signoff`` and with ``--release``, on the commit
-   tagged v1.1. Hold is the least of both modes at the fast corner.
+8. SIGNOFF PASS in ``make signoff`` and with ``--release``, on commit
+   eba781d (release 1.1). Hold is the least of both modes at the fast corner.
