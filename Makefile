@@ -970,3 +970,124 @@ signoff: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V) $(SYNTH_NETLIST) $(PO
 	    exit $$failed
 
 .PHONY: own-checks own-checks-bad signoff
+# ============================================================================
+# ECO layout views and checks
+# ============================================================================
+
+ECO_HANDOFF := $(ECO_DIR)/handoff
+ECO_CHECKS  := $(ECO_DIR)/checks
+ECO_LAYOUT_FILES := $(ECO_FILES) $(ECO_LAYOUT)/final.gds
+
+# ----------------------------------------------------------------------------
+# Layout digest
+# ----------------------------------------------------------------------------
+
+# eco/base_layout.digest is this digest as written from the DEF of release
+# run r12. Sign-off compares it with the one of the rebuilt layout.
+LAYOUT_DIGEST := $(FLOW_DIR)/final.digest
+
+layout-digest: $(LAYOUT_DIGEST)
+
+$(LAYOUT_DIGEST): $(FLOW_DIR)/final.def scripts/layout_digest.py scripts/def_layout.py scripts/netlist.py
+	$(PYTHON) scripts/layout_digest.py $< $(CELL_LEFS) --spare-prefix=$(SPARE_PREFIX) \
+	    --output $@ --listing $(@:.digest=.listing)
+
+.PHONY: layout-digest
+
+# ----------------------------------------------------------------------------
+# Views and own checks of the ECO layout
+# ----------------------------------------------------------------------------
+
+# The rules of the base views and checks run in a make of their own on the
+# ECO layout, with every folder moved into build/eco. The feed points go to
+# the ECO checks as well, so the committed file stays as released.
+ECO_MAKE = $(MAKE) --no-print-directory FINAL_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) CHECKS_DIR=$(ECO_CHECKS) \
+               POWER_SOURCES=$(ECO_CHECKS)/$(notdir $(POWER_SOURCES))
+
+# The x-propagation run takes the patched RTL. The file list is given, not the
+# ECO's design description, whose own rule would then depend on itself.
+ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))' 2>/dev/null)
+
+eco-handoff: $(ECO_LAYOUT_FILES)
+	$(ECO_MAKE) handoff
+
+eco-handoff-readback: $(ECO_LAYOUT_FILES)
+	$(ECO_MAKE) handoff-readback
+
+eco-port-timing: $(ECO_LAYOUT_FILES)
+	$(ECO_MAKE) port-timing
+
+eco-own-checks: $(ECO_LAYOUT_FILES) $(ECO_DESIGN_JSON)
+	@test -n "$(ECO_RTL_FILES)" || { echo "eco-own-checks: no RTL files in $(ECO_DESIGN_JSON)"; exit 1; }
+	$(ECO_MAKE) own-checks TEAM_CHECKS=eco-check-cells RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-check-cells: $(APPROVED) $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v
+	$(CHECK_CELLS) $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v
+
+.PHONY: eco-handoff eco-handoff-readback eco-port-timing eco-own-checks eco-check-cells
+
+# ----------------------------------------------------------------------------
+# Abstract against release 1.1
+# ----------------------------------------------------------------------------
+
+# The base abstract and GDS are read where they lie and not made, so that no
+# ECO target rebuilds the base layout. make handoff writes the base abstract.
+BASE_LEF    := $(BUILD)/handoff/$(DESIGN).lef
+ECO_LEF     := $(ECO_HANDOFF)/$(DESIGN).lef
+ECO_LEF_BAD := $(ECO_CHECKS)/lef_bad/$(DESIGN).lef
+
+# Compares an abstract with the base one: abstract, file of the differences.
+define lef_compare
+test -s $(BASE_LEF) || { echo "lef-compare: FAIL: no $(BASE_LEF), which make handoff writes"; exit 1; }; \
+diff -u $(BASE_LEF) $(1) > $(2); status=$$?; head -40 $(2); \
+if [ $$status -ne 0 ]; then echo "lef-compare: FAIL: $(1) differs from $(BASE_LEF)"; exit 1; fi; \
+echo "lef-compare: PASS, $(1) equals $(BASE_LEF)"
+endef
+
+eco-lef-compare: $(ECO_LAYOUT_FILES)
+	$(ECO_MAKE) $(ECO_LEF)
+	@mkdir -p $(ECO_CHECKS)
+	@$(call lef_compare,$(ECO_LEF),$(ECO_CHECKS)/lef_compare.diff)
+
+# A copy of the base abstract with the first pin moved east by 0.48 um, one site
+MOVE_FIRST_PIN := /^  PIN / { pin = 1 } \
+                  pin && !moved && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48; $$0 = "        " $$0; moved = 1 } \
+                  { print }
+
+eco-lef-compare-bad: CHECKS_DIR = $(ECO_CHECKS)
+eco-lef-compare-bad:
+	@mkdir -p $(dir $(ECO_LEF_BAD))
+	awk '$(MOVE_FIRST_PIN)' $(BASE_LEF) > $(ECO_LEF_BAD)
+	$(call expect_failure,$@,$(call lef_compare,$(ECO_LEF_BAD),$(ECO_LEF_BAD:.lef=.diff)),lef-compare: FAIL: .* differs)
+
+.PHONY: eco-lef-compare eco-lef-compare-bad
+
+# ----------------------------------------------------------------------------
+# GDS layers against release 1.1
+# ----------------------------------------------------------------------------
+
+# A metal-only ECO may change Metal1 to Metal5 and the vias between them, in
+# every datatype, and no other layer.
+ECO_LAYERS  := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+BASE_GDS    := $(FLOW_DIR)/final.gds
+ECO_GDS_BAD := $(ECO_CHECKS)/gds_bad/final_activ.gds
+
+GDS_LAYER_DIFF = $(KLAYOUT_PYTHON) scripts/gds_layer_diff.py --lyp $(KIT_LYP) $(addprefix --allow ,$(ECO_LAYERS)) \
+                     --processes $(CHECK_THREADS)
+
+eco-gds-layers: $(ECO_LAYOUT)/final.gds scripts/gds_layer_diff.py
+	@mkdir -p $(ECO_CHECKS)
+	$(GDS_LAYER_DIFF) $(BASE_GDS) $< --output $(ECO_CHECKS)/gds_layers.rst
+
+# The bad input is a copy of the base GDS with one Metal2 shape moved and a
+# square added on Activ in the keep-out.
+$(ECO_GDS_BAD): $(BASE_GDS) tests/cases/eco_layer_change.py
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) tests/cases/eco_layer_change.py $(BASE_GDS) $@
+
+eco-gds-layers-bad: CHECKS_DIR = $(ECO_CHECKS)
+eco-gds-layers-bad: $(ECO_GDS_BAD) scripts/gds_layer_diff.py
+	$(call expect_failure,$@,$(GDS_LAYER_DIFF) $(BASE_GDS) $(ECO_GDS_BAD) \
+	    --output $(ECO_CHECKS)/gds_layers_bad.rst,gds-layers: FAIL: Activ.drawing (1/0) differs)
+
+.PHONY: eco-gds-layers eco-gds-layers-bad
