@@ -263,7 +263,10 @@ $(ECO_FILES) &: $(ECO_LAYOUT)/eco.sig
 	$(CHECK_CELLS) $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v > $(ECO_LAYOUT)/logs/cells.rpt; \
 	    status=$$?; cat $(ECO_LAYOUT)/logs/cells.rpt; exit $$status
 
-$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def $(FLOW_SCRIPTS)/finish.tcl flow/lib/stream.py
+$(ECO_LAYOUT)/final.gds.sig: $(ECO_LAYOUT)/final.def $(FLOW_SCRIPTS)/finish.tcl flow/lib/stream.py FORCE
+	$(call content_stamp,$(KLAYOUT_VERSION))
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.gds.sig
 	env FLOW_BUILD=$(ECO_LAYOUT) GDS_STAGE=final KLAYOUT=$(KLAYOUT) \
 	    $(TCLSH) $(FLOW_SCRIPTS)/finish.tcl > $(ECO_LAYOUT)/logs/gds.log 2>&1 \
 	    || { rm -f $@; tail -20 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
