@@ -792,7 +792,9 @@ sg13g2_sdfrbpq_1   flop                     1      16.80
 
 A group is 36.00 µm wide and takes 136.08 µm². Cells are named
 ``spare_NN_NAME``, with the group number NN from 00, and the tie net
-``spare_NN_low``. The prefix ``spare_`` is reserved for them.
+``spare_NN_low``. The prefix ``spare_`` is reserved for them. A cell taken
+into use by a metal-only change keeps its name and place, and the change
+lists it in its table of spare cells.
 
 The groups are spread over the core in proportion to its logic. The core is
 cut into a grid of tiles, and a first global placement of the scan netlist,
