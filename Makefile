@@ -939,7 +939,7 @@ own-checks: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V)
 own-checks-bad:
 	$(start_summary)
 	@failed=0; $(foreach check,$(OWN_CHECKS_BAD) check-clock-skew-delay-bad check-cells-bad check-cells-dangling-bad check-floorplan-bad \
-	    check-floorplan-scan-bad check-floorplan-spares-bad,$(call run_check,$(check))) \
+	    check-floorplan-scan-bad check-floorplan-spares-bad eco-lef-compare-bad eco-gds-layers-bad eco-paths-bad,$(call run_check,$(check))) \
 	    cat $(CHECKS_DIR)/summary.txt; exit $$failed
 
 # The whole sign-off runs are long, so they run in the background while the
@@ -960,6 +960,7 @@ signoff: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V) $(SYNTH_NETLIST) $(PO
 	    $(foreach check,handoff $(OWN_CHECKS) $(TEAM_CHECKS) $(ECO_OWN_CHECKS),$(call run_check,$(check))) \
 	    wait $$signoff_pid; signoff_status=$$?; \
 	    wait $$eco_pid; eco_status=$$?; \
+	    $(call run_check,eco-paths) \
 	    verdict=$$(grep -E '^SIGNOFF ' $(CHECKS_DIR)/signoff.log | tail -1); \
 	    eco_verdict=$$(grep -E '^SIGNOFF ' $(ECO_SIGNOFF_LOG) | tail -1); \
 	    printf '%-28s %-6s %s\n' "signoff run" $$([ $$signoff_status -eq 0 ] && echo pass || echo FAIL) \
