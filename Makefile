@@ -304,6 +304,71 @@ eco-picture: $(ECO_LAYOUT)/eco_nets.png
 .PHONY: eco-layout eco-picture eco-paths eco-paths-bad
 
 # ============================================================================
+# Mutant proofs
+# ============================================================================
+
+# A survivor of the sign-off mutants check that no test can reach is settled
+# by a proof that its unit equals the released one from reset. Each mutant is
+# a patch in tests/mutants, applied to a copy of the RTL in the build folder.
+MUTANT_DIR := $(BUILD)/mutants
+
+$(MUTANT_DIR)/%/source.sig: tests/mutants/%.patch $(RTL_FILES) FORCE
+	$(call content_stamp)
+
+$(MUTANT_DIR)/%/rtl/patched: $(MUTANT_DIR)/%/source.sig
+	@rm -rf $(MUTANT_DIR)/$*/rtl
+	@cp -r rtl $(MUTANT_DIR)/$*/
+	@echo "mutant-source: tests/mutants/$*.patch"
+	@patch -s -p1 -d $(MUTANT_DIR)/$* --no-backup-if-mismatch -i $(abspath tests/mutants/$*.patch)
+	@touch $@
+
+FFT_UNIT_FILES := rtl/az_sram_1p_64x64.sv rtl/az_cmul.sv rtl/az_twiddle_rom.sv rtl/az_fft_delay_reg.sv \
+                  rtl/az_fft_delay_sram.sv rtl/az_fft_bf2i.sv rtl/az_fft_bf2ii.sv rtl/az_fft_twiddle.sv \
+                  rtl/az_fft_stage.sv rtl/az_fft.sv
+
+# Each proof names its mutant, the unit's top, files and macros, the top's
+# parameters, the outputs left out, the inputs held at 0 and the clock edges
+# of the first reset (one when omitted).
+
+# Mutant 23, outputs other than the tag: any input.
+fft_outputs.mutant     := fft_tag_count16
+fft_outputs.top        := az_fft
+fft_outputs.files      := $(FFT_UNIT_FILES)
+fft_outputs.macros     := RM_IHPSG13_1P_64x64_c2_bm_bist
+fft_outputs.parameters := PHASOR_W=10
+fft_outputs.cut        := out_tag
+
+# Mutant 23, count and tag: the unit fed by the sequencer, as in the top.
+fft_tag.mutant := fft_tag_count16
+fft_tag.top    := az_fft_sequenced
+fft_tag.files  := rtl/az_sequencer.sv $(FFT_UNIT_FILES) tests/mutants/az_fft_sequenced.sv
+fft_tag.macros := RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# Mutant 96, which the testbench catches, in the frame tag proof
+fft_tag_bad.mutant := fft_waiting_tag_always
+fft_tag_bad.top    := $(fft_tag.top)
+fft_tag_bad.files  := $(fft_tag.files)
+fft_tag_bad.macros := $(fft_tag.macros)
+
+# Mutant 98: the output side behind the core reset synchronizer, so that
+# every reset holds at least one clock edge. The reset is released on an edge,
+# which the registers still see in reset. The checker gives no answer on it,
+# so the proof is kept apart.
+back_ready.mutant          := reorder_ready_unreset
+back_ready.top             := az_back_synced
+back_ready.files           := rtl/az_reset_sync.sv rtl/az_clock_gate.sv rtl/az_sram_2p_256x32.sv rtl/az_cmul.sv \
+                              rtl/az_cordic.sv rtl/az_reorder.sv rtl/az_reramp.sv rtl/az_stream_out.sv rtl/az_back.sv \
+                              tests/mutants/az_back_synced.sv
+back_ready.macros          := RM_IHPSG13_2P_256x32_c2_bm_bist
+back_ready.held            := scan_en test_mode
+back_ready.reset_edges     := 2
+back_ready.release_on_edge := yes
+
+MUTANT_PROOFS      := fft_outputs fft_tag
+MUTANT_PROOFS_BAD  := fft_tag_bad
+MUTANT_PROOFS_OPEN := back_ready
+
+# ============================================================================
 # Checks
 # ============================================================================
 

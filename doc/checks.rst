@@ -390,3 +390,96 @@ team's cell and floorplan checks are made, each in a make of its own with its
 log in build/checks/logs. The target then waits for the sign-off verdict,
 prints the summary, and exits with a non-zero status if any check failed or the
 sign-off run did not pass or stay open.
+
+6. Surviving mutants
+====================
+
+The sign-off mutants check of release 1.1 (run r12) leaves two mutants that
+no testbench run catches. Each is kept as a patch in tests/mutants, whose
+first line names the unit and the number that the check gave it. The patch
+is applied to a copy of the RTL in build/mutants, and the equivalence checker
+compares the mutated unit with the released one. The reference is the released
+RTL, and the candidate is a netlist synthesized from the patched copy, which is
+first proved equal to the patched RTL so that the proof is seen to rest on the
+mutant. Both designs start from any power-up value, registers without a reset
+included, and the reset is then held for the clock edges given with each
+proof and left free afterwards, so later resets of any length are covered.
+
+The two mutants and their state are listed below.
+
+===  =====================  ==============================================  =====================================
+No.  Place                  Change                                          Settled by
+===  =====================  ==============================================  =====================================
+23   rtl/az_fft.sv:125      bit 4 of in_count stuck at 0 in                 proof (``make mutant-proofs``)
+                            ``in_count == 8'd0``, so the entering and
+                            waiting tags also load at input count 16
+98   rtl/az_reorder.sv:360  ready[0], the flag of reorder half 0, loses     open, still a survivor
+                            its reset and is clocked during the reset
+===  =====================  ==============================================  =====================================
+
+6.1 Mutant 23
+-------------
+
+az_fft alone is not equal to its mutant. With in_count and in_tag free, the
+checker finds out_tag different after 30 cycles. The capture at count 16 is
+harmless only when it loads the tag of count 0 again, so the tag must hold from
+count 0 to 16, and a count 0 must come before the first count 16 after a reset.
+The proof therefore needs the drive that the sequencer gives: fft_count starts
+at 250 on reset and steps by one every cycle, and fft_tag only changes on the
+edge where fft_count goes from 255 to 0. The Azimuth Focuser Specification,
+section 7.3, states the stepping and that the tag is sampled at count 0, but
+neither the start value nor that the tag holds through the frame. The
+assertion a_count_steps of az_fft checks the stepping in every testbench run,
+and no assertion covers the other two. The tag proof takes the sequencer itself
+as the driver instead of an assumption. tests/mutants/az_fft_sequenced.sv
+connects az_sequencer to az_fft as az_front and the top do, on one clock and
+one reset, with the sequencer's other inputs left free, and brings out
+out_count and out_tag alone. The data outputs are proved on az_fft by itself
+with every input free, because the mutated condition only reaches the tag
+registers.
+
+The proofs are listed below, with the checker's time on the build machine.
+
+============  ===========================  ===================  ====================  ===========
+Proof         Unit                         Outputs              Reset                 Result
+============  ===========================  ===================  ====================  ===========
+fft_outputs   az_fft (PHASOR_W = 10)       out_count, out_re,   one edge, then free   equal, 10 s
+                                           out_im
+fft_tag       az_sequencer and az_fft      out_count, out_tag   one edge, then free   equal, 53 s
+============  ===========================  ===================  ====================  ===========
+
+``make mutant-proofs`` runs both and passes only when both are proved, in
+90 s. Each proof keeps its job files, logs and report in
+build/mutants/proofs/NAME. ``make mutant-proofs-bad`` runs the tag proof on
+mutant 96 of the same check (tests/mutants/fft_waiting_tag_always.patch, the
+waiting tag loaded every cycle), which the fullscale run catches. It passes
+only when the checker reports a difference, which it does at out_tag with a
+trace of 600 cycles.
+
+6.2 Mutant 98
+-------------
+
+The mutant removes the reset of ready[0] alone, since the check drew one bit of
+the flag pair, and keeps the flag's next state during the reset. In every reset
+the reader is idle on half 0, so bin_start follows ready[0], and the first clock
+edge inside the reset clears it. At the outputs of az_reorder the mutant still
+differs in two cases that the checker traced. bin_start is high during the
+first cycle of a reset, before that edge, where only the reramp reads it, and
+the reramp is in reset as well. A reset pulse that holds no clock edge leaves
+ready[0] set, which the synchronizer prevents in the functional mode.
+
+The proof was therefore moved to the output side behind the core reset
+synchronizer (tests/mutants/az_back_synced.sv), so that every reset holds a
+clock edge, with the reset held for two edges at the start and the edge that
+releases it counted inside the reset. The checker gave no answer there. Its
+search for a relation between the registers ran out after 1676 s of the 1800 s
+budget (``make mutant-proofs-open``, which fails while the proof stays
+undecided), and after 467 s of a 500 s budget in a trial where the power-up of
+the registers without a reset could be chosen after the reset. The relation
+that it needs holds only outside the reset, and it does not find it.
+
+No testbench run can catch the mutant, because the core reset always passes
+through the synchronizer in the functional mode. Only in test mode, where the
+synchronizer is bypassed, would a core reset pulse between two clock edges show
+it, and the testbench does not run the core in that mode. Mutant 98 remains a
+survivor of the mutants check, and the argument above is not checked by a tool.
