@@ -980,7 +980,7 @@ power-sources-as-built:
 # ----------------------------------------------------------------------------
 
 OWN_CHECKS     := check-hold-buffers check-keepout check-clock-skew power-sources scan-shift xprop \
-                  handoff-readback port-timing lef-summary metal-density
+                  handoff-readback port-timing lef-summary metal-density mutant-proofs
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 TEAM_CHECKS    := check-cells check-floorplan
 
@@ -1088,7 +1088,8 @@ eco-port-timing: $(ECO_LAYOUT_FILES)
 
 eco-own-checks: $(ECO_LAYOUT_FILES) $(ECO_DESIGN_JSON)
 	@test -n "$(ECO_RTL_FILES)" || { echo "eco-own-checks: no RTL files in $(ECO_DESIGN_JSON)"; exit 1; }
-	$(ECO_MAKE) own-checks TEAM_CHECKS=eco-check-cells RTL_FILES="$(ECO_RTL_FILES)"
+	$(ECO_MAKE) own-checks TEAM_CHECKS=eco-check-cells RTL_FILES="$(ECO_RTL_FILES)" \
+	    OWN_CHECKS="$(filter-out mutant-proofs,$(OWN_CHECKS))"
 
 eco-check-cells: $(APPROVED) $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v
 	$(CHECK_CELLS) $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v
