@@ -369,6 +369,31 @@ MUTANT_PROOFS_BAD  := fft_tag_bad
 MUTANT_PROOFS_OPEN := back_ready
 
 # ============================================================================
+# ECO testbench
+# ============================================================================
+
+# Both targets run the twelve runs on the patched RTL, through the testbench
+# makefile with its own folder. eco-bench takes the patched testbench, and
+# eco-bench-base the released one, whose runs must pass unchanged.
+ECO_BENCH_DIR := $(ECO_DIR)/tb
+ECO_RTL_FILES  = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))')
+
+# Runs the testbench makefile: build folder, testbench source.
+define eco_bench
+	@rtl="$(ECO_RTL_FILES)"; if [ -z "$$rtl" ]; then echo "no RTL files in $(ECO_DESIGN_JSON)"; exit 1; fi; \
+	$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DIR=$(1) BENCH_RTL="$$rtl" \
+	    BENCH_SOURCES='$$(BENCH_MODELS) $$(BENCH_RTL) $(2)'
+endef
+
+eco-bench: $(ECO_DESIGN_JSON)
+	$(call eco_bench,$(ECO_BENCH_DIR)/patched,$(ECO_SRC)/tb/az_focuser_tb.sv)
+
+eco-bench-base: $(ECO_DESIGN_JSON)
+	$(call eco_bench,$(ECO_BENCH_DIR)/released,tb/az_focuser_tb.sv)
+
+.PHONY: eco-bench eco-bench-base
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -1075,7 +1100,6 @@ ECO_MAKE = $(MAKE) --no-print-directory FINAL_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(EC
 
 # The x-propagation run takes the patched RTL. The file list is given, not the
 # ECO's design description, whose own rule would then depend on itself.
-ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 eco-handoff: $(ECO_LAYOUT_FILES)
 	$(ECO_MAKE) handoff

@@ -318,6 +318,10 @@ Command                    Action
 ``make bench``             Builds with Verilator into build/tb and runs every
                            run, with logs in build/tb/logs.
 ``make bench-one TEST=N``  Builds and runs one run, printing its log.
+``make eco-bench``         Runs every run of the release 1.2 testbench on the
+                           release 1.2 RTL, built in build/eco/tb/patched.
+``make eco-bench-base``    Runs every run of this testbench, unchanged, on the
+                           release 1.2 RTL, built in build/eco/tb/released.
 =========================  ====================================================
 
 The testbench takes the plusargs below.
@@ -330,3 +334,152 @@ Plusarg           Meaning
 ``+seed=N``       Seed of the input gaps and output stalls.
 ``+cases=DIR``    Folder of the cases (tests/cases).
 ================  ============================================================
+
+7. Release 1.2 cases
+====================
+
+7.1 Changes
+-----------
+
+Release 1.2 adds STATUS bit 11 DONE_LOST and IRQ_ENABLE bit 11 (Azimuth
+Focuser Interface, section 5). The testbench of release 1.1 stays as it is.
+Its release 1.2 form is the patch eco/tb.patch, which ``make eco-source``
+applies to a copy in build/eco/src together with the RTL patch. The new cases
+are folded into existing runs, so the runs and their plusargs do not change.
+
+DONE_LOST counts among the flags of every check. The completion check expects
+it in the runs whose case has more than one strip (long_stalls, strips,
+cfg_reset and the back-to-back replay of events), because none of them clears
+STRIP_DONE between two strip ends. IRQ_ENABLE bit 11 takes part in every
+register check, so the registers run covers its reset value of 0 and its byte
+strobes, and a write of 1 to STATUS bit 11 while the flag is clear must leave
+it clear.
+
+7.2 Cases
+---------
+
+The cases added to each run are listed below.
+
+=============  ===============================================================
+Run            Checks
+=============  ===============================================================
+short_strips   The two strips of one tile end 1,024 cycles apart before
+               STATUS is first read, which must show STRIP_DONE and
+               DONE_LOST, with s_axil_irq low under IRQ_ENABLE = 0.
+               IRQ_ENABLE = DONE_LOST must read back and raise s_axil_irq,
+               which must stay high over the clear of STRIP_DONE and fall at
+               the clear of DONE_LOST, after which both flags read 0. In the
+               replay of three strips that follows, with DONE_LOST enabled,
+               STATUS must show STRIP_DONE alone and s_axil_irq must be low
+               after the first strip end. At the end DONE_LOST must be set
+               with s_axil_irq high, and its clear must leave STRIP_DONE
+               alone. The collision sweep of section 7.3 follows.
+events         DONE_LOST, set by the back-to-back replay, is treated as the
+               other flags: s_axil_irq must follow IRQ_ENABLE, the flag must
+               survive a write without its byte strobe and a write of 0, clear
+               on write 1 to clear and not rise again.
+core_reset     Two strips of one tile set STRIP_DONE and DONE_LOST, both
+               enabled, with s_axil_irq high. A third strip is held at beat 40
+               of its second bin until OVERRUN is set as well, and core_rst_n
+               alone is then asserted. STATUS must read 0, IRQ_ENABLE must
+               keep both bits and s_axil_irq must be low. The three strips are
+               then run again and must set both flags and s_axil_irq.
+cfg_reset      After the three strips, STRIP_DONE and DONE_LOST are set and
+               DONE_LOST is enabled, with s_axil_irq high. cfg_rst_n alone is
+               asserted for 12 cfg_clk cycles at output beat 40 of a further
+               strip. s_axil_irq must be low from the third cfg_clk edge of the
+               reset on, IRQ_ENABLE must read 0 and STATUS must show BUSY and
+               both flags. The strip must then complete and match.
+=============  ===============================================================
+
+7.3 Collision sweep
+-------------------
+
+The interface fixes the latency of a flag clear, the same for every flag, but
+does not give it. The sweep therefore measures it at the ports. The output
+holds the last beat of a strip and releases it d core_clk cycles after the
+edge where a STATUS write is accepted. The write is driven just before a
+cfg_clk edge with the slave idle, so its edge is known in advance and d can be
+negative. The run fails if the write or the beat lands on an edge other than the
+planned one.
+
+Strips of one tile from the short_strips case are started back to back, so
+that they end 1,024 cycles apart, and every strip end is one collision. The
+flags that a collision starts from are set up by clears and, where
+STRIP_DONE or DONE_LOST must be set, by a plain strip end before it. STATUS
+is read 48 cycles after each collision, and s_axil_irq is checked against
+DONE_LOST, the only enable.
+
+The first completion against the STRIP_DONE clear gives the same-edge offset
+k0. By the rule of release 1.1, STRIP_DONE stays set exactly when the strip
+ends on or after the edge where the clear arrives, so k0 is the first offset,
+from −4 on, at which STRIP_DONE stays set. k0 must lie above −4 and at most 12,
+and STRIP_DONE must stay set at every later offset. The other collisions are
+then swept around k0, and the table gives the flags that each must read.
+
+=====================  ==============  ==============  =============  ==========  ===========
+Collision              Flags before    Clear           Offsets d      d < k0      d ≥ k0
+=====================  ==============  ==============  =============  ==========  ===========
+First completion       none            STRIP_DONE      −4 to k0 + 1   none        STRIP_DONE
+Second completion      STRIP_DONE      STRIP_DONE      k0 ± 2         DONE_LOST   STRIP_DONE
+DONE_LOST raised       STRIP_DONE      DONE_LOST       k0 ± 2         STRIP_DONE  STRIP_DONE,
+                                                                                  DONE_LOST
+Clear of both flags    STRIP_DONE,     STRIP_DONE and  k0 ± 1         none        STRIP_DONE
+                       DONE_LOST       DONE_LOST
+=====================  ==============  ==============  =============  ==========  ===========
+
+A read that no order of the two events can give, such as STRIP_DONE and
+DONE_LOST both set after a second completion, fails as no outcome of the
+collision table. A read that the table allows at another offset fails as a
+boundary away from k0.
+
+Some designs cannot be told apart at the ports. A design in which a clear
+wins on its own edge and arrives one cycle earlier gives the same flags at
+every offset, so k0 is the port view of the same edge and not a count of RTL
+cycles. At d ≥ k0 a second completion reads STRIP_DONE alone whether it met
+the clear or came after it, so these two rows differ only in where the
+boundary lies. In the clear of both flags, a DONE_LOST clear that arrived later
+than the STRIP_DONE clear would read the same. The DONE_LOST clear latency is
+fixed by the DONE_LOST row alone, with a write of bit 11 by itself.
+TLAST_ERROR is not set when the core reset is applied, so its clear by the
+core reset is not checked.
+
+7.4 Results
+-----------
+
+The table gives the outcome of the release 1.2 testbench on the release 1.2
+RTL (``make eco-bench``), built with Verilator 5.046, for the runs that gained
+cases. The other eight runs pass with the times of section 5, and all twelve
+take about 2.1 seconds. Every run of this testbench also passes unchanged on
+the release 1.2 RTL (``make eco-bench-base``).
+
+============  =======  ========  ====================================================
+Run           Result   Time (s)  Observed
+============  =======  ========  ====================================================
+short_strips  pass     0.44      strips 0 and 1 ended 1,024 cycles apart; k0 = 0,
+                                 so a last beat on the edge of the write meets the
+                                 clear; the sweep used 24 strips, and the run ends
+                                 at core_clk edge 35,499 of the 60,000 that the
+                                 watchdog allows
+events        pass     0.15
+core_reset    pass     0.35      OVERRUN set within 192 cycles of the hold; core
+                                 reset at output beat 1,193
+cfg_reset     pass     0.18      second cfg reset at output beat 45
+============  =======  ========  ====================================================
+
+Each fault of tests/faults below, planted in the patched copy, fails the runs
+listed, with the first failure shown.
+
+=======================  ======================  ==============================================
+Fault                    Failing runs            First failure
+=======================  ======================  ==============================================
+eco_done_lost_set        short_strips            second completion 0 cycles after the write:
+                                                 flags 900 are no outcome of the collision table
+eco_done_lost_clear      short_strips, events    STATUS 00000000 after the STRIP_DONE clear,
+                                                 expected DONE_LOST alone
+eco_done_lost_enable     short_strips, events,   s_axil_irq 1 with every enable 0
+                         cfg_reset
+=======================  ======================  ==============================================
+
+The set fault leaves out the condition that STRIP_DONE is not cleared on the
+same edge, so only the second completion at d = k0 shows it.
