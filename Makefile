@@ -1110,15 +1110,20 @@ eco-handoff-readback: $(ECO_LAYOUT_FILES)
 eco-port-timing: $(ECO_LAYOUT_FILES)
 	$(ECO_MAKE) port-timing
 
+# The patched RTL goes to the x-propagation run alone: given to the whole
+# make, it would resynthesize and rebuild the released layout.
 eco-own-checks: $(ECO_LAYOUT_FILES) $(ECO_DESIGN_JSON)
-	@test -n "$(ECO_RTL_FILES)" || { echo "eco-own-checks: no RTL files in $(ECO_DESIGN_JSON)"; exit 1; }
-	$(ECO_MAKE) own-checks TEAM_CHECKS=eco-check-cells RTL_FILES="$(ECO_RTL_FILES)" \
-	    OWN_CHECKS="$(filter-out mutant-proofs,$(OWN_CHECKS))"
+	$(ECO_MAKE) own-checks TEAM_CHECKS=eco-check-cells \
+	    OWN_CHECKS="$(filter-out mutant-proofs xprop,$(OWN_CHECKS)) eco-xprop"
+
+eco-xprop: $(ECO_DESIGN_JSON)
+	@test -n "$(ECO_RTL_FILES)" || { echo "eco-xprop: no RTL files in $(ECO_DESIGN_JSON)"; exit 1; }
+	$(MAKE) --no-print-directory xprop RTL_FILES="$(ECO_RTL_FILES)" DESIGN_JSON=$(ECO_DESIGN_JSON)
 
 eco-check-cells: $(APPROVED) $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v
 	$(CHECK_CELLS) $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v
 
-.PHONY: eco-handoff eco-handoff-readback eco-port-timing eco-own-checks eco-check-cells
+.PHONY: eco-handoff eco-handoff-readback eco-port-timing eco-own-checks eco-xprop eco-check-cells
 
 # ----------------------------------------------------------------------------
 # Abstract against release 1.1

@@ -76,7 +76,39 @@ R14    A START while both core parameter sets are in use had no    moderate  Non
                                                                              strips count completions (interface 4.2, 5)
 =====  ==========================================================  ========  ===========================================  ================================================
 
-3. Checked and found sound
+3. Release 1.2 change
+=====================
+
+The DONE_LOST flag of release 1.2 (Azimuth Focuser Specification, section
+5.3) was worked through the cases below, where its events meet a clear or a
+reset. No reviewer outside the project took part in this table. Each row
+gives the case, the outcome that the specification sets, and the testbench
+run of the patched testbench (eco/tb.patch) and the sign-off fault that
+cover it.
+
+=====  ==========================================================  ===========================================  ================================================
+No.    Case                                                        Outcome                                      Covered by
+=====  ==========================================================  ===========================================  ================================================
+D1     Two strips of T = 1 end 1,024 cycles apart before           DONE_LOST reads 1 with STRIP_DONE, and the   bench run short_strips, with and without the
+       software reads STATUS                                       interrupt rises only with bit 11 enabled     interrupt enabled; fault done_lost_enable
+D2     A second completion on the core edge where a STRIP_DONE     STRIP_DONE stays set and DONE_LOST is not    bench run short_strips (collision sweep, same
+       clear arrives, one cycle before and one after               set; before: DONE_LOST set; after: only      edge calibrated on STRIP_DONE); fault
+                                                                   STRIP_DONE                                   done_lost_set
+D3     A DONE_LOST clear on the core edge where DONE_LOST is set,  DONE_LOST stays set when the clear is on or  bench run short_strips (collision sweep); fault
+       one cycle before and one after                              before the set edge, clears after it         done_lost_clear
+D4     One write of 1 to bits 8 and 11 on the edge of a second     both clears act on one core edge             bench run short_strips (collision sweep)
+       completion
+D5     DONE_LOST cleared alone, STRIP_DONE cleared alone, write    each bit clears only on its own write of 1   bench runs short_strips and events; fault
+       without the byte strobe                                     in its byte lane                             done_lost_clear
+D6     Core reset alone in mid-strip with DONE_LOST set            the four flags read 0, IRQ_ENABLE keeps its  bench run core_reset
+                                                                   value, s_axil_irq low
+D7     cfg reset alone in mid-strip with DONE_LOST set             the flags keep their values, IRQ_ENABLE and  bench run cfg_reset
+                                                                   s_axil_irq read 0, the strip completes
+D8     Release 1.1 software on release 1.2                         every run of release 1.1 passes unchanged    make eco-bench-base (the released testbench on
+                                                                                                                the patched RTL)
+=====  ==========================================================  ===========================================  ================================================
+
+4. Checked and found sound
 ==========================
 
 The corner-turn addressing and the even and odd slot sharing, the 7-cycle read

@@ -593,3 +593,11 @@ layout with the base layers kept, compares every cell's master and place and
 shows that a change touched the metal layers only. The change's table of
 spare cells names the cells taken.
 
+Release 1.2 is such a change (DONE_LOST, Azimuth Focuser Specification,
+section 5.3). It takes 38 of the 162 cells in 7 of the 18 groups: 4 flops,
+16 gates of the new logic, 3 buffers on long nets and 15 stages of a delay
+chain on the flag's way into the cfg_clk domain, whose tree is 1.2 ns late.
+Its four new registers are not on the scan chains, so scan does not test
+them. The groups left whole are 01, 03 to 06, 09 to 11 and 15 to 17, which
+lie in the east half and the south of the core.
+
