@@ -201,12 +201,15 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/lib/image.tcl
 
 # A functional ECO keeps the released RTL, testbench and model as they are.
 # Its changes are patches in eco/, applied to a copy in the build folder, and
-# the copy's design description names the patched files.
+# the copy's design description names the patched files. That description is
+# written to the project's root, not beside the copy: a release run of the
+# sign-off command reads its paths from the description's folder, and other
+# runs from the root (run r13).
 ECO_DIR         := $(BUILD)/eco
 ECO_SRC         := $(ECO_DIR)/src
 ECO_FLOW        := $(ECO_DIR)/flow
 ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN_JSON := $(ECO_SRC)/design.json
+ECO_DESIGN_JSON := design_eco1.json
 ECO_COPIED      := rtl tb model
 
 $(ECO_SRC)/source.sig: $(ECO_PATCHES) $(DESIGN_JSON) $(shell find $(ECO_COPIED) -type f 2>/dev/null) FORCE

@@ -12,7 +12,8 @@ SIGNOFF_ARGS=--record`` on a clean clone of commit 48536e7, which rebuilds
 release 1.1 from its frozen RTL and scripts, signs it off with
 signoff/az_focuser.toml, makes the ECO from the spare cells, and signs off
 the ECO layout with signoff/az_focuser_eco1.toml beside it. ``signoff run
-signoff/az_focuser_eco1.toml --release`` followed on the same build. A first
+signoff/az_focuser_eco1.toml --release`` followed on the same build and
+failed on the paths of the patched design description (section 4.1). A first
 attempt of the run was stopped after 40 minutes (section 5).
 
 2. The change
@@ -94,13 +95,36 @@ own check of both layouts passing (93 minutes from the clean clone).
    signoff run                  pass   build/checks/signoff.log
    signoff run, ECO             pass   build/checks/signoff_eco1.log
 
-The other fourteen lines of the summary (the own checks of release 1.1) and
+``make own-checks-bad`` then ran on the same build, and all 20 checks failed
+on their bad inputs, the three of the ECO (eco-lef-compare-bad,
+eco-gds-layers-bad, eco-paths-bad) among them. The other fourteen lines of the summary (the own checks of release 1.1) and
 the eleven of the ECO's own checks read pass as well. The release bars of the
 ECO configuration gave the lines below.
 
 .. code-block:: text
 
-@RELEASE_LINES@
+   ERROR bench        0 of 1 items passed, 0 s
+           error run: the design's bench: there is no file build/eco/src/build/eco/src/tb/az_focuser_tb.sv
+   FAIL  design       2 of 4 items passed, 0 s
+           fail files: 30 named files do not exist: build/eco/src/build/eco/src/rtl/az_clock_gate.sv, ...
+   PASS  frozen       8 of 8 items passed, 281 s
+   PASS  drc          3 of 3 items passed, 1042 s
+   ERROR faults       0 of 3 items passed, 101 s
+   FAIL  record       14 of 15 items passed, 0 s
+   SIGNOFF FAIL az_focuser_eco1 (not signed off): 21 passed; failed: design, bench, coverage,
+   mutants, gatesim, rtl, macros, power, ir, goals, faults, record; not applicable: levels
+
+The release run read the paths of the patched copy's design description
+(build/eco/src/design.json, written by ``make eco-source``) from that file's
+folder, where every other run of the sign-off command had read them from the
+project's root, so it found none of the patched RTL and testbench files.
+Every check that needs them failed, and so did the record check, whose bench
+and power figures were not measured. The layout checks passed (frozen,
+rebuilt, DRC without the extra rules, LVS, timing). The description is now
+written to the project's root (design_eco1.json), where both readings agree,
+and a run of the design and bench checks passed with it. The release bars of
+the ECO configuration were not run again in this session, so release 1.2 is
+not signed off with ``--release``.
 
 4.2 Frozen base and new paths
 -----------------------------
@@ -220,6 +244,10 @@ Power rises by 0.03 mW.
   ports (doc/testbench.rst, section 7).
 - The groups next to the configuration registers are used up (groups 13 and
   14 keep only inverters, a buffer and XOR2s).
+- The release bars of the ECO configuration failed in run r13 on the
+  design description's paths (section 4.1). The fix is committed and checked
+  with the design and bench checks only; the whole ``--release`` run is still
+  to be repeated on a clean checkout.
 - Not checked: the kit's density deck at block level, and the rtl check's
   compare points that rest on random cycles. The weak points of release 1.1
   stand (doc/release_1.1.rst).

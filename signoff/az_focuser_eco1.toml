@@ -7,7 +7,7 @@
 # the DONE_LOST change made from spare cells on the metal layers alone. The
 # function checks run on the patched copy that make eco-source writes.
 include  = ["signoff/az_focuser.limits.toml", "signoff/az_focuser.power.toml"]
-design   = "build/eco/src/design.json"
+design   = "design_eco1.json"
 patience = 3
 
 [files]
