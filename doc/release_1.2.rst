@@ -89,9 +89,8 @@ requirements of release 1.1 stand.
 
 - Sign-off. ``make signoff`` passed both configurations in run r13. The
   release bars of the ECO configuration failed there on the paths of the
-  patched design description, which is now written where both kinds of run
-  read it. Until that release run is repeated and passes, release 1.2 is not
-  signed off with ``--release``.
+  patched design description, and passed on the same build once it was
+  written where both kinds of run read it (commit 8f842dc, run r13b).
 
 - Scan. The four new registers are spare flops off the scan chains, so
   scan does not test them or the logic between them and the chains. Every

@@ -13,7 +13,8 @@ release 1.1 from its frozen RTL and scripts, signs it off with
 signoff/az_focuser.toml, makes the ECO from the spare cells, and signs off
 the ECO layout with signoff/az_focuser_eco1.toml beside it. ``signoff run
 signoff/az_focuser_eco1.toml --release`` followed on the same build and
-failed on the paths of the patched design description (section 4.1). A first
+failed on the paths of the patched design description. After the fix it
+passed on the same build (run r13b, section 4.1). A first
 attempt of the run was stopped after 40 minutes (section 5).
 
 2. The change
@@ -122,9 +123,24 @@ Every check that needs them failed, and so did the record check, whose bench
 and power figures were not measured. The layout checks passed (frozen,
 rebuilt, DRC without the extra rules, LVS, timing). The description is now
 written to the project's root (design_eco1.json), where both readings agree,
-and a run of the design and bench checks passed with it. The release bars of
-the ECO configuration were not run again in this session, so release 1.2 is
-not signed off with ``--release``.
+and a run of the design and bench checks passed with it. The release bars of the
+ECO configuration then ran again on the same build, after the clone was
+brought to commit 8f842dc, which changes only the place of that description
+and the documents (run r13b), and gave the lines below.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        16 of 16 items passed, 158 s
+   PASS  drc          3 of 3 items passed, 1204 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 102 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS az_focuser_eco1: 33 passed; not applicable: levels
+
+Its DRC left out the kit's extra rules, which the run of ``make signoff``
+above ran and passed.
 
 4.2 Frozen base and new paths
 -----------------------------
@@ -245,9 +261,8 @@ Power rises by 0.03 mW.
 - The groups next to the configuration registers are used up (groups 13 and
   14 keep only inverters, a buffer and XOR2s).
 - The release bars of the ECO configuration failed in run r13 on the
-  design description's paths (section 4.1). The fix is committed and checked
-  with the design and bench checks only; the whole ``--release`` run is still
-  to be repeated on a clean checkout.
+  design description's paths and passed in run r13b on the same build with
+  commit 8f842dc (section 4.1), not on a fresh clone of that commit.
 - Not checked: the kit's density deck at block level, and the rtl check's
   compare points that rest on random cycles. The weak points of release 1.1
   stand (doc/release_1.1.rst).

@@ -26,7 +26,7 @@ r09     d067759     release 1.0 [5]     +0.171     0         +0.042     0       
 r10     7513531     sign-off, hold [6]  +0.302     0         −0.007     0         –          912,030         r12_release.rst
 r11     b291e82     sign-off [7]        +0.505     0         +0.057     0         0          920,706         r12_release.rst
 r12     eba781d     release 1.1 [8]     +0.598     0         +0.049     0         0          910,934         r12_release.rst
-r13     48536e7     make signoff [9]    +0.598     0         +0.049     0         0          910,934         r13_eco_release.rst
+r13     48536e7     release 1.2 [9]     +0.598     0         +0.049     0         0          910,934         r13_eco_release.rst
 ======  ==========  ==================  =========  ========  =========  ========  =========  ==============  ==================================
 
 Notes on the table:
@@ -49,6 +49,7 @@ Notes on the table:
 9. The metal-only ECO of release 1.2 on the rebuilt release 1.1 layout:
    SIGNOFF PASS for both configurations in ``make signoff``. The ECO
    configuration's ``--release`` run failed on the patched design
-   description's paths (fixed after the run, not repeated). The figures are the ECO layout's (setup
+   description's paths, and passed after the fix on the same build (run
+   r13b, commit 8f842dc). The figures are the ECO layout's (setup
    +0.59832 ns, hold +0.049119 ns). A first attempt was stopped (section 5
    of its record).
