@@ -82,9 +82,9 @@ R14    A START while both core parameter sets are in use had no    moderate  Non
 The DONE_LOST flag of release 1.2 (Azimuth Focuser Specification, section
 5.3) was worked through the cases below, where its events meet a clear or a
 reset. No reviewer outside the project took part in this table. Each row
-gives the case, the outcome that the specification sets, and the testbench
-run of the patched testbench (eco/tb.patch) and the sign-off fault that
-cover it.
+gives the case, the outcome that the specification sets, and the run of the
+testbench and the sign-off fault that cover it. The testbench is release
+1.2's, held fixed from release 2.0 on, and DONE_LOST is part of the RTL.
 
 =====  ==========================================================  ===========================================  ================================================
 No.    Case                                                        Outcome                                      Covered by
@@ -104,11 +104,42 @@ D6     Core reset alone in mid-strip with DONE_LOST set            the four flag
                                                                    value, s_axil_irq low
 D7     cfg reset alone in mid-strip with DONE_LOST set             the flags keep their values, IRQ_ENABLE and  bench run cfg_reset
                                                                    s_axil_irq read 0, the strip completes
-D8     Release 1.1 software on release 1.2                         every run of release 1.1 passes unchanged    make eco-bench-base (the released testbench on
-                                                                                                                the patched RTL)
+D8     Release 1.1 software on release 1.2                         every run of release 1.1 passes unchanged    release 1.1's testbench on the release 1.2 RTL
+                                                                                                                in run r13 (commit 8f842dc); not run on the
+                                                                                                                main line, which keeps one testbench
 =====  ==========================================================  ===========================================  ================================================
 
-4. Checked and found sound
+4. Release 2.0 plan
+===================
+
+The plan of release 2.0, a base-layer revision for power and area with the
+function of release 1.2, was read once before work on it began, for faults
+in ordinary operation, at limits and mode changes, and against the budgets.
+No reviewer outside the project took part. The table gives each case found,
+with the fix in the plan and the test or run that covers it.
+
+=====  ==========================================================  ========  ===========================================  ================================================
+No.    Failing case                                                Severity  Fix                                          Covered by
+=====  ==========================================================  ========  ===========================================  ================================================
+R15    Clock gates that stop a stage in its idle cycles hold its   serious   Gates on a valid that travels with the       open
+       output: the deramp would hold sample 191's product in the             data, stage by stage; a stage whose output
+       64 pad cycles instead of zero, and a CORDIC stopped                   is read in its idle cycles keeps that value
+       outside its frame would give the next frame stale phasors
+R16    A commit with release 1.2's testbench and release 1.1's     serious   The first commit folds RTL, model and        CI on that commit
+       RTL fails the lock, the bench and the mutants                         testbench together and retires the ECO
+                                                                             stage; the ECO faults join the main
+                                                                             configuration
+R17    The floorplan sits at 52.99 % against 52 % ± 1 point, and  serious   Utilization within 52 % ± 1 point is a       open
+       the four DONE_LOST flops with new gates and spares exceed             target; what the change adds at synthesis
+       it, while the buffers saved come after the floorplan                  is paid for at synthesis
+R18    A power target with no breakdown behind it, on trees that   serious   Target from an item-by-item estimate; the    open
+       are static in the workload                                            breakdown states each item's expected
+                                                                             saving before the change
+R19    Resets taken from registers that feed the outputs leave     serious   Output registers, tags, exponents, flags,    open
+       TLAST and TUSER unknown after reset                                   counters and state keep their resets
+=====  ==========================================================  ========  ===========================================  ================================================
+
+5. Checked and found sound
 ==========================
 
 The corner-turn addressing and the even and odd slot sharing, the 7-cycle read

@@ -483,7 +483,8 @@ scan_en and test_mode high. test_mode bypasses the reset synchronizers, so in
 shift mode the reset ports act directly. Each chain shifts through its cfg_clk
 flops first and reaches its core_clk flops through one lockup flop, which adds
 no shift cycle, so a chain's length in shift cycles is its number of scan
-flops.
+flops. Every register of the RTL is a scan flop on a chain, the four
+DONE_LOST registers (from release 2.0) included.
 
 The shift mode of the constraints and timing views also times the capture
 cycle: scan_en is a timed input there, with the 10 ns budget of every port at
@@ -593,11 +594,9 @@ layout with the base layers kept, compares every cell's master and place and
 shows that a change touched the metal layers only. The change's table of
 spare cells names the cells taken.
 
-Release 1.2 is such a change (DONE_LOST, Azimuth Focuser Specification,
-section 5.3). It takes 38 of the 162 cells in 7 of the 18 groups: 4 flops,
-16 gates of the new logic, 3 buffers on long nets and 15 stages of a delay
-chain on the flag's way into the cfg_clk domain, whose tree is 1.2 ns late.
-Its four new registers are not on the scan chains, so scan does not test
-them. The groups left whole are 01, 03 to 06, 09 to 11 and 15 to 17, which
-lie in the east half and the south of the core.
+Release 1.2 was such a change (DONE_LOST, Azimuth Focuser Specification,
+section 5.3). It took 38 of the 162 cells in 7 of the 18 groups, and its four
+new registers were not on the scan chains. From release 2.0 on, DONE_LOST is
+part of the RTL, its four registers are ordinary scan flops on the chains
+and are tested by scan, and every spare cell is free again.
 

@@ -14,6 +14,12 @@ every 256 core cycles. An AXI4-Lite slave on cfg_clk holds the strip
 parameters. It is one hardened level in IHP SG13G2 at 133 MHz (core_clk) and
 66.5 MHz (cfg_clk), 2019.84 × 1262.52 µm, with seven SRAM macros.
 
+The release is rebuilt from its own commit, d067759: check it out in a clean
+folder with an empty build folder and run ``make signoff
+SIGNOFF_ARGS=--record``. The make targets that this note names are those of
+that commit. Note that ``signoff lock`` fails on tb/ at that commit, since
+the testbench held fixed from release 2.0 on is release 1.2's.
+
 The release is the commit that the README names under Release. Its figures
 come from the release run, whose record is in runs/ and whose row is in the
 run table.

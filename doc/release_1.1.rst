@@ -13,6 +13,12 @@ and the timing views. The release is the commit that the README names under
 Release, and its figures come from the release run r12, whose record is
 runs/r12_release.rst.
 
+The release is rebuilt from its own commit, eba781d: check it out in a clean
+folder with an empty build folder and run ``make signoff
+SIGNOFF_ARGS=--record``. The make targets that this note names are those of
+that commit. Note that ``signoff lock`` fails on tb/ at that commit, since
+the testbench held fixed from release 2.0 on is release 1.2's.
+
 2. Changes for chip integration
 ===============================
 

@@ -13,6 +13,13 @@ Metal1 to Metal5 and their vias. The release is the commit that the README
 names under Release, and its figures come from the release run r13, whose
 record is runs/r13_eco_release.rst.
 
+The release is rebuilt from its own commit, 8f842dc, not from a later one:
+check it out in a clean folder with an empty build folder and run ``make
+signoff SIGNOFF_ARGS=--record``. The make targets that this note names are
+those of that commit, and ``signoff lock`` fails on tb/ there, since its
+testbench is release 1.1's. From release 2.0 on, the main line holds DONE_LOST in
+its RTL and has no ECO stage.
+
 2. Changes for chip integration
 ===============================
 

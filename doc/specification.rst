@@ -690,7 +690,10 @@ and reads on port B.
 The outline is a rectangle whose width W is 1.6 times its height H, with a
 10 µm margin between die and core. Utilization is the standard-cell area plus
 the macro area, at the floorplan with the synthesized scan netlist and the
-spare cells of section 8.5, over the core area less the keep-out. The
+spare cells of section 8.5, over the core area less the keep-out. From
+release 2.0 on, the buffers of synthesis are removed at the floorplan before
+the area is counted, because synthesis places them without wires and the
+layout's repair steps buffer the nets again from the placed wires. The
 project's own floorplan check measures it, because the sign-off figure
 ``utilisation_pct`` counts the keep-out as core and reads lower. For a target utilization u the height follows from
 
@@ -715,7 +718,10 @@ Rows                                328 rows of 4,166 sites
 Utilization at the floorplan        52.03 % over the core less the
                                     keep-out at RTL freeze (run r05);
                                     52.99 % with the review changes and
-                                    the spare cells (run r08)
+                                    the spare cells (run r08); 53.07 %
+                                    with DONE_LOST in the RTL, 52.72 %
+                                    with the synthesis buffers removed
+                                    (release 2.0, run r14)
 ==================================  ==================================
 
 8.2 Keep-out

@@ -318,10 +318,6 @@ Command                    Action
 ``make bench``             Builds with Verilator into build/tb and runs every
                            run, with logs in build/tb/logs.
 ``make bench-one TEST=N``  Builds and runs one run, printing its log.
-``make eco-bench``         Runs every run of the release 1.2 testbench on the
-                           release 1.2 RTL, built in build/eco/tb/patched.
-``make eco-bench-base``    Runs every run of this testbench, unchanged, on the
-                           release 1.2 RTL, built in build/eco/tb/released.
 =========================  ====================================================
 
 The testbench takes the plusargs below.
@@ -342,10 +338,11 @@ Plusarg           Meaning
 -----------
 
 Release 1.2 adds STATUS bit 11 DONE_LOST and IRQ_ENABLE bit 11 (Azimuth
-Focuser Interface, section 5). The testbench of release 1.1 stays as it is.
-Its release 1.2 form is the patch eco/tb.patch, which ``make eco-source``
-applies to a copy in build/eco/src together with the RTL patch. The new cases
-are folded into existing runs, so the runs and their plusargs do not change.
+Focuser Interface, section 5). In release 1.2 the testbench's changes were a
+patch applied with the RTL's to a copy. From release 2.0 on they are part of
+the testbench, which is held fixed with its vectors beside the
+specification's limits. The new cases are folded into existing runs, so the
+runs and their plusargs do not change.
 
 DONE_LOST counts among the flags of every check. The completion check expects
 it in the runs whose case has more than one strip (long_stalls, strips,
@@ -448,10 +445,11 @@ core reset is not checked.
 -----------
 
 The table gives the outcome of the release 1.2 testbench on the release 1.2
-RTL (``make eco-bench``), built with Verilator 5.046, for the runs that gained
-cases. The other eight runs pass with the times of section 5, and all twelve
-take about 2.1 seconds. Every run of this testbench also passes unchanged on
-the release 1.2 RTL (``make eco-bench-base``).
+RTL, built with Verilator 5.046, for the runs that gained cases (run r13,
+commit 8f842dc). The other eight runs pass with the times of section 5, and
+all twelve take about 2.1 seconds. In run r13 every run of release 1.1's
+testbench also passed unchanged on the release 1.2 RTL. That comparison is
+not repeated on the main line, which keeps one testbench.
 
 ============  =======  ========  ====================================================
 Run           Result   Time (s)  Observed
@@ -467,17 +465,17 @@ core_reset    pass     0.35      OVERRUN set within 192 cycles of the hold; core
 cfg_reset     pass     0.18      second cfg reset at output beat 45
 ============  =======  ========  ====================================================
 
-Each fault of tests/faults below, planted in the patched copy, fails the runs
-listed, with the first failure shown.
+Each fault of tests/faults below, planted in the RTL, fails the runs listed,
+with the first failure shown (run r13, then planted in the patched copy).
 
 =======================  ======================  ==============================================
 Fault                    Failing runs            First failure
 =======================  ======================  ==============================================
-eco_done_lost_set        short_strips            second completion 0 cycles after the write:
+done_lost_set            short_strips            second completion 0 cycles after the write:
                                                  flags 900 are no outcome of the collision table
-eco_done_lost_clear      short_strips, events    STATUS 00000000 after the STRIP_DONE clear,
+done_lost_clear          short_strips, events    STATUS 00000000 after the STRIP_DONE clear,
                                                  expected DONE_LOST alone
-eco_done_lost_enable     short_strips, events,   s_axil_irq 1 with every enable 0
+done_lost_enable         short_strips, events,   s_axil_irq 1 with every enable 0
                          cfg_reset
 =======================  ======================  ==============================================
 

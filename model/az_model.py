@@ -376,6 +376,48 @@ def pack_output(re, im, exponent, last):
 
 
 # ----------------------------------------------------------------------------
+# Sticky flags of STATUS
+# ----------------------------------------------------------------------------
+
+STRIP_DONE = 0x100
+OVERRUN = 0x200
+TLAST_ERROR = 0x400
+DONE_LOST = 0x800
+
+
+def sticky_flags(cycles):
+    """STATUS flag bits after each core cycle.
+
+    Each cycle is a dict with the events of that core edge: 'done' (the last
+    beat of a strip is transferred), 'overrun', 'tlast_error', 'clear' (the
+    STATUS bits whose clear arrives in the core on this edge) and 'reset'
+    (the core reset holds the flags at 0). A flag raised on the edge of its
+    own clear stays set. DONE_LOST is raised by a completion while
+    STRIP_DONE is set and not cleared on that edge.
+    """
+    flags = 0
+    history = []
+    for cycle in cycles:
+        if cycle.get("reset"):
+            flags = 0
+            history.append(flags)
+            continue
+        clear = cycle.get("clear", 0)
+        raised = 0
+        if cycle.get("done"):
+            raised |= STRIP_DONE
+            if flags & STRIP_DONE and not clear & STRIP_DONE:
+                raised |= DONE_LOST
+        if cycle.get("overrun"):
+            raised |= OVERRUN
+        if cycle.get("tlast_error"):
+            raised |= TLAST_ERROR
+        flags = raised | (flags & ~clear)
+        history.append(flags)
+    return history
+
+
+# ----------------------------------------------------------------------------
 # Strips and TLAST handling
 # ----------------------------------------------------------------------------
 

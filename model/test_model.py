@@ -338,6 +338,30 @@ def tlast_error_flags_in_case():
     assert result.tlast_errors == [True, True], result.tlast_errors
 
 
+@test
+def done_lost_on_merged_completions():
+    done = {"done": True}
+    quiet = {}
+    # Two completions with no read between them
+    flags = model.sticky_flags([done, quiet, done])
+    assert flags[-1] == model.STRIP_DONE | model.DONE_LOST, hex(flags[-1])
+    # Second completion on the edge of the STRIP_DONE clear, before and after it
+    same = model.sticky_flags([done, {"done": True, "clear": model.STRIP_DONE}])
+    assert same[-1] == model.STRIP_DONE, hex(same[-1])
+    before = model.sticky_flags([done, {"clear": model.STRIP_DONE}, done])
+    assert before[-1] == model.STRIP_DONE, hex(before[-1])
+    after = model.sticky_flags([done, done, {"clear": model.STRIP_DONE}])
+    assert after[-1] == model.DONE_LOST, hex(after[-1])
+    # DONE_LOST cleared on the edge where it is set stays set
+    kept = model.sticky_flags([done, {"done": True, "clear": model.DONE_LOST}])
+    assert kept[-1] == model.STRIP_DONE | model.DONE_LOST, hex(kept[-1])
+    # Both bits cleared together, then the core reset
+    both = model.sticky_flags([done, done, {"clear": model.STRIP_DONE | model.DONE_LOST}])
+    assert both[-1] == 0, hex(both[-1])
+    reset = model.sticky_flags([done, done, {"reset": True}])
+    assert reset[-1] == 0, hex(reset[-1])
+
+
 # ----------------------------------------------------------------------------
 # Comparison and cases
 # ----------------------------------------------------------------------------

@@ -43,11 +43,11 @@ module az_axil_regs (
   output logic [31:0] pending_reramp_bin_phase,
   output logic [31:0] pending_reramp_bin_phase_step,
   output logic        start_level,
-  output logic [2:0]  clear_level,
+  output logic [3:0]  clear_level,
 
   // Core status, read as timed paths
   input  logic [1:0]  held,
-  input  logic [2:0]  flags
+  input  logic [3:0]  flags
 );
 
   localparam logic [1:0] OKAY   = 2'b00;
@@ -191,7 +191,7 @@ module az_axil_regs (
         s_axil_bresp <= write_resp;
       end
       start_level <= write_exec & start_request & !start_refused;
-      clear_level <= {3{write_exec & hit_status & write_strb[1]}} & write_data[10:8];
+      clear_level <= {4{write_exec & hit_status & write_strb[1]}} & write_data[11:8];
     end
   end
 
@@ -202,7 +202,7 @@ module az_axil_regs (
   // Every byte lane of a register has its own clock gate, so a strobed byte
   // loads the write data with no hold multiplexer.
   logic [PARAMETERS-1:0][31:0] parameter_q;
-  logic [2:0]                  irq_enable;
+  logic [3:0]                  irq_enable;
 
   // TILES resets to one. It is stored as TILES ^ TILES_RESET, because no
   // approved flop has a set input.
@@ -274,7 +274,7 @@ module az_axil_regs (
     if (!rst_n) begin
       irq_enable <= '0;
     end else if (write_exec & hit_irq_enable & write_strb[1]) begin
-      irq_enable <= write_data[10:8];
+      irq_enable <= write_data[11:8];
     end
   end
 
@@ -297,8 +297,8 @@ module az_axil_regs (
     read_mapped = 1'b1;
     case (read_word)
       ADDR_CTRL:       read_value = '0;
-      ADDR_STATUS:     read_value = {21'd0, flags, 6'd0, queue_full, busy};
-      ADDR_IRQ_ENABLE: read_value = {21'd0, irq_enable, 8'd0};
+      ADDR_STATUS:     read_value = {20'd0, flags, 6'd0, queue_full, busy};
+      ADDR_IRQ_ENABLE: read_value = {20'd0, irq_enable, 8'd0};
       ADDR_TILES:      read_value = {16'd0, pending_tiles};
       default: begin
         read_mapped = 1'b0;

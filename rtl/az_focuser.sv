@@ -89,9 +89,9 @@ module az_focuser #(
   logic [31:0]      pending_reramp_bin_phase;
   logic [31:0]      pending_reramp_bin_phase_step;
   logic             start_level;
-  logic [2:0]       clear_level;
+  logic [3:0]       clear_level;
   logic [1:0]       held;
-  logic [2:0]       flags;
+  logic [3:0]       flags;
 
   az_axil_regs u_regs (
     .clk                           (cfg_clk),

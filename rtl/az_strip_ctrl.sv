@@ -10,7 +10,7 @@ module az_strip_ctrl (
 
   // Commands and pending set from the cfg domain
   input  logic              start_level,
-  input  logic [2:0]        clear_level,
+  input  logic [3:0]        clear_level,
   input  logic [15:0]       pending_tiles,
   input  logic [31:0]       pending_deramp_phase,
   input  logic [31:0]       pending_deramp_freq,
@@ -51,7 +51,7 @@ module az_strip_ctrl (
   output logic              seq_active,
   output logic              seq_parity,
   output logic [1:0]        held,
-  output logic [2:0]        flags
+  output logic [3:0]        flags
 );
 
   // --------------------------------------------------------------------------
@@ -61,9 +61,9 @@ module az_strip_ctrl (
   // The cfg levels last two core cycles. The detectors remember a low level,
   // so a level that is still high when the core reset ends is not taken.
   logic       start_was_low;
-  logic [2:0] clear_was_low;
+  logic [3:0] clear_was_low;
   logic       start_edge;
-  logic [2:0] clear_edge;
+  logic [3:0] clear_edge;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -192,9 +192,13 @@ module az_strip_ctrl (
   // Sticky flags
   // --------------------------------------------------------------------------
 
-  logic [2:0] flag_set;
+  logic [3:0] flag_set;
+  logic       done_lost;
 
-  assign flag_set = {tlast_error, overrun, out_done};
+  // A completion merged into STRIP_DONE, unless software cleared STRIP_DONE
+  // on the same edge and so took the earlier one
+  assign done_lost = out_done & flags[0] & !clear_edge[0];
+  assign flag_set  = {done_lost, tlast_error, overrun, out_done};
 
   // A flag raised in the cycle of its clear stays set.
   always_ff @(posedge clk or negedge rst_n) begin

@@ -239,6 +239,7 @@ def main():
     parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
     parser.add_argument("--output", required=True, help="digest")
     parser.add_argument("--listing", required=True, help="full sorted listing")
+    parser.add_argument("--frame", help="digest of the die, rows and pins alone")
     args = parser.parse_args()
 
     if not args.spare_prefix.strip():
@@ -259,6 +260,10 @@ def main():
     digest = digest_lines(layout, lines)
     write(args.listing, ["die %s" % layout["die"]] + full)
     write(args.output, digest)
+    if args.frame:
+        frame = ["Die, rows and pins of %s, written by scripts/layout_digest.py" % layout["design"]]
+        frame += [line for line in digest[1:] if line.split(" ")[0] in ("", "design", "units", "die", "rows", "pins")]
+        write(args.frame, frame[:frame.index("", 2)])
     print("layout-digest: %d instances, %d nets, digest %s, listing %s" % (
         len(lines["instance"]), len(lines["net"]), args.output, args.listing))
     return 0

@@ -150,3 +150,34 @@ name    = "dangling_repair"
 build   = "cp tests/cases/dangling_repair.def build/flow/final.def"
 command = "make check-cells"
 says    = "rebuffer483 (sg13g2_inv_1)"
+
+# DONE_LOST (from release 1.2): each fault breaks one rule of the flag, and
+# the testbench must catch it.
+[[fault]]
+name    = "done_lost_set"
+patch   = "tests/faults/done_lost_set.patch"
+fails   = "bench"
+
+[[fault]]
+name    = "done_lost_clear"
+patch   = "tests/faults/done_lost_clear.patch"
+fails   = "bench"
+
+[[fault]]
+name    = "done_lost_enable"
+patch   = "tests/faults/done_lost_enable.patch"
+fails   = "bench"
+
+# ----------------------------------------------------------------------------
+# Drop-in for the chip
+# ----------------------------------------------------------------------------
+
+# Die, rows and pins of the layout, and the pins and obstructions of the
+# abstract, as in release 1.1 (digests of its rebuild at its commit).
+[[rebuilt]]
+committed = "signoff/release_1.1/layout.digest"
+built     = "build/flow/final.frame.digest"
+
+[[rebuilt]]
+committed = "signoff/release_1.1/abstract.digest"
+built     = "build/handoff/az_focuser.lef.digest"

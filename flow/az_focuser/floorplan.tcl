@@ -13,6 +13,29 @@ flow_read_constraints
 flow_settings
 
 # ============================================================================
+# Synthesis buffers
+# ============================================================================
+
+# Synthesis buffers its nets without the layout, and the repair steps buffer
+# them again from the placed wires, so its buffers are taken out before the
+# area is counted. Buffers at the ports stay.
+set synthesis_buffers {}
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match sg13g2_buf_* [$master getName]]} continue
+    lappend synthesis_buffers [$inst getName]
+}
+flow_message "[llength $synthesis_buffers] buffers of synthesis"
+if {[llength $synthesis_buffers]} {
+    remove_buffers {*}$synthesis_buffers
+}
+set left 0
+foreach inst [[block] getInsts] {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { incr left }
+}
+flow_message "$left buffers left between ports"
+
+# ============================================================================
 # Die size
 # ============================================================================
 
