@@ -664,6 +664,72 @@ power-summary: scripts/power_summary.py signoff/$(DESIGN).toml
 .PHONY: power-summary
 
 # ----------------------------------------------------------------------------
+# Power and area breakdown
+# ----------------------------------------------------------------------------
+
+# These read a finished build, by default this one. BREAKDOWN_FROM names
+# another build folder, which is only read.
+BREAKDOWN_FROM ?= $(BUILD)
+BREAKDOWN_DIR  ?= $(CHECKS_DIR)/breakdown
+BREAKDOWN_BAD  := $(BREAKDOWN_DIR)/bad
+BREAKDOWN_LEFS := --lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
+CELL_LIB_TYP   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+BREAKDOWN_SIGNOFF = $(BREAKDOWN_FROM)/signoff/$(DESIGN)
+BREAKDOWN_SCRIPTS := scripts/design_units.py scripts/netlist.py
+
+POWER_BREAKDOWN = $(PYTHON) scripts/power_breakdown.py --signoff $(BREAKDOWN_SIGNOFF) \
+    --netlist $(BREAKDOWN_FROM)/flow/final.v --liberty $(CELL_LIB_TYP) $(BREAKDOWN_LEFS) $(if $(RUN),--run $(RUN))
+
+power-breakdown: scripts/power_breakdown.py $(BREAKDOWN_SCRIPTS)
+	$(POWER_BREAKDOWN) --output-dir $(BREAKDOWN_DIR)
+
+# One instance of the power table doubled, so the rows no longer add up to
+# the run's total.
+power-breakdown-bad: scripts/power_breakdown.py $(BREAKDOWN_SCRIPTS)
+	@mkdir -p $(BREAKDOWN_BAD)
+	awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 && !done && $$6 > 1e-4 { $$3 *= 2; $$6 += $$3 / 2; done = 1 } { print }' \
+	    $(BREAKDOWN_SIGNOFF)/power/instances.tsv > $(BREAKDOWN_BAD)/instances.tsv
+	$(call expect_failure,$@,$(POWER_BREAKDOWN) --instances $(BREAKDOWN_BAD)/instances.tsv \
+	    --output-dir $(BREAKDOWN_BAD),power of the instances adds up to)
+
+# Counts that the final layout must hold, as hold=2233 or clock_tree=1451.
+BUFFER_EXPECT ?=
+# Sign-off's clock group is compared with the traced clock tree where the
+# build has been signed off.
+BUFFER_ORIGIN  = $(PYTHON) scripts/buffer_origin.py \
+    $(if $(wildcard $(BREAKDOWN_SIGNOFF)/power/clocks.log),--clock-group $(BREAKDOWN_SIGNOFF)/power/clocks.log) \
+    $(BREAKDOWN_LEFS) $(addprefix --expect ,$(BUFFER_EXPECT)) $(if $(RUN),--run $(RUN))
+
+buffer-origin: scripts/buffer_origin.py $(BREAKDOWN_SCRIPTS)
+	$(BUFFER_ORIGIN) --flow $(BREAKDOWN_FROM)/flow --output-dir $(BREAKDOWN_DIR)
+
+# A copy of the stage files in which the final DEF has lost one repair buffer.
+buffer-origin-bad: scripts/buffer_origin.py $(BREAKDOWN_SCRIPTS)
+	@rm -rf $(BREAKDOWN_BAD)/flow && mkdir -p $(BREAKDOWN_BAD)/flow/logs
+	for stage in floorplan place clock; do ln -s $(abspath $(BREAKDOWN_FROM))/flow/$$stage.def $(BREAKDOWN_BAD)/flow/; done
+	ln -s $(abspath $(BREAKDOWN_FROM))/flow/final.v $(BREAKDOWN_BAD)/flow/
+	for log in $(BREAKDOWN_FROM)/flow/logs/*.log; do ln -s $(abspath $(BREAKDOWN_FROM))/flow/logs/$$(basename $$log) $(BREAKDOWN_BAD)/flow/logs/; done
+	awk '!done && /^ *- rebuffer[0-9]+ / { done = 1; next } { print }' $(BREAKDOWN_FROM)/flow/final.def \
+	    > $(BREAKDOWN_BAD)/flow/final.def
+	$(call expect_failure,$@,$(BUFFER_ORIGIN) --flow $(BREAKDOWN_BAD)/flow --output-dir $(BREAKDOWN_BAD),hold different instances)
+
+# The earlier synthesis must be named, as in SYNTH_BEFORE=../r13/build/flow/synth.
+SYNTH_BEFORE ?=
+SYNTH_COMPARE = $(PYTHON) scripts/synth_compare.py $(BREAKDOWN_LEFS) $(if $(RUN),--run $(RUN)) \
+    --names $(or $(SYNTH_NAMES),before$(comma)after)
+
+synth-compare: scripts/synth_compare.py $(BREAKDOWN_SCRIPTS)
+	@if [ -z "$(SYNTH_BEFORE)" ]; then echo "synth-compare: name the earlier synthesis folder in SYNTH_BEFORE"; exit 1; fi
+	$(SYNTH_COMPARE) --before $(SYNTH_BEFORE) --after $(BREAKDOWN_FROM)/flow/synth --output-dir $(BREAKDOWN_DIR)
+
+# The same synthesis on both sides.
+synth-compare-bad: scripts/synth_compare.py $(BREAKDOWN_SCRIPTS)
+	$(call expect_failure,$@,$(SYNTH_COMPARE) --before $(BREAKDOWN_FROM)/flow/synth --after $(BREAKDOWN_FROM)/flow/synth \
+	    --output-dir $(BREAKDOWN_BAD),one was given twice)
+
+.PHONY: power-breakdown power-breakdown-bad buffer-origin buffer-origin-bad synth-compare synth-compare-bad
+
+# ----------------------------------------------------------------------------
 # Tables of the integration notes
 # ----------------------------------------------------------------------------
 
