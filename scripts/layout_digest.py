@@ -223,6 +223,18 @@ def digest_lines(layout, lines):
     return text[:-1]
 
 
+# The die, rows and pins alone. A pin is taken without the name of its net,
+# which the layout's repair steps may change behind an unchanged pin.
+def frame_lines(layout, lines):
+    pins = [re.sub(r" \+ NET \S+", "", line) for _, line in lines["port"]]
+    return ["Die, rows and pins of %s, written by scripts/layout_digest.py" % layout["design"], "",
+            "%-10s %s" % ("design", layout["design"]),
+            "%-10s %s" % ("units", layout["units"]),
+            "%-10s %s" % ("die", layout["die"]),
+            "%-10s %7d  %s" % ("rows", len(lines["row"]), sha256(line for _, line in lines["row"])),
+            "%-10s %7d  %s" % ("pins", len(pins), sha256(pins))]
+
+
 def write(path, lines):
     folder = os.path.dirname(path)
     if folder:
@@ -261,9 +273,7 @@ def main():
     write(args.listing, ["die %s" % layout["die"]] + full)
     write(args.output, digest)
     if args.frame:
-        frame = ["Die, rows and pins of %s, written by scripts/layout_digest.py" % layout["design"]]
-        frame += [line for line in digest[1:] if line.split(" ")[0] in ("", "design", "units", "die", "rows", "pins")]
-        write(args.frame, frame[:frame.index("", 2)])
+        write(args.frame, frame_lines(layout, lines))
     print("layout-digest: %d instances, %d nets, digest %s, listing %s" % (
         len(lines["instance"]), len(lines["net"]), args.output, args.listing))
     return 0
