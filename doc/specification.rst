@@ -880,7 +880,56 @@ lockup flops lie only on the chains.
 
 Clock gates are sg13g2_slgcp_1 behind a wrapper, with the test enable on
 scan_en. They gate the configuration registers, the core copies of the strip
-parameters, the bank capture registers and the writer's pairing registers.
+parameters, the bank capture registers, the writer's pairing registers, the
+output FIFO entries and the arithmetic of the deramp, the exponent, the reorder
+buffer's write path and the reramp. Each gate serves at most about 64
+registers, so that it sits one level above the leaves of the clock tree.
+
+The arithmetic gates are enabled by a valid that travels with the data. In the
+front end it is taken from the sequencer's frame count, with sample n in the
+bank mux's sample register at count n + 4 (section 3.3). In the back end it is
+the sample token of the reader's pipeline, which is issued at cycle t, reaches
+the CORDIC input at t + 2 and the capture stage at t + 11. A stage whose output
+is read as data in its idle cycles must hold a value that is correct there, as
+the table below gives. Counts are those of the sequencer, modulo 256, and a
+window is the set of cycles at whose end the stage loads.
+
+======================  =====  ============================  ===============================  ======================================
+Group                   Flops  Stage window                  Gate enable                      Output while held
+======================  =====  ============================  ===============================  ======================================
+Deramp phase, freq      64     250 to 185                    deramp_enable                    phase of sample 191, restarted at 250
+Deramp CORDIC stage k   53     250 + k to 185 + k (k = 1-7)  deramp_enable                    phasor of sample 191
+Deramp CORDIC output    54     2 to 194 (2 stages)           deramp_enable                    phasor of sample 191, and sample 0's
+                                                                                              ready at count 4
+Deramp multiply         52     4 to 197 (2 stages)           deramp_enable                    zero, the product of the first pad
+                                                                                              sample, until sample 0 at count 6
+Block exponent          35     fft_count 0 to 192            fft_count <= 192                 sum of the frame until count 193
+Reorder input           42     kept positions                next position kept, valid frame  last kept sample
+Reorder scaling         44     kept positions                keep0                            last kept sample
+Reorder clamp           32     kept positions                keep1                            last write data
+Reramp block phase      100    frame_step, one cycle later   each register's own operations   the phases of the last frame
+Reramp recursion        99     bin_start, step, advance      each register's own operations   the phase of the last sample
+Reramp CORDIC, product  493    sample token in stages 1-11   any sample token in stages 1-11  phasor and product of the last sample
+======================  =====  ============================  ===============================  ======================================
+
+deramp_enable is set with the deramp restart at count 249 when the slot is
+issued and cleared at count 197, so it is high from count 250 to 197 (204 of
+256 cycles) and low through an empty frame. One enable serves the whole deramp
+because its stages advance in step. Stages outside their own window then
+compute from values that are never used, except the multiply, whose output must
+be zero in the 64 pad cycles: it takes the zero product of the first pad sample
+at count 197 and holds it. The CORDIC pipeline is refilled from the restart, so
+the phasor of sample 0 is ready at count 4 whatever the CORDIC held. In the back
+end the CORDIC and the multiply are clocked while a sample token is in stages 1
+to 10 of the reader or in the output stage's first multiply stage, which covers
+the about 11 cycles that the arithmetic carries data after the last advance.
+Closing and null tokens need no product, because a closing beat carries zeros
+and a null is dropped.
+
+At full throughput the deramp is held in 52 of 256 cycles, the reramp's CORDIC
+and multiply in about 117, the reorder write path in 128 and the block phase
+registers in 255. About 570 registers' worth of clock is then stopped on
+average, against 1,386 registers behind the new gates.
 
 10.1 Clock trees
 ----------------

@@ -42,6 +42,9 @@ module az_back #(
   logic               bin_half;
   logic               bin_ready;
   logic               advance;
+  logic               sample_in_flight;
+  logic               product_pending;
+  logic               arith_enable;
   logic               issue;
   logic               issue_allowed;
   logic [31:0]        sample_data;
@@ -52,9 +55,14 @@ module az_back #(
   logic signed [15:0] product_re;
   logic signed [15:0] product_im;
 
+  // The reramp's arithmetic is clocked while a sample is in it, up to the
+  // product that the output stage takes.
+  assign arith_enable = sample_in_flight | product_pending;
+
   az_reorder u_reorder (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .fft_count       (fft_count),
     .fft_re          (fft_re),
     .fft_im          (fft_im),
@@ -70,6 +78,7 @@ module az_back #(
     .bin_half        (bin_half),
     .bin_ready       (bin_ready),
     .advance         (advance),
+    .sample_in_flight(sample_in_flight),
     .issue_allowed   (issue_allowed),
     .issue           (issue),
     .sample_data     (sample_data),
@@ -104,6 +113,7 @@ module az_back #(
     .bin_half                  (bin_half),
     .bin_ready                 (bin_ready),
     .advance                   (advance),
+    .arith_enable              (arith_enable),
     .sample_data               (sample_data),
     .product_re                (product_re),
     .product_im                (product_im)
@@ -121,6 +131,7 @@ module az_back #(
     .sample_exponent (sample_exponent),
     .product_re      (product_re),
     .product_im      (product_im),
+    .product_pending (product_pending),
     .out_done        (out_done),
     .overrun         (overrun),
     .close_pending   (close_pending),

@@ -7,10 +7,13 @@ module az_cmul #(
   parameter int A_W      = 13,
   parameter int B_W      = 12,
   parameter int OUT_W    = 13,
-  parameter bit SATURATE = 0
+  parameter bit SATURATE = 0,
+  parameter bit GATED    = 0
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    enable,
   input  logic signed [A_W-1:0]   a_re,
   input  logic signed [A_W-1:0]   a_im,
   input  logic signed [B_W-1:0]   b_re,
@@ -27,6 +30,23 @@ module az_cmul #(
   localparam logic signed [SUM_W-1:0] ROUND = SUM_W'(1) <<< (B_W - 2);
 
   // --------------------------------------------------------------------------
+  // Stage clock
+  // --------------------------------------------------------------------------
+
+  logic stage_clk;
+
+  if (GATED) begin : g_gate
+    az_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+  end else begin : g_free
+    assign stage_clk = clk;
+  end
+
+  // --------------------------------------------------------------------------
   // Stage 1: products, sum and rounding
   // --------------------------------------------------------------------------
 
@@ -41,7 +61,7 @@ module az_cmul #(
   assign sum_re = SUM_W'(a_re) * SUM_W'(b_re) - SUM_W'(a_im) * SUM_W'(b_im) + ROUND;
   assign sum_im = SUM_W'(a_re) * SUM_W'(b_im) + SUM_W'(a_im) * SUM_W'(b_re) + ROUND;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_re <= '0;
       shift_im <= '0;
@@ -89,7 +109,7 @@ module az_cmul #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       p_re <= '0;
       p_im <= '0;

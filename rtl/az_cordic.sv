@@ -8,6 +8,8 @@ module az_cordic #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       enable,
   input  logic [15:0]                phase,
   output logic signed [PHASOR_W-1:0] cos_out,
   output logic signed [PHASOR_W-1:0] sin_out
@@ -52,6 +54,10 @@ module az_cordic #(
   // Rotation stages
   // --------------------------------------------------------------------------
 
+  // All stages share one enable, so the pipeline stands still as a whole.
+  // The enable must stay high from the entry of a wanted phase until its
+  // phasor has left the output register.
+
   logic signed [XY_W-1:0] x_stage        [STAGES+1];
   logic signed [XY_W-1:0] y_stage        [STAGES+1];
   logic signed [Z_W-1:0]  z_stage        [STAGES+1];
@@ -94,7 +100,16 @@ module az_cordic #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic stage_clk;
+
+    az_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
       if (!rst_n) begin
         x_stage[k]        <= '0;
         y_stage[k]        <= '0;
@@ -118,10 +133,19 @@ module az_cordic #(
   logic signed [ROUND_W-1:0] cosine_round;
   logic signed [ROUND_W-1:0] sine_round;
 
+  logic output_clk;
+
+  az_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
   assign x_round_sum = x_stage[STAGES] + XY_W'(4);
   assign y_round_sum = y_stage[STAGES] + XY_W'(4);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       cosine_round             <= '0;
       sine_round               <= '0;
@@ -176,7 +200,7 @@ module az_cordic #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       cos_out <= '0;
       sin_out <= '0;

@@ -6,6 +6,7 @@
 module az_exponent (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic signed [12:0] fft_re,
   input  logic signed [12:0] fft_im,
@@ -16,6 +17,22 @@ module az_exponent (
 
   localparam int         SAMPLES    = 192;
   localparam logic [7:0] LOAD_COUNT = 8'd193;
+
+  // --------------------------------------------------------------------------
+  // Sum clock
+  // --------------------------------------------------------------------------
+
+  // Magnitude and sum load from the first sample to the last addition. The
+  // sum then takes one stray addition at magnitude count 255, which the load of
+  // the next frame overwrites, so it needs no hold.
+  logic sum_clk;
+
+  az_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (fft_count <= 8'(SAMPLES)),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
 
   // --------------------------------------------------------------------------
   // Magnitude
@@ -31,11 +48,17 @@ module az_exponent (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      magnitude       <= '0;
       magnitude_count <= '0;
     end else begin
-      magnitude       <= 14'(abs_re) + 14'(abs_im);
       magnitude_count <= fft_count;
+    end
+  end
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude <= '0;
+    end else begin
+      magnitude <= 14'(abs_re) + 14'(abs_im);
     end
   end
 
@@ -47,12 +70,12 @@ module az_exponent (
   // bit length of any frame.
   logic [20:0] sum;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum <= '0;
     end else if (magnitude_count == '0) begin
       sum <= 21'(magnitude);
-    end else if (magnitude_count < 8'(SAMPLES)) begin
+    end else begin
       sum <= sum + 21'(magnitude);
     end
   end

@@ -85,14 +85,16 @@ module az_fft_twiddle #(
     .OUT_W    (DATA_W),
     .SATURATE (1'b0)
   ) u_multiply (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .a_re  (in_re),
-    .a_im  (in_im),
-    .b_re  (phasor_cos),
-    .b_im  (phasor_sin),
-    .p_re  (product_re),
-    .p_im  (product_im)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (1'b0),
+    .enable  (1'b1),
+    .a_re    (in_re),
+    .a_im    (in_im),
+    .b_re    (phasor_cos),
+    .b_im    (phasor_sin),
+    .p_re    (product_re),
+    .p_im    (product_im)
   );
 
   assign behind_index = index - 8'd1;

@@ -96,6 +96,7 @@ module az_front #(
   logic [1:0]      mux_bank;
   logic            select_high;
   logic            select_valid;
+  logic            deramp_enable;
   logic            deramp_restart;
   logic            deramp_parity;
 
@@ -118,6 +119,7 @@ module az_front #(
     .mux_bank       (mux_bank),
     .select_high    (select_high),
     .select_valid   (select_valid),
+    .deramp_enable  (deramp_enable),
     .deramp_restart (deramp_restart),
     .deramp_parity  (deramp_parity),
     .fft_count      (fft_count),
@@ -171,6 +173,8 @@ module az_front #(
   ) u_deramp (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .enable       (deramp_enable),
     .restart      (deramp_restart),
     .parity       (deramp_parity),
     .deramp_phase (set_deramp_phase),
@@ -189,6 +193,7 @@ module az_front #(
   az_exponent u_exponent (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .fft_re         (fft_re),
     .fft_im         (fft_im),
     .fft_count      (fft_count),

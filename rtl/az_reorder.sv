@@ -6,6 +6,7 @@
 module az_reorder (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // FFT output
   input  logic [7:0]         fft_count,
@@ -27,6 +28,7 @@ module az_reorder (
   output logic               bin_half,
   input  logic               bin_ready,
   output logic               advance,
+  output logic               sample_in_flight,
 
   // Output flow control
   input  logic               issue_allowed,
@@ -70,17 +72,39 @@ module az_reorder (
   logic [5:0]         tag_q;
   logic [2:0]         exponent_q;
 
+  // The data registers load only the kept positions of a valid frame, two
+  // of every four.
+  logic next_valid;
+  logic next_keep;
+  logic input_clk;
+
+  assign next_valid = (fft_count == 8'd0) ? fft_tag[0] : tag_q[0];
+  assign next_keep  = next_valid & (fft_count[0] == fft_count[1]);
+
+  az_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (next_keep),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      re_q <= '0;
+      im_q <= '0;
+    end else begin
+      re_q <= fft_re;
+      im_q <= fft_im;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_q    <= '0;
-      re_q       <= '0;
-      im_q       <= '0;
       tag_q      <= '0;
       exponent_q <= '0;
     end else begin
       count_q <= fft_count;
-      re_q    <= fft_re;
-      im_q    <= fft_im;
       if (fft_count == 8'd0) begin
         tag_q      <= fft_tag;
         exponent_q <= frame_exponent;
@@ -186,25 +210,39 @@ module az_reorder (
   logic               re_round1;
   logic               im_round1;
   logic [6:0]         done_info1;
+  logic               scale_clk;
+
+  az_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (keep0),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      re_shift1 <= '0;
+      im_shift1 <= '0;
+      re_round1 <= 1'b0;
+      im_round1 <= 1'b0;
+    end else begin
+      re_shift1 <= re_q >>> exponent_q;
+      im_shift1 <= im_q >>> exponent_q;
+      re_round1 <= round_bit(re_q[4:0], exponent_q);
+      im_round1 <= round_bit(im_q[4:0], exponent_q);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       keep1      <= 1'b0;
       address1   <= '0;
       end1       <= 1'b0;
-      re_shift1  <= '0;
-      im_shift1  <= '0;
-      re_round1  <= 1'b0;
-      im_round1  <= 1'b0;
       done_info1 <= '0;
     end else begin
       keep1     <= keep0;
       address1  <= {write_half, offset0};
       end1      <= frame_end0;
-      re_shift1 <= re_q >>> exponent_q;
-      im_shift1 <= im_q >>> exponent_q;
-      re_round1 <= round_bit(re_q[4:0], exponent_q);
-      im_round1 <= round_bit(im_q[4:0], exponent_q);
       if (frame_end0) begin
         done_info1 <= {tag_q[1], tag_q[3:2], tag_q[5], exponent_q};
       end
@@ -218,19 +256,34 @@ module az_reorder (
   logic signed [21:0] re_sum1;
   logic signed [21:0] im_sum1;
 
+  logic               clamp_clk;
+
   assign re_sum1 = 22'(re_shift1) + 22'(re_round1);
   assign im_sum1 = 22'(im_shift1) + 22'(im_round1);
+
+  az_clock_gate u_clamp_gate (
+    .clk         (clk),
+    .enable      (keep1),
+    .test_enable (scan_en),
+    .gated_clk   (clamp_clk)
+  );
+
+  always_ff @(posedge clamp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else begin
+      write_data <= {clamp(im_sum1), clamp(re_sum1)};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable  <= 1'b0;
       write_address <= '0;
-      write_data    <= '0;
       end2          <= 1'b0;
     end else begin
       write_enable  <= keep1;
       write_address <= address1;
-      write_data    <= {clamp(im_sum1), clamp(re_sum1)};
       end2          <= end1;
     end
   end
@@ -479,6 +532,15 @@ module az_reorder (
       sample_data <= '0;
     end else begin
       sample_data <= read_data;
+    end
+  end
+
+  // The reramp's CORDIC and multiply hold while no sample token is in
+  // stages 1 to CAPTURE_STAGE, where its phase and data travel.
+  always_comb begin
+    sample_in_flight = 1'b0;
+    for (int s = 1; s <= CAPTURE_STAGE; s++) begin
+      sample_in_flight = sample_in_flight | (tok_kind[s] == KIND_SAMPLE);
     end
   end
 

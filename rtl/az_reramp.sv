@@ -33,6 +33,7 @@ module az_reramp #(
   input  logic               bin_half,
   output logic               bin_ready,
   input  logic               advance,
+  input  logic               arith_enable,
 
   // Data at the capture stage, {Q, I}
   input  logic [31:0]        sample_data,
@@ -84,61 +85,110 @@ module az_reramp #(
   assign block_hi_next = block_load_q ? set_reramp_phase[block_parity][31:16]
                                       : block_hi + set_reramp_phase_step[block_parity][31:16] + 16'(block_carry);
 
+  logic block_lo_clk;
+  logic block_hi_clk;
+  logic start_lo_clk;
+  logic start_hi_clk;
+
+  az_clock_gate u_block_lo_gate (
+    .clk         (clk),
+    .enable      (block_load | block_add),
+    .test_enable (scan_en),
+    .gated_clk   (block_lo_clk)
+  );
+
+  az_clock_gate u_start_lo_gate (
+    .clk         (clk),
+    .enable      (frame_step),
+    .test_enable (scan_en),
+    .gated_clk   (start_lo_clk)
+  );
+
+  az_clock_gate u_block_hi_gate (
+    .clk         (clk),
+    .enable      (block_load_q | block_add_q),
+    .test_enable (scan_en),
+    .gated_clk   (block_hi_clk)
+  );
+
+  az_clock_gate u_start_hi_gate (
+    .clk         (clk),
+    .enable      (block_load_q | block_add_q | bin_add_q),
+    .test_enable (scan_en),
+    .gated_clk   (start_hi_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      block_load_q   <= 1'b0;
-      block_add_q    <= 1'b0;
-      bin_add_q      <= 1'b0;
-      block_parity   <= 1'b0;
-      block_lo       <= '0;
-      block_hi       <= '0;
-      block_carry    <= 1'b0;
-      bin_step_lo    <= '0;
-      bin_step_hi    <= '0;
-      bin_step_carry <= 1'b0;
-      start_lo       <= '0;
-      start_hi       <= '0;
-      start_carry    <= 1'b0;
+      block_load_q <= 1'b0;
+      block_add_q  <= 1'b0;
+      bin_add_q    <= 1'b0;
     end else begin
       block_load_q <= block_load;
       block_add_q  <= block_add;
       bin_add_q    <= bin_add;
-      if (frame_step) begin
-        block_parity <= frame_tag[1];
-      end
+    end
+  end
 
-      // Low halves
-      if (block_load | block_add) begin
-        block_lo    <= block_lo_next;
-        block_carry <= block_lo_sum[16] & block_add;
-        start_lo    <= block_lo_next;
-        start_carry <= 1'b0;
-      end else if (bin_add) begin
-        start_lo    <= start_lo_sum[15:0];
-        start_carry <= start_lo_sum[16];
-      end
-
+  // Low halves
+  always_ff @(posedge block_lo_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_lo       <= '0;
+      block_carry    <= 1'b0;
+      bin_step_lo    <= '0;
+      bin_step_carry <= 1'b0;
+    end else begin
+      block_lo    <= block_lo_next;
+      block_carry <= block_lo_sum[16] & block_add;
       if (block_load) begin
         bin_step_lo    <= set_reramp_bin_phase[frame_tag[1]][15:0];
         bin_step_carry <= 1'b0;
-      end else if (block_add) begin
+      end else begin
         bin_step_lo    <= bin_step_lo_sum[15:0];
         bin_step_carry <= bin_step_lo_sum[16];
       end
+    end
+  end
 
-      // High halves, one cycle behind
-      if (block_load_q | block_add_q) begin
-        block_hi <= block_hi_next;
-        start_hi <= block_hi_next;
-      end else if (bin_add_q) begin
-        start_hi <= start_hi + bin_step_hi + 16'(start_carry);
+  always_ff @(posedge start_lo_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_parity <= 1'b0;
+      start_lo     <= '0;
+      start_carry  <= 1'b0;
+    end else begin
+      block_parity <= frame_tag[1];
+      if (block_load | block_add) begin
+        start_lo    <= block_lo_next;
+        start_carry <= 1'b0;
+      end else begin
+        start_lo    <= start_lo_sum[15:0];
+        start_carry <= start_lo_sum[16];
       end
+    end
+  end
 
+  // High halves, one cycle behind
+  always_ff @(posedge block_hi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_hi    <= '0;
+      bin_step_hi <= '0;
+    end else begin
+      block_hi <= block_hi_next;
       if (block_load_q) begin
         bin_step_hi <= set_reramp_bin_phase[block_parity][31:16];
-      end else if (block_add_q) begin
+      end else begin
         bin_step_hi <= bin_step_hi + set_reramp_bin_phase_step[block_parity][31:16] + 16'(bin_step_carry);
       end
+    end
+  end
+
+  always_ff @(posedge start_hi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_hi <= '0;
+    end else if (block_load_q | block_add_q) begin
+      start_hi <= block_hi_next;
+    end else begin
+      start_hi <= start_hi + bin_step_hi + 16'(start_carry);
     end
   end
 
@@ -241,57 +291,136 @@ module az_reramp #(
   assign freq_lo_sum  = {1'b0, freq_lo} + {1'b0, freq_addend_lo};
   assign rate_lo_sum  = {1'b0, rate_lo} + {1'b0, set_reramp_rate_step[parity_q][15:0]};
 
+  // Each register group is clocked only by the operations that change it.
+  logic phase_lo_clk;
+  logic freq_lo_clk;
+  logic rate_lo_clk;
+  logic phase_hi_clk;
+  logic freq_hi_clk;
+  logic rate_hi_clk;
+
+  az_clock_gate u_phase_lo_gate (
+    .clk         (clk),
+    .enable      (bin_start | advance),
+    .test_enable (scan_en),
+    .gated_clk   (phase_lo_clk)
+  );
+
+  az_clock_gate u_freq_lo_gate (
+    .clk         (clk),
+    .enable      (bin_start | step | advance),
+    .test_enable (scan_en),
+    .gated_clk   (freq_lo_clk)
+  );
+
+  az_clock_gate u_rate_lo_gate (
+    .clk         (clk),
+    .enable      (bin_start | step),
+    .test_enable (scan_en),
+    .gated_clk   (rate_lo_clk)
+  );
+
+  az_clock_gate u_phase_hi_gate (
+    .clk         (clk),
+    .enable      (load_q | advance_q),
+    .test_enable (scan_en),
+    .gated_clk   (phase_hi_clk)
+  );
+
+  az_clock_gate u_freq_hi_gate (
+    .clk         (clk),
+    .enable      (load_q | step_q | advance_q),
+    .test_enable (scan_en),
+    .gated_clk   (freq_hi_clk)
+  );
+
+  az_clock_gate u_rate_hi_gate (
+    .clk         (clk),
+    .enable      (load_q | step_q),
+    .test_enable (scan_en),
+    .gated_clk   (rate_hi_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_q      <= 1'b0;
-      step_q      <= 1'b0;
-      advance_q   <= 1'b0;
-      phase_lo    <= '0;
-      phase_hi    <= '0;
-      freq_lo     <= '0;
-      freq_hi     <= '0;
-      rate_lo     <= '0;
-      rate_hi     <= '0;
-      phase_carry <= 1'b0;
-      freq_carry  <= 1'b0;
-      rate_carry  <= 1'b0;
+      load_q    <= 1'b0;
+      step_q    <= 1'b0;
+      advance_q <= 1'b0;
     end else begin
       load_q    <= bin_start;
       step_q    <= step;
       advance_q <= advance;
+    end
+  end
 
-      // Low halves
-      if (bin_start) begin
-        phase_lo    <= half_phase[bin_half][15:0];
-        freq_lo     <= set_reramp_freq[bin_parity][15:0];
-        rate_lo     <= set_reramp_rate[bin_parity][15:0];
-        phase_carry <= 1'b0;
-        freq_carry  <= 1'b0;
-        rate_carry  <= 1'b0;
-      end else if (step) begin
-        freq_lo    <= freq_lo_sum[15:0];
-        freq_carry <= freq_lo_sum[16];
-        rate_lo    <= rate_lo_sum[15:0];
-        rate_carry <= rate_lo_sum[16];
-      end else if (advance) begin
-        phase_lo    <= phase_lo_sum[15:0];
-        phase_carry <= phase_lo_sum[16];
-        freq_lo     <= freq_lo_sum[15:0];
-        freq_carry  <= freq_lo_sum[16];
-      end
+  // Low halves
+  always_ff @(posedge phase_lo_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_lo    <= '0;
+      phase_carry <= 1'b0;
+    end else if (bin_start) begin
+      phase_lo    <= half_phase[bin_half][15:0];
+      phase_carry <= 1'b0;
+    end else begin
+      phase_lo    <= phase_lo_sum[15:0];
+      phase_carry <= phase_lo_sum[16];
+    end
+  end
 
-      // High halves, one operation behind
-      if (load_q) begin
-        phase_hi <= half_phase[half_q][31:16];
-        freq_hi  <= set_reramp_freq[parity_q][31:16];
-        rate_hi  <= set_reramp_rate[parity_q][31:16];
-      end else if (step_q) begin
-        freq_hi <= freq_hi + freq_addend_hi + 16'(freq_carry);
-        rate_hi <= rate_hi + set_reramp_rate_step[parity_q][31:16] + 16'(rate_carry);
-      end else if (advance_q) begin
-        phase_hi <= phase_hi + freq_hi + 16'(phase_carry);
-        freq_hi  <= freq_hi + freq_addend_hi + 16'(freq_carry);
-      end
+  always_ff @(posedge freq_lo_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq_lo    <= '0;
+      freq_carry <= 1'b0;
+    end else if (bin_start) begin
+      freq_lo    <= set_reramp_freq[bin_parity][15:0];
+      freq_carry <= 1'b0;
+    end else begin
+      freq_lo    <= freq_lo_sum[15:0];
+      freq_carry <= freq_lo_sum[16];
+    end
+  end
+
+  always_ff @(posedge rate_lo_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_lo    <= '0;
+      rate_carry <= 1'b0;
+    end else if (bin_start) begin
+      rate_lo    <= set_reramp_rate[bin_parity][15:0];
+      rate_carry <= 1'b0;
+    end else begin
+      rate_lo    <= rate_lo_sum[15:0];
+      rate_carry <= rate_lo_sum[16];
+    end
+  end
+
+  // High halves, one operation behind
+  always_ff @(posedge phase_hi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_hi <= '0;
+    end else if (load_q) begin
+      phase_hi <= half_phase[half_q][31:16];
+    end else begin
+      phase_hi <= phase_hi + freq_hi + 16'(phase_carry);
+    end
+  end
+
+  always_ff @(posedge freq_hi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq_hi <= '0;
+    end else if (load_q) begin
+      freq_hi <= set_reramp_freq[parity_q][31:16];
+    end else begin
+      freq_hi <= freq_hi + freq_addend_hi + 16'(freq_carry);
+    end
+  end
+
+  always_ff @(posedge rate_hi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_hi <= '0;
+    end else if (load_q) begin
+      rate_hi <= set_reramp_rate[parity_q][31:16];
+    end else begin
+      rate_hi <= rate_hi + set_reramp_rate_step[parity_q][31:16] + 16'(rate_carry);
     end
   end
 
@@ -307,6 +436,8 @@ module az_reramp #(
   ) u_cordic (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (arith_enable),
     .phase   (phase_hi),
     .cos_out (phasor_cos),
     .sin_out (phasor_sin)
@@ -316,16 +447,19 @@ module az_reramp #(
     .A_W      (16),
     .B_W      (PHASOR_W),
     .OUT_W    (16),
-    .SATURATE (1'b1)
+    .SATURATE (1'b1),
+    .GATED    (1'b1)
   ) u_cmul (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .a_re  (sample_data[15:0]),
-    .a_im  (sample_data[31:16]),
-    .b_re  (phasor_cos),
-    .b_im  (phasor_sin),
-    .p_re  (product_re),
-    .p_im  (product_im)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (arith_enable),
+    .a_re    (sample_data[15:0]),
+    .a_im    (sample_data[31:16]),
+    .b_re    (phasor_cos),
+    .b_im    (phasor_sin),
+    .p_re    (product_re),
+    .p_im    (product_im)
   );
 
   // --------------------------------------------------------------------------

@@ -27,6 +27,7 @@ module az_sequencer (
   output logic             select_high,
   output logic             select_valid,
 
+  output logic             deramp_enable,
   output logic             deramp_restart,
   output logic             deramp_parity,
 
@@ -36,9 +37,12 @@ module az_sequencer (
 
   // A slot is decided at ISSUE_COUNT and read at counts 0 to 190. Sample n
   // reaches the FFT input register at count n + 7, and its deramp phase
-  // enters the CORDIC at count n - 5, so the recursion restarts at 250.
+  // enters the CORDIC at count n - 5, so the recursion restarts at 250. The
+  // deramp of an issued slot is clocked from the restart until its output has
+  // taken the zero product of the first pad sample at count 197.
   localparam logic [7:0] ISSUE_COUNT   = 8'd247;
   localparam logic [7:0] RESTART_COUNT = 8'd249;
+  localparam logic [7:0] DERAMP_LAST   = 8'd197;
   localparam logic [7:0] LAST_READ     = 8'd190;
   localparam logic [7:0] TAG_COUNT     = 8'd255;
   localparam logic [7:0] FFT_OFFSET    = 8'd6;
@@ -198,12 +202,18 @@ module az_sequencer (
     if (!rst_n) begin
       select_high    <= 1'b0;
       select_valid   <= 1'b0;
+      deramp_enable  <= 1'b0;
       deramp_restart <= 1'b0;
       fft_tag        <= '0;
     end else begin
       select_high    <= select_sample[0];
       select_valid   <= slot_issued & (select_sample < 8'(SAMPLES));
       deramp_restart <= (count == RESTART_COUNT);
+      if (count == RESTART_COUNT) begin
+        deramp_enable <= slot_issued;
+      end else if (count == DERAMP_LAST) begin
+        deramp_enable <= 1'b0;
+      end
       if (fft_count == TAG_COUNT) begin
         fft_tag <= {slot_last, slot_first, slot_bin, slot_parity, slot_issued};
       end

@@ -23,6 +23,7 @@ module az_stream_out #(
   // Product, two cycles after the capture stage
   input  logic signed [15:0] product_re,
   input  logic signed [15:0] product_im,
+  output logic               product_pending,
 
   output logic               out_done,
 
@@ -90,6 +91,8 @@ module az_stream_out #(
   logic               closing;
   logic [31:0]        push_data;
   logic [ENTRY_W-1:0] push_entry;
+
+  assign product_pending = kind_q[0] == KIND_SAMPLE;
 
   assign closing    = kind_q[1] == KIND_CLOSE;
   assign push       = (kind_q[1] == KIND_SAMPLE) | closing;

@@ -146,6 +146,11 @@ patch   = "tests/faults/dropped_inflight_tlast.patch"
 fails   = "bench"
 
 [[fault]]
+name    = "deramp_held_into_pad"
+patch   = "tests/faults/deramp_held_into_pad.patch"
+fails   = "bench"
+
+[[fault]]
 name    = "dangling_repair"
 build   = "cp tests/cases/dangling_repair.def build/flow/final.def"
 command = "make check-cells"

@@ -47,6 +47,7 @@ module az_fft_sequenced #(
     .mux_bank       (),
     .select_high    (),
     .select_valid   (),
+    .deramp_enable  (),
     .deramp_restart (),
     .deramp_parity  (),
     .fft_count      (count),

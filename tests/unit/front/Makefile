@@ -45,11 +45,14 @@ CORDIC_WIDTHS := 12 14
 
 cordic: $(foreach w,$(CORDIC_WIDTHS),cordic_w$(w))
 
-cordic_w%: $(ROOT)/rtl/az_cordic.sv $(HERE)/az_cordic_tb.sv $(HERE)/front_vectors.py
+CORDIC_FILES := $(ROOT)/rtl/az_cordic.sv $(ROOT)/rtl/az_clock_gate.sv \
+                $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v
+
+cordic_w%: $(ROOT)/rtl/az_cordic.sv $(ROOT)/rtl/az_clock_gate.sv $(HERE)/az_cordic_tb.sv $(HERE)/front_vectors.py
 	mkdir -p $(BUILD)
 	$(PYTHON) $(HERE)/front_vectors.py cordic --width $* --out $(BUILD)/cordic_w$*.hex
-	$(VERILATOR) $(SIM_FLAGS) -GPHASOR_W=$* --top-module az_cordic_tb -Mdir $(BUILD)/obj_cordic_w$* \
-		$(ROOT)/rtl/az_cordic.sv $(HERE)/az_cordic_tb.sv
+	$(VERILATOR) $(SIM_FLAGS) -DFUNCTIONAL -GPHASOR_W=$* --top-module az_cordic_tb -Mdir $(BUILD)/obj_cordic_w$* \
+		$(CORDIC_FILES) $(HERE)/az_cordic_tb.sv
 	$(BUILD)/obj_cordic_w$*/Vaz_cordic_tb +vectors=$(BUILD)/cordic_w$*.hex
 
 # ============================================================================

@@ -27,6 +27,8 @@ module az_cordic_tb #(
   ) dut (
     .clk    (clk),
     .rst_n  (rst_n),
+    .scan_en(1'b0),
+    .enable (1'b1),
     .phase  (phase),
     .cos_out(cosine),
     .sin_out(sine)
