@@ -18,11 +18,15 @@ flow_settings
 
 # Synthesis buffers its nets without the layout, and the repair steps buffer
 # them again from the placed wires, so its buffers are taken out before the
-# area is counted. Buffers at the ports stay.
+# area is counted. Buffers that drive a port stay: the scan outputs are tied
+# low through them until the chains are stitched, and removed they would
+# join the tie net that the constant register inputs share (run r14).
 set synthesis_buffers {}
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![string match sg13g2_buf_* [$master getName]]} continue
+    set output [[$inst getFirstOutput] getNet]
+    if {[llength [$output getBTerms]]} continue
     lappend synthesis_buffers [$inst getName]
 }
 flow_message "[llength $synthesis_buffers] buffers of synthesis"
@@ -33,7 +37,7 @@ set left 0
 foreach inst [[block] getInsts] {
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { incr left }
 }
-flow_message "$left buffers left between ports"
+flow_message "$left buffers left on ports"
 
 # ============================================================================
 # Die size
