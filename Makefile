@@ -154,7 +154,8 @@ $(FLOW_DIR)/pdn.sig: $(FLOW_COMMON) $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_DIR)/floorpla
 $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/pdn.def $(FLOW_DIR)/pdn.v &: $(FLOW_DIR)/pdn.sig
 	$(call run_stage,pdn)
 
-$(FLOW_DIR)/place.sig: $(FLOW_COMMON) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan.tcl $(FLOW_DIR)/pdn.odb FORCE
+$(FLOW_DIR)/place.sig: $(FLOW_COMMON) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/trees.tcl \
+                       $(FLOW_DIR)/pdn.odb FORCE
 	$(call content_stamp,$(TOOL_VERSIONS))
 $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v &: $(FLOW_DIR)/place.sig
 	$(call run_stage,place)
@@ -164,12 +165,12 @@ $(FLOW_DIR)/clock.sig: $(FLOW_COMMON) $(FLOW_SCRIPTS)/clock.tcl $(FLOW_DIR)/plac
 $(FLOW_DIR)/clock.odb $(FLOW_DIR)/clock.def $(FLOW_DIR)/clock.v &: $(FLOW_DIR)/clock.sig
 	$(call run_stage,clock)
 
-$(FLOW_DIR)/route.sig: $(FLOW_COMMON) $(FLOW_SCRIPTS)/route.tcl $(FLOW_DIR)/clock.odb FORCE
+$(FLOW_DIR)/route.sig: $(FLOW_COMMON) $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/trees.tcl $(FLOW_DIR)/clock.odb FORCE
 	$(call content_stamp,$(TOOL_VERSIONS))
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/route.sig
 	$(call run_stage,route,final)
 
-$(FLOW_DIR)/eco.sig: $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_DIR)/final.odb \
+$(FLOW_DIR)/eco.sig: $(FLOW_COMMON) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/trees.tcl $(FLOW_DIR)/final.odb \
                      $(wildcard $(SIGNOFF_SPEF_DIR)/*.spef $(dir $(SIGNOFF_SPEF_DIR))report.json) FORCE
 	$(call content_stamp,$(TOOL_VERSIONS))
 $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def $(FLOW_DIR)/eco.v &: $(FLOW_DIR)/eco.sig
@@ -610,6 +611,34 @@ scan-enable-tree: $(TREE_DIR)/slow.tsv $(TREE_DIR)/fast.tsv
 .PHONY: scan-enable-tree
 
 # ----------------------------------------------------------------------------
+# Planned trees of the scan enable and resets
+# ----------------------------------------------------------------------------
+
+PLANNED_DIR := $(CHECKS_DIR)/planned_trees
+
+# Runs the report: corner, output, further settings.
+planned_run = env TREES_CORNER=$(1) TREES_DB=$(FINAL_ODB) TREES_SPEF=$(HANDOFF_DIR)/$(DESIGN).$(1).spef \
+                  TREES_OUT=$(2) $(3) TREES_THREADS=$(CHECK_THREADS) $(PNR_RUN) scripts/planned_trees.tcl
+
+# Each corner in a session of its own, with both modes: the scan enable in
+# shift, the resets in the functional mode.
+$(PLANNED_DIR)/%.tsv: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).%.spef $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCRIPTS)/setup.tcl \
+                      scripts/planned_trees.tcl
+	@mkdir -p $(@D)
+	$(call planned_run,$*,$@) > $(PLANNED_DIR)/$*.log 2>&1 \
+	    || { rm -f $@; grep '^flow: trees:' $(PLANNED_DIR)/$*.log; tail -5 $(PLANNED_DIR)/$*.log; exit 1; }
+	@grep '^flow: trees:' $(PLANNED_DIR)/$*.log
+
+planned-trees: $(PLANNED_DIR)/slow.tsv $(PLANNED_DIR)/fast.tsv
+
+# Passes only when the report fails the same layout held to a scan enable
+# tree of four levels.
+planned-trees-bad: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).slow.spef scripts/planned_trees.tcl
+	$(call expect_failure,$@,$(call planned_run,slow,$(CHECKS_DIR)/planned_trees_bad.tsv,TREES_SCAN_LEVELS=4),over 4)
+
+.PHONY: planned-trees planned-trees-bad
+
+# ----------------------------------------------------------------------------
 # Abstract layers and keep-out
 # ----------------------------------------------------------------------------
 
@@ -760,7 +789,37 @@ check-hold-buffers: $(FINAL_V)
 check-hold-buffers-bad:
 	$(call expect_failure,$@,$(CHECK_HOLD) tests/cases/hold_heavy.v,hold: FAIL$$)
 
-.PHONY: check-hold-buffers check-hold-buffers-bad
+# Release 2.0 targets: at most 1,100 hold buffers and 1.0 % of the cell area.
+HOLD_TARGET = --limit 1.0 --max-count 1100
+
+hold-buffer-target: $(FINAL_V)
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_HOLD) $(HOLD_TARGET) $(FINAL_V) > $(CHECKS_DIR)/hold_buffer_target.rpt; status=$$?; \
+	    cat $(CHECKS_DIR)/hold_buffer_target.rpt; exit $$status
+
+hold-buffer-target-bad:
+	$(call expect_failure,$@,$(CHECK_HOLD) $(HOLD_TARGET) tests/cases/hold_heavy.v,hold: FAIL$$)
+
+# Release 2.0 targets read from the figures of the finished sign-off run:
+# setup and hold, and coverage and mutants not below release 1.2's (run r13).
+SIGNOFF_REPORT := $(BUILD)/signoff/$(DESIGN)/report.json
+FIGURE_TARGETS := --min setup_slack_ns=0.40 \
+                  --min hold_slack_func_fast_1p32V_m40C_ns=0 --min hold_slack_shift_fast_1p32V_m40C_ns=0 \
+                  --min lines_percent=98.997 --min branches_percent=98.604 \
+                  --min mutants_percent=96.666 --min control_mutants_percent=95.0
+FIGURE_TARGETS_BAD := $(CHECKS_DIR)/figure_targets_bad/report.json
+
+figure-targets: scripts/figure_targets.py
+	$(PYTHON) scripts/figure_targets.py $(SIGNOFF_REPORT) $(FIGURE_TARGETS)
+
+# A copy of the report whose setup slack is 0.1 ns.
+figure-targets-bad: scripts/figure_targets.py
+	@mkdir -p $(dir $(FIGURE_TARGETS_BAD))
+	$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); r["figures"]["setup_slack_ns"] = 0.1; \
+	    json.dump(r, open(sys.argv[2], "w"))' $(SIGNOFF_REPORT) $(FIGURE_TARGETS_BAD)
+	$(call expect_failure,$@,$(PYTHON) scripts/figure_targets.py $(FIGURE_TARGETS_BAD) $(FIGURE_TARGETS),setup_slack_ns .* MISS)
+
+.PHONY: check-hold-buffers check-hold-buffers-bad hold-buffer-target hold-buffer-target-bad figure-targets figure-targets-bad
 
 # ----------------------------------------------------------------------------
 # Keep-out
@@ -938,7 +997,8 @@ power-sources-as-built:
 # ----------------------------------------------------------------------------
 
 OWN_CHECKS     := check-hold-buffers check-keepout check-clock-skew power-sources scan-shift xprop \
-                  handoff-readback port-timing lef-summary metal-density mutant-proofs
+                  handoff-readback port-timing lef-summary metal-density mutant-proofs \
+                  hold-buffer-target planned-trees
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 TEAM_CHECKS    := check-cells check-floorplan
 
@@ -961,7 +1021,7 @@ own-checks: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V)
 
 own-checks-bad:
 	$(start_summary)
-	@failed=0; $(foreach check,$(OWN_CHECKS_BAD) check-clock-skew-delay-bad check-cells-bad check-cells-dangling-bad check-floorplan-bad \
+	@failed=0; $(foreach check,$(OWN_CHECKS_BAD) figure-targets-bad check-clock-skew-delay-bad check-cells-bad check-cells-dangling-bad check-floorplan-bad \
 	    check-floorplan-scan-bad check-floorplan-spares-bad,$(call run_check,$(check))) \
 	    cat $(CHECKS_DIR)/summary.txt; exit $$failed
 
@@ -976,6 +1036,7 @@ signoff: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V) $(SYNTH_NETLIST) $(PO
 	    $(SIGNOFF) run $(SIGNOFF_ARGS) signoff/$(DESIGN).toml > $(CHECKS_DIR)/signoff.log 2>&1 & signoff_pid=$$!; \
 	    $(foreach check,handoff $(OWN_CHECKS) $(TEAM_CHECKS),$(call run_check,$(check))) \
 	    wait $$signoff_pid; signoff_status=$$?; \
+	    $(call run_check,figure-targets) \
 	    verdict=$$(grep -E '^SIGNOFF ' $(CHECKS_DIR)/signoff.log | tail -1); \
 	    printf '%-28s %-6s %s\n' "signoff run" $$([ $$signoff_status -eq 0 ] && echo pass || echo FAIL) \
 	        $(CHECKS_DIR)/signoff.log >> $(CHECKS_DIR)/summary.txt; \

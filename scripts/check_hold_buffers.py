@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF")
     parser.add_argument("--prefix", action="append", default=[], help="instance name prefix of hold repair")
     parser.add_argument("--limit", type=float, default=LIMIT_PERCENT, help="largest share in percent")
+    parser.add_argument("--max-count", type=int, help="largest number of hold cells")
     args = parser.parse_args()
     prefixes = args.prefix or ["hold"]
     naming = re.compile(r"^(%s)\d+$" % "|".join(re.escape(prefix) for prefix in prefixes))
@@ -77,7 +78,9 @@ def main():
     print("hold: share %.2f %% of the standard-cell area, limit %.1f %%" % (share, args.limit))
     if odd:
         print("hold: note: %d cells named as hold cells are not buffers, such as %s" % (len(odd), odd[0]))
-    if share >= args.limit:
+    if args.max_count is not None:
+        print("hold: %d hold cells, limit %d" % (sum(hold.values()), args.max_count))
+    if share >= args.limit or (args.max_count is not None and sum(hold.values()) > args.max_count):
         print("hold: FAIL")
         return 1
     print("hold: PASS")

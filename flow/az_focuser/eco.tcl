@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] trees.tcl]
 
 flow_open final 1
 set reports [file join $build_dir reports]
@@ -59,6 +60,7 @@ if {$misses} {
     remove_fillers
     set snapshot [layout_snapshot]
     global_route -start_incremental
+    size_planned_trees {}
     repair_design
     repair_timing -setup -setup_margin 0.0
     repair_timing -hold -hold_margin $hold_repair_margin

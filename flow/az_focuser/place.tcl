@@ -5,24 +5,40 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] trees.tcl]
 
 flow_open pdn
 set reports [file join $build_dir reports]
 file mkdir $reports
 
 # ============================================================================
-# Global placement and scan chains
+# Global placement
 # ============================================================================
 
 buffer_ports -inputs -outputs
+hold_tree_nets
 
-global_placement -timing_driven -density $place_density
+# The timing-driven placement buffers and sizes against the wires of a
+# spread that is still far from legal, and kept 6,700 buffers that way in
+# run r14. It keeps none now: repair_design buffers on the legal placement.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# ============================================================================
+# Planned trees
+# ============================================================================
+
+build_planned_trees
+
+# ============================================================================
+# Scan chains
+# ============================================================================
 
 # Chains follow the first placement, and the cells settle again around the
-# new scan nets.
+# new scan nets and trees.
 scan_stitch_chains
 global_connect
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow 0
+centre_planned_trees
 
 # ============================================================================
 # Repair and legalization
@@ -30,6 +46,7 @@ global_placement -incremental -timing_driven -density $place_density
 
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
+size_planned_trees
 detailed_placement
 check_placement -verbose
 
@@ -47,6 +64,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_design_area
+report_planned_trees place
+report_hold_buffers place
 
 flow_check_design place
 

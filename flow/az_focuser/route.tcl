@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] trees.tcl]
 
 flow_open clock 1
 set reports [file join $build_dir reports]
@@ -36,7 +37,16 @@ repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement
 global_route -end_incremental
 
+# The planned trees were sized on the estimates of the placement, which the
+# global routes exceed where they detour, and no repair touches them. They
+# are sized again on the routes that the repairs left.
+global_route -start_incremental
+size_planned_trees {estimate_parasitics -global_routing}
+detailed_placement
+global_route -end_incremental
+
 estimate_parasitics -global_routing
+report_planned_trees global_route_repaired
 report_stage_timing global_route_repaired
 report_hold_buffers global_route_repaired
 
@@ -94,6 +104,7 @@ if {$correction} {
 for {set round 1} {$round <= 2 && ([timing_misses] || [worst_slack -max] < $route_setup_margin)} {incr round} {
     set snapshot [layout_snapshot]
     global_route -start_incremental
+    size_planned_trees {}
     repair_design
     repair_timing -setup -setup_margin $route_setup_margin
     repair_timing -hold -hold_margin $hold_repair_margin
@@ -117,6 +128,7 @@ check_placement -verbose
 
 report_clock_trees final
 report_clock_structure final
+report_planned_trees final
 report_stage_timing final
 report_macro_inputs final
 report_hold_buffers final

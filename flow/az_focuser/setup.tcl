@@ -155,6 +155,21 @@ set lockup_inverter sg13g2_inv_1
 set lockup_tie      sg13g2_tiehi
 
 # ============================================================================
+# Planned trees
+# ============================================================================
+
+# The scan enable and the synchronized resets reach most registers. Each gets
+# a tree of its own, planned by location before any repair, at the fanout
+# limit of the library. The trees aim under the transition limit less the
+# repair margin, with room for the routed wires, since no later repair
+# touches them.
+set tree_ports          {scan_en}
+set tree_synchronizers  {u_core_reset u_cfg_reset}
+set tree_fanout         8
+set tree_buffers        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_slew           0.5
+
+# ============================================================================
 # Clock trees
 # ============================================================================
 
