@@ -27,6 +27,8 @@ r10     7513531     sign-off, hold [6]  +0.302     0         −0.007     0     
 r11     b291e82     sign-off [7]        +0.505     0         +0.057     0         0          920,706         r12_release.rst
 r12     eba781d     release 1.1 [8]     +0.598     0         +0.049     0         0          910,934         r12_release.rst
 r13     48536e7     release 1.2 [9]     +0.598     0         +0.049     0         0          910,934         r13_eco_release.rst
+r14a    –           routed, GDS [10]    +0.611     0         +0.021     0         –          911,643         r14_breakdown.rst
+r14     edd0623     sign-off [11]       +0.151     0         +0.025     0         –          908,693         r14_breakdown.rst
 ======  ==========  ==================  =========  ========  =========  ========  =========  ==============  ==================================
 
 Notes on the table:
@@ -53,3 +55,8 @@ Notes on the table:
    r13b, commit 8f842dc). The figures are the ECO layout's (setup
    +0.59832 ns, hold +0.049119 ns). A first attempt was stopped (section 5
    of its record).
+10. The folded RTL of release 2.0 alone, on a local commit that did not
+    land, with sign-off's power run (76.893 mW). Flow figures.
+11. ``make signoff`` on a clean clone, stopped after structure, equiv, rtl
+    and rebuilt had failed (the scan outputs joined a tie net when the
+    synthesis buffers were removed). Flow figures.
