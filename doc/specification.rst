@@ -435,6 +435,39 @@ between the clocks (section 11), so run r10 built the tree 1.0 ns late and
 missed, and the tree is built 1.2 ns late. In run r12 the copy paths hold 6
 hold buffers.
 
+The delay moves the hold cost onto the paths from core_clk to cfg_clk: the
+read data, interrupt, write response and start_level registers of the
+AXI4-Lite side, which capture the strip control's flags and held bits, and
+four registers behind the core reset synchronizer. Each needs about 1.15 ns
+of path at the fast corner (0.55 ns of uncertainty, the 0.10 ns margin and
+the 0.50 ns delay), so repair builds chains of 12 to 23 buffers on these 13
+endpoints, about 220 buffers in all. The scheme was
+weighed again on the first layout of the folded RTL, at the clock-tree stage
+with the SRAM inputs of section 10.1, against a matched tree and against a
+delay split between the cfg_clk tree and the clock gates of the two core sets.
+The table gives the hold buffers that repair inserted for each.
+
+=====================================  ===================  ============  ====================================
+Scheme                                 cfg_clk late by      Hold buffers  Where the buffers go
+                                       (slow / fast)
+=====================================  ===================  ============  ====================================
+late cfg_clk tree (kept)               1.23 / 0.50 ns       950           core_clk to cfg_clk, about 220
+matched trees                          0.17 / 0.04 ns       7,646         capture-cycle copy in shift mode
+cfg_clk 0.25 ns late at the fast       0.64 / 0.24 ns,      9,397         paths into the core sets; hold
+corner, core sets 0.86 ns late         sets 0.86 ns (slow)                not met after repair
+=====================================  ===================  ============  ====================================
+
+The late tree is kept. The core sets cannot take the delay themselves: their
+outputs reach the deramp's frequency registers with only 1.47 ns of setup
+slack at the slow corner, and every core_clk path into them loses the delay
+as hold. A later tree buys nothing: 0.59 ns at the fast corner gave
+1,471 hold buffers against 1,447 at 0.50 ns (both without the late SRAM
+launch). An earlier one does not hold: where the core_clk tree came out
+0.17 ns later, the 1.2 ns set at the slow corner gave 0.44 ns at the fast
+one, and the copy took about 780 more buffers. The copy needs at least
+0.50 ns at the fast corner, which the flow must check after every change to
+the trees.
+
 5.2 Resets
 ----------
 
@@ -779,56 +812,84 @@ at the centre. Signal pins and wires use Metal1 to Metal5 only.
 Groups of spare cells are placed so that a functional change after release
 can be made on the metal layers alone. Each group abuts in one row. Its tie
 cell holds every input of the group low on a net of its own, the flop's clock
-and reset included, so the spare flop is held in reset and is on no clock
-tree and no scan chain. The outputs are left open. A group contains the cells
-below, all from the approved list.
+and reset included, so a spare flop is held in reset and is on no clock tree
+and no scan chain. The outputs are left open. All cells are on the approved
+list.
 
-=================  =======================  =====  ===========
-Cell               Name in the group        Count  Width (µm)
-=================  =======================  =====  ===========
-sg13g2_tielo       tie                      1      1.92
-sg13g2_nand2_1     nand                     1      1.92
-sg13g2_nor2_1      nor                      1      1.92
-sg13g2_inv_1       inverter_a, inverter_b   2      2 × 1.44
-sg13g2_buf_1       buffer                   1      1.92
-sg13g2_xor2_1      xor                      1      3.84
-sg13g2_mux2_1      mux                      1      4.80
-sg13g2_sdfrbpq_1   flop                     1      16.80
-=================  =======================  =====  ===========
+There are two kinds of group. Control groups serve the configuration
+registers and the strip control, where changes of the register map and of
+the flags land, and where a new path from core_clk to cfg_clk needs a hold
+delay (section 5.1). Logic groups serve the rest of the core. Their contents
+are given below.
 
-A group is 36.00 µm wide and takes 136.08 µm². Cells are named
-``spare_NN_NAME``, with the group number NN from 00, and the tie net
-``spare_NN_low``. The prefix ``spare_`` is reserved for them. A cell taken
-into use by a metal-only change keeps its name and place, and the change
-lists it in its table of spare cells.
+=================  =======================  ==========  ==========  ===========
+Cell               Name in the group        Control     Logic       Width (µm)
+=================  =======================  ==========  ==========  ===========
+sg13g2_tielo       tie                      1           1           1.92
+sg13g2_nand2_1     nand                     1           1           1.92
+sg13g2_nor2_1      nor                      1           1           1.92
+sg13g2_inv_1       inverter_a, inverter_b   2           2           2 × 1.44
+sg13g2_buf_1       buffer                   1           1           1.92
+sg13g2_xor2_1      xor                      1           1           3.84
+sg13g2_mux2_1      mux                      1           1           4.80
+sg13g2_sdfrbpq_1   flop                     1           0           16.80
+sg13g2_buf_1       delay_a to delay_d       4           0           4 × 1.92
+Width of a group                            43.68 µm    19.20 µm
+Area of a group                             165.11 µm²  72.58 µm²
+=================  =======================  ==========  ==========  ===========
 
-The groups are spread over the core in proportion to its logic. The core is
-cut into a grid of tiles, and a first global placement of the scan netlist,
-run by the floorplan script and then taken back, weighs the cells in each
-tile, a register as 1 and any other cell as 0.25. Each tile gets its share of
-the groups by the largest remainder, so the groups are densest where the
-registers are. A group aims at the weighted centre of its tile's cells, or of
-one of the parts of equal weight into which a tile with several groups is cut
-along x. It takes the nearest place on a row piece of at least 80 µm that
-keeps clear of the macros with their halos and of the keep-out. The groups
-are fixed at the floorplan, so placement works around them. Their figures are
-given below.
+Cells are named ``spare_NN_NAME``, with the group number NN from 00, and the
+tie net ``spare_NN_low``. The control groups come first (00 to 07). The
+prefix ``spare_`` is reserved for them. A cell taken into use by a
+metal-only change keeps its name and place, and the change lists it in its
+table of spare cells.
+
+The groups are spread by a first global placement of the scan netlist, run by
+the floorplan script and then taken back. The control groups share out the
+box of the configuration and strip control registers (``u_regs`` and
+``u_strip``, about 760 × 390 µm under the AXI4-Lite pins) on a grid of 4 × 2
+tiles, by the count of those registers in each tile. The logic groups share
+out the whole core on a grid of 6 × 4 tiles, where a register weighs 1 and any
+other cell 0.25. Each tile gets its share by the largest remainder. A group
+aims at the weighted centre of its tile's cells, or of one of the parts of
+equal weight into which a tile with several groups is cut along x. It takes
+the nearest place on a row piece of at least 80 µm that keeps clear of the
+macros with their halos and of the keep-out. The groups are fixed at the
+floorplan, so placement works around them.
 
 ==================================  ==========================================
 Figure                              Value
 ==================================  ==========================================
-Groups                              18
-Cells                               162
-Area                                2,449.4 µm²
-Grid                                6 × 4 tiles of 333.3 × 310.0 µm
-Utilization added at the floorplan  0.10 point
+Groups                              16: 8 control, 8 logic
+Cells                               168
+Area                                1,901.5 µm²
+Utilization added at the floorplan  0.08 point
 ==================================  ==========================================
 
-The frozen outline leaves little room for them. Run r07 had 52.89 % at the
-floorplan, and the groups take it to 52.99 %, within the 53.0 % that the
-floorplan check allows. The spares are not part of the synthesized netlist,
-so sign-off's size figure (logic cells) leaves them out, and they are counted
-apart. They are included in the standard-cell area of the layout.
+The plan follows release 1.2, whose change took 38 of the 162 cells of the
+release 1.1 plan (18 equal groups with a flop each): 4 flops, 16 gates, 3
+buffers and a delay chain of 15 stages, all around the configuration
+registers. The two groups beside them were used up, and the chain ran over
+four groups. The control groups now hold 8 flops and 56 buffers and
+inverters within that box, and the logic groups leave their flops out, so the
+plan takes 548 µm² less than release 1.1's.
+
+By the fast Liberty tables, the delay that spares can give at the fast
+corner is about 0.04 ns for a buffer that drives the next one, up to 0.08 ns
+for one that drives 23 fF of wire, and 0.03 ns for a pair of inverters. The
+five buffers and the inverter pair of one control group give about 0.25 ns.
+Neighbouring control groups stand 70 to 200 µm apart, so two of them give
+about 0.5 ns and three about 0.8 ns. A new path from core_clk to cfg_clk
+needs up to 0.6 ns of delay at the fast corner (0.585 ns for the DONE_LOST
+read path in release 1.2), which two or three neighbouring control groups
+give.
+
+The spares are not part of the synthesized netlist, so sign-off's size figure
+(logic cells) leaves them out, and they are counted apart. They are included
+in the standard-cell area of the layout. On the first synthesis of the folded
+RTL the floorplan reads 53.05 % with this plan, against 53.07 % with that of
+release 1.1, so synthesis must still save about 1,200 µm² to come within the
+53.0 % that the floorplan check allows.
 
 9. Power
 ========
@@ -931,6 +992,17 @@ and multiply in about 117, the reorder write path in 128 and the block phase
 registers in 255. About 570 registers' worth of clock is then stopped on
 average, against 1,386 registers behind the new gates.
 
+The tree builder hangs each core_clk gate 2 to 4 levels below the pin and
+builds its registers a subtree of their own (6 to 54 buffers for 24 to 368
+registers). Each cfg_clk gate drives its 8 registers through one buffer. The
+builder balances the gated subtrees coarsely: the writer's pairing registers
+arrive up to 0.25 ns after the mean of core_clk at the slow corner. Every
+enable has at least 2.8 ns of setup and 0.27 ns of hold slack. New gates are
+held to the same plan: the gate one level above the leaves of its group, its
+registers within the skew limit of the tree and its enable met at the gate.
+The clock-tree stage lists each gate with its depth, its registers, their
+arrival against the clock's mean and the slack of its enable.
+
 10.1 Clock trees
 ----------------
 
@@ -960,7 +1032,10 @@ planned from these figures.
 Every core_clk register is then 8 levels from the pin (a few behind clock
 gates 9 or 10), and the insertion is about 1.45 ns at the slow corner and
 0.66 ns at the fast one. Run r08 gives the measured figures against those of
-run r07.
+run r07. On the folded RTL of release 2.0 the builder gives most registers
+six levels, and the SRAM input registers one more (section 10.1). The
+routed insertion is then 1.34 ns at the slow corner and 0.54 ns at the fast
+one.
 
 cfg_clk (464 registers) gets its own tree of the same cells. The crossings
 between the clocks are timed paths, so the difference of their mean insertion
@@ -972,23 +1047,59 @@ because the tree builder builds no tree for a clock of one register.
 
 The clock pins of the eight SRAM ports are taken off the tree before it is
 built. Each macro gets an sg13g2_buf_16 of its own, hung on the tree net whose
-arrival gives the lead nearest 0.85 ns at the slow corner (about 0.35 ns at
-the fast one), within 1,200 µm of the macro. The lead is useful skew on the
-read path and hold margin on the macro inputs, whose hold time is about
-0.34 ns at the fast corner. It is taken from the slack of run r07, where the
-SRAM inputs (address, data, enables) had at least 5.0 ns of setup slack at the
-slow corner and the read paths 0.89 ns, so that the inputs lose none of the
-time they need. With the 0.3 ns lead of run r07, about 3,270 of the 3,821
-hold buffers stood in chains of about eight on the SRAM inputs.
-
-The buffer drives a wire of up to 1,200 µm to the macro. An sg13g2_buf_4
+arrival gives the lead nearest 0.85 ns at the slow corner, within 1,200 µm of
+the macro, and the buffer drives the wire to the clock pins. An sg13g2_buf_4
 there gave 0.53 ns of transition at one SRAM clock pin at the slow corner
 (run r09), over the clock limit of section 11.1, so the buffer is an
-sg13g2_buf_16.
+sg13g2_buf_16. The lead is hold margin for the macro inputs, whose setup slack
+is about 5 ns at the slow corner. The read paths, which start at the macro
+clock pins, keep about 1.9 ns of setup slack at the slow corner and do not
+depend on it.
+
+The macros' input hold time at the fast corner is 0.34 ns for the address and
+0.41 ns for the write data with sharp edges, and grows with the transition at
+the clock pin, to 0.50 ns and more for the address behind a long wire. With
+the flow's margins, a register that drives an SRAM input directly needs about
+0.40 ns of lead at the fast corner. The six-level tree of release 2.0 gives at
+most 0.36 ns within reach of a macro (0.26 ns at the far banks), because a
+lead scales with the tree's delay from corner to corner, and 0.8 ns at the
+slow corner is less than 0.4 ns at the fast one. The registers
+that drive the SRAM inputs (415) are therefore clocked one sg13g2_buf_4 after
+their leaf, one buffer for the registers of each leaf (115 buffers). Their
+launch moves about 0.07 ns later at the fast corner, which is most of the
+hold that the SRAM inputs lacked, and their own inputs keep at least 0.04 ns
+of hold slack. Where a tap leads by less than 0.30 ns at the fast corner
+(the banks at the west edge, about 0.26 ns), the registers that drive that
+macro are clocked one more sg13g2_buf_4 later. A launch on the falling edge
+of core_clk would clear the hold by half a period but needs an RTL change,
+and is not used.
+
+The table gives the hold buffers at the clock-tree stage, each attributed to
+the endpoint of the worst hold path through it. The middle rows share the
+placement of the first layout of the folded RTL, and the last row has the
+spare cells of section 8.5. Most of the saving came from the flow itself: it
+timed the shift mode without wire parasitics at its first hold repair, which
+read the SRAM inputs and the crossings up to 0.2 ns worse than they are.
+
+=======================================  ============  ============  =====================
+Layout                                   Hold buffers  SRAM inputs   core_clk to cfg_clk
+=======================================  ============  ============  =====================
+release 1.1, rebuilt                     2,233         2,015         168
+folded RTL, flow of release 1.2          3,138         2,842         219
+shift mode timed on the wires            1,447         1,146         210
+and the SRAM input registers launched    950
+one buffer late
+release 2.0 flow, one launch buffer      985           714           223
+and a second for the west banks          806           508           223
+=======================================  ============  ============  =====================
+
+Global and detailed routing add 78 more, so the routed layout of the release
+2.0 flow holds 884 hold buffers, 0.80 % of the cell area (566 on SRAM inputs,
+238 of them on banks 0 and 1).
 
 The clock-tree stage reports the insertion and spread of each clock at both
-corners, the tree cells and register depths, the lead of every macro pin and
-the setup and hold slack of the macro inputs.
+corners, the tree cells and register depths, the lead of every macro pin, the
+setup and hold slack of the macro inputs and every clock gate.
 
 11. Timing budgets
 ==================
@@ -1003,7 +1114,7 @@ Path                             Budget
 register to register             (7.52 − 0.225 − 0.49 − 0.33) / 1.05 = 6.2 ns of logic and wire, so
                                  pipelines are cut at about 6.1 ns
 SRAM read to capture register    7.52 − 0.225 − 5.59 − 0.33 = 1.38 ns for wire, skew and margin, plus
-                                 about 0.85 ns of useful skew on the macro clock pins
+                                 0.6 to 0.8 ns of lead on the macro clock pins
 stream input to first register   7.52 − 3.4 − 0.225 − 0.33 = 3.57 ns
 last register to stream output   7.52 − 4.1 − 0.225 − 0.49 = 2.71 ns
 AXI4-Lite input and output       15.04 − 7.5 − 0.225 − 0.49 = 6.83 ns
@@ -1013,10 +1124,12 @@ between cfg_clk and core_clk     7.52 − 0.725 − 0.49 − 0.33 = 5.98 ns, and
 ===============================  ====================================================================
 
 The port budgets count from the mean clock arrival at the registers. The
-macros' input hold time is large (about 0.34 ns for the address at the fast
-corner), so the macros' clock pins are taken from the tree about 0.85 ns ahead
-of the registers, and approved buffers fix the hold that remains. Hold buffers
-must stay under 8 % of the cell area.
+macros' input hold time is large (0.34 ns for the address and 0.41 ns for the
+write data at the fast corner), so the macros' clock pins are taken from the
+tree ahead of the registers, the registers that drive them are launched one
+buffer late (section 10.1), and approved buffers fix the hold that remains.
+Hold buffers must stay under 8 % of the cell area, and release 2.0 aims at
+1,100 buffers and 1.0 %.
 
 The flow repairs to the margins below, on top of the constraints. It times
 each corner on its own extraction with sign-off's capacitance scale (1.12 at

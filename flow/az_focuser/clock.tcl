@@ -148,6 +148,94 @@ proc hang_macro_clock {pins candidates target_lead mean} {
         [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]] $lead $::setup_corner]
 }
 
+# Clock pins of the registers whose outputs reach an SRAM data, address or
+# enable pin, by the tree net that clocks them, for every SRAM or for the
+# instances given.
+proc macro_launch_pins {{macros {}}} {
+    if {![llength $macros]} {
+        foreach inst [[block] getInsts] {
+            if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+        }
+    }
+    set leaves {}
+    foreach inst $macros {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+            foreach start [get_fanin -to [iterm_pin $iterm] -startpoints_only -only_cells] {
+                set register [[block] findInst [get_full_name $start]]
+                if {$register eq "NULL" || [[$register getMaster] isBlock]} continue
+                set clock_pin [$register findITerm CLK]
+                if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+                dict set leaves [[$clock_pin getNet] getName] [$register getName] $clock_pin
+            }
+        }
+    }
+    return $leaves
+}
+
+# Every clock gate with its depth from the clock port, the registers behind
+# it with their mean arrival against that of their clock at each corner, and
+# the worst setup and hold slack of its enable.
+proc report_clock_gates {stage} {
+    set report [file join $::build_dir reports ${stage}_clock_gates.rpt]
+    set handle [open $report w]
+    set means {}
+    foreach clock [all_clocks] {
+        foreach corner [dict keys $::corner_libs] {
+            dict set means [get_name $clock] $corner [mean_arrival [get_name $clock] $corner]
+        }
+    }
+    set count 0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
+        set clock_pin [$inst findITerm CLK]
+        set clock [pin_clock [iterm_pin $clock_pin]]
+
+        set depth 0
+        set net [$clock_pin getNet]
+        while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+            incr depth
+            set input [[$driver getInst] findITerm A]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+
+        set registers 0
+        set buffers 0
+        set sums {}
+        set pending [list [[$inst findITerm GCLK] getNet]]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+                    incr buffers
+                    lappend pending [[$load getFirstOutput] getNet]
+                } elseif {[$iterm isClocked]} {
+                    incr registers
+                    foreach corner [dict keys $::corner_libs] {
+                        dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) \
+                            + [clock_pin_arrival [iterm_pin $iterm] $corner]}]
+                    }
+                }
+            }
+        }
+        set offsets [lmap corner [dict keys $::corner_libs] {
+            format "%+.3f %s" [expr {$registers ? [dict get $sums $corner] / $registers - [dict get $means $clock $corner] : 0.0}] $corner
+        }]
+        set enable [get_pins "[$inst getName]/GATE"]
+        set line [format "gate %-48s %-8s depth %2d, %4d registers behind %3d buffers, arrival %s, enable setup %.3f hold %.3f ns" \
+            [$inst getName] $clock $depth $registers $buffers [join $offsets ", "] \
+            [get_property $enable slack_max] [get_property $enable slack_min]]
+        puts $handle $line
+        incr count
+    }
+    close $handle
+    flow_message "$stage: $count clock gates, see $report"
+}
+
 proc hang_buffer {buffer tap x y} {
     set input [$buffer findITerm A]
     if {[$input getNet] ne "NULL"} { $input disconnect }
@@ -197,6 +285,36 @@ foreach lockup [instances_of $lockup_master scan_lockup_*] {
         -location [list [microns $x] [microns $y]] -buffer_name ${name}_clock_buffer -net_name ${name}_clock_tree
 }
 
+# ============================================================================
+# SRAM input registers
+# ============================================================================
+
+# The registers that drive the SRAM inputs are clocked one buffer after
+# their leaf. The SRAM hold time (0.34 to 0.42 ns at the fast corner) is
+# larger than the lead that a tap on the tree can give the macro clock pins,
+# and the later launch adds about 0.07 ns at the fast corner to every SRAM
+# input at once. The inputs of these registers keep at least 0.04 ns of hold
+# slack after it, and the SRAM inputs about 5 ns of setup slack.
+set launch_leaves [macro_launch_pins]
+set launch_count 0
+set launch_registers 0
+dict for {leaf registers} $launch_leaves {
+    set x 0.0
+    set y 0.0
+    foreach iterm [dict values $registers] {
+        lassign [$iterm getAvgXY] - pin_x pin_y
+        set x [expr {$x + $pin_x / double([dict size $registers])}]
+        set y [expr {$y + $pin_y / double([dict size $registers])}]
+    }
+    insert_buffer -buffer_cell $macro_launch_buffer \
+        -load_pins [lmap name [dict keys $registers] { get_pins $name/CLK }] \
+        -location [list [microns [expr {int($x)}]] [microns [expr {int($y)}]]] \
+        -buffer_name macro_launch_$launch_count -net_name macro_launch_$launch_count
+    incr launch_count
+    incr launch_registers [dict size $registers]
+}
+flow_message "$launch_registers SRAM input registers on $launch_count launch buffers"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -222,6 +340,36 @@ dict for {name pins} $macro_pins {
     hang_macro_clock $pins [tap_candidates [[block] findNet $root]] $macro_clock_lead $mean
 }
 
+# ============================================================================
+# Second launch buffer
+# ============================================================================
+
+# Taps far from a macro give it less lead, down to about 0.26 ns at the fast
+# corner for the banks at the west edge. The registers that drive such a
+# macro are clocked one more buffer later, which took the hold buffers of the
+# clock stage from 985 to 806 with the setup slack unchanged.
+set core_mean [mean_arrival core_clk $hold_corner]
+set short_macros {}
+foreach pin [macro_clock_pins] {
+    set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set lead [expr {$core_mean - [clock_pin_arrival $pin $hold_corner]}]
+    if {$lead < $macro_short_lead && $inst ni $short_macros} { lappend short_macros $inst }
+}
+set late_count 0
+set late_registers 0
+global_route -start_incremental
+dict for {leaf registers} [macro_launch_pins $short_macros] {
+    lassign [[lindex [dict values $registers] 0] getAvgXY] - x y
+    insert_buffer -buffer_cell $macro_launch_buffer \
+        -load_pins [lmap name [dict keys $registers] { get_pins $name/CLK }] \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name macro_late_$late_count -net_name macro_late_$late_count
+    incr late_count
+    incr late_registers [dict size $registers]
+}
+global_route -end_incremental
+flow_message "[llength $short_macros] SRAMs lead by less than $macro_short_lead ns at $hold_corner, $late_registers of their input registers on $late_count second launch buffers"
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -235,6 +383,12 @@ estimate_parasitics -global_routing
 set timing_modes $all_timing_modes
 flow_read_clocked_constraints
 
+# The shift scenes are defined only now, and carry no wire parasitics until
+# they are estimated again. Timed without them, the SRAM inputs and the
+# crossings read up to 0.2 ns worse in shift mode, and hold repair added
+# about 1,600 buffers for it.
+estimate_parasitics -global_routing
+
 report_clock_trees clock_tree
 report_clock_structure clock_tree
 report_stage_timing clock_tree
@@ -245,10 +399,14 @@ report_stage_timing clock_tree
 
 # The repairs, too, are timed on global routes, on which the SRAM taps were
 # chosen.
+# Hold repair keeps the setup margin. The paths from the core reset
+# synchronizer to the cfg_clk registers need about 1.1 ns at the fast corner,
+# and without the margin repair put that chain on the stem of the reset
+# tree, which left the recovery paths 0.025 ns of slack.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_repair_margin
+repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $cts_setup_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -262,6 +420,7 @@ report_clock_trees clock
 report_clock_structure clock
 report_stage_timing clock
 report_macro_inputs clock
+report_clock_gates clock
 report_hold_buffers clock
 
 flow_check_design clock

@@ -33,7 +33,7 @@ report_stage_timing global_route
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_repair_margin
+repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $route_setup_margin
 detailed_placement
 global_route -end_incremental
 
@@ -107,7 +107,7 @@ for {set round 1} {$round <= 2 && ([timing_misses] || [worst_slack -max] < $rout
     size_planned_trees {}
     repair_design
     repair_timing -setup -setup_margin $route_setup_margin
-    repair_timing -hold -hold_margin $hold_repair_margin
+    repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $route_setup_margin
     route_changes $snapshot route_repair_$round
     router_violations route_repair_$round
     read_extraction route

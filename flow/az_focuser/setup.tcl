@@ -119,7 +119,7 @@ set pin_pitch_east       3.84
 # included, so the flop stays in reset and off the clock trees. Outputs are
 # left open.
 set spare_prefix    spare_
-set spare_groups    18
+set spare_groups    16
 set spare_tie       sg13g2_tielo
 set spare_cells [list \
     nand        sg13g2_nand2_1 \
@@ -128,13 +128,26 @@ set spare_cells [list \
     inverter_b  sg13g2_inv_1 \
     buffer      sg13g2_buf_1 \
     xor         sg13g2_xor2_1 \
-    mux         sg13g2_mux2_1 \
-    flop        sg13g2_sdfrbpq_1]
+    mux         sg13g2_mux2_1]
 
-# The groups are shared out over a grid of tiles on the core, columns by
-# rows, by the weight of the cells that a first global placement puts in
-# each tile. A register weighs as much as four other cells. That placement
-# runs on one thread, so that the spares do not move with FLOW_THREADS.
+# The first groups serve the configuration and strip control registers,
+# where changes of the register map land. They add a flop and four buffers
+# for a hold delay of the cfg_clk crossings.
+set control_groups    8
+set control_grid      {4 2}
+set control_registers {u_regs.* u_strip.*}
+set control_cells [list \
+    flop        sg13g2_sdfrbpq_1 \
+    delay_a     sg13g2_buf_1 \
+    delay_b     sg13g2_buf_1 \
+    delay_c     sg13g2_buf_1 \
+    delay_d     sg13g2_buf_1]
+
+# Both kinds of group are shared out over a grid of tiles by the weight of
+# the cells that a first global placement puts in each tile: the control
+# groups over the box of their registers, the others over the core, where a
+# register weighs as much as four other cells. That placement runs on one
+# thread, so that the spares do not move with FLOW_THREADS.
 set spare_grid      {6 4}
 set spare_weights   {register 1.0 logic 0.25}
 
@@ -187,21 +200,29 @@ set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # the pending parameter set is a bare wire from cfg_clk to core_clk flops,
 # and with the 0.5 ns port skew it misses hold by up to 0.39 ns at the fast
 # corner on matched trees. The delay covers that, and costs hold only on
-# the few paths from core_clk to cfg_clk.
+# the few paths from core_clk to cfg_clk. It is matched at the slow corner,
+# but the copy needs 0.50 ns at the fast one, so a change of the trees must
+# be checked there: 1.2 ns gave 0.50 ns on the six-level tree and 0.44 ns
+# on one whose core_clk insertion grew by 0.17 ns.
 set cts_match_buffer    sg13g2_buf_2
 set cfg_clock_delay     1.2
 set lockup_clock_buffer sg13g2_buf_2
 
-# The SRAM clock pins are driven ahead of the registers, as useful skew on
-# the read path and as hold margin on the SRAM inputs. Run r07 left the SRAM
-# inputs at least 5.0 ns of setup slack at the slow corner and the read
-# paths 0.89 ns, so a lead of 0.85 ns costs the inputs nothing that they
-# need. Each macro gets its own buffer on an earlier net of the tree, whose
-# driver stands within reach of the clock pins; in a tree of eight levels
-# such nets lie far from most macros, so the buffer drives a long wire.
+# The SRAM clock pins are driven ahead of the registers, as hold margin on
+# the SRAM inputs, whose setup slack is about 5 ns. Each macro gets its own
+# buffer on an earlier net of the tree, whose driver stands within reach of
+# the clock pins, and the buffer drives the long wire. The six-level tree
+# offers no net within reach that gives the full lead: the root net gives
+# about 0.77 ns at the slow corner and 0.36 ns at the fast one, the nets
+# that reach the far banks about 0.58 and 0.26 ns. The registers that
+# drive the SRAM inputs are clocked one launch buffer after their leaf to
+# make up for it, and one more where a macro leads by less than the short
+# lead at the fast corner.
 set macro_clock_lead    0.85
 set macro_clock_buffer  sg13g2_buf_16
 set macro_clock_reach   1200.0
+set macro_launch_buffer sg13g2_buf_4
+set macro_short_lead    0.30
 
 # ============================================================================
 # Timing repair
