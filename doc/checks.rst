@@ -47,7 +47,24 @@ No.  Make target             Measures                                    Passes 
                                                                          layer in use obstructed
 10   metal-density           density of each drawn layer of the GDS      every layer that the block draws has
                              over the die and over 800 µm windows        shapes
+11   hold-buffer-target      count and area of the hold buffers, as      at most 1,100 hold buffers and under
+                             check 1                                     1.0 % of the standard-cell area
+                                                                         (release 2.0)
+12   planned-trees           buffers, levels, pins and worst arrival of  scan_en at most 1,300 buffers and 6
+                             the scan_en and reset trees, per corner,    levels, each reset at most 8 cells
+                             on the hand-off SPEF                        from its synchronizer
+13   figure-targets          figures of the finished sign-off run        setup at least +0.40 ns, hold at least
+                             (run after it, by ``make signoff``)         0 in both modes at fast, coverage and
+                                                                         mutants not below release 1.2's
 ===  ======================  ==========================================  ======================================
+
+Four targets of the Makefile write the breakdown of a finished build
+(``make power-breakdown buffer-origin synth-compare``, with BREAKDOWN_FROM
+naming the build): power by unit, the registers' loads, the SRAMs' enables
+against their accesses, the buffers by origin and the net that they serve,
+and two syntheses compared by block. Each stops with a failure where its
+rows do not add up to the totals that it reads, and each -bad target is seen
+to fail. They are reports, not checks with a limit.
 
 ``make own-checks`` runs them all, with the team's cell and floorplan checks,
 and writes a summary to build/checks/summary.txt.
@@ -292,6 +309,12 @@ lef-summary-bad              tests/cases/keepout_blocked.lef            Metal1 o
                                                                         TopMetal1
 metal-density-bad            a GDS without Metal3, written by           Metal3 has no shapes
                              tests/cases/density_missing_layer.py
+hold-buffer-target-bad       tests/cases/hold_heavy.v                   over 1,100 hold buffers and over 1.0 % of
+                                                                        the cell area
+planned-trees-bad            the final layout, held to a scan_en tree   scan_en over 4 levels
+                             of at most 4 levels
+figure-targets-bad           a copy of the sign-off report with a       setup_slack_ns missed
+                             setup slack of 0.1 ns
 ===========================  =========================================  ===============================================
 
 3.1 Faults in sign-off
@@ -394,8 +417,11 @@ sign-off run did not pass or stay open.
 6. Surviving mutants
 ====================
 
-The sign-off mutants check of release 1.1 (run r12) leaves two mutants that
-no testbench run catches. Each is kept as a patch in tests/mutants, whose
+The sign-off mutants check of release 1.1 (run r12) left two mutants that
+no testbench run catches, and release 1.2 (run r13) the same two. The check
+draws its mutants from the design, so the clock gates of release 2.0 gave it
+a new draw, in which the first of them is number 22 and a third survives
+(section 6.3). Each is kept as a patch in tests/mutants, whose
 first line names the unit and the number that the check gave it. The patch
 is applied to a copy of the RTL in build/mutants, and the equivalence checker
 compares the mutated unit with the released one. The reference is the released
@@ -415,7 +441,12 @@ No.  Place                  Change                                          Sett
                             waiting tags also load at input count 16
 98   rtl/az_reorder.sv:360  ready[0], the flag of reorder half 0, loses     open, still a survivor
                             its reset and is clocked during the reset
+25   rtl/az_deramp.sv:56    bit 1 of the deramp rate of parameter set 1     open, still a survivor (release 2.0
+                            stuck at 0 (``deramp_rate[33]``)                draw)
 ===  =====================  ==============================================  =====================================
+
+Numbers 23 and 98 are those of runs r12 and r13. In the draw of release 2.0
+mutant 23 is number 22, with the same change, and the same proof settles it.
 
 6.1 Mutant 23
 -------------
@@ -483,3 +514,19 @@ through the synchronizer in the functional mode. Only in test mode, where the
 synchronizer is bypassed, would a core reset pulse between two clock edges show
 it, and the testbench does not run the core in that mode. Mutant 98 remains a
 survivor of the mutants check, and the argument above is not checked by a tool.
+
+6.3 Mutant 25 of release 2.0
+----------------------------
+
+The mutant holds bit 1 of the deramp rate of parameter set 1 at 0, so the
+phase recursion of strips that use set 1 gains the rate less 2 LSB on every
+sample. The frequency then drifts by 2 LSB a sample, and the phase by about
+n² LSB of 2^32 after n samples, so after the 192 samples of a block it has
+moved by about 2^15.2 of the 2^32 steps of a turn, less than one step of
+the 16-bit phase that enters the CORDIC, before the recursion restarts with
+the next block. The phasor then changes by at most one step of that phase
+in a few samples, which is expected to stay within the testbench's
+tolerance. This is reasoning only: no simulation or proof of the mutant was
+run beyond the sign-off check. It is not settled, and a better test, which
+could choose a rate where the drift reaches the output, cannot be added,
+since the testbench is held fixed from release 2.0 on.

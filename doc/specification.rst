@@ -487,6 +487,12 @@ cfg_rst_n    AXI4-Lite slave, configuration registers,           the core, which
              interrupt enable                                    holds with the parameter sets that it holds
 ===========  ==================================================  ===============================================
 
+Every register of the RTL has its domain's reset. The approved cell list has
+no flop without a reset pin, so a register without reset would keep its cell
+with RESET_B tied high and save no area, and its data would be unknown after
+reset where the x-propagation run now finds none. The reset trees are planned
+instead (section 10.2). No register group loses its reset in release 2.0.
+
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_tready`` and ``m_axis_tvalid`` are low during core reset and its
 release. The synchronized core reset is read in the cfg domain as a timed path,
@@ -1100,6 +1106,36 @@ Global and detailed routing add 78 more, so the routed layout of the release
 The clock-tree stage reports the insertion and spread of each clock at both
 corners, the tree cells and register depths, the lead of every macro pin, the
 setup and hold slack of the macro inputs and every clock gate.
+
+10.2 Scan enable and reset trees
+--------------------------------
+
+scan_en and the two synchronized resets reach nearly every register, and
+are static in the functional mode. Each is built as a tree planned by
+location before any repair, so that its depth follows from its pin count and
+not from repair. The sinks are cut by place into groups of exactly eight,
+the fanout limit of the library, and a buffer stands at the centre of the
+box around its loads. The levels are built the same way up to the root,
+which is the port's input buffer for scan_en and an sg13g2_buf_16 beside the
+test-mode select for each reset. The buffers are sized for a transition of
+0.5 ns on placement, again on global routes and again on the extracted
+wires, under the limit of section 11.1 with the repair margin kept. The tree
+nets are held from every other repair.
+
+The table gives the targets and the planned size of each tree.
+
+=========  =====  ======================  =================================
+Tree       Pins   Target                  Planned
+=========  =====  ======================  =================================
+scan_en    8,227  at most 1,300 buffers   5 levels of eight and the port's
+                  and 6 levels            buffer, about 1,180 buffers
+core reset 7,676  at most 8 levels from   5 levels of eight, the root
+                  the synchronizer        buffer and the select
+cfg reset  464    at most 8 levels        3 levels of eight and the root
+=========  =====  ======================  =================================
+
+``make planned-trees`` reports each tree's buffers, levels and worst arrival
+on the final layout, and fails where a tree is over its target.
 
 11. Timing budgets
 ==================

@@ -186,3 +186,17 @@ built     = "build/flow/final.frame.digest"
 [[rebuilt]]
 committed = "signoff/release_1.1/abstract.digest"
 built     = "build/handoff/az_focuser.lef.digest"
+
+# ----------------------------------------------------------------------------
+# Release 2.0 targets
+# ----------------------------------------------------------------------------
+
+# Power on the workload and standard-cell area against release 1.2's
+# 76.58 mW and 910,934 um2 (run r13).
+[[goal]]
+figure = "power_mw"
+max    = 72.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 895000
