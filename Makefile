@@ -1047,6 +1047,22 @@ signoff: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V) $(SYNTH_NETLIST) $(PO
 
 .PHONY: own-checks own-checks-bad signoff
 # ============================================================================
+# Picture of the clock gates and trees
+# ============================================================================
+
+# The keep-out is the south-east square of side H/5 (specification 8.2).
+TREE_PICTURE := $(CHECKS_DIR)/$(DESIGN)_trees.png
+
+tree-picture: $(TREE_PICTURE)
+
+$(TREE_PICTURE): $(FINAL_DEF) scripts/tree_picture.py scripts/def_layout.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/tree_picture.py $(FINAL_DEF) $(LAYOUT_LEFS) --keepout 1767.34 0 2019.84 252.50 \
+	    --title "$(DESIGN): clock gates and planned trees" --output $@
+
+.PHONY: tree-picture
+
+# ============================================================================
 # Layout digests
 # ============================================================================
 

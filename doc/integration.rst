@@ -573,14 +573,18 @@ block with its control and result pins as ports.
 8. Spare cells
 ==============
 
-The block holds 18 groups of spare cells, 162 cells and 2,449.4 µm² in all,
+The block holds 16 groups of spare cells, 168 cells and 1,901.5 µm² in all,
 for a functional change after release that keeps the base layers (a
-metal-only ECO). They are placed and fixed at the floorplan on a grid of
-6 × 4 tiles over the core, more of them where the registers are, as the
-Azimuth Focuser Specification gives in section 8.5. Every group has a NAND2, a
-NOR2, two inverters, a buffer, an XOR2, a MUX2 and a scan flop with reset
-(sg13g2_sdfrbpq_1), named ``spare_NN_CELL``. The group's tie cell holds all
+metal-only ECO). They are placed and fixed at the floorplan, as the Azimuth
+Focuser Specification gives in section 8.5. Eight control groups stand over
+the configuration and strip control registers, under the AXI4-Lite pins,
+each with a NAND2, a NOR2, two inverters, five buffers (four of them for
+delay), an XOR2, a MUX2 and a scan flop with reset (sg13g2_sdfrbpq_1). Eight
+logic groups spread over the core hold the same gates with one buffer and no
+flop. The cells are named ``spare_NN_CELL``. The group's tie cell holds all
 their inputs low on the net ``spare_NN_low``, and their outputs are open.
+Two or three neighbouring control groups give the hold delay of about 0.6 ns
+at the fast corner that a new path from core_clk to cfg_clk needs.
 
 A change takes a spare into use by moving the inputs that it needs from the
 tie net to the new logic and wiring its output, on Metal1 to Metal5 only. A
@@ -598,5 +602,6 @@ Release 1.2 was such a change (DONE_LOST, Azimuth Focuser Specification,
 section 5.3). It took 38 of the 162 cells in 7 of the 18 groups, and its four
 new registers were not on the scan chains. From release 2.0 on, DONE_LOST is
 part of the RTL, its four registers are ordinary scan flops on the chains
-and are tested by scan, and every spare cell is free again.
+and are tested by scan, and the spare cells follow the plan above, in which
+the groups of release 1.1 are replaced.
 
