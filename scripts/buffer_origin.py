@@ -15,8 +15,8 @@ import design_units as du
 
 STAGES = ("floorplan", "place", "clock", "final")
 LOG_OF_STAGE = {"floorplan": "floorplan.log", "place": "place.log", "clock": "clock.log", "final": "route.log"}
-GROUPS = ("rebuffer", "fanout", "hold", "slew", "split", "wire", "max length", "clock tree", "port", "lockup",
-          "synthesis", "spare", "other")
+GROUPS = ("rebuffer", "fanout", "hold", "slew", "split", "wire", "max length", "clock tree", "planned tree",
+          "port", "lockup", "synthesis", "spare", "other")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 COMMAND_END = re.compile(r"\[INFO LPN-0001\] (\w+): wall")
 COUNTED = re.compile(r"\[(INFO|WARNING) (RSZ-0027|RSZ-0028|RSZ-0038|RSZ-0039|RSZ-0040|RSZ-0041|RSZ-0051|RSZ-9912|"
@@ -57,6 +57,8 @@ def group_of(name, cell, clock_cells):
         return "port"
     if name.startswith("scan_lockup"):
         return "lockup"
+    if re.match(r"^\w+_tree_(root|\d+_\d+)$", name):
+        return "planned tree"
     if name.startswith("spare_"):
         return "spare"
     if re.match(r"^_\d+_$", name) or du.unit_of_name(name):
