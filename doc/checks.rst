@@ -420,8 +420,10 @@ sign-off run did not pass or stay open.
 The sign-off mutants check of release 1.1 (run r12) left two mutants that
 no testbench run catches, and release 1.2 (run r13) the same two. The check
 draws its mutants from the design, so the clock gates of release 2.0 gave it
-a new draw, in which the first of them is number 22 and a third survives
-(section 6.3). Each is kept as a patch in tests/mutants, whose
+a new draw. In the release run r15 the first of the two is number 22 and was
+set aside by the check, and a new one survives (number 25, section 6.3), so
+the figures stay at 29 of 30 and 19 of 20. In an earlier run on the same
+RTL the check counted mutant 22 as a survivor (28 of 30). Each is kept as a patch in tests/mutants, whose
 first line names the unit and the number that the check gave it. The patch
 is applied to a copy of the RTL in build/mutants, and the equivalence checker
 compares the mutated unit with the released one. The reference is the released
@@ -447,6 +449,7 @@ No.  Place                  Change                                          Sett
 
 Numbers 23 and 98 are those of runs r12 and r13. In the draw of release 2.0
 mutant 23 is number 22, with the same change, and the same proof settles it.
+Mutant 98 keeps its number.
 
 6.1 Mutant 23
 -------------

@@ -121,22 +121,23 @@ with the fix in the plan and the test or run that covers it.
 =====  ==========================================================  ========  ===========================================  ================================================
 No.    Failing case                                                Severity  Fix                                          Covered by
 =====  ==========================================================  ========  ===========================================  ================================================
-R15    Clock gates that stop a stage in its idle cycles hold its   serious   Gates on a valid that travels with the       open
-       output: the deramp would hold sample 191's product in the             data, stage by stage; a stage whose output
-       64 pad cycles instead of zero, and a CORDIC stopped                   is read in its idle cycles keeps that value
+R15    Clock gates that stop a stage in its idle cycles hold its   serious   Gates on a valid that travels with the       bench runs workload, strips and fullscale on
+       output: the deramp would hold sample 191's product in the             data, stage by stage; a stage whose output   the gated RTL (run r15); fault
+       64 pad cycles instead of zero, and a CORDIC stopped                   is read in its idle cycles keeps that value  deramp_held_into_pad fails every run
        outside its frame would give the next frame stale phasors
-R16    A commit with release 1.2's testbench and release 1.1's     serious   The first commit folds RTL, model and        CI on that commit
+R16    A commit with release 1.2's testbench and release 1.1's     serious   The first commit folds RTL, model and        CI on that commit (edd0623), passed
        RTL fails the lock, the bench and the mutants                         testbench together and retires the ECO
                                                                              stage; the ECO faults join the main
                                                                              configuration
-R17    The floorplan sits at 52.99 % against 52 % ± 1 point, and  serious   Utilization within 52 % ± 1 point is a       open
-       the four DONE_LOST flops with new gates and spares exceed             target; what the change adds at synthesis
-       it, while the buffers saved come after the floorplan                  is paid for at synthesis
-R18    A power target with no breakdown behind it, on trees that   serious   Target from an item-by-item estimate; the    open
-       are static in the workload                                            breakdown states each item's expected
+R17    The floorplan sits at 52.99 % against 52 % ± 1 point, and   serious   Utilization within 52 % ± 1 point is a       floorplan check on every synthesis: 53.07 %
+       the four DONE_LOST flops with new gates and spares exceed             target; what the change adds at synthesis    on the folded RTL (r14a), 52.62 % with the
+       it, while the buffers saved come after the floorplan                  is paid for at synthesis                     synthesis buffers removed (r15)
+R18    A power target with no breakdown behind it, on trees that   serious   Target from an item-by-item estimate; the    breakdown run r14; release run goals, 70.16
+       are static in the workload                                            breakdown states each item's expected        mW (r15)
                                                                              saving before the change
-R19    Resets taken from registers that feed the outputs leave     serious   Output registers, tags, exponents, flags,    open
-       TLAST and TUSER unknown after reset                                   counters and state keep their resets
+R19    Resets taken from registers that feed the outputs leave     serious   Output registers, tags, exponents, flags,    no register loses its reset (specification
+       TLAST and TUSER unknown after reset                                   counters and state keep their resets         5.2); x-propagation and gate-level runs pass
+                                                                                                                          (r15)
 =====  ==========================================================  ========  ===========================================  ================================================
 
 5. Checked and found sound

@@ -41,7 +41,8 @@ Liberty             az_focuser.slow.lib, .typ.lib,  the router's database and st
 netlist             az_focuser.v                    static timing, with SPEF and SDC
 SPEF                az_focuser.slow.spef, .typ,     static timing
                     .fast
-SDC                 az_focuser.func.sdc, .shift.sdc static timing
+SDC                 az_focuser.func.sdc,            static timing
+                    .shift.sdc
 ==================  ==============================  ==========================================
 
 ``make handoff-readback`` reads every view back and keeps a summary of each

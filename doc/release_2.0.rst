@@ -35,7 +35,7 @@ Power on the workload (typical)         76.58 mW           70.16 mW
 Clock power                             12.18 mW           11.95 mW
 Standard-cell area                      910,934 µm²        881,826 µm²
 Hold buffers                            2,233 (1.91 %)     820 (0.76 %)
-scan_en tree                            2,090 buffers,     1,184 buffers,
+scan_en tree                            2,090 buffers,     1,185 buffers,
                                         33 levels          6 levels
 Core reset tree, synchronizer to flop   40 buffers on the  7 cells
                                         worst path
@@ -58,9 +58,8 @@ strip control registers (section 8.5).
 
 The four DONE_LOST registers are ordinary scan flops on the chains and are
 tested by scan. In release 1.2 they were spare flops off the chains. The
-chains hold 8,145 scan flops in eight chains, and their order is again set
-by location, so a chain's contents and its length differ from release 1.2's
-by a few flops.
+eight chains hold 8,142 scan flops, 1,017 or 1,018 each, and their order is
+again set by location, so a chain's contents differ from release 1.2's.
 
 2.3 Timing
 ----------
@@ -85,18 +84,20 @@ r13, and both are equal. The integration requirements of release 1.1 stand.
 4. Known limits and open items
 ==============================
 
-- Coverage and mutants. The gated RTL gives 98.85 % of lines, 98.46 % of
-  branches and 28 of 30 mutants, under release 1.2's 99.00 %, 98.60 % and
-  29 of 30. The target is listed in tb/pending, so release 2.0 is not
-  signed off on it. The clock gates keep the discarded bins out of the
-  reorder's clamp, and only those bins had reached its negative branch. The
-  new draw holds mutant 25, a deramp rate bit whose drift is expected to
-  stay under one phase step per block. The fix is a better test, and the
-  testbench is held fixed.
+- Coverage. The gated RTL gives 98.85 % of lines and 98.46 % of branches,
+  under release 1.2's 99.00 % and 98.60 %. The target is listed in
+  tb/pending, so release 2.0 is not signed off on it. The clock gates keep
+  the discarded bins out of the reorder's clamp, and only those bins had
+  reached its negative branch. The fix is a better test, and the testbench
+  is held fixed.
+- Mutants. 29 of 30 and 19 of 20, as in release 1.2, on a new draw. Mutant
+  25, a deramp rate bit whose drift is expected to stay under one phase step
+  per block, survives, and no test can be added for it.
 - Mutant 98 (the reorder's ready flag without reset) still survives; its
   proof gave no answer.
 - Density. The kit's density deck was not run on the block.
-- Equivalence. The rtl check rests on random cycles for some compare points.
+- Equivalence. The rtl check rests on 20,000 random cycles for 164 of 26,429
+  compare points.
 - Capture at speed is not timed.
 - Clock port skew. The 0.5 ns limit is a requirement on the chip.
 - Parameter copy. The functional mode's hold exception on the copy rests on

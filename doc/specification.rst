@@ -760,7 +760,8 @@ Utilization at the floorplan        52.03 % over the core less the
                                     the spare cells (run r08); 53.07 %
                                     with DONE_LOST in the RTL, 52.72 %
                                     with the synthesis buffers removed
-                                    (release 2.0, run r14)
+                                    (run r14), 52.62 % with the clock
+                                    gates (release 2.0, run r15)
 ==================================  ==================================
 
 8.2 Keep-out
@@ -893,9 +894,9 @@ give.
 The spares are not part of the synthesized netlist, so sign-off's size figure
 (logic cells) leaves them out, and they are counted apart. They are included
 in the standard-cell area of the layout. On the first synthesis of the folded
-RTL the floorplan reads 53.05 % with this plan, against 53.07 % with that of
-release 1.1, so synthesis must still save about 1,200 µm² to come within the
-53.0 % that the floorplan check allows.
+RTL the floorplan read 53.05 % with this plan, against 53.07 % with that of
+release 1.1. With the synthesis buffers removed at the floorplan (section
+8.1) and the clock gates of section 10, release 2.0 reads 52.62 % (run r15).
 
 9. Power
 ========
@@ -1099,9 +1100,11 @@ release 2.0 flow, one launch buffer      985           714           223
 and a second for the west banks          806           508           223
 =======================================  ============  ============  =====================
 
-Global and detailed routing add 78 more, so the routed layout of the release
-2.0 flow holds 884 hold buffers, 0.80 % of the cell area (566 on SRAM inputs,
-238 of them on banks 0 and 1).
+Global and detailed routing add 78 more, so the routed layout of that trial
+held 884 hold buffers, 0.80 % of the cell area (566 on SRAM inputs, 238 of
+them on banks 0 and 1). With the clock gates and the planned trees, the
+release run r15 holds 820, 0.76 % of the cell area, 744 of them inserted at
+the tree stage and 76 at routing.
 
 The clock-tree stage reports the insertion and spread of each clock at both
 corners, the tree cells and register depths, the lead of every macro pin, the
@@ -1124,15 +1127,15 @@ nets are held from every other repair.
 
 The table gives the targets and the planned size of each tree.
 
-=========  =====  ======================  =================================
-Tree       Pins   Target                  Planned
-=========  =====  ======================  =================================
-scan_en    8,227  at most 1,300 buffers   5 levels of eight and the port's
-                  and 6 levels            buffer, about 1,180 buffers
-core reset 7,676  at most 8 levels from   5 levels of eight, the root
-                  the synchronizer        buffer and the select
-cfg reset  464    at most 8 levels        3 levels of eight and the root
-=========  =====  ======================  =================================
+==========  =====  ======================  =================================
+Tree        Pins   Target                  Planned
+==========  =====  ======================  =================================
+scan_en     8,227  at most 1,300 buffers   5 levels of eight and the port's
+                   and 6 levels            buffer, about 1,180 buffers
+core reset  7,676  at most 8 levels from   5 levels of eight, the root
+                   the synchronizer        buffer and the select
+cfg reset   464    at most 8 levels        3 levels of eight and the root
+==========  =====  ======================  =================================
 
 ``make planned-trees`` reports each tree's buffers, levels and worst arrival
 on the final layout, and fails where a tree is over its target.

@@ -76,14 +76,14 @@ Every SRAM is enabled only in cycles in which it reads or writes. The
 breakdown traces the logic in front of MEN, REN and WEN and shows that MEN
 is never high without REN or WEN, on all eight ports.
 
-==================================  =====  =========  ============  ============
-Macro                               mW     MEN        Read or write  Idle enabled
-==================================  =====  =========  ============  ============
-Reorder buffer, ports A and B       0.909  0.312 each  0.312 each   0
-FFT delay line BF2I                 5.281  0.996      0.996         0
-FFT delay line BF2II                5.335  0.996      0.996         0
-Corner-turn banks 0 to 3            0.085  0.102      0.102         0
-==================================  =====  =========  ============  ============
+=============================  =====  ==========  =============  ============
+Macro                          mW     MEN         Read or write  Idle enabled
+=============================  =====  ==========  =============  ============
+Reorder buffer, ports A and B  0.909  0.312 each  0.312 each     0
+FFT delay line BF2I            5.281  0.996       0.996          0
+FFT delay line BF2II           5.335  0.996       0.996          0
+Corner-turn banks 0 to 3       0.085  0.102       0.102          0
+=============================  =====  ==========  =============  ============
 
 3. Where the area goes
 ======================

@@ -29,6 +29,7 @@ r12     eba781d     release 1.1 [8]     +0.598     0         +0.049     0       
 r13     48536e7     release 1.2 [9]     +0.598     0         +0.049     0         0          910,934         r13_eco_release.rst
 r14a    –           routed, GDS [10]    +0.611     0         +0.021     0         –          911,643         r14_breakdown.rst
 r14     edd0623     sign-off [11]       +0.151     0         +0.025     0         –          908,693         r14_breakdown.rst
+r15     34510ae     release 2.0 [12]    +0.554     0         +0.044     0         0          881,826         r15_release.rst
 ======  ==========  ==================  =========  ========  =========  ========  =========  ==============  ==================================
 
 Notes on the table:
@@ -60,3 +61,7 @@ Notes on the table:
 11. ``make signoff`` on a clean clone, stopped after structure, equiv, rtl
     and rebuilt had failed (the scan outputs joined a tie net when the
     synthesis buffers were removed). Flow figures.
+12. SIGNOFF PASS in ``make signoff`` and with ``--release``, on commit
+    34510ae (release 2.0). Every own check passed but figure-targets, whose
+    coverage miss is listed in tb/pending. Trials t1 to t5 are in the same
+    record.
