@@ -19,6 +19,10 @@ TOOL_VERSIONS := $(shell for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do $$tool 
 PNR_RUN    = $(PNR) -exit
 FLOW_HOOKS = tools/hooks
 
+# Noise estimate of the nets ahead of set and reset pins, sourced by the tree
+# noise check: it defines write_noise_estimate PATH.
+NOISE_ESTIMATE = tools/noise_estimate.tcl
+
 # Messages that fail a layout stage: a constraint that matches nothing.
 PNR_FAIL_MESSAGES := STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366
 
