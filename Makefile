@@ -639,6 +639,48 @@ planned-trees-bad: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).slow.spef scripts/plann
 .PHONY: planned-trees planned-trees-bad
 
 # ----------------------------------------------------------------------------
+# Noise on the clock, reset and scan_en trees
+# ----------------------------------------------------------------------------
+
+NOISE_DIR    := $(CHECKS_DIR)/tree_noise
+NOISE_CORNER := slow
+NOISE_ODB     = $(FINAL_ODB)
+NOISE_SPEF    = $(HANDOFF_DIR)/$(DESIGN).$(NOISE_CORNER).spef
+
+# Limits of the specification: the router's estimate as a share of the
+# supply, and the coupled share of a reset net's wire capacitance.
+NOISE_ESTIMATE_LIMIT := 0.30
+NOISE_RESET_COUPLING := 0.30
+
+# The bad case gives this driver the weakest buffer of the trees before the
+# estimate. Its leaf net reads 0.287 as built (release 2.0) and goes over
+# the limit with it.
+NOISE_WEAKEN := core_reset_tree_4_72
+
+NOISE_INPUTS = $(NOISE_ODB) $(NOISE_SPEF) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCRIPTS)/setup.tcl scripts/tree_nets.tcl \
+               $(NOISE_ESTIMATE) scripts/net_coupling.py scripts/tree_noise.py
+
+# Runs the check: output folder, settings of the session, options of the
+# report.
+noise_check = mkdir -p $(1) \
+    && { env NOISE_CORNER=$(NOISE_CORNER) NOISE_DB=$(NOISE_ODB) NOISE_SPEF=$(NOISE_SPEF) NOISE_NETS=$(1)/nets.tsv \
+             NOISE_OUT=$(1)/estimate.tsv NOISE_ESTIMATE=$(NOISE_ESTIMATE) NOISE_THREADS=$(CHECK_THREADS) $(2) \
+             $(PNR_RUN) scripts/tree_nets.tcl > $(1)/session.log 2>&1 || { tail -5 $(1)/session.log; exit 1; }; } \
+    && grep '^flow: noise:' $(1)/session.log \
+    && $(PYTHON) scripts/net_coupling.py $(NOISE_SPEF) --nets $(1)/nets.tsv --output $(1)/coupling.tsv \
+    && $(PYTHON) scripts/tree_noise.py --nets $(1)/nets.tsv --coupling $(1)/coupling.tsv --estimate $(1)/estimate.tsv \
+           --estimate-limit $(NOISE_ESTIMATE_LIMIT) --reset-coupling-limit $(NOISE_RESET_COUPLING) \
+           --report $(1)/report.rst $(3)
+
+tree-noise: $(NOISE_INPUTS)
+	@$(call noise_check,$(NOISE_DIR))
+
+tree-noise-bad: $(NOISE_INPUTS)
+	$(call expect_failure,$@,$(call noise_check,$(NOISE_DIR)/bad,NOISE_WEAKEN=$(NOISE_WEAKEN),--weakened $(NOISE_WEAKEN)),weakened $(NOISE_WEAKEN) drives .* over $(NOISE_ESTIMATE_LIMIT))
+
+.PHONY: tree-noise tree-noise-bad
+
+# ----------------------------------------------------------------------------
 # Abstract layers and keep-out
 # ----------------------------------------------------------------------------
 
@@ -998,7 +1040,7 @@ power-sources-as-built:
 
 OWN_CHECKS     := check-hold-buffers check-keepout check-clock-skew power-sources scan-shift xprop \
                   handoff-readback port-timing lef-summary metal-density mutant-proofs \
-                  hold-buffer-target planned-trees
+                  hold-buffer-target planned-trees tree-noise
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 TEAM_CHECKS    := check-cells check-floorplan
 

@@ -56,6 +56,11 @@ No.  Make target             Measures                                    Passes 
 13   figure-targets          figures of the finished sign-off run        setup at least +0.40 ns, hold at least
                              (run after it, by ``make signoff``)         0 in both modes at fast, coverage and
                                                                          mutants not below release 1.2's
+14   tree-noise              the router's noise estimate of the nets     estimate at most 0.30 of the supply,
+                             ahead of reset pins, the coupled share of   reset nets coupled at most 0.30, every
+                             every clock, reset and scan_en tree net,    clock net above the leaves on a
+                             and the clock nets' spacing rules, on the   spacing rule (Azimuth Focuser
+                             slow hand-off SPEF                          Specification, section 10.3)
 ===  ======================  ==========================================  ======================================
 
 Four targets of the Makefile write the breakdown of a finished build
@@ -268,6 +273,25 @@ deck also reads. Windows step by half their size, with a last column and row
 flush with the die's east and north edges. The table goes to
 build/checks/metal_density.rst.
 
+2.11 Tree noise
+---------------
+
+scripts/tree_nets.tcl runs in the layout tool on the final database with the
+slow SPEF, in the session of planned-trees. It lists the nets of the core_clk
+and cfg_clk trees from their ports through buffers, inverters and clock gates
+(level 0 at the port, a leaf drives register or SRAM clock pins), of the two
+reset trees from the test select's output (level 0) to the reset pins, the
+nets ahead of the selects back to the synchronizers and ports (negative
+levels), and of the scan_en tree from its port. Each net gets its driver,
+load pins, routed length by layer and spacing rule. The router's estimate of
+every net ahead of set and reset pins is then written by the hook that
+tools/tools.mk names. scripts/net_coupling.py reads the SPEF and gives each
+listed net the capacitance that couples to other signal nets, over its wire
+capacitance, with its main aggressors. Pin loads are not in the SPEF's total,
+so the share is an upper bound. scripts/tree_noise.py writes
+build/checks/tree_noise/report.rst and fails on a miss, on a reset tree net
+that the estimate does not judge, and on any line it cannot read.
+
 3. Bad inputs
 =============
 
@@ -315,6 +339,10 @@ planned-trees-bad            the final layout, held to a scan_en tree   scan_en 
                              of at most 4 levels
 figure-targets-bad           a copy of the sign-off report with a       setup_slack_ns missed
                              setup slack of 0.1 ns
+tree-noise-bad               the final layout with the leaf driver      core_reset_tree_4_72_net over 0.30 of the
+                             core_reset_tree_4_72 (NOISE_WEAKEN) made   supply (0.311, from 0.287 as built)
+                             sg13g2_buf_1 in the session before the
+                             estimate
 ===========================  =========================================  ===============================================
 
 3.1 Faults in sign-off

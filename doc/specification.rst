@@ -1140,6 +1140,46 @@ cfg reset   464    at most 8 levels        3 levels of eight and the root
 ``make planned-trees`` reports each tree's buffers, levels and worst arrival
 on the final layout, and fails where a tree is over its target.
 
+10.3 Coupling noise on the trees
+--------------------------------
+
+The reset nets are static in operation, so a neighbour that switches moves
+them against their driver alone. RESET_B is asynchronous: a glitch that
+crosses its threshold clears the register at once, in the middle of a frame,
+and no clock edge filters it. The clock nets switch every cycle, and a
+neighbour shifts their edges rather than their level. scan_en is held low
+through every functional capture and acts only at a clock edge, so its nets
+are reported and not targeted.
+
+The targets below hold on the extracted wires at the slow corner.
+
+=============================  ==============================================
+Nets                           Target
+=============================  ==============================================
+Reset trees, from the          The router's noise estimate at most 0.30 of the
+synchronizers and ports to     supply. Coupling to other signal nets at most
+the reset pins                 0.30 of the net's wire capacitance
+Clock trees above the leaves   Routed on a spacing rule
+Clock leaves, scan_en tree     Coupling reported
+=============================  ==============================================
+
+The limit of 0.30 is set by the receiving input. The library's buffers and
+the reset input of its flops switch near half the supply, 0.54 V of the
+1.08 V at the slow corner. A glitch that stays under that threshold is not
+passed on at any width, so the limit does not depend on how long it lasts.
+0.30 leaves 0.20 of the supply below the threshold. About half of it covers
+the estimate's error: on the same nets of release 2.0, the estimate on
+global routes differed from the extracted one by up to 0.10 of the supply,
+and on placement by up to 0.17. The other half covers the spread of the
+threshold over cells and corners, and the gain of a tree buffer, which
+passes a glitch that nears its threshold on at full swing. The coupled share
+bounds a glitch without any driver, since a net whose neighbours hold 0.30
+of its wire capacitance cannot be moved further than 0.30 of the supply
+when all of them swing together.
+
+``make tree-noise`` lists every net of the five trees with its level, driver,
+wire and spacing rule, and fails where a target above is missed.
+
 11. Timing budgets
 ==================
 

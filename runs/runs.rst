@@ -30,6 +30,7 @@ r13     48536e7     release 1.2 [9]     +0.598     0         +0.049     0       
 r14a    –           routed, GDS [10]    +0.611     0         +0.021     0         –          911,643         r14_breakdown.rst
 r14     edd0623     sign-off [11]       +0.151     0         +0.025     0         –          908,693         r14_breakdown.rst
 r15     34510ae     release 2.0 [12]    +0.554     0         +0.044     0         0          881,826         r15_release.rst
+r16     34510ae     noise report [13]   –          –         –          –         –          –               r16_noise.rst
 ======  ==========  ==================  =========  ========  =========  ========  =========  ==============  ==================================
 
 Notes on the table:
@@ -65,3 +66,6 @@ Notes on the table:
     34510ae (release 2.0). Every own check passed but figure-targets, whose
     coverage miss is listed in tb/pending. Trials t1 to t5 are in the same
     record.
+13. The tree noise check on release 2.0's layout of run r15, from a working
+    tree that adds it. It failed on the reset trees' noise estimate and
+    coupling and on the clock spacing rules.
