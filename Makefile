@@ -262,6 +262,29 @@ MUTANT_PROOFS_BAD  := fft_tag_bad
 MUTANT_PROOFS_OPEN := back_ready
 
 # ============================================================================
+# Datapath bounds
+# ============================================================================
+
+# Exponent 6 and the saturation of the reramp multiplier are unreachable, so
+# sign-off's coverage leaves their branches out. The bounds take the CORDIC
+# of the model, which the front-end unit bench first matches to the RTL at
+# every phase, and the twiddle ROM of the RTL.
+datapath-bounds:
+	$(MAKE) --no-print-directory -C tests/unit/front cordic_w10
+	$(PYTHON) scripts/datapath_bounds.py
+
+# A twiddle ROM whose entry 1 has a magnitude of 512.6, above the divisor.
+DATAPATH_BAD_ROM := $(CHECKS_DIR)/datapath_bounds_bad/az_twiddle_rom.sv
+
+datapath-bounds-bad:
+	@mkdir -p $(dir $(DATAPATH_BAD_ROM))
+	@sed "s/6'd1:    entry = {9'd511, 9'd13};/6'd1:    entry = {9'd511, 9'd40};/" rtl/az_twiddle_rom.sv > $(DATAPATH_BAD_ROM)
+	@! cmp -s rtl/az_twiddle_rom.sv $(DATAPATH_BAD_ROM) || { echo "$@: the bad ROM equals the RTL's"; exit 1; }
+	$(call expect_failure,$@,$(PYTHON) scripts/datapath_bounds.py --rom $(DATAPATH_BAD_ROM),reramp multiplier can saturate)
+
+.PHONY: datapath-bounds datapath-bounds-bad
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -842,13 +865,12 @@ hold-buffer-target: $(FINAL_V)
 hold-buffer-target-bad:
 	$(call expect_failure,$@,$(CHECK_HOLD) $(HOLD_TARGET) tests/cases/hold_heavy.v,hold: FAIL$$)
 
-# Release 2.0 targets read from the figures of the finished sign-off run:
-# setup and hold, and coverage and mutants not below release 1.2's (run r13).
+# Release 2.0 targets for setup and hold, read from the figures of the
+# finished sign-off run. Coverage and mutants are bars of the sign-off
+# configuration itself from release 2.1 on.
 SIGNOFF_REPORT := $(BUILD)/signoff/$(DESIGN)/report.json
 FIGURE_TARGETS := --min setup_slack_ns=0.40 \
-                  --min hold_slack_func_fast_1p32V_m40C_ns=0 --min hold_slack_shift_fast_1p32V_m40C_ns=0 \
-                  --min lines_percent=98.997 --min branches_percent=98.604 \
-                  --min mutants_percent=96.666 --min control_mutants_percent=95.0
+                  --min hold_slack_func_fast_1p32V_m40C_ns=0 --min hold_slack_shift_fast_1p32V_m40C_ns=0
 FIGURE_TARGETS_BAD := $(CHECKS_DIR)/figure_targets_bad/report.json
 
 figure-targets: scripts/figure_targets.py
@@ -1040,7 +1062,7 @@ power-sources-as-built:
 
 OWN_CHECKS     := check-hold-buffers check-keepout check-clock-skew power-sources scan-shift xprop \
                   handoff-readback port-timing lef-summary metal-density mutant-proofs \
-                  hold-buffer-target planned-trees tree-noise
+                  hold-buffer-target planned-trees tree-noise datapath-bounds
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 TEAM_CHECKS    := check-cells check-floorplan
 

@@ -54,14 +54,22 @@ No.  Make target             Measures                                    Passes 
                              the scan_en and reset trees, per corner,    levels, each reset at most 8 cells
                              on the hand-off SPEF                        from its synchronizer
 13   figure-targets          figures of the finished sign-off run        setup at least +0.40 ns, hold at least
-                             (run after it, by ``make signoff``)         0 in both modes at fast, coverage and
-                                                                         mutants not below release 1.2's
+                             (run after it, by ``make signoff``)         0 in both modes at fast
 14   tree-noise              the router's noise estimate of the nets     estimate at most 0.30 of the supply,
                              ahead of reset pins, the coupled share of   reset nets coupled at most 0.30, every
                              every clock, reset and scan_en tree net,    clock net above the leaves on a
                              and the clock nets' spacing rules, on the   spacing rule (Azimuth Focuser
                              slow hand-off SPEF                          Specification, section 10.3)
+15   datapath-bounds         the frame sum, the scaled samples and the   frame sum below 2^20 and reramp
+                             reramp product, from the CORDIC at every    product below 16,776,960, so exponent
+                             phase and the RTL's twiddle ROM             6 and the reramp saturation are
+                                                                         unreachable
 ===  ======================  ==========================================  ======================================
+
+Coverage and mutants are held to the bars of release 2.1 by the sign-off
+configuration itself ([limits]: 98.99 % of lines, 98.6 % of branches, 96.6 %
+of the mutants and 95 % of the control mutants), so figure-targets no longer
+reads them and refuses them as targets.
 
 Four targets of the Makefile write the breakdown of a finished build
 (``make power-breakdown buffer-origin synth-compare``, with BREAKDOWN_FROM
@@ -343,6 +351,8 @@ tree-noise-bad               the final layout with the leaf driver      core_res
                              core_reset_tree_4_72 (NOISE_WEAKEN) made   supply (0.311, from 0.287 as built)
                              sg13g2_buf_1 in the session before the
                              estimate
+datapath-bounds-bad          a copy of the twiddle ROM whose entry 1    the reramp multiplier can saturate, and the
+                             has a magnitude of 512.6                   FFT's kept widths can overflow
 ===========================  =========================================  ===============================================
 
 3.1 Faults in sign-off
@@ -387,6 +397,15 @@ dropped_inflight_tlast    tests/faults/dropped_inflight_tlast.     the testbench
                           patch, in which a closing beat from a    run overrun                      expected exponent 2, zero data and TLAST
                           token in flight (the close_at path of
                           the reorder reader) loses TLAST
+negative_clamp_bound      tests/faults/negative_clamp_bound.       the testbench (sign-off bench),  bin 0 sample 64 (beat 64): expected
+                          patch, in which the reorder's scaling    run fullscale (clamp case)       02ac819f41, got 02ac809f40
+                          clamp lets −32,768 through
+ready_unreset             tests/faults/ready_unreset.patch, in     the testbench (sign-off bench),  m_axis_tvalid 1 and s_axis_tready 0
+                          which ready[0] of the reorder has no     run core_reset (test-mode        after the test-mode reset with no strip
+                          reset                                    reset)                           held
+set1_rate_bit1            tests/faults/set1_rate_bit1.patch, in    the testbench (sign-off bench),  bin 0 sample 0 (beat 0): expected
+                          which parameter set 1 loads DERAMP_RATE  run fullscale (deramp_rate       01f9a0f8ce, got 01f9a5f8c7
+                          without bit 1                            case)
 ========================  =======================================  ===============================  ========================================
 
 The two RTL bugs cover both ways in which the reorder reader closes an
@@ -394,6 +413,8 @@ overwritten bin: from the close queue, and from a token already in flight,
 which the overrun run reaches by throttling the output after its stalls.
 The faults check ran on the build of run r07 with the first seven entries
 (seven of seven caught, 179 s); run r09 gives the result with all eight.
+The three faults of release 2.1 each break what one new case of the testbench
+checks (Azimuth Focuser Testbench, section 8.2).
 
 4. Hand-off views
 =================
@@ -451,7 +472,18 @@ draws its mutants from the design, so the clock gates of release 2.0 gave it
 a new draw. In the release run r15 the first of the two is number 22 and was
 set aside by the check, and a new one survives (number 25, section 6.3), so
 the figures stay at 29 of 30 and 19 of 20. In an earlier run on the same
-RTL the check counted mutant 22 as a survivor (28 of 30). Each is kept as a patch in tests/mutants, whose
+RTL the check counted mutant 22 as a survivor (28 of 30).
+
+Release 2.1 adds testbench cases that catch mutants 25 and 98 (sections 6.2
+and 6.3), so mutant 22 is the only one left. No run can catch it, because it
+changes no output of the sequencer and FFT together, and the proof of
+section 6.1 settles it. It is also the one mutant whose verdict may change
+between runs of the check on the same RTL: set aside by the check in run r15,
+it was counted as a survivor in the earlier run and in the release 2.1 runs,
+which gives 29 of 30 (96.7 %) where it is counted and 30 of 30 where it is set
+aside. The bar of 96.6 % holds either way.
+
+Mutants 23 and 98 are each kept as a patch in tests/mutants, whose
 first line names the unit and the number that the check gave it. The patch
 is applied to a copy of the RTL in build/mutants, and the equivalence checker
 compares the mutated unit with the released one. The reference is the released
@@ -461,7 +493,7 @@ mutant. Both designs start from any power-up value, registers without a reset
 included, and the reset is then held for the clock edges given with each
 proof and left free afterwards, so later resets of any length are covered.
 
-The two mutants and their state are listed below.
+The three mutants and their state are listed below.
 
 ===  =====================  ==============================================  =====================================
 No.  Place                  Change                                          Settled by
@@ -469,10 +501,10 @@ No.  Place                  Change                                          Sett
 23   rtl/az_fft.sv:125      bit 4 of in_count stuck at 0 in                 proof (``make mutant-proofs``)
                             ``in_count == 8'd0``, so the entering and
                             waiting tags also load at input count 16
-98   rtl/az_reorder.sv:360  ready[0], the flag of reorder half 0, loses     open, still a survivor
-                            its reset and is clocked during the reset
-25   rtl/az_deramp.sv:56    bit 1 of the deramp rate of parameter set 1     open, still a survivor (release 2.0
-                            stuck at 0 (``deramp_rate[33]``)                draw)
+98   rtl/az_reorder.sv:413  ready[0], the flag of reorder half 0, loses     caught by the core_reset run
+                            its reset and is clocked during the reset       (release 2.1)
+25   rtl/az_deramp.sv:56    bit 1 of the deramp rate of parameter set 1     caught by the fullscale run
+                            stuck at 0 (``deramp_rate[33]``)                (release 2.1)
 ===  =====================  ==============================================  =====================================
 
 Numbers 23 and 98 are those of runs r12 and r13. In the draw of release 2.0
@@ -540,24 +572,35 @@ undecided), and after 467 s of a 500 s budget in a trial where the power-up of
 the registers without a reset could be chosen after the reset. The relation
 that it needs holds only outside the reset, and it does not find it.
 
-No testbench run can catch the mutant, because the core reset always passes
-through the synchronizer in the functional mode. Only in test mode, where the
-synchronizer is bypassed, would a core reset pulse between two clock edges show
-it, and the testbench does not run the core in that mode. Mutant 98 remains a
-survivor of the mutants check, and the argument above is not checked by a tool.
+In the functional mode the core reset always passes through the
+synchronizer, so no run of release 2.0 could catch the mutant. Only in test
+mode, where the synchronizer is bypassed, does a core reset pulse between two
+clock edges show it. From release 2.1 the Azimuth Focuser Specification,
+section 5.2, states the outcome of such a pulse, and the core_reset run ends
+with one (Azimuth Focuser Testbench, section 8.2). Bin 1 of a one-tile strip is
+held until bin 2 is complete in reorder half 0, so ready[0] is set, and the
+pulse is given at the shift rate inside one low phase of the clocks. On the
+mutant the reader then starts a bin from half 0 and the run fails with
+"m_axis_tvalid 1 and s_axis_tready 0 after the test-mode reset with no strip
+held". The mutants check counts mutant 98 as caught, and the undecided proof
+(``make mutant-proofs-open``) is no longer needed to settle it.
 
 6.3 Mutant 25 of release 2.0
 ----------------------------
 
 The mutant holds bit 1 of the deramp rate of parameter set 1 at 0, so the
 phase recursion of strips that use set 1 gains the rate less 2 LSB on every
-sample. The frequency then drifts by 2 LSB a sample, and the phase by about
-n² LSB of 2^32 after n samples, so after the 192 samples of a block it has
-moved by about 2^15.2 of the 2^32 steps of a turn, less than one step of
-the 16-bit phase that enters the CORDIC, before the recursion restarts with
-the next block. The phasor then changes by at most one step of that phase
-in a few samples, which is expected to stay within the testbench's
-tolerance. This is reasoning only: no simulation or proof of the mutant was
-run beyond the sign-off check. It is not settled, and a better test, which
-could choose a rate where the drift reaches the output, cannot be added,
-since the testbench is held fixed from release 2.0 on.
+sample, and the phase of sample n is n(n − 1) LSB of 2^32 lower. After the 192
+samples of a frame that is at most 36,290, less than one step of the 16-bit
+phase that enters the CORDIC. The release 2.0 reasoning took such a step to
+stay within a tolerance of the testbench, but the testbench compares every
+beat exactly. The mutant survived because no case ran a strip on set 1 with
+bit 1 of DERAMP_RATE set.
+
+The deramp_rate case of release 2.1 (Azimuth Focuser Testbench, section 8.2)
+runs one such strip on set 1 in the fullscale run. Its parameters make the
+phase without the bit one step of phase[31:16] lower from sample 2 on, and
+the 12 samples where that step changes the phasor carry input corners, so 510
+of its 512 beats change. With the mutant planted the run fails at the first
+beat of the case, "bin 0 sample 0 (beat 0): expected 01f9a0f8ce, got
+01f9a5f8c7", and the mutants check counts mutant 25 as caught.

@@ -64,7 +64,8 @@ from the model's own CORDIC, so the files are identical on every host.
 For each case the generator prints the beat counts, the exponent of every bin,
 the number of values that each clamp limited and the TLAST_ERROR flags. It
 stops with an error when a case does not give the exponents, clamp counts,
-TLAST_ERROR flags or focused targets that it was built for.
+clamp sides, TLAST_ERROR flags or focused targets that it was built for, and
+when dropping bit 1 of the deramp_rate case's rate leaves a bin unchanged.
 
 2.2 File format
 ---------------
@@ -95,8 +96,8 @@ case overruns.
 3. Cases
 ========
 
-The cases below are committed. A tile is 1,024 core cycles, so the six cases
-together take 18 tiles of traffic.
+The cases below are committed. A tile is 1,024 core cycles, so the eight cases
+together take 20 tiles of traffic.
 
 ============  ======  =====  ========  =========  =================================================
 Case          Strips  Tiles  Beats in  Beats out  Exercises
@@ -113,6 +114,10 @@ small         1       1      192       512        random full-range data, for th
                                                   and stall runs
 short_strips  2       1 + 1  384       1,024      two strips of T = 1 back to back with random
                                                   parameters, for counting strip completions
+clamp         1       1      192       512        exponent clamp from below and from above, in I
+                                                  and in Q
+deramp_rate   1       1      192       512        DERAMP_RATE with bit 1 set, for a strip on
+                                                  parameter set 1
 ============  ======  =====  ========  =========  =================================================
 
 In the workload and strips cases each target has a linear azimuth chirp over
@@ -134,6 +139,21 @@ before scaling, which rounds to 32,768 and is clamped to 32,767. Bin 2 holds
 the input corner (−2048, −2048) on every pulse and gives e = 5.
 RERAMP_PHASE is 0x2000_0000, so the clamped value at k = 192 of block 0
 leaves rotated by 45 degrees.
+
+The clamp case also runs on zero deramp parameters, with one DC frame in each
+bin along one axis: −1 in bin 0 with a sum of 131,071 (e = 2), +1 in bin 1
+with 65,535 (e = 1), −j in bin 2 with 262,143 (e = 3) and +j in bin 3 with
+131,071 (e = 2). Each DC value scales to −32,768 or 32,768, so two values are
+clamped from below and two from above, which the generator checks.
+
+The deramp_rate case sets DERAMP_PHASE 0x3C84_FFFF, DERAMP_FREQ 0x5DC9_0000
+and DERAMP_RATE 0x0100_0002. Without bit 1 of the rate the phase of frame
+sample n would be n(n − 1) lower, which with these low bits is one step of
+phase[31:16] from n = 2 on. The generator finds the 12 samples where that
+step changes the CORDIC phasor (5, 7, 13, 47, 73, 85, 93, 105, 144, 145, 167
+and 187) and places input corners on them in all four bins, with zeros
+elsewhere. It checks that every bin changes when bit 1 is dropped, which 510
+of the 512 beats do.
 
 In the tlast case the first strip ends with TLAST on pulse 150, so pulses 151
 to 191 are filled with zeros. The second strip has no TLAST on pulse 191 and
@@ -176,9 +196,11 @@ the 84 partial sums that reach one bin.
 =========
 
 The reramp clamp cannot be reached from the input port. After the exponent
-clamp every kept sample has a magnitude of at most 2^15, and the phasor has a
-magnitude below 2^(W−1), so the rounded product stays within ±32,767. The
-fullscale case therefore limits no value in the reramp, and the clamp is
+clamp every kept sample has a magnitude of at most 32,777.1, which is 2^15
+plus the twiddle rounding that can reach one bin, and the phasor has a
+magnitude of at most 511.79, so the rounded product stays within ±32,763.
+``make datapath-bounds`` computes these bounds (Azimuth Focuser Testbench,
+section 8.4). No case therefore limits a value in the reramp, and the clamp is
 checked only at function level.
 
 At W = 14 the CORDIC phasor deviates from the ideal by up to 2.8 LSB, because

@@ -500,6 +500,29 @@ and the AXI4-Lite ready outputs are low while either reset is asserted or
 releasing. A start that is pending when the core enters reset is discarded, and
 so are the strips that the core held, so software must start them again.
 
+In test mode each reset port acts on the registers of its domain directly and
+asynchronously. A pulse of core_rst_n in test mode at the shift rate that holds
+no clock edge clears the core as a functional core reset does, since every core
+register has an asynchronous reset and none keeps its value across the pulse.
+The synchronizer stages never sample the pulse, so the return to the functional
+mode brings no second reset. test_mode may change only while both reset ports
+are high, where the bypass does not change the reset that the registers see.
+After such a pulse and the return to the functional mode, the ports and
+registers show the following.
+
+==========================  ===================================================
+Item                        State after the pulse
+==========================  ===================================================
+STATUS                      0, with the strips that the core held discarded
+s_axis_tready               low until a strip is started
+m_axis_tvalid               low until a started strip gives output, with no
+                            beat of a bin that the core held
+s_axil_irq                  low, because the flags are cleared
+IRQ_ENABLE, pending set     their values before the pulse
+First strip started         the output of the same strip after a functional
+                            reset, beat for beat, on parameter set 0
+==========================  ===================================================
+
 5.3 Events between the domains
 ------------------------------
 

@@ -13,8 +13,10 @@ tests/cases, written by the reference model, and compares every output beat
 with the expected one, in order, on tdata, tuser and tlast.
 
 core_clk has the period given by ``+period_ns``. cfg_clk is generated in the
-same process and rises on every second core_clk rising edge. scan_en,
-test_mode and scan_in are held at 0. Inputs change on core_clk falling edges
+same process and rises on every second core_clk rising edge. scan_en and
+scan_in are held at 0, and so is test_mode outside the test-mode reset of the
+core_reset run (section 8.2), where both clocks run at the shift rate of 50 ns
+with one waveform. Inputs change on core_clk falling edges
 and outputs are sampled on the rising edge of their clock, so no input changes
 on a clock edge of either domain.
 
@@ -171,8 +173,9 @@ short_strips        short_strips  The two strips of one tile are started back to
 slow_input          workload      Input offered in 10 % of the cycles, below the         R2
                                   consumed rate of one pulse per 8 cycles. Every bin
                                   must arrive and match.
-fullscale           fullscale     Saturation after the exponent shift at DC and at       R3
-                                  k = 192.
+fullscale           fullscale,    Saturation after the exponent shift at DC and at       R3
+                    deramp_rate,  k = 192, then the cases of section 8.2.
+                    clamp
 core_reset          workload      core_rst_n alone for 24 cycles in mid-traffic.         R6, R7
                                   s_axis_tready and m_axis_tvalid must stay low, a
                                   write issued in the reset must wait for its end, a
@@ -187,7 +190,8 @@ core_reset          workload      core_rst_n alone for 24 cycles in mid-traffic.
                                   complete. STATUS must read BUSY without OVERRUN
                                   before each and 0 after it. After every reset the
                                   strip is started again and must match from its
-                                  first beat.
+                                  first beat. The cases of sections 7.2 and 8.2
+                                  follow.
 cfg_reset           strips        cfg_rst_n alone for 12 cfg_clk cycles with two strips  R6, R7
                                   held. The core must finish both with matching
                                   output, s_axil_irq must stay low, a write issued in
@@ -242,7 +246,9 @@ bins that an overrun run closes one after the other, or for bin 12 of the
 overrun run and a neighbour, fewer than three strips in the strips case or one
 parameter set for two of them, other than two strips of one tile on two
 parameter sets in the short_strips case, fewer than two TLAST events in the
-tlast case, or no strip ending early and none ending late in it).
+tlast case, no strip ending early and none ending late in it, or a deramp_rate
+case other than one strip with bit 1 of DERAMP_RATE set that follows an odd
+number of strips).
 
 Some runs replay the strips of their case in a set order, each strip with its
 own input and expected output, so that they can start more strips than the case
@@ -260,44 +266,50 @@ Runs that do not pass yet are listed in tb/pending with their reason.
 5. Results
 ==========
 
-The table gives the outcome of every run on the current RTL, built with
-Verilator 5.046, with the wall time of each run on one thread.
+The table gives the outcome of every run of the release 2.1 testbench on the
+current RTL, built with Verilator 5.046 by ``make bench``, with the wall time
+of each run on one thread.
 
 ==================  =======  ========  =================================================
 Run                 Result   Time (s)  Observed
 ==================  =======  ========  =================================================
-workload            pass     0.10      cycles_per_bin = 256
-ready_after_valid   pass     0.10      535 stall cycles over 16 bins
-overrun             pass     0.11      bin 3 closed after 50 beats; the long stall
+workload            pass     0.09      cycles_per_bin = 256
+ready_after_valid   pass     0.08      535 stall cycles over 16 bins
+overrun             pass     0.08      bin 3 closed after 50 beats; the long stall
                                        closed bins 8 and 9, after 66 and 0 beats;
                                        the throttle closed bin 12 after 95 beats,
                                        315 cycles after it began
-long_stalls         pass     0.27      900-cycle stall: bins 14 and 15 closed, after 25
+long_stalls         pass     0.20      900-cycle stall: bins 14 and 15 closed, after 25
                                        and 0 beats. 5,001-cycle stall: bins 20 and 21
                                        closed, after 25 and 0 beats; s_axis_tready
                                        last high 533 cycles into the stall, 380 input
                                        beats left at its end
-strips              pass     0.12      256 cycles between bins across both strip
+strips              pass     0.10      256 cycles between bins across both strip
                                        boundaries
-short_strips        pass     0.11      completions 2, 2, 2, 2, 3 and 5 at the six
+short_strips        pass     0.39      completions 2, 2, 2, 2, 3 and 5 at the six
                                        STATUS reads, as seen at the port
-slow_input          pass     0.11      input at 0.096 beats per cycle
-fullscale           pass     0.07
-core_reset          pass     0.21      resets at output beats 40, 1,765 and 1,825,
+slow_input          pass     0.10      input at 0.096 beats per cycle
+fullscale           pass     0.13      fullscale, deramp_rate and clamp cases matched,
+                                       1,024, 512 and 512 beats
+core_reset          pass     0.35      resets at output beats 40, 1,765 and 1,825,
                                        write accepted 6 core_clk edges after the
-                                       first release
-cfg_reset           pass     0.13      reset at output beat 40 and input beat 384, write
+                                       first release; the test-mode reset pulse of
+                                       10 ns at output beat 229, 299 cycles after
+                                       bin 1 began
+cfg_reset           pass     0.21      reset at output beat 40 and input beat 384, write
                                        accepted 8 core_clk edges after the release
-events              pass     0.13      both flags raised on both core_clk phases; the
+events              pass     0.14      both flags raised on both core_clk phases; the
                                        back-to-back replay matched all 1,024 beats
-registers           pass     0.08
+registers           pass     0.10
 ==================  =======  ========  =================================================
 
-All twelve runs together take about 1.5 seconds. Every run also passes from
-twelve random start states and from all ones, with the RTL's assertions left
-out because they judge that state before the reset has acted. Every run passes
-in a four-state simulator, where no control output is unknown after reset and
-no assertion of the RTL fails.
+All twelve runs together take about 2.0 seconds, within the 40 seconds that
+the design description allows. Every run of release 2.1 passes in a four-state
+simulator, where no control output is unknown after reset and no assertion of
+the RTL fails. At release 2.0 every run also passed from twelve random start
+states and from all ones, with the RTL's assertions left out because they
+judge that state before the reset has acted. These starts were not repeated
+with the cases of release 2.1.
 
 long_stalls was also run on the RTL before the sequencer held bin issue for an
 open closing beat, where it fails. The 900-cycle stall closes bins 14 to 16
@@ -481,3 +493,193 @@ done_lost_enable         short_strips, events,   s_axil_irq 1 with every enable 
 
 The set fault leaves out the condition that STRIP_DONE is not cleared on the
 same edge, so only the second completion at d = k0 shows it.
+
+8. Release 2.1 cases
+====================
+
+8.1 Changes
+-----------
+
+Release 2.1 lets the testbench and its vectors grow again, for the branches
+and mutants that release 2.0 left open. Every earlier run, check and vector
+file stays as it was. The new cases join the fullscale and core_reset runs,
+so the twelve runs and their plusargs do not change. The clamp and
+deramp_rate cases are written by the reference model's generator (Azimuth
+Focuser Reference Model, section 3).
+
+8.2 Cases
+---------
+
+The cases added to each run are listed below, in the order in which they run.
+
+===========  ============  ================================================  ================================================
+Run          Case          Drives                                            Checks
+===========  ============  ================================================  ================================================
+fullscale    deramp_rate   One strip of one tile as the second START after   Every beat against the model. The case must
+                           reset, so on parameter set 1, with bit 1 of       hold one strip with bit 1 of DERAMP_RATE set
+                           DERAMP_RATE set. Input corners on the 12 frame    and follow an odd number of strips.
+                           samples where that bit moves the deramp phasor,
+                           zero on all others.
+fullscale    clamp         One strip of one tile on zero deramp parameters,  Every beat against the model, which clamps the
+                           started after the STRIP_DONE of deramp_rate is    DC value of every bin, from below in bins 0 and
+                           cleared. Each bin is a DC frame along one axis    2 and from above in bins 1 and 3.
+                           whose sum is 2^(15+e) − 1.
+core_reset   short_strips  Strip 0 alone. Bin 1 is held from its beat 100,   No clock edge inside the pulse. After it,
+             (strip 0)     so that bin 2 completes in reorder half 0. From   m_axis_tvalid and s_axis_tready stay low for
+                           296 cycles after its first beat both clocks run   300 cycles, STATUS reads 0, IRQ_ENABLE and the
+                           at the shift rate with test_mode high, and        pending set keep their values and s_axil_irq
+                           core_rst_n is low for 10 ns inside one low phase  is low. The strip started again matches from
+                           of the clocks. test_mode then falls and the       its first beat, and STATUS ends with STRIP_DONE
+                           clocks return to 7.52 ns.                         alone and s_axil_irq high.
+===========  ============  ================================================  ================================================
+
+8.3 Figures
+-----------
+
+The clamp case holds the DC frames below. Every pulse carries a sample that
+the deramp at phase 0 returns on the frame's axis, and the magnitudes add up
+to the frame sum. RERAMP_PHASE is 0x0C00_0000, RERAMP_FREQ 0x0040_0000,
+RERAMP_FREQ_STEP 0x0010_0000 and RERAMP_RATE 0x0000_2000.
+
+===  ====  =========  =====  ===========  ===========  ===========
+Bin  Axis  Frame sum  e      DC value     Scaled       Written
+===  ====  =========  =====  ===========  ===========  ===========
+0    −1    131,071    2      −131,071     −32,768      −32,767
+1    +1    65,535     1      65,535       32,768       32,767
+2    −j    262,143    3      −262,143     −32,768      −32,767
+3    +j    131,071    2      131,071      32,768       32,767
+===  ====  =========  =====  ===========  ===========  ===========
+
+The deramp_rate case sets DERAMP_PHASE 0x3C84_FFFF, DERAMP_FREQ 0x5DC9_0000
+and DERAMP_RATE 0x0100_0002. Without bit 1 of the rate the phase of frame
+sample n is n(n − 1) lower. The low 16 bits of DERAMP_PHASE are all ones and
+those of DERAMP_FREQ and of the rate less 2 are zero, so phase[31:16] is one
+step lower from sample 2 on. That step changes the CORDIC phasor at samples 5,
+7, 13, 47, 73, 85, 93, 105, 144, 145, 167 and 187, which carry the input
+corners in turn, a different one in each bin. The frame sums are 44,123 to
+44,127 (e = 1), so a change of a few LSB in one deramped sample reaches the
+output: without the bit, 510 of the 512 beats differ. RERAMP_PHASE is
+0x51EB_851F, RERAMP_FREQ 0x0080_0000, RERAMP_RATE 0x0000_0400 and
+RERAMP_BIN_PHASE 0x4000_0000. Parameter sets alternate from set 0 at every
+START after reset, and the fullscale case has one strip, so deramp_rate runs
+on set 1 and clamp on set 0.
+
+The test-mode reset holds bin 1 as the functional resets of the same run hold
+an odd bin, 100 beats in and 296 cycles after its first beat, where the next
+bin is complete and the one after has not yet overrun the held bin. Both
+clocks then run at 50 ns with one waveform, as in the shift mode (Azimuth
+Focuser Specification, section 5.4). The pulse starts 5 ns after a falling
+edge and ends 15 ns after it, 10 ns before the next rising edge, and the run
+checks that the edge count and both clocks are unchanged across it. test_mode
+rises and falls only while both reset ports are high. The FFT's assertions
+a_count_steps and a_tag_held compare a register with its value one edge
+earlier, which a reset that holds no edge breaks, so the testbench holds all
+assertions off from the pulse to the second edge after it.
+
+8.4 Branches that no input reaches
+----------------------------------
+
+Five branches of the RTL are left out of sign-off's coverage, each with its
+reason in the sign-off configuration. The saturating arms of az_cmul exist
+only in the reramp's multiplier, because the deramp's and the FFT's
+multipliers wrap (SATURATE = 0). A sample at full scale at 45 degrees
+therefore reaches no saturating multiplier at the input side, and the input
+of the reramp's one is the scaled FFT output, which the frame sum bounds.
+
+================================  =========================================================
+Branch                            Reason
+================================  =========================================================
+rtl/az_cmul.sv:92, 94, 102, 104   The saturation of the reramp needs a product of
+                                  16,776,960. A scaled sample u has ``|u|`` of at most
+                                  32,777.05, and the CORDIC phasor a magnitude of at most
+                                  511.786, so the product is at most 16,774,838.
+rtl/az_exponent.sv:90             ``sum[20]`` needs a frame sum of 2^20 = 1,048,576. A
+                                  deramped sample has ``|re| + |im|`` of at most 4,089,
+                                  so the sum of a frame's 192 samples is at most 785,088.
+================================  =========================================================
+
+The bounds follow from the arithmetic of the specification, sections 2.3 to
+2.8. ``|I·c − Q·s| + |I·s + Q·c|`` is convex in the sample, so its largest
+value lies on a corner of the input range, and the two roundings add at most
+one. An FFT output X of a bin with twiddle multiplies at t of stages 1 to 3
+has a magnitude of at most g^t times the frame sum S plus 0.71 for each
+twiddle rounding that reaches the bin (64, 16 and 4 from stages 1, 2 and 3),
+where g = 511.450 / 512 is the largest gain of the twiddle table. A bin with
+no twiddle (k = 0 and k = 192) has ``|X_re| + |X_im| ≤ S``. With S below
+2^(15+e) and the rounding of the scaling, the largest ``|u|`` is that of bin 1
+at e = 0, whose path has the 64 roundings of stage 1. The same figures keep
+every kept width of the FFT free of overflow, with 14 LSB to spare.
+
+``make datapath-bounds`` first runs the front-end unit bench of the CORDIC at
+PHASOR_W = 10, which matches the RTL to the model at all 65,536 phases, and
+then computes the bounds from the model's CORDIC and the RTL's twiddle ROM. It
+fails when a bound is not met, and ``make datapath-bounds-bad`` shows it
+failing on a ROM whose entry 1 has a magnitude of 512.6.
+
+8.5 Mutants
+-----------
+
+Mutants 25 and 98 of the sign-off mutants check survived release 2.0 and are
+caught by the new cases. Mutant 22 (rtl/az_fft.sv:125, the FFT tags also
+loading at input count 16) changes no output of the sequencer and FFT
+together, as the fft_tag proof shows (``make mutant-proofs``), so no run can
+catch it. It is the one mutant whose verdict may change between runs of the
+check on the same RTL, set aside in some and counted as a survivor in others.
+
+===  =====================  ===========================  =======================================================
+No.  Change                 Caught by                    First failure
+===  =====================  ===========================  =======================================================
+25   bit 1 of the deramp    fullscale, deramp_rate case  bin 0 sample 0 (beat 0): expected 01f9a0f8ce, got
+     rate of set 1 stuck                                 01f9a5f8c7
+     at 0
+98   ready[0] of the        core_reset, test-mode reset  m_axis_tvalid 1 and s_axis_tready 0 after the
+     reorder never reset                                 test-mode reset with no strip held
+===  =====================  ===========================  =======================================================
+
+8.6 Results
+-----------
+
+The table gives the wall time of every run before and after the cases of
+release 2.1, from the binaries that the sign-off bench check built, each run
+taken as the fastest of five on an idle machine. Only fullscale and
+core_reset changed, and the other differences are noise of the host.
+
+==================  =============  =============
+Run                 Release 2.0 s  Release 2.1 s
+==================  =============  =============
+workload            0.066          0.062
+ready_after_valid   0.068          0.073
+overrun             0.068          0.070
+long_stalls         0.235          0.233
+strips              0.117          0.125
+short_strips        0.442          0.494
+slow_input          0.130          0.139
+fullscale           0.078          0.113
+core_reset          0.204          0.285
+cfg_reset           0.115          0.173
+events              0.090          0.098
+registers           0.058          0.059
+Total               1.671          1.924
+==================  =============  =============
+
+Each fault of tests/faults below, planted in a copy of the RTL, fails the run
+listed and no other, with the first failure shown (``make bench`` in the
+patched copy).
+
+====================  ==========  ======================================================
+Fault                 Failing     First failure
+                      run
+====================  ==========  ======================================================
+negative_clamp_bound  fullscale   bin 0 sample 64 (beat 64): expected 02ac819f41, got
+                                  02ac809f40
+ready_unreset         core_reset  m_axis_tvalid 1 and s_axis_tready 0 after the
+                                  test-mode reset with no strip held
+set1_rate_bit1        fullscale   bin 0 sample 0 (beat 0): expected 01f9a0f8ce, got
+                                  01f9a5f8c7
+====================  ==========  ======================================================
+
+In the clamp case the fault writes −32,768 for the DC value of bin 0, which
+the reramp turns into a beat one LSB off in I and Q. The sign-off mutants
+check on the release 2.1 testbench gives 29 of 30 mutants (96.7 %) and 20 of
+20 control mutants (100 %), with mutant 22 the only survivor, and the
+coverage check 100 % of the 1,031 lines and 446 branches that it counts.

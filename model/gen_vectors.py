@@ -214,6 +214,68 @@ def fullscale_scene():
     return [model.pack_pulse([tuple(sample) for sample in pulse]) for pulse in scene]
 
 
+CLAMP_FRAMES = ((0, "minus", 131071), (1, "real", 65535), (2, "minus_j", 262143), (3, "plus_j", 131071))
+
+
+def clamp_scene():
+    """One block of DC frames on zero deramp parameters, one per clamp side.
+
+    Each frame sums to 2^(15+e) - 1 along one axis, so its DC value scales to
+    -32,768 or 32,768 and is clamped: bin 0 along -1 (e = 2), bin 1 along +1
+    (e = 1), bin 2 along -j (e = 3) and bin 3 along +j (e = 2).
+    """
+    tables = {name: magnitude_table(name) for name in DIRECTIONS}
+    scene = empty_scene(model.strip_pulses(1))
+    pulses = range(model.BLOCK_PULSES)
+    for bin_index, direction, total in CLAMP_FRAMES:
+        fill_frame(scene, bin_index, pulses, lambda pulse: direction, total, 0, tables)
+    return [model.pack_pulse([tuple(sample) for sample in pulse]) for pulse in scene]
+
+
+# ----------------------------------------------------------------------------
+# Deramp rate bit 1
+# ----------------------------------------------------------------------------
+
+RATE_PHASE = 0x3C84FFFF
+RATE_FREQ  = 0x5DC90000
+RATE_RATE  = 0x01000002
+RATE_BIT   = 0x00000002
+
+CORNERS = ((2047, -2048), (-2048, -2048), (2047, 2047), (-2048, 2047))
+
+
+def deramp_phases(phase, freq, rate):
+    phases = []
+    for _ in range(model.BLOCK_PULSES):
+        phases.append(phase)
+        phase = (phase + freq) & model.PHASE_MASK
+        freq = (freq + rate) & model.PHASE_MASK
+    return phases
+
+
+def rate_bit_pulses():
+    """Frame samples whose phasor changes when bit 1 of the rate is dropped.
+
+    Without the bit, phase(n) is n(n - 1) lower. The low 16 bits of
+    DERAMP_PHASE are all ones and those of DERAMP_FREQ and DERAMP_RATE - 2
+    are zero, so from n = 2 on phase(n)[31:16] is one step higher with the
+    bit than without it. Only some of these steps change the phasor.
+    """
+    full = deramp_phases(RATE_PHASE, RATE_FREQ, RATE_RATE)
+    dropped = deramp_phases(RATE_PHASE, RATE_FREQ, RATE_RATE & ~RATE_BIT)
+    return [n for n in range(model.BLOCK_PULSES)
+            if model.cordic(full[n] >> 16) != model.cordic(dropped[n] >> 16)]
+
+
+def rate_scene(pulses):
+    """Input corners on the given frame samples of all four bins, zero elsewhere."""
+    scene = empty_scene(model.strip_pulses(1))
+    for bin_index in range(model.PULSE_BINS):
+        for count, pulse in enumerate(pulses):
+            scene[pulse][bin_index] = list(CORNERS[(count + bin_index) % len(CORNERS)])
+    return [model.pack_pulse([tuple(sample) for sample in pulse]) for pulse in scene]
+
+
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
@@ -325,6 +387,43 @@ def case_short_strips():
     return strips, beats, {}
 
 
+def case_clamp():
+    parameters = model.StripParameters(
+        tiles=1,
+        reramp_phase=0x0C000000,
+        reramp_freq=0x00400000,
+        reramp_freq_step=0x00100000,
+        reramp_rate=0x00002000,
+    )
+    beats = beats_of(clamp_scene())
+    expected = {"exponents": [2, 1, 3, 2], "exponent_clamps": 4, "clamp_sides": (2, 2)}
+    return [parameters], beats, expected
+
+
+def case_deramp_rate():
+    parameters = model.StripParameters(
+        tiles=1,
+        deramp_phase=RATE_PHASE,
+        deramp_freq=RATE_FREQ,
+        deramp_rate=RATE_RATE,
+        reramp_phase=0x51EB851F,
+        reramp_freq=0x00800000,
+        reramp_rate=0x00000400,
+        reramp_bin_phase=0x40000000,
+    )
+    pulses = rate_bit_pulses()
+    strip = [parameters]
+    beats = beats_of(rate_scene(pulses))
+
+    # Every bin must change when the bit is dropped.
+    dropped = model.focus(beats, [parameters._replace(deramp_rate=RATE_RATE & ~RATE_BIT)])
+    moved = model.compare_beats(model.focus(beats, strip).beats, dropped.beats)
+    moved_bins = sorted({index // model.KEPT_SAMPLES for index, _, _ in moved})
+    if moved_bins != list(range(model.PULSE_BINS)):
+        raise AssertionError("deramp_rate: dropping rate bit 1 changes bins %s only" % moved_bins)
+    return strip, beats, {}
+
+
 CASES = (
     ("workload",     case_workload,     "sustained workload, point targets with azimuth chirp"),
     ("strips",       case_strips,       "three strips back to back, T = 2, 1 and 3"),
@@ -332,6 +431,8 @@ CASES = (
     ("tlast",        case_tlast,        "early TLAST with zero fill, then late TLAST"),
     ("small",        case_small,        "one tile of random data"),
     ("short_strips", case_short_strips, "two strips back to back, T = 1 each"),
+    ("clamp",        case_clamp,        "exponent clamp on both sides of I and Q"),
+    ("deramp_rate",  case_deramp_rate,  "deramp rate with bit 1 set, on parameter set 1"),
 )
 
 
@@ -377,8 +478,16 @@ def build_case(name, builder):
         raise AssertionError("%s: %d exponent clamps, expected %d"
                              % (name, exponent_clamps, expected.get("exponent_clamps", 0)))
 
+    # values clamped from below and from above
+    scaled = [value for outcome in result.bins for sample in outcome.scaled for value in sample]
+    clamp_sides = (sum(value < -model.OUTPUT_LIMIT for value in scaled),
+                   sum(value > model.OUTPUT_LIMIT for value in scaled))
+    if "clamp_sides" in expected and clamp_sides != expected["clamp_sides"]:
+        raise AssertionError("%s: %d values clamped from below and %d from above, expected %d and %d"
+                             % ((name,) + clamp_sides + tuple(expected["clamp_sides"])))
+
     # The reramp clamp cannot be reached from the port, because a scaled
-    # sample stays within a magnitude of 2^15 and the phasor is below unity.
+    # sample stays within a magnitude of 32,778 and the phasor within 511.8.
     if reramp_clamps:
         raise AssertionError("%s: %d reramp clamps" % (name, reramp_clamps))
 

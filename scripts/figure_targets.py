@@ -9,10 +9,17 @@ import json
 import sys
 
 
+# Figures that sign-off holds to the bars of its own configuration
+SIGNOFF_BARS = ("lines_percent", "branches_percent", "toggles_percent",
+                "mutants_percent", "control_mutants_percent")
+
+
 def parse_target(text):
     name, _, value = text.partition("=")
     if not name or not value:
         raise argparse.ArgumentTypeError("expected FIGURE=VALUE, got %r" % text)
+    if name in SIGNOFF_BARS:
+        raise argparse.ArgumentTypeError("%s is a bar of the sign-off configuration, not a target" % name)
     return name, float(value)
 
 

@@ -63,6 +63,28 @@ names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_ar
 reason = "registers are word aligned, so address bits 1 and 0 are ignored (interface section 4.1)"
 
 # ----------------------------------------------------------------------------
+# Coverage and mutants
+# ----------------------------------------------------------------------------
+
+# Release 2.1 bars, release 1.2's figures (run r13) rounded down
+[limits]
+lines_percent           = 98.99
+branches_percent        = 98.6
+mutants_percent         = 96.6
+control_mutants_percent = 95
+
+# The bounds behind both exclusions are checked by make datapath-bounds.
+[[coverage.exclude]]
+module = "az_cmul"
+text   = ["shift_re > MAX_POS", "shift_re < MAX_NEG", "shift_im > MAX_POS", "shift_im < MAX_NEG"]
+reason = "only the reramp saturates; a scaled sample stays within 32,777.1 and the phasor within 511.79, so the product rounds to at most 32,763"
+
+[[coverage.exclude]]
+module = "az_exponent"
+text   = ["if (sum[20]) begin"]
+reason = "a deramped sample has |re| + |im| of at most 4,089, so the sum of 192 is at most 785,088 and sum[20] is never set"
+
+# ----------------------------------------------------------------------------
 # Synthesis simplifications
 # ----------------------------------------------------------------------------
 
@@ -171,6 +193,22 @@ fails   = "bench"
 [[fault]]
 name    = "done_lost_enable"
 patch   = "tests/faults/done_lost_enable.patch"
+fails   = "bench"
+
+# Release 2.1 cases: each fault breaks what one new case checks.
+[[fault]]
+name    = "negative_clamp_bound"
+patch   = "tests/faults/negative_clamp_bound.patch"
+fails   = "bench"
+
+[[fault]]
+name    = "ready_unreset"
+patch   = "tests/faults/ready_unreset.patch"
+fails   = "bench"
+
+[[fault]]
+name    = "set1_rate_bit1"
+patch   = "tests/faults/set1_rate_bit1.patch"
 fails   = "bench"
 
 # ----------------------------------------------------------------------------

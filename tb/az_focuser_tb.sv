@@ -56,27 +56,33 @@ module az_focuser_tb;
   // Clocks and resets
   // ==========================================================================
 
-  real     period_ns   = 7.52;
-  longint  next_edge   = 0;
-  realtime last_fall   = 0.0;
-  logic    core_clk    = 1'b0;
-  logic    cfg_clk     = 1'b0;
-  logic    core_rst_n  = 1'b0;
-  logic    cfg_rst_n   = 1'b0;
+  localparam real SHIFT_PERIOD_NS = 50.0;
+
+  real     period_ns    = 7.52;
+  longint  next_edge    = 0;
+  realtime last_fall    = 0.0;
+  bit      shift_clocks = 1'b0;
+  logic    core_clk     = 1'b0;
+  logic    cfg_clk      = 1'b0;
+  logic    core_rst_n   = 1'b0;
+  logic    cfg_rst_n    = 1'b0;
 
   // next_edge numbers the coming core_clk rising edge. cfg_clk rises on the
-  // even ones, so both clocks come from this one process.
+  // even ones, so both clocks come from this one process. At the shift rate
+  // both clocks have one waveform.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.52;
     forever begin
-      #(period_ns / 2.0);
-      cfg_clk  = (next_edge % 2 == 0);
+      #((shift_clocks ? SHIFT_PERIOD_NS : period_ns) / 2.0);
+      cfg_clk  = shift_clocks || (next_edge % 2 == 0);
       core_clk = 1'b1;
-      #(period_ns / 2.0);
+      #((shift_clocks ? SHIFT_PERIOD_NS : period_ns) / 2.0);
       next_edge = next_edge + 1;
       last_fall = $realtime;
       core_clk  = 1'b0;
+      if (shift_clocks)
+        cfg_clk = 1'b0;
     end
   end
 
@@ -1781,6 +1787,33 @@ module az_focuser_tb;
       fail($sformatf("input rate %.4f is not below one beat per 8 cycles", rate));
   endtask
 
+  // Saturation after the exponent shift at DC and at k = 192, then a deramp
+  // rate with bit 1 set on parameter set 1 and the clamp on both sides of I
+  // and Q. Sets alternate from set 0 at every START after reset, so the
+  // deramp_rate case must follow an odd number of strips. STRIP_DONE of each
+  // case is cleared before the next one starts.
+  task automatic test_fullscale();
+    int started;
+
+    run_plain("fullscale");
+    started = strip_count;
+
+    load_case("deramp_rate");
+    if (strip_count != 1 || strip_parameter[0][3][1] !== 1'b1)
+      fail("case deramp_rate must hold one strip with bit 1 of DERAMP_RATE set");
+    if (started % 2 != 1)
+      fail($sformatf("case deramp_rate follows %0d strips and would run on parameter set 0", started));
+    write_register(STATUS, STRIP_DONE, 4'b0010);
+    input_enable = 1'b1;
+    fork
+      start_strips(0, strip_count - 1);
+    join_none
+    finish_case(case_flags());
+
+    write_register(STATUS, STRIP_DONE, 4'b0010);
+    run_plain("clamp");
+  endtask
+
   // core reset alone in mid-traffic
   task automatic test_core_reset();
     logic [31:0] data;
@@ -1917,6 +1950,83 @@ module az_focuser_tb;
     restart_after_core_reset();
     finish_case(STRIP_DONE | DONE_LOST);
     expect_irq_level(1'b1, "with STRIP_DONE and DONE_LOST set and enabled");
+
+    test_mode_reset();
+  endtask
+
+  // A core reset pulse in test mode at the shift rate, between two clock
+  // edges, while bin 1 of a one-tile strip is held late in its window and
+  // bin 2 waits complete in the other reorder half. Nothing may come out
+  // after it, STATUS must read 0 with IRQ_ENABLE and the pending set kept,
+  // and the strip started again must match from its first beat.
+  task automatic test_mode_reset();
+    logic [31:0] status;
+    longint      edge_before;
+    longint      deadline;
+    realtime     pulse_start;
+
+    load_case("short_strips");
+    arrange_strips('{0});
+    start_strips(0, 0);
+    wait_output(128 + 100, output_limit());
+    output_hold = 1'b1;
+    while (next_edge < bin_first_edge[1] + 280)
+      @(posedge core_clk);
+    read_status(status);
+    if ((status & (BUSY | OVERRUN)) != BUSY)
+      fail($sformatf("STATUS %08h before the test-mode reset, expected BUSY without OVERRUN", status));
+    while (next_edge < bin_first_edge[1] + 296)
+      @(posedge core_clk);
+
+    // test mode at the shift rate
+    @(negedge core_clk);
+    input_enable    = 1'b0;
+    stream_rules_on = 1'b0;
+    shift_clocks    = 1'b1;
+    test_mode       = 1'b1;
+    repeat (2) @(negedge core_clk);
+
+    // Pulse inside one low phase of both clocks. The RTL's assertions that
+    // compare a register with its value one edge earlier take every reset to
+    // hold an edge, so all assertions are held off until two edges after it.
+    edge_before = next_edge;
+    $assertoff;
+    #(SHIFT_PERIOD_NS / 10.0);
+    pulse_start = $realtime;
+    core_rst_n  = 1'b0;
+    #(SHIFT_PERIOD_NS / 5.0);
+    core_rst_n  = 1'b1;
+    note($sformatf("core reset pulse of %0.1f ns in test mode at output beat %0d, %0d cycles after bin 1 began",
+                   $realtime - pulse_start, output_index, edge_before - bin_first_edge[1]));
+    if (next_edge != edge_before || core_clk !== 1'b0 || cfg_clk !== 1'b0)
+      fail("a clock edge fell inside the test-mode reset pulse");
+
+    // back to the functional mode
+    repeat (2) @(negedge core_clk);
+    $asserton;
+    test_mode    = 1'b0;
+    @(negedge core_clk);
+    shift_clocks = 1'b0;
+
+    deadline = next_edge + 300;
+    while (next_edge < deadline) begin
+      @(posedge core_clk);
+      if (m_axis_tvalid !== 1'b0 || s_axis_tready !== 1'b0) begin
+        fail($sformatf("m_axis_tvalid %b and s_axis_tready %b after the test-mode reset with no strip held",
+                       m_axis_tvalid, s_axis_tready));
+        break;
+      end
+    end
+    read_status(status);
+    if (status != 0)
+      fail($sformatf("STATUS %08h after the test-mode reset, expected 0", status));
+    expect_pending_set();
+    expect_irq_level(1'b0, "after the test-mode reset cleared the flags");
+
+    output_hold = 1'b0;
+    restart_after_core_reset();
+    finish_case(STRIP_DONE);
+    expect_irq_level(1'b1, "with STRIP_DONE set and enabled");
   endtask
 
   // Output held from a beat of a bin, then core reset the given number of
@@ -2400,7 +2510,7 @@ module az_focuser_tb;
       "strips":            test_strips();
       "short_strips":      test_short_strips();
       "slow_input":        test_slow_input();
-      "fullscale":         run_plain("fullscale");
+      "fullscale":         test_fullscale();
       "core_reset":        test_core_reset();
       "cfg_reset":         test_cfg_reset();
       "events":            test_events();
