@@ -32,3 +32,17 @@ proc write_noise_estimate {path} {
     # The tool's own warning (RSZ-9971), for the log
     rc::tell_thrown
 }
+
+# Nets whose estimate is over a share of the supply, as pairs of name and
+# estimate, worst first.
+proc noise_estimates {aim} {
+    set result [rc::thrown_nets $aim]
+    if {![string is double -strict [lindex $result 0]]} { error "noise: no aggressor edge from rc::thrown_nets" }
+    set pairs {}
+    foreach entry [lsort -real -decreasing -index 1 [lrange $result 1 end]] {
+        lassign $entry net estimate
+        if {![string is double -strict $estimate]} { error "noise: unread entry $entry" }
+        lappend pairs $net $estimate
+    }
+    return $pairs
+}
