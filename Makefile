@@ -118,7 +118,8 @@ $(SYNTH_DIR)/synth.sig: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) $(
 FLOW_SCRIPTS := flow/$(DESIGN)
 FLOW_COMMON  := flow/lib/flow.tcl $(FLOW_SCRIPTS)/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(DONT_USE) $(wildcard $(FLOW_HOOKS)/*.tcl)
 FLOW_ENV      = env FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) DONT_USE_FILE=$(DONT_USE) \
-                    FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF_DIR)
+                    FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) NOISE_ESTIMATE=$(NOISE_ESTIMATE) \
+                    SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF_DIR)
 
 # Runs one stage from its script, then checks the cells of what it wrote.
 # The second argument names the database that the stage writes, where it is
@@ -165,7 +166,8 @@ $(FLOW_DIR)/clock.sig: $(FLOW_COMMON) $(FLOW_SCRIPTS)/clock.tcl $(FLOW_DIR)/plac
 $(FLOW_DIR)/clock.odb $(FLOW_DIR)/clock.def $(FLOW_DIR)/clock.v &: $(FLOW_DIR)/clock.sig
 	$(call run_stage,clock)
 
-$(FLOW_DIR)/route.sig: $(FLOW_COMMON) $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/trees.tcl $(FLOW_DIR)/clock.odb FORCE
+$(FLOW_DIR)/route.sig: $(FLOW_COMMON) $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/trees.tcl $(NOISE_ESTIMATE) \
+                       $(FLOW_DIR)/clock.odb FORCE
 	$(call content_stamp,$(TOOL_VERSIONS))
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/route.sig
 	$(call run_stage,route,final)

@@ -328,6 +328,7 @@ match_insertion cfg_clk core_clk $cfg_clock_delay
 # SRAM clock taps
 # ============================================================================
 
+rule_clock_nets
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -408,6 +409,7 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $cts_setup_margin
 detailed_placement
+rule_clock_nets
 global_route -end_incremental
 check_placement -verbose
 

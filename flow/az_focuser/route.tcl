@@ -18,6 +18,9 @@ foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+rule_clock_nets
+rule_reset_nets
+
 set started [clock seconds]
 global_route -congestion_report_file [file join $reports route_congestion.rpt] -verbose
 flow_message "global route: [expr {[clock seconds] - $started}] s"
@@ -42,7 +45,9 @@ global_route -end_incremental
 # are sized again on the routes that the repairs left.
 global_route -start_incremental
 size_planned_trees {estimate_parasitics -global_routing}
+size_trees_for_noise $noise_aim
 detailed_placement
+rule_reset_nets
 global_route -end_incremental
 
 estimate_parasitics -global_routing
@@ -89,6 +94,7 @@ if {$correction} {
     for {set count 0} {$count < abs($correction)} {incr count} {
         if {$correction > 0} { lengthen_root_chain cfg_clk } else { shorten_root_chain cfg_clk }
     }
+    rule_clock_nets
     route_changes $snapshot clock_balance
     router_violations clock_balance
     read_extraction route
@@ -105,13 +111,36 @@ for {set round 1} {$round <= 2 && ([timing_misses] || [worst_slack -max] < $rout
     set snapshot [layout_snapshot]
     global_route -start_incremental
     size_planned_trees {}
+    size_trees_for_noise $noise_aim
     repair_design
     repair_timing -setup -setup_margin $route_setup_margin
     repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $route_setup_margin
+    rule_reset_nets
     route_changes $snapshot route_repair_$round
     router_violations route_repair_$round
     read_extraction route
     report_stage_timing route_repair_$round
+}
+
+# ============================================================================
+# Reset nets against their neighbours
+# ============================================================================
+
+# The router may leave stretches of a reset net at the default spacing, and
+# nets that the repairs add may then run beside it. Such a net is routed
+# again once, around the wires that stand.
+set coupled [coupled_reset_nets route $noise_aim]
+if {[llength $coupled]} {
+    global_route -start_incremental
+    foreach net $coupled { odb::dbWire_destroy [$net getWire] }
+    global_route -end_incremental
+    detailed_route \
+        -output_drc        [file join $reports reset_coupling_drc.rpt] \
+        -droute_end_iter   $route_end_iteration \
+        -verbose           1
+    router_violations reset_coupling
+    read_extraction route
+    coupled_reset_nets route $noise_aim
 }
 
 # ============================================================================

@@ -263,6 +263,111 @@ proc keep_planned_trees {} {
     set_dont_touch [get_nets $nets]
 }
 
+# Nets of the reset trees from the test select's output to the reset pins,
+# and the nets ahead of the select back through buffers to a register or a
+# port.
+proc reset_nets {{part all}} {
+    set nets {}
+    foreach entry [planned_tree_roots] {
+        lassign $entry prefix root
+        if {![string match *reset* $prefix]} continue
+        set pending [list $root]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            set leaf 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                    set leaf 1
+                    continue
+                }
+                lappend pending [[$inst getFirstOutput] getNet]
+            }
+            if {$part eq "all" || ($part eq "leaves") == $leaf} { lappend nets $net }
+        }
+        if {$part eq "leaves"} continue
+        set pending {}
+        foreach iterm [[[$root getFirstOutput] getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+        }
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            lappend nets $net
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+            lappend pending [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+proc rule_reset_nets {} {
+    rule_nets $::reset_leaf_rule $::reset_spacing [reset_nets leaves] "reset tree leaves" $::reset_leaf_width
+    rule_nets $::reset_rule $::reset_spacing [reset_nets upper] "other reset nets"
+}
+
+# The router's estimate of a reset net goes by its wire's share of the
+# capacitance and its driver's strength, not by spacing. Tree drivers of nets
+# over the aim take the next buffer size, round by round, on the parasitics
+# at hand, and the trees' transitions are checked again after it.
+proc size_trees_for_noise {aim} {
+    if {[info procs noise_estimates] eq ""} {
+        set hook [flow_env NOISE_ESTIMATE ""]
+        if {$hook eq ""} { error "trees: the tools give no noise estimate" }
+        source $hook
+    }
+    set sizes $::tree_buffers
+    set trees [lmap inst [tree_instances] { $inst getName }]
+    for {set round 1} {$round <= [llength $sizes]} {incr round} {
+        set over 0
+        set grown 0
+        foreach {name estimate} [noise_estimates $aim] {
+            incr over
+            set driver [[[block] findNet $name] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {[$inst getName] ni $trees} continue
+            set position [lsearch -exact $sizes [[$inst getMaster] getName]]
+            if {$position < 0 || $position == [llength $sizes] - 1} continue
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$position + 1}]]]
+            $inst setDoNotTouch $kept
+            incr grown
+        }
+        flow_message "trees: noise round $round, $over nets over $aim, $grown drivers grown"
+        if {!$grown} break
+    }
+
+    # Larger buffers load the level above them more.
+    size_planned_trees {}
+}
+
+# Reset nets whose coupled share in the last extraction is over the aim.
+# The share is read from the SPEF by the project's own script.
+proc coupled_reset_nets {stage aim} {
+    set list [file join $::build_dir ${stage}_reset_nets.tsv]
+    set shares [file join $::build_dir ${stage}_reset_coupling.tsv]
+    set handle [open $list w]
+    puts $handle net
+    foreach net [reset_nets] { puts $handle [$net getName] }
+    close $handle
+    exec $::python scripts/net_coupling.py [file join $::build_dir $stage.spef] --nets $list --output $shares
+
+    set over {}
+    set handle [open $shares r]
+    gets $handle
+    while {[gets $handle line] >= 0} {
+        lassign [split $line \t] name - - share
+        if {![string is double -strict $share]} { error "trees: unread line in $shares: $line" }
+        if {$share > $aim} { lappend over [[block] findNet $name] }
+    }
+    close $handle
+    flow_message "trees: [llength $over] reset nets coupled over $aim after $stage"
+    return $over
+}
+
 proc build_planned_trees {} {
     foreach entry [planned_tree_roots] {
         unset_disable_timing [get_cells [[[[lindex $entry 1] getFirstOutput] getInst] getName]]

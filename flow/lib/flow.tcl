@@ -136,6 +136,67 @@ proc flow_hook {name} {
 }
 
 # ============================================================================
+# Spacing rules
+# ============================================================================
+
+# Creates a rule of wider spacing on the signal layers once, and gives it to
+# each net that has no rule. The nets that the tree builder ruled keep its own.
+proc rule_nets {rule spacing nets what {width *1}} {
+    if {[[block] findNonDefaultRule $rule] eq "NULL"} {
+        set layers [string map {- :} $::signal_layers]
+        create_ndr -name $rule -spacing "$layers $spacing" -width "$layers $width"
+    }
+    set given 0
+    foreach net $nets {
+        if {[$net getNonDefaultRule] ne "NULL"} continue
+        assign_ndr -ndr $rule -net [$net getName]
+        incr given
+    }
+    flow_message "spacing: $rule given to $given of [llength $nets] $what"
+}
+
+# Nets of the clock trees that drive no register or SRAM clock pin, walked
+# from the clock ports through buffers, inverters and clock gates.
+proc clock_nets_above_leaves {} {
+    set pending {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [[block] findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend pending [$bterm getNet] }
+        }
+    }
+    set seen {}
+    set above {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+                set output [$inst getFirstOutput]
+            } elseif {[$master findMTerm GCLK] ne "NULL" && $pin eq "CLK"} {
+                set output [$inst findITerm GCLK]
+            } else {
+                if {[$master isBlock] || $pin eq "CLK"} { incr sinks }
+                continue
+            }
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+        if {!$sinks} { lappend above $net }
+    }
+    return $above
+}
+
+proc rule_clock_nets {} {
+    rule_nets $::clock_rule $::clock_spacing [clock_nets_above_leaves] "clock nets above the leaves"
+}
+
+# ============================================================================
 # Geometry
 # ============================================================================
 
