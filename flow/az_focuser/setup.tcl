@@ -188,20 +188,32 @@ set tree_slew           0.5
 
 # The reset nets are static, so a switching neighbour moves them against
 # their driver alone, and a glitch clears registers in mid-frame. They are
-# routed at five times the spacing, and the leaves, some of which run up to
-# 1,000 um along the SRAM banks, at twice the width too, which kept every
-# reset net's coupled share under 0.26. Wider wires above the leaves only
-# slowed their drivers. Clock nets above the leaves keep twice the spacing.
-# The router's estimate of the reset nets does not see spacing, so tree
-# drivers are also grown until the estimate is under the aim or the buffer
-# is the largest.
+# routed at twice the width and five times the spacing. The trunk (tree
+# levels 0 and 1, the root and the nets ahead of the selects) keeps three
+# times the spacing. With five, and larger buffers at its loads, sign-off
+# read up to 0.89 ns of transition at the far end of the level-1 nets, which
+# the rule takes through about 150 vias (57 without a rule). Clock nets above
+# the leaves keep twice the spacing. The router's estimate of the reset nets does not see
+# spacing, so tree drivers are also grown until the estimate is under the
+# aim or the buffer is the largest.
 set reset_rule          reset_space
 set reset_leaf_rule     reset_leaf_space
+set reset_trunk_rule    reset_trunk_space
+set reset_trunk         {_tree_[01]_[0-9]+_net$}
 set reset_spacing       *5
-set reset_leaf_width    *2
+set reset_trunk_spacing *3
+set reset_width         *2
 set clock_rule          clock_space
 set clock_spacing       *2
 set noise_aim           0.30
+
+# The level-2 buffers hang on the level-1 nets, the longest of the trees.
+# They grow for noise to sg13g2_buf_8 at most, since larger inputs took the
+# far end of those nets over the transition limit in sign-off's extraction,
+# which the flow reads at less than half, with 2 ohms a via cut against the
+# technology LEF's 20.
+set noise_upper_level   2
+set noise_upper_buffer  sg13g2_buf_8
 
 # ============================================================================
 # Clock trees

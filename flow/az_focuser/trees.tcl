@@ -303,8 +303,18 @@ proc reset_nets {{part all}} {
 }
 
 proc rule_reset_nets {} {
-    rule_nets $::reset_leaf_rule $::reset_spacing [reset_nets leaves] "reset tree leaves" $::reset_leaf_width
-    rule_nets $::reset_rule $::reset_spacing [reset_nets upper] "other reset nets"
+    set trunk {}
+    set upper {}
+    foreach net [reset_nets upper] {
+        if {[regexp {_tree_[0-9]+_[0-9]+_net$} [$net getName]] && ![regexp $::reset_trunk [$net getName]]} {
+            lappend upper $net
+        } else {
+            lappend trunk $net
+        }
+    }
+    rule_nets $::reset_leaf_rule $::reset_spacing [reset_nets leaves] "reset tree leaves" $::reset_width
+    rule_nets $::reset_rule $::reset_spacing $upper "reset tree nets above the leaves" $::reset_width
+    rule_nets $::reset_trunk_rule $::reset_trunk_spacing $trunk "reset trunk and feed nets" $::reset_width
 }
 
 # The router's estimate of a reset net goes by its wire's share of the
@@ -328,8 +338,9 @@ proc size_trees_for_noise {aim} {
             if {$driver eq "NULL"} continue
             set inst [$driver getInst]
             if {[$inst getName] ni $trees} continue
+            set largest [lsearch -exact $sizes [expr {[tree_level $inst] == $::noise_upper_level ? $::noise_upper_buffer : [lindex $sizes end]}]]
             set position [lsearch -exact $sizes [[$inst getMaster] getName]]
-            if {$position < 0 || $position == [llength $sizes] - 1} continue
+            if {$position < 0 || $position >= $largest} continue
             set kept [$inst isDoNotTouch]
             $inst setDoNotTouch 0
             $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$position + 1}]]]
