@@ -9,7 +9,10 @@
 
 DESIGN      := az_focuser
 BUILD       := build
-THREADS     := 8
+
+# Synthesis and layout repeat exactly at a fixed thread count. Release 2.1
+# was closed at 7.
+THREADS     := 7
 PYTHON      := python3
 OPENROAD    := openroad
 STA         := sta
