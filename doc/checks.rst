@@ -300,6 +300,11 @@ so the share is an upper bound. scripts/tree_noise.py writes
 build/checks/tree_noise/report.rst and fails on a miss, on a reset tree net
 that the estimate does not judge, and on any line it cannot read.
 
+On release 2.1 (run r18) the check fails on the estimate alone: 121 reset
+nets are over 0.30 of the supply, worst 0.604, and none over the router's own
+warning level of 0.62. The coupled share and the clock spacing rules pass.
+The miss is listed in tb/pending after the three attempts of run r17.
+
 3. Bad inputs
 =============
 
@@ -478,10 +483,10 @@ Release 2.1 adds testbench cases that catch mutants 25 and 98 (sections 6.2
 and 6.3), so mutant 22 is the only one left. No run can catch it, because it
 changes no output of the sequencer and FFT together, and the proof of
 section 6.1 settles it. It is also the one mutant whose verdict may change
-between runs of the check on the same RTL: set aside by the check in run r15,
-it was counted as a survivor in the earlier run and in the release 2.1 runs,
-which gives 29 of 30 (96.7 %) where it is counted and 30 of 30 where it is set
-aside. The bar of 96.6 % holds either way.
+between runs of the check on the same RTL. The check set it aside in run r15,
+counted it as a survivor in the runs of release 2.1's testbench before the
+release run (29 of 30, 96.7 %), and proved it equivalent itself in the
+release run r18 (30 of 30). The bar of 96.6 % holds either way.
 
 Mutants 23 and 98 are each kept as a patch in tests/mutants, whose
 first line names the unit and the number that the check gave it. The patch

@@ -140,7 +140,37 @@ R19    Resets taken from registers that feed the outputs leave     serious   Out
                                                                                                                           (r15)
 =====  ==========================================================  ========  ===========================================  ================================================
 
-5. Checked and found sound
+5. Release 2.1 plan
+===================
+
+The plan of release 2.1 (coverage and the surviving mutants closed by tests,
+noise on the reset and clock trees) was read once before work on it began,
+for faults in ordinary operation, at limits and mode changes, and against
+the budgets. Five cases were found, and the plan was fixed for each.
+
+=====  ==========================================================  ========  ===========================================  ================================================
+No.    Failing case                                                Severity  Fix                                          Covered by
+=====  ==========================================================  ========  ===========================================  ================================================
+R20    New bench runs beyond the twelve of the design              serious   Each new case joins an existing run within   sign-off design and bench checks on the first
+       description: sign-off allows twelve at most, and an extra             its watchdog, all runs within 40 s; the      commit of the cases (4ae6701) and in the
+       bench does not count at a release                                     test-mode reset is specified first           release run r18
+                                                                             (specification 5.2)
+R21    A run asked for mutant 22 (FFT tag at input count 16),      serious   Mutant 22 stays settled by the fft_tag       make mutant-proofs; release run r18 mutants
+       which the fft_tag proof shows no input can catch, so a                proof; the mutant bars are release 1.2's
+       bar of every mutant would pass or fail at random                      29 of 30 and 19 of 20
+R22    The router's noise estimate judges only nets ahead of set   serious   The estimate is the target for what it       make tree-noise with its bad input (a weakened
+       and reset pins, SRAM inputs and wires over macros, so a               judges; the reset nets keep a coupled share  leaf driver); runs r16, r17 and r18
+       check of 0.30 on clock and scan_en nets reads nothing                 of at most 0.30; clock nets above the
+                                                                             leaves carry a spacing rule; scan_en is
+                                                                             reported
+R23    A lines bar of 99.0 % sits above release 1.2's own          minor     Bars at release 1.2's figures rounded        release run r18 coverage
+       98.997 %                                                              down: 98.99 % of lines, 98.6 % of branches
+R24    Cures that break the scan_en buffer target, the cfg_clk     serious   Spacing rules and drive on the nets that     make planned-trees, check-clock-skew and
+       copy lead or the SRAM clock lead                                      need them; fanout 8 and the clock tree's     sign-off hold in run r18; the leaf cut that
+                                                                             levels kept                                  deepened the clock tree was dropped (r17)
+=====  ==========================================================  ========  ===========================================  ================================================
+
+6. Checked and found sound
 ==========================
 
 The corner-turn addressing and the even and odd slot sharing, the 7-cycle read

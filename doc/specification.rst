@@ -1200,6 +1200,39 @@ bounds a glitch without any driver, since a net whose neighbours hold 0.30
 of its wire capacitance cannot be moved further than 0.30 of the supply
 when all of them swing together.
 
+The router's estimate is 0.85 of the wire's share of a net's capacitance,
+times (τ/t)(1 − exp(−t/τ)), where τ is the time in which the driver holds the
+net and t an aggressor edge of 77.5 ps at the slow corner. It reads neither
+the coupling nor the spacing of the wires. On a wire share of 0.9 it needs τ
+under about 34 ps, which the largest tree buffer gives on some 0.05 pF of
+wire. The reset trees' upper levels reach across the die at a fanout of
+eight within eight levels, on nets of 300 to 2,700 µm, so the estimate's
+target is not met on them (run r17). The router warns only above 0.62 of
+the supply, and the release layout keeps every net under that.
+
+The trees are routed and sized as follows.
+
+- Reset nets. Every net from the synchronizers and ports to the reset pins is
+  routed at twice the width on Metal2 to Metal5, and at five times the
+  minimum spacing. The trunk (tree levels 0 and 1, the root buffer's net and
+  the nets ahead of the selects) keeps three times the spacing. The spacing
+  keeps neighbours off, and the width halves the wire's resistance, which
+  the layer changes of a spaced route raise: the level-1 nets of up to
+  2,700 µm pass about 150 vias under the rule, against 57 without it. A
+  reset net whose coupled share is still over 0.30 after the repairs on the
+  extracted wires is routed once more around the standing wires.
+- Clock nets. Every clock net above the leaves, the root chain of cfg_clk and
+  the gate outputs included, is routed at twice the minimum spacing, from
+  before the SRAM clock taps are chosen.
+- Drive. On global routes and again on the extracted wires, each tree driver
+  of a reset net over the estimate's 0.30 takes the next buffer size, round by
+  round, up to sg13g2_buf_16, and the transitions are checked again after it.
+  The buffers of level 2 hang on the level-1 nets and stop at sg13g2_buf_8,
+  because larger inputs there took the far end of those nets over the
+  transition limit of section 11.1 in sign-off's extraction. The flow reads
+  these nets at less than half of sign-off's transition, since it takes a
+  via cut at 2 ohms where the technology LEF and sign-off take 20.
+
 ``make tree-noise`` lists every net of the five trees with its level, driver,
 wire and spacing rule, and fails where a target above is missed.
 

@@ -31,6 +31,8 @@ r14a    –           routed, GDS [10]    +0.611     0         +0.021     0     
 r14     edd0623     sign-off [11]       +0.151     0         +0.025     0         –          908,693         r14_breakdown.rst
 r15     34510ae     release 2.0 [12]    +0.554     0         +0.044     0         0          881,826         r15_release.rst
 r16     34510ae     noise report [13]   –          –         –          –         –          –               r16_noise.rst
+r17     –           trials [14]         +0.437     0         +0.005     0 [15]    0          889,784         r17_noise_cure.rst
+r18     3d11458     release 2.1 [16]    +0.4795    0         +0.0451    0 [15]    0          889,784         r18_release.rst
 ======  ==========  ==================  =========  ========  =========  ========  =========  ==============  ==================================
 
 Notes on the table:
@@ -69,3 +71,12 @@ Notes on the table:
 13. The tree noise check on release 2.0's layout of run r15, from a working
     tree that adds it. It failed on the reset trees' noise estimate and
     coupling and on the clock spacing rules.
+14. Trials of the tree noise cures on local trees of the main line, flow and
+    global-route figures. The figures are those of the last trial, whose
+    layout is the release's; hold is the flow's at the fast corner.
+15. No edge without free tracks. The global routes exceed the adjusted
+    capacity by 440 tracks on 299 edges (10 on 10 in release 2.0), all on
+    edges with free tracks, and the detailed router left no violation.
+16. Sign-off's figures in ``make signoff`` on commit 3d11458 (release 2.1) at
+    7 threads. Every own check passed but tree-noise, whose estimate miss is
+    listed in tb/pending.
