@@ -161,7 +161,9 @@ cfg_clk copy lead, fast          0.530 ns            0.530 ns
 Hold into SRAM input registers   +0.0445 ns          +0.047 ns
 ===============================  ==================  ==================
 
-The tree changes moved neither the SRAM clock offset (target −0.85 ±
+The clock trees keep release 2.0's cells and levels: 1,554 tree cells for
+core_clk, with registers 5 to 9 levels deep (6,045 at 6), and 140 for
+cfg_clk. The tree changes moved neither the SRAM clock offset (target −0.85 ±
 0.15 ns) nor the cfg_clk copy lead (at least 0.50 ns at fast) by more than
 0.004 ns. The paths into the SRAM input registers hold +0.047 ns at the fast
 corner and are no longer the block's least.
