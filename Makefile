@@ -119,10 +119,10 @@ $(SYNTH_DIR)/synth.sig: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) $(
 # ============================================================================
 
 FLOW_SCRIPTS := flow/$(DESIGN)
-FLOW_COMMON  := flow/lib/flow.tcl $(FLOW_SCRIPTS)/setup.tcl $(SDC_FUNC) $(SDC_SHIFT) $(DONT_USE) $(wildcard $(FLOW_HOOKS)/*.tcl)
+FLOW_COMMON  := flow/lib/flow.tcl $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/wire_rc.tcl $(FLOW_SCRIPTS)/extract.tcl $(SDC_FUNC) $(SDC_SHIFT) $(DONT_USE) $(wildcard $(FLOW_HOOKS)/*.tcl)
 FLOW_ENV      = env FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) DONT_USE_FILE=$(DONT_USE) \
                     FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) NOISE_ESTIMATE=$(NOISE_ESTIMATE) \
-                    SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF_DIR)
+                    SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF_DIR) FLOW_EXTRACTOR=$(OPENROAD)
 
 # Runs one stage from its script, then checks the cells of what it wrote.
 # The second argument names the database that the stage writes, where it is
@@ -474,8 +474,13 @@ $(HANDOFF_WORK)/$(DESIGN).abstract.lef: $(FINAL_ODB) scripts/handoff.tcl
 $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_WORK)/$(DESIGN).abstract.lef scripts/abstract_keepout.py
 	$(PYTHON) scripts/abstract_keepout.py $< $@
 
-$(HANDOFF_WORK)/$(DESIGN).nominal.spef: $(FINAL_ODB) scripts/handoff.tcl
-	$(call handoff_view,spef,$@)
+# The open extractor that sign-off runs, on the final DEF
+$(HANDOFF_WORK)/$(DESIGN).nominal.spef: $(FINAL_DEF) $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/setup.tcl
+	@mkdir -p $(@D)
+	env EXTRACT_DEF=$(FINAL_DEF) EXTRACT_SPEF=$@ EXTRACT_THREADS=$(CHECK_THREADS) \
+	    $(OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
+	    || { rm -f $@; tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
+	@test -s $@ || { echo "handoff: $@ was not written"; exit 1; }
 
 $(HANDOFF_DIR)/$(DESIGN).%.spef: $(HANDOFF_WORK)/$(DESIGN).nominal.spef scripts/spef_corner.py
 	$(PYTHON) scripts/spef_corner.py $< $@ --scale $(SPEF_SCALE_$*)
@@ -620,6 +625,36 @@ port-timing-bad: $(PORT_DIR)/func.slow.tsv $(HANDOFF_DIR)/$(DESIGN).func.fast.li
 .PHONY: port-timing port-timing-bad
 
 # ----------------------------------------------------------------------------
+# Port arcs of two sets of timing views
+# ----------------------------------------------------------------------------
+
+# The views of an earlier release are named in LIBERTY_OLD, as in
+# LIBERTY_OLD=../r15/build/handoff, and are compared with this build's.
+LIBERTY_OLD   ?= $(HANDOFF_DIR)
+LIBERTY_NEW   ?= $(HANDOFF_DIR)
+LIBERTY_BAD   := $(CHECKS_DIR)/liberty_ports_bad
+LIBERTY_PORTS  = $(PYTHON) scripts/liberty_ports.py --design $(DESIGN) $(addprefix --view ,$(PORT_VIEWS)) \
+                     $(if $(RUN),--run $(RUN))
+
+liberty-ports: scripts/liberty_ports.py scripts/liberty.py
+	$(LIBERTY_PORTS) --old $(LIBERTY_OLD) --new $(LIBERTY_NEW) \
+	    --tsv $(CHECKS_DIR)/liberty_ports.tsv --rst $(CHECKS_DIR)/liberty_ports.rst
+
+# A copy of the new views in which the functional fast view has lost
+# s_axis_tdata[0].
+liberty-ports-bad: scripts/liberty_ports.py scripts/liberty.py
+	@rm -rf $(LIBERTY_BAD) && mkdir -p $(LIBERTY_BAD)
+	for view in $(PORT_VIEWS); do ln -s $(abspath $(LIBERTY_NEW))/$(DESIGN).$$view.lib $(LIBERTY_BAD)/; done
+	rm $(LIBERTY_BAD)/$(DESIGN).func.fast.lib
+	awk '/^ *pin\("s_axis_tdata\[0\]"\)/ { skip = 1; depth = 0 } \
+	     skip { depth += gsub(/{/, "{") - gsub(/}/, "}"); if (depth == 0) skip = 0; next } { print }' \
+	    $(LIBERTY_NEW)/$(DESIGN).func.fast.lib > $(LIBERTY_BAD)/$(DESIGN).func.fast.lib
+	$(call expect_failure,$@,$(LIBERTY_PORTS) --old $(LIBERTY_NEW) --new $(LIBERTY_BAD) \
+	    --tsv $(LIBERTY_BAD)/liberty_ports.tsv --rst $(LIBERTY_BAD)/liberty_ports.rst,ports only in)
+
+.PHONY: liberty-ports liberty-ports-bad
+
+# ----------------------------------------------------------------------------
 # Scan enable and test mode trees
 # ----------------------------------------------------------------------------
 
@@ -707,6 +742,127 @@ tree-noise-bad: $(NOISE_INPUTS)
 	$(call expect_failure,$@,$(call noise_check,$(NOISE_DIR)/bad,NOISE_WEAKEN=$(NOISE_WEAKEN),--weakened $(NOISE_WEAKEN)),weakened $(NOISE_WEAKEN) drives .* over $(NOISE_ESTIMATE_LIMIT))
 
 .PHONY: tree-noise tree-noise-bad
+
+# ----------------------------------------------------------------------------
+# Parasitics and slack against sign-off
+# ----------------------------------------------------------------------------
+
+# Sign-off's folders by the corner of the hand-off views
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ  := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+SIGNOFF_TIMING      := $(dir $(SIGNOFF_SPEF_DIR))timing
+SIGNOFF_INPUTS      := $(dir $(SIGNOFF_SPEF_DIR))report.json
+
+# Sign-off's parasitics are compared only where its run read this layout,
+# which its report records by the hash of the final DEF.
+define signoff_current
+test -f $(SIGNOFF_INPUTS) || { echo "$(1): no sign-off report $(SIGNOFF_INPUTS)"; exit 1; }; \
+    test -f $(FINAL_DEF) || { echo "$(1): no layout $(FINAL_DEF)"; exit 1; }; \
+    hash=$$(grep -o '"[^"]*final\.def": "[0-9a-f]\{64\}"' $(SIGNOFF_INPUTS) | head -1 | grep -o '[0-9a-f]\{64\}'); \
+    if [ "$$hash" != "$$(sha256sum $(FINAL_DEF) | cut -d' ' -f1)" ]; then \
+        echo "$(1): sign-off's run read another layout than $(FINAL_DEF), so its parasitics are not compared"; exit 1; fi;
+endef
+
+# The release layout extracted again with the via resistances of the
+# platform's settings, for the bad cases. The extractor takes a via's
+# resistance from its definition in the technology LEF, so it reads a copy
+# whose vias carry those values. Capacitance stays as it was. Each bad case
+# makes it anew from the layout as it lies, so that no stage of the flow is
+# brought up to date first.
+STOCK_DIR  := $(CHECKS_DIR)/stock_extraction
+STOCK_VIAS := $(PLATFORM_DIR)/setRC.tcl
+
+define stock_extraction
+mkdir -p $(STOCK_DIR); \
+    test -f $(FINAL_DEF) || { echo "$(1): no layout $(FINAL_DEF)"; exit 1; }; \
+    $(PYTHON) scripts/stock_via_lef.py $(TECH_LEF) $(STOCK_VIAS) --output $(STOCK_DIR)/tech.lef || exit 1; \
+    env EXTRACT_DEF=$(FINAL_DEF) EXTRACT_SPEF=$(STOCK_DIR)/$(DESIGN).nominal.spef EXTRACT_TECH_LEF=$(STOCK_DIR)/tech.lef \
+        EXTRACT_THREADS=$(CHECK_THREADS) $(OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/extract.tcl \
+        > $(STOCK_DIR)/extraction.log 2>&1 || { tail -20 $(STOCK_DIR)/extraction.log; exit 1; }; \
+    $(foreach corner,$(2),$(PYTHON) scripts/spef_corner.py $(STOCK_DIR)/$(DESIGN).nominal.spef \
+        $(STOCK_DIR)/$(DESIGN).$(corner).spef --scale $(SPEF_SCALE_$(corner)) || exit 1;)
+endef
+
+SPEF_REPORT  := $(CHECKS_DIR)/spef_identity.rst
+SPEF_COMPARE := $(PYTHON) scripts/spef_compare.py
+
+# Compares two SPEF files into a report: title, SPEF, sign-off's SPEF,
+# report.
+define spef_pair
+test -f $(2) || { echo "spef-identity: no SPEF $(2)"; exit 1; }; \
+    test -f $(3) || { echo "spef-identity: no SPEF $(3)"; exit 1; }; \
+    echo "spef-identity: $(1)"; \
+    $(SPEF_COMPARE) $(2) $(3) --title "$(1)" --output $(4) > $(4:.rst=.log) 2>&1; result=$$?; \
+    grep -E '^(Quantity|(total|coupled) capacitance|resistance) |^Nets only|^spef:' $(4:.rst=.log); \
+    if [ $$result -ne 0 ]; then status=1; fi;
+endef
+
+define spef_header
+printf '%s\n' "$(1)" "$$(echo '$(1)' | tr '[:print:]' '=')" "" \
+    "Generated by make $(2) with scripts/spef_compare.py." "" > $(3);
+endef
+
+spef-identity: scripts/spef_compare.py
+	@mkdir -p $(CHECKS_DIR)
+	@$(call signoff_current,$@) \
+	    status=0; $(call spef_header,Parasitics of the hand-off against sign-off,$@,$(SPEF_REPORT)) \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(call spef_pair,Hand-off $(corner) SPEF,$(HANDOFF_DIR)/$(DESIGN).$(corner).spef,$(SIGNOFF_SPEF_DIR)/$(SIGNOFF_CORNER_$(corner)).spef,$(SPEF_REPORT))) \
+	    $(call spef_pair,Flow nominal extraction,$(FLOW_DIR)/route.spef,$(SIGNOFF_SPEF_DIR)/$(SIGNOFF_CORNER_typ).spef,$(SPEF_REPORT)) \
+	    echo "spef-identity: report $(SPEF_REPORT)"; exit $$status
+
+# The slow corner of the stock extraction, whose via resistance is a tenth of
+# the technology LEF's.
+SPEF_BAD_REPORT := $(CHECKS_DIR)/spef_identity_bad.rst
+
+spef-identity-bad: scripts/spef_compare.py scripts/stock_via_lef.py $(FLOW_SCRIPTS)/extract.tcl
+	@$(call signoff_current,$@) $(call stock_extraction,$@,slow)
+	$(call expect_failure,$@,status=0; $(call spef_header,Stock extraction against sign-off,$@,$(SPEF_BAD_REPORT)) \
+	    $(call spef_pair,Stock slow SPEF,$(STOCK_DIR)/$(DESIGN).slow.spef,$(SIGNOFF_SPEF_DIR)/$(SIGNOFF_CORNER_slow).spef,$(SPEF_BAD_REPORT)) \
+	    exit $$status,FAIL: differs in resistance$$)
+
+# Slack at the worst endpoints of each check, mode and corner, from the
+# routed layout without the flow's hold margins. SLACK_SOURCE picks the
+# parasitics: flow (the routed extraction) or handoff.
+SLACK_DIR     := $(CHECKS_DIR)/slack_identity
+SLACK_CORNERS := slow fast
+SLACK_SOURCE  ?= flow
+SLACK_COUNT   := 200
+SLACK_LIMIT   := 0.002
+
+slack_spef_flow    = $(FINAL_DIR)/route_$(1).spef
+slack_spef_handoff = $(HANDOFF_DIR)/$(DESIGN).$(1).spef
+slack_spef_stock   = $(STOCK_DIR)/$(DESIGN).$(1).spef
+
+# Each corner is timed in a session of its own, as sign-off does, because a
+# session with both corners mixes them in the latency of cfg_clk, which is a
+# generated clock. Folder, corner, source of the SPEF.
+define slack_session
+test -f $(call slack_spef_$(3),$(2)) || { echo "slack-identity: no SPEF $(call slack_spef_$(3),$(2))"; exit 1; }; \
+    env FLOW_BUILD=$(FINAL_DIR) SLACK_CORNERS=$(2) SLACK_SPEF_$(2)=$(call slack_spef_$(3),$(2)) SLACK_OUT=$(1)/$(2).tsv \
+        SLACK_THREADS=$(CHECK_THREADS) $(PNR_RUN) scripts/slack_identity.tcl > $(1)/$(2).log 2>&1 \
+        || { tail -5 $(1)/$(2).log; exit 1; }; \
+    grep '^flow: slack:' $(1)/$(2).log; \
+    if grep -E '$(PNR_FAIL_MESSAGES)' $(1)/$(2).log; then echo "slack-identity: a constraint matches nothing"; exit 1; fi;
+endef
+
+# Runs the sessions and compares them: folder, source of the SPEF.
+slack_check = mkdir -p $(1) && $(foreach corner,$(SLACK_CORNERS),$(call slack_session,$(1),$(corner),$(2))) \
+    $(PYTHON) scripts/slack_identity.py $(foreach corner,$(SLACK_CORNERS),$(1)/$(corner).tsv) \
+        --signoff $(SIGNOFF_TIMING) --corners $(subst $(space),$(comma),$(SLACK_CORNERS)) --count $(SLACK_COUNT) \
+        --tolerance $(SLACK_LIMIT) --title "Slack of the $(2) parasitics against sign-off" --output $(1)/report.rst
+
+SLACK_SCRIPTS := scripts/slack_identity.tcl scripts/slack_identity.py flow/lib/flow.tcl $(FLOW_SCRIPTS)/setup.tcl \
+                 $(SDC_FUNC) $(SDC_SHIFT)
+
+slack-identity: $(SLACK_SCRIPTS)
+	@$(call signoff_current,$@) $(call slack_check,$(SLACK_DIR)/$(SLACK_SOURCE),$(SLACK_SOURCE))
+
+slack-identity-bad: $(SLACK_SCRIPTS) scripts/stock_via_lef.py $(FLOW_SCRIPTS)/extract.tcl
+	@$(call signoff_current,$@) $(call stock_extraction,$@,$(SLACK_CORNERS))
+	$(call expect_failure,$@,$(call slack_check,$(SLACK_DIR)/stock,stock),slack: FAIL: [1-9][0-9]* endpoints differ)
+
+.PHONY: spef-identity spef-identity-bad slack-identity slack-identity-bad
 
 # ----------------------------------------------------------------------------
 # Abstract layers and keep-out
@@ -831,6 +987,38 @@ synth-compare-bad: scripts/synth_compare.py $(BREAKDOWN_SCRIPTS)
 # ----------------------------------------------------------------------------
 # Tables of the integration notes
 # ----------------------------------------------------------------------------
+# Wire settings
+# ----------------------------------------------------------------------------
+
+WIRE_DIR    := $(BUILD)/wire
+WIRE_TABLE  := $(FLOW_SCRIPTS)/wire_table.tsv
+WIRE_SOURCE ?= build $(BUILD)
+
+# The table comes from a routed build and sign-off's typical parasitics of
+# that layout, named by WIRE_SOURCE. It is committed by hand, and so are the
+# settings that wire-fit derives from it, so that a clean checkout builds
+# from the committed values.
+wire-table: $(FINAL_ODB) $(FINAL_DEF) scripts/wire_table.tcl scripts/wire_table.py
+	@mkdir -p $(WIRE_DIR)
+	@test -f $(SIGNOFF_SPEF_DIR)/typ_1p20V_25C.spef || { echo "wire: no sign-off parasitics in $(SIGNOFF_SPEF_DIR)"; exit 1; }
+	@grep -q "$$(sha256sum $(FINAL_DEF) | cut -d' ' -f1)" $(dir $(SIGNOFF_SPEF_DIR))report.json \
+	    || { echo "wire: sign-off's parasitics are not of this layout"; exit 1; }
+	env WIRE_DB=$(FINAL_ODB) WIRE_OUT=$(WIRE_DIR)/nets.tsv WIRE_STEINER_SPEF=$(WIRE_DIR)/steiner.spef \
+	    WIRE_THREADS=$(CHECK_THREADS) $(PNR_RUN) scripts/wire_table.tcl > $(WIRE_DIR)/wire_table.log 2>&1 \
+	    || { tail -20 $(WIRE_DIR)/wire_table.log; exit 1; }
+	$(PYTHON) scripts/wire_table.py $(WIRE_DIR)/nets.tsv $(SIGNOFF_SPEF_DIR)/typ_1p20V_25C.spef $(WIRE_DIR)/steiner.spef \
+	    --source "$(WIRE_SOURCE), final.def MD5 $$(md5sum $(FINAL_DEF) | cut -d' ' -f1), and sign-off's typical parasitics" \
+	    --cuts $$($(PYTHON) scripts/fit_wire_rc.py --cuts-of $(TECH_LEF)) --output $(WIRE_DIR)/wire_table.tsv
+
+wire-fit: $(WIRE_TABLE) scripts/fit_wire_rc.py
+	@mkdir -p $(WIRE_DIR)
+	$(PYTHON) scripts/fit_wire_rc.py $(WIRE_TABLE) --lef $(TECH_LEF) --output $(WIRE_DIR)/wire_rc.tcl
+	@if cmp -s $(WIRE_DIR)/wire_rc.tcl $(FLOW_SCRIPTS)/wire_rc.tcl; then echo "wire: the committed settings are the fit of the committed table"; \
+	else echo "wire: the fit differs from $(FLOW_SCRIPTS)/wire_rc.tcl"; diff $(FLOW_SCRIPTS)/wire_rc.tcl $(WIRE_DIR)/wire_rc.tcl; exit 1; fi
+
+.PHONY: wire-table wire-fit
+
+# ----------------------------------------------------------------------------
 
 INTEGRATION_DOC := doc/integration.rst
 
@@ -888,7 +1076,22 @@ figure-targets-bad: scripts/figure_targets.py
 	    json.dump(r, open(sys.argv[2], "w"))' $(SIGNOFF_REPORT) $(FIGURE_TARGETS_BAD)
 	$(call expect_failure,$@,$(PYTHON) scripts/figure_targets.py $(FIGURE_TARGETS_BAD) $(FIGURE_TARGETS),setup_slack_ns .* MISS)
 
-.PHONY: check-hold-buffers check-hold-buffers-bad hold-buffer-target hold-buffer-target-bad figure-targets figure-targets-bad
+# Hold buffers of the clock tree stage and of the final netlist by the kind
+# of path they serve. Like the breakdown, this reads a finished build
+# (BREAKDOWN_FROM) and rebuilds nothing.
+HOLD_CLASSES = $(PYTHON) scripts/hold_buffer_classes.py $(CELL_LEFS) --prefix $(HOLD_PREFIX) $(if $(RUN),--run $(RUN))
+
+hold-buffer-classes: scripts/hold_buffer_classes.py $(BREAKDOWN_SCRIPTS)
+	$(HOLD_CLASSES) --clock $(BREAKDOWN_FROM)/flow/clock.v --final $(BREAKDOWN_FROM)/flow/final.v \
+	    --tsv $(CHECKS_DIR)/hold_buffer_classes.tsv --rst $(CHECKS_DIR)/hold_buffer_classes.rst
+
+# A netlist in which one hold buffer drives nothing.
+hold-buffer-classes-bad: scripts/hold_buffer_classes.py $(BREAKDOWN_SCRIPTS)
+	$(call expect_failure,$@,$(HOLD_CLASSES) --clock tests/cases/hold_open.v --final $(BREAKDOWN_FROM)/flow/final.v \
+	    --tsv $(CHECKS_DIR)/hold_buffer_classes_bad.tsv --rst $(CHECKS_DIR)/hold_buffer_classes_bad.rst,hold3 reaches no pin)
+
+.PHONY: check-hold-buffers check-hold-buffers-bad hold-buffer-target hold-buffer-target-bad figure-targets figure-targets-bad \
+        hold-buffer-classes hold-buffer-classes-bad
 
 # ----------------------------------------------------------------------------
 # Keep-out
@@ -937,6 +1140,109 @@ check-clock-skew-delay-bad: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).slow.spef
 	$(call expect_failure,$@,status=0; $(call clock_skew,slow,$(FINAL_ODB),$(HANDOFF_DIR)/$(DESIGN).slow.spef,$(CHECKS_DIR)/clock_skew_delay.log) exit $$status,skew: FAIL: tree skew)
 
 .PHONY: check-clock-skew check-clock-skew-bad check-clock-skew-delay-bad
+
+# ----------------------------------------------------------------------------
+# Wire estimates against sign-off parasitics
+# ----------------------------------------------------------------------------
+
+# The placement and global-route estimates of the final layout are timed
+# against sign-off's SPEF on the same layout, one session per method, corner
+# and mode. The wire settings are an input, so that a new file can be tried
+# with CORRELATION_WIRES=PATH (the flow's own by default). Its results go to a
+# folder of its own name.
+CORRELATION_DIR     := $(CHECKS_DIR)/correlation
+CORRELATION_WIRES   ?= $(FLOW_SCRIPTS)/wire_rc.tcl
+CORRELATION_NAME    ?= $(basename $(notdir $(CORRELATION_WIRES)))
+CORRELATION_RUN      = $(CORRELATION_DIR)/$(CORRELATION_NAME)
+CORRELATION_SIGNOFF := $(CORRELATION_DIR)/signoff
+CORRELATION_METHODS := placement global_route
+CORRELATION_CORNERS := slow fast
+CORRELATION_MODES   := func shift
+CORRELATION_STAGE    = $(FLOW_DIR)/clock.odb
+CORRELATION_JOBS    := 4
+
+# scan_en is constant in the functional mode, so the shift sessions dump its
+# tree and the endpoints alone. The clock offsets are those of the
+# functional clocks.
+CORRELATION_PARTS_func  :=
+CORRELATION_PARTS_shift := ESTIMATE_PARTS="pins endpoints" ESTIMATE_CLASSES=scan_en
+
+CORRELATION_VIEWS := $(foreach corner,$(CORRELATION_CORNERS),$(addprefix $(corner).,$(CORRELATION_MODES)))
+CORRELATION_PAIRS := $(foreach method,$(CORRELATION_METHODS),$(addprefix $(method).,$(CORRELATION_VIEWS)))
+CORRELATION_INPUTS = $(CORRELATION_DIR)/layout.sig $(CORRELATION_WIRES) scripts/estimate_dump.tcl flow/lib/flow.tcl \
+                     $(FLOW_SCRIPTS)/setup.tcl $(SDC_FUNC) $(SDC_SHIFT)
+CORRELATION_LAYOUT = $(FINAL_ODB) $(CORRELATION_STAGE) \
+                     $(foreach corner,$(CORRELATION_CORNERS),$(SIGNOFF_SPEF_DIR)/$(SIGNOFF_CORNER_$(corner)).spef)
+
+stem_word = $(word $(1),$(subst ., ,$(2)))
+
+# Runs one dump: folder, database, method, corner, mode, further settings.
+define estimate_dump
+	@mkdir -p $(1)
+	env ESTIMATE_DB=$(2) ESTIMATE_METHOD=$(3) ESTIMATE_CORNER=$(4) ESTIMATE_MODE=$(5) \
+	    ESTIMATE_SPEF=$(SIGNOFF_SPEF_DIR)/$(SIGNOFF_CORNER_$(4)).spef ESTIMATE_WIRES=$(CORRELATION_WIRES) \
+	    ESTIMATE_OUT=$(1) ESTIMATE_THREADS=2 $(CORRELATION_PARTS_$(5)) $(6) \
+	    $(PNR_RUN) scripts/estimate_dump.tcl > $(1)/session.log 2>&1 \
+	    || { rm -f $@; tail -20 $(1)/session.log; exit 1; }
+	@if grep -E '$(PNR_FAIL_MESSAGES)' $(1)/session.log; then \
+	    echo "estimate-correlation: a constraint matches nothing"; rm -f $@; exit 1; fi
+	@grep -h '^flow: estimate:' $(1)/session.log | sed 's|^|$(1): |'
+endef
+
+# The layout is taken as built. The dumps follow the content of its
+# databases and of the sign-off SPEF, and never start the flow.
+$(CORRELATION_DIR)/layout.sig: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(CORRELATION_LAYOUT) > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(CORRELATION_SIGNOFF)/%/endpoints.tsv: $(CORRELATION_INPUTS)
+	$(call estimate_dump,$(@D),$(FINAL_ODB),spef,$(call stem_word,1,$*),$(call stem_word,2,$*))
+
+$(CORRELATION_RUN)/%/endpoints.tsv: $(CORRELATION_INPUTS)
+	$(call estimate_dump,$(@D),$(FINAL_ODB),$(call stem_word,1,$*),$(call stem_word,2,$*),$(call stem_word,3,$*))
+
+# The clock stage's figures, on the global routes that the stage decides on
+$(CORRELATION_RUN)/clock_stage.%/clocks.tsv: $(CORRELATION_INPUTS)
+	$(call estimate_dump,$(@D),$(CORRELATION_STAGE),global_route,$*,func,ESTIMATE_PARTS=clocks)
+
+CORRELATION_DUMPS := $(foreach view,$(CORRELATION_VIEWS),$(CORRELATION_SIGNOFF)/$(view)/endpoints.tsv) \
+                     $(foreach pair,$(CORRELATION_PAIRS),$(CORRELATION_RUN)/$(pair)/endpoints.tsv) \
+                     $(foreach corner,$(CORRELATION_CORNERS),$(CORRELATION_RUN)/clock_stage.$(corner)/clocks.tsv)
+
+view_of = $(call stem_word,2,$(1)).$(call stem_word,3,$(1))
+
+ESTIMATE_COMPARE = $(PYTHON) scripts/estimate_compare.py \
+    $(foreach pair,$(CORRELATION_PAIRS),--pair $(pair)=$(CORRELATION_RUN)/$(pair)$(comma)$(CORRELATION_SIGNOFF)/$(call view_of,$(pair))) \
+    $(foreach corner,$(CORRELATION_CORNERS),--stage clock_stage.global_route.$(corner).func=$(CORRELATION_RUN)/clock_stage.$(corner)$(comma)$(CORRELATION_SIGNOFF)/$(corner).func) \
+    $(foreach view,$(CORRELATION_VIEWS),--agreement $(view)=$(CORRELATION_SIGNOFF)/$(view)$(comma)$(SIGNOFF_TIMING)/$(call stem_word,2,$(view))/$(SIGNOFF_CORNER_$(call stem_word,1,$(view)))/sta.tsv)
+
+# Sessions of two threads each, four at a time
+estimate-correlation: scripts/estimate_compare.py
+	@$(MAKE) --no-print-directory -j$(CORRELATION_JOBS) $(CORRELATION_DUMPS)
+	$(ESTIMATE_COMPARE) --title "Estimates with $(notdir $(CORRELATION_WIRES)) against sign-off parasitics" \
+	    --output $(CORRELATION_RUN)/statistics.tsv --worst $(CORRELATION_RUN)/worst.tsv --summary $(CORRELATION_RUN)/summary.rst
+
+# Fails on a sign-off pin dump with a cut line, on an estimate compared with
+# sign-off at the other corner, and on a dump whose SPEF is missing.
+CORRELATION_BAD := $(CHECKS_DIR)/correlation_bad
+
+estimate-correlation-bad: scripts/estimate_compare.py $(CORRELATION_RUN)/placement.slow.func/endpoints.tsv \
+                          $(CORRELATION_SIGNOFF)/slow.func/endpoints.tsv $(CORRELATION_SIGNOFF)/fast.func/endpoints.tsv
+	@rm -rf $(CORRELATION_BAD) && mkdir -p $(CORRELATION_BAD)/cut
+	@cp $(CORRELATION_SIGNOFF)/slow.func/*.tsv $(CORRELATION_BAD)/cut/
+	@sed -i '100s/\t[^\t]*$$//' $(CORRELATION_BAD)/cut/pins.tsv
+	$(call expect_failure,$@,$(PYTHON) scripts/estimate_compare.py \
+	    --pair cut=$(CORRELATION_RUN)/placement.slow.func$(comma)$(CORRELATION_BAD)/cut \
+	    --output $(CORRELATION_BAD)/cut.tsv --worst $(CORRELATION_BAD)/cut_worst.tsv --summary $(CORRELATION_BAD)/cut.rst,pins.tsv:100: unparsed line)
+	$(call expect_failure,$@-corner,$(PYTHON) scripts/estimate_compare.py \
+	    --pair corner=$(CORRELATION_RUN)/placement.slow.func$(comma)$(CORRELATION_SIGNOFF)/fast.func \
+	    --output $(CORRELATION_BAD)/corner.tsv --worst $(CORRELATION_BAD)/corner_worst.tsv --summary $(CORRELATION_BAD)/corner.rst,corner slow against fast)
+	$(call expect_failure,$@-spef,env ESTIMATE_DB=$(FINAL_ODB) ESTIMATE_METHOD=spef ESTIMATE_CORNER=slow \
+	    ESTIMATE_SPEF=$(CORRELATION_BAD)/missing.spef ESTIMATE_OUT=$(CORRELATION_BAD)/spef \
+	    $(PNR_RUN) scripts/estimate_dump.tcl,estimate: no file)
+
+.PHONY: estimate-correlation estimate-correlation-bad
 
 # ----------------------------------------------------------------------------
 # IR-drop feed points
@@ -1071,6 +1377,10 @@ OWN_CHECKS     := check-hold-buffers check-keepout check-clock-skew power-source
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 TEAM_CHECKS    := check-cells check-floorplan
 
+# Checks that read a finished sign-off run, so they follow it and never run
+# beside it.
+SIGNOFF_READERS := figure-targets spef-identity slack-identity
+
 # Runs a target in a make of its own, keeps its log and adds a summary line.
 define run_check
 $(MAKE) --no-print-directory $(1) > $(CHECKS_DIR)/logs/$(1).log 2>&1 \
@@ -1090,7 +1400,7 @@ own-checks: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V)
 
 own-checks-bad:
 	$(start_summary)
-	@failed=0; $(foreach check,$(OWN_CHECKS_BAD) figure-targets-bad check-clock-skew-delay-bad check-cells-bad check-cells-dangling-bad check-floorplan-bad \
+	@failed=0; $(foreach check,$(OWN_CHECKS_BAD) $(addsuffix -bad,$(SIGNOFF_READERS)) check-clock-skew-delay-bad check-cells-bad check-cells-dangling-bad check-floorplan-bad \
 	    check-floorplan-scan-bad check-floorplan-spares-bad,$(call run_check,$(check))) \
 	    cat $(CHECKS_DIR)/summary.txt; exit $$failed
 
@@ -1105,7 +1415,7 @@ signoff: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V) $(SYNTH_NETLIST) $(PO
 	    $(SIGNOFF) run $(SIGNOFF_ARGS) signoff/$(DESIGN).toml > $(CHECKS_DIR)/signoff.log 2>&1 & signoff_pid=$$!; \
 	    $(foreach check,handoff $(OWN_CHECKS) $(TEAM_CHECKS),$(call run_check,$(check))) \
 	    wait $$signoff_pid; signoff_status=$$?; \
-	    $(call run_check,figure-targets) \
+	    $(foreach check,$(SIGNOFF_READERS),$(call run_check,$(check))) \
 	    verdict=$$(grep -E '^SIGNOFF ' $(CHECKS_DIR)/signoff.log | tail -1); \
 	    printf '%-28s %-6s %s\n' "signoff run" $$([ $$signoff_status -eq 0 ] && echo pass || echo FAIL) \
 	        $(CHECKS_DIR)/signoff.log >> $(CHECKS_DIR)/summary.txt; \

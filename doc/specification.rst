@@ -398,8 +398,8 @@ cfg_clk     cfg_clk      15.04 ns       core_clk divided by two at chip level, r
 
 cfg_clk is a generated clock of core_clk, so the crossings between the two
 domains are timed paths with no synchronizers. The cfg_clk tree is built
-1.2 ns later than the core_clk tree at the slow corner (about 0.5 ns at the
-fast one), for the capture cycle below. In shift mode both clock ports are
+at least 0.50 ns later than the core_clk tree at the fast corner (about
+1.4 ns at the slow one), for the capture cycle below. In shift mode both clock ports are
 driven with the same 20 MHz waveform.
 
 The edges of the two ports may be up to 0.5 ns apart at the block's pins, in
@@ -466,7 +466,11 @@ launch). An earlier one does not hold: where the core_clk tree came out
 0.17 ns later, the 1.2 ns set at the slow corner gave 0.44 ns at the fast
 one, and the copy took about 780 more buffers. The copy needs at least
 0.50 ns at the fast corner, which the flow must check after every change to
-the trees.
+the trees. With the technology LEF's via resistances the core_clk tree is
+slower at both corners, and the 1.2 ns set at the slow corner gave 0.457 ns
+at the fast one (run r19). From release 2.2 the chain is therefore matched at
+the fast corner, on global routes, to 0.57 ns, and set again there on the
+extracted wires.
 
 5.2 Resets
 ----------
@@ -1070,7 +1074,7 @@ one.
 cfg_clk (464 registers) gets its own tree of the same cells. The crossings
 between the clocks are timed paths, so the difference of their mean insertion
 is real skew. A chain of sg13g2_buf_2 at the root of cfg_clk brings its
-insertion to 1.2 ns after that of core_clk at the slow corner (section 5.1),
+insertion to 0.57 ns after that of core_clk at the fast corner (section 5.1),
 and is set again on the extracted wires after routing. The inverter of each lockup flop hangs on the core_clk tree like a
 register's clock pin, and a buffer beside the lockup drives its clock pin,
 because the tree builder builds no tree for a clock of one register.
@@ -1266,29 +1270,37 @@ buffer late (section 10.1), and approved buffers fix the hold that remains.
 Hold buffers must stay under 8 % of the cell area, and release 2.0 aims at
 1,100 buffers and 1.0 %.
 
-The flow repairs to the margins below, on top of the constraints. It times
-each corner on its own extraction with sign-off's capacitance scale (1.12 at
-slow, 0.88 at fast), and it reads the constraints again whenever the wires
-change, so that the reference register of the port budgets is chosen on the
-current clock arrivals.
+The flow repairs to the margins below, on top of the constraints. Its
+routed wires are extracted by sign-off's extractor, with the technology
+LEF's via resistances and sign-off's capacitance scale (1.12 at slow, 0.88
+at fast), so that its routed parasitics equal sign-off's net by net. Its
+estimates before routing take wire values fitted to this design's routed
+extraction. It reads the constraints again whenever the wires change, so
+that the reference register of the port budgets is chosen on the current
+clock arrivals. Each margin covers the 99th percentile of the optimistic
+error of the parasitics on which it is used, taken against sign-off on the
+endpoints within 1 ns of setup or 0.2 ns of hold (run r20), plus a guard.
 
 =================================  ========  ====================================================
 Margin                             Value     Reason
 =================================  ========  ====================================================
-setup, after the clock tree        0.15 ns   room for what global and detailed routing add
-setup, at and after global route   0.05 ns   sign-off read setup 0.08 ns better than the flow's
-                                             routed extraction (run r08)
-hold, every path                   0.03 ns   reaches sign-off: +0.034 ns in the flow, +0.042 ns
-                                             in sign-off at the fast corner (run r08)
-hold, SRAM inputs                  0.10 ns   repaired on global-route estimates, which read the
-                                             SRAM inputs' hold up to 0.04 ns better than the
-                                             routed extraction (run r08)
-hold, between the two clocks       0.10 ns   the paths share no clock path, so the errors of both
-                                             trees add: sign-off read the parameter copy up to
-                                             0.041 ns worse than the flow (run r10)
-transition, before routing         10 %      room for what the routed wires add to the transition
-                                             of a net
+setup, at the clock tree stage     0.18 ns   the global-route estimate reads setup up to
+and at global route                          0.162 ns better than sign-off, and a guard of 0.02 ns
+setup, on extracted wires          0.05 ns   the flow's slack is at most 0.4 ps better than
+                                             sign-off's, and a guard of 0.05 ns
+hold, every path, SRAM inputs      0.022 ns  hold is repaired on extracted wires alone, where the
+and between the two clocks                   flow's hold slack is within 1.9 ps of sign-off's at
+                                             the fast corner, and a guard of 0.02 ns
+transition, before routing         10 %      the global-route estimate reads the transition at most
+                                             8 % of the limit under sign-off at the 99th percentile
 =================================  ========  ====================================================
+
+Hold is not repaired on estimates. The global-route estimate reads hold at
+the fast corner up to 0.073 ns better than sign-off on the registers,
+0.096 ns between the clocks and 0.137 ns at the SRAM inputs, mostly because
+it times the clock nets above the leaves, which run at twice the spacing,
+with the values of nets at the default spacing. Margins that cover those
+errors took the clock tree stage to 1,539 hold buffers (run r20).
 
 11.1 Transition limits
 ----------------------

@@ -19,6 +19,11 @@ set macro_offset_margin   0.15
 set macro_offset_corner   slow
 set tree_skew_limit       0.15
 set tree_skew_target      [flow_env SKEW_TREE_TARGET $cfg_clock_delay]
+set tree_skew_corner      $cfg_clock_corner
+
+# The core's copy of the pending parameter set holds at the fast corner only
+# with cfg_clk this much after core_clk (specification section 5.1).
+set copy_lead_floor       0.50
 
 # ============================================================================
 # Session
@@ -29,7 +34,7 @@ set tree_skew_target      [flow_env SKEW_TREE_TARGET $cfg_clock_delay]
 # after them is timed wrongly.
 proc load_parasitics {} {
     if {$::spef eq ""} {
-        source $::platform_dir/setRC.tcl
+        source $::wire_settings
         estimate_parasitics -placement
     } else {
         read_spef $::spef
@@ -156,11 +161,14 @@ dict for {pin count} $reached {
 
 if {[dict exists $means core_clk] && [dict exists $means cfg_clk]} {
     set tree_skew [expr {[dict get $means cfg_clk] - [dict get $means core_clk]}]
-    puts [format "skew: cfg_clk mean insertion minus core_clk's %.3f ns, target %.2f +- %.2f at %s" \
-        $tree_skew $tree_skew_target $tree_skew_limit $macro_offset_corner]
-    if {$corner eq $macro_offset_corner} {
+    puts [format "skew: cfg_clk mean insertion minus core_clk's %.3f ns, target %.2f +- %.2f and at least %.2f at %s" \
+        $tree_skew $tree_skew_target $tree_skew_limit $copy_lead_floor $tree_skew_corner]
+    if {$corner eq $tree_skew_corner} {
         if {abs($tree_skew - $tree_skew_target) > $tree_skew_limit} {
             lappend failures [format "tree skew %.3f ns, outside %.2f +- %.2f" $tree_skew $tree_skew_target $tree_skew_limit]
+        }
+        if {$tree_skew < $copy_lead_floor} {
+            lappend failures [format "copy lead %.3f ns, under %.2f" $tree_skew $copy_lead_floor]
         }
     } elseif {$tree_skew <= 0.0} {
         lappend failures [format "cfg_clk is %.3f ns ahead of core_clk" [expr {-$tree_skew}]]

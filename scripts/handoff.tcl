@@ -44,11 +44,6 @@ switch -- $view {
         read_db $database
         write_abstract_lef -bloat_occupied_layers $output
     }
-    spef {
-        read_db $database
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $output
-    }
     liberty {
         set corner [open_corner]
         set mode   $::env(HANDOFF_MODE)

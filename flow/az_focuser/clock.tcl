@@ -68,21 +68,26 @@ proc tap_candidates {root} {
 }
 
 # Delays one tree at its root, one buffer at a time, until its mean arrival
-# at the slow corner is nearest to that of the other tree plus a delay.
-proc match_insertion {clock other {delay 0.0}} {
-    set target [expr {[mean_arrival $other $::setup_corner] + $delay}]
-    set arrival [mean_arrival $clock $::setup_corner]
+# at the copy's corner is nearest to that of the other tree plus a delay,
+# timed on global routes.
+proc match_insertion {clock other delay} {
+    set corner $::cfg_clock_corner
+    set target [expr {[mean_arrival $other $corner] + $delay}]
+    set arrival [mean_arrival $clock $corner]
     set step 0.0
     while {$target - $arrival > $step / 2} {
+        global_route -start_incremental
         lengthen_root_chain $clock
-        estimate_parasitics -placement
+        rule_clock_nets
+        global_route -end_incremental
+        estimate_parasitics -global_routing
         set previous $arrival
-        set arrival [mean_arrival $clock $::setup_corner]
+        set arrival [mean_arrival $clock $corner]
         set step [expr {$arrival - $previous}]
         if {$step <= 0.0} { error "clock: a buffer at the root of $clock added no delay" }
     }
     flow_message [format "%s delayed by %d buffers at its root, %+.3f ns against %s plus %.2f ns at %s" \
-        $clock [llength [root_chain $clock]] [expr {$arrival - $target}] $other $delay $::setup_corner]
+        $clock [llength [root_chain $clock]] [expr {$arrival - $target}] $other $delay $corner]
 }
 
 # Hangs the clock pins of one SRAM on a buffer of their own, placed beside
@@ -316,7 +321,12 @@ dict for {leaf registers} $launch_leaves {
 flow_message "$launch_registers SRAM input registers on $launch_count launch buffers"
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+rule_clock_nets
+foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route
+estimate_parasitics -global_routing
 
 # ============================================================================
 # Insertion of cfg_clk
@@ -327,13 +337,6 @@ match_insertion cfg_clk core_clk $cfg_clock_delay
 # ============================================================================
 # SRAM clock taps
 # ============================================================================
-
-rule_clock_nets
-foreach {layer adjustment} $route_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route
-estimate_parasitics -global_routing
 
 dict for {name pins} $macro_pins {
     set root [dict get $macro_clocks $name]
@@ -399,15 +402,10 @@ report_stage_timing clock_tree
 # ============================================================================
 
 # The repairs, too, are timed on global routes, on which the SRAM taps were
-# chosen.
-# Hold repair keeps the setup margin. The paths from the core reset
-# synchronizer to the cfg_clk registers need about 1.1 ns at the fast corner,
-# and without the margin repair put that chain on the stem of the reset
-# tree, which left the recovery paths 0.025 ns of slack.
+# chosen. Hold waits for the extracted wires (setup.tcl).
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $cts_setup_margin
 detailed_placement
 rule_clock_nets
 global_route -end_incremental

@@ -56,7 +56,7 @@ report_stage_timing eco_start
 
 set misses [timing_misses]
 if {$misses} {
-    set_hold_margins $hold_margin $macro_hold_margin
+    set_hold_margins $hold_margin $macro_hold_margin $cross_hold_margin
     remove_fillers
     set snapshot [layout_snapshot]
     global_route -start_incremental

@@ -36,7 +36,6 @@ report_stage_timing global_route
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $route_setup_margin
 detailed_placement
 global_route -end_incremental
 
@@ -105,16 +104,19 @@ if {$correction} {
 # Repair on extracted wires
 # ============================================================================
 
-# Setup is repaired to the same margin as at global route, which sign-off
-# reads within about 0.1 ns of the flow's extraction.
-for {set round 1} {$round <= 2 && ([timing_misses] || [worst_slack -max] < $route_setup_margin)} {incr round} {
+# Hold is repaired here alone, on the extraction, which is sign-off's. Hold
+# repair keeps the setup margin: the paths from the core reset synchronizer
+# to the cfg_clk registers need about 1.1 ns at the fast corner, and without
+# it repair put that chain on the stem of the reset tree, which left the
+# recovery paths 0.025 ns of slack.
+for {set round 1} {$round <= 2 && ([timing_misses] || [worst_slack -max] < $extracted_setup_margin)} {incr round} {
     set snapshot [layout_snapshot]
     global_route -start_incremental
     size_planned_trees {}
     size_trees_for_noise $noise_aim
     repair_design
-    repair_timing -setup -setup_margin $route_setup_margin
-    repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $route_setup_margin
+    repair_timing -setup -setup_margin $extracted_setup_margin
+    repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $extracted_setup_margin
     rule_reset_nets
     route_changes $snapshot route_repair_$round
     router_violations route_repair_$round

@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] .. lib flow.tcl]
 # ============================================================================
 
 set design        az_focuser
+set flow_dir      [file normalize [file dirname [info script]]]
 set build_dir     [flow_env FLOW_BUILD   build/flow]
 set netlist       [flow_env FLOW_NETLIST build/flow/synth/az_focuser.v]
 set dont_use_file [flow_env DONT_USE_FILE build/cells/dont_use.txt]
@@ -193,9 +194,11 @@ set tree_slew           0.5
 # times the spacing. With five, and larger buffers at its loads, sign-off
 # read up to 0.89 ns of transition at the far end of the level-1 nets, which
 # the rule takes through about 150 vias (57 without a rule). Clock nets above
-# the leaves keep twice the spacing. The router's estimate of the reset nets does not see
-# spacing, so tree drivers are also grown until the estimate is under the
-# aim or the buffer is the largest.
+# the leaves keep twice the spacing. The router's estimate of the reset nets
+# does not see spacing, so tree drivers are also grown until the estimate is
+# under the aim or the buffer is the largest. A buffer grown so gives a size
+# back where the net above it goes over the trees' transition aim with the
+# largest driver.
 set reset_rule          reset_space
 set reset_leaf_rule     reset_leaf_space
 set reset_trunk_rule    reset_trunk_space
@@ -206,14 +209,6 @@ set reset_width         *2
 set clock_rule          clock_space
 set clock_spacing       *2
 set noise_aim           0.30
-
-# The level-2 buffers hang on the level-1 nets, the longest of the trees.
-# They grow for noise to sg13g2_buf_8 at most, since larger inputs took the
-# far end of those nets over the transition limit in sign-off's extraction,
-# which the flow reads at less than half, with 2 ohms a via cut against the
-# technology LEF's 20.
-set noise_upper_level   2
-set noise_upper_buffer  sg13g2_buf_8
 
 # ============================================================================
 # Clock trees
@@ -228,17 +223,17 @@ set cts_root_buffer     sg13g2_buf_16
 set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # cfg_clk has far fewer sinks than core_clk, so its tree is delayed at the
-# root by a chain of these. It is built a set delay after core_clk's at the
-# slow corner, about 0.5 ns at the fast one. In capture, the core's copy of
-# the pending parameter set is a bare wire from cfg_clk to core_clk flops,
-# and with the 0.5 ns port skew it misses hold by up to 0.39 ns at the fast
-# corner on matched trees. The delay covers that, and costs hold only on
-# the few paths from core_clk to cfg_clk. It is matched at the slow corner,
-# but the copy needs 0.50 ns at the fast one, so a change of the trees must
-# be checked there: 1.2 ns gave 0.50 ns on the six-level tree and 0.44 ns
-# on one whose core_clk insertion grew by 0.17 ns.
+# root by a chain of these. In capture, the core's copy of the pending
+# parameter set is a bare wire from cfg_clk to core_clk flops, and with the
+# 0.5 ns port skew it holds at the fast corner only with cfg_clk's registers
+# clocked at least 0.50 ns after core_clk's there (specification section
+# 5.1). The chain is matched at that corner on global routes, to the floor
+# plus half a chain buffer (0.02 ns) and a guard of 0.05 ns. The estimate
+# reads the lead 0.024 ns under sign-off there (run r20), on the safe side.
+# The delay costs hold only on the few paths from core_clk to cfg_clk.
 set cts_match_buffer    sg13g2_buf_2
-set cfg_clock_delay     1.2
+set cfg_clock_corner    fast
+set cfg_clock_delay     0.57
 set lockup_clock_buffer sg13g2_buf_2
 
 # The SRAM clock pins are driven ahead of the registers, as hold margin on
@@ -266,26 +261,39 @@ set macro_short_lead    0.30
 # functional mode alone.
 set timing_modes        {func shift}
 
-# Setup is repaired with room for what detailed routing adds. The hold
-# margins are carried by the hold uncertainty. Hold repair then aims just
-# under zero, so that it spends no buffers on ends that already meet the
-# margins. On the flow's extraction, which scales its corners as sign-off
-# does, the general margin reaches sign-off (run r08: +0.034 ns in the flow,
-# +0.042 ns in sign-off). The SRAM inputs are repaired on global-route
-# estimates that read their hold up to 0.04 ns better than the routed
-# extraction (run r08), with long clock wires to the macros, so they get the
-# larger margin. Paths between the two clocks share no clock path, so the
-# errors of the two trees add: sign-off read the parameter copy up to
-# 0.041 ns worse than the flow in run r10, and they get a larger margin too.
-set cts_setup_margin    0.15
-set route_setup_margin  0.05
-set hold_margin         0.03
-set cross_hold_margin   0.1
-set macro_hold_margin   0.1
-set hold_repair_margin  -0.001
+# Each margin covers the 99th percentile of the optimistic error, against
+# sign-off's routed parasitics, of the parasitics on which it is used, for
+# the endpoints within 1 ns of setup or 0.2 ns of hold, plus a guard (make
+# estimate-correlation and make slack-identity on run r20, trial C).
+#
+# Setup is repaired at the clock tree stage and at global route on the
+# global-route estimate, which reads setup up to 0.162 ns better than
+# sign-off at the slow corner. The margin adds a guard of 0.02 ns. On the
+# extracted wires the flow's setup slack is at most 0.4 ps better than
+# sign-off's, and the repairs there keep a guard of 0.05 ns.
+#
+# Hold is repaired on the extracted wires alone. The global-route estimate
+# reads hold at the fast corner up to 0.073 ns better than sign-off on the
+# registers, 0.096 ns between the clocks and 0.137 ns at the SRAM inputs,
+# and margins that cover those took the clock stage to 1,539 hold buffers
+# (trial D). On the extraction the flow's hold slack is within 1.9 ps of
+# sign-off's, so each hold margin is that and a guard of 0.02 ns. The
+# margins are carried by the hold uncertainty, and hold repair aims just
+# under zero, so that it spends no buffers on ends that already meet them.
+set cts_setup_margin       0.18
+set route_setup_margin     0.18
+set extracted_setup_margin 0.05
+set hold_margin            0.022
+set cross_hold_margin      0.022
+set macro_hold_margin      0.022
+set hold_repair_margin     -0.001
 
 # The transition limits of the constraints are repaired with a tenth in hand
-# before routing, for what the routed wires add.
+# before routing. The global-route estimate reads the transition at the
+# other data pins at most 0.052 ns (8 % of the limit) under sign-off at the
+# 99th percentile, and at the clock tree buffers' inputs at most 0.010 ns.
+# The planned trees keep their own aim, 0.14 ns under the limit, against at
+# most 0.077 ns read under sign-off at their buffers' inputs (run r20).
 set slew_margin         10
 
 # ============================================================================
@@ -299,6 +307,18 @@ set route_end_iteration 64
 # Fill cells only: the decap cells break rule M1.b.
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules    $platform_dir/rcx_patterns.rules
+
+# The routed wires are extracted by the open extractor that sign-off runs,
+# from a DEF, since the layout tool's own extractor gave each net up to half
+# again the capacitance from the same rules (run r19). Cuts take the
+# technology LEF's resistance.
+set extractor           [flow_env FLOW_EXTRACTOR openroad]
+set cut_resistance      {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# Wire values of the estimates and the vias, fitted to this design's routed
+# extraction (scripts/fit_wire_rc.py), in place of the platform's, whose vias
+# take a tenth of the technology LEF's resistance.
+set wire_settings       [file join [file dirname [info script]] wire_rc.tcl]
 
 # The rules hold one nominal model. Sign-off times the slow corner with its
 # capacitance scaled up and the fast one scaled down by the spread of the

@@ -106,8 +106,11 @@ proc group_centre {group} {
 # from the leaves up. The levels follow from the pin count: each buffer drives
 # at most tree_fanout pins, and one buffer at level 0 drives level 1 from the
 # middle of its loads, so that the root's driver, a port buffer or a
-# synchronizer's select, sees one short load. Buffers start at the smallest
-# size and are named PREFIX_LEVEL_INDEX.
+# synchronizer's select, sees one short load. Level 1 splits its loads into
+# about as many groups as each group has loads, since its nets are the
+# longest of a tree: at 8 and 7 loads, each spanned half the die and took
+# about 130 vias, and sign-off read 0.69 ns at the far end of one (run r19).
+# Buffers start at the smallest size and are named PREFIX_LEVEL_INDEX.
 proc build_planned_tree {prefix root} {
     set items {}
     foreach iterm [$root getITerms] {
@@ -126,7 +129,12 @@ proc build_planned_tree {prefix root} {
     set master [[ord::get_db] findMaster [lindex $::tree_buffers 0]]
     set buffers 0
     for {set level $levels} {$level >= 0} {incr level -1} {
-        set groups [expr {$level ? [split_by_location $items $::tree_fanout] : [list $items]}]
+        set size $::tree_fanout
+        if {$level == 1} {
+            set count [llength $items]
+            set size [expr {($count + int(ceil(sqrt($count))) - 1) / int(ceil(sqrt($count)))}]
+        }
+        set groups [expr {$level ? [split_by_location $items $size] : [list $items]}]
         set next {}
         set index 0
         foreach group $groups {
@@ -329,6 +337,7 @@ proc size_trees_for_noise {aim} {
     }
     set sizes $::tree_buffers
     set trees [lmap inst [tree_instances] { $inst getName }]
+    set grown_names {}
     for {set round 1} {$round <= [llength $sizes]} {incr round} {
         set over 0
         set grown 0
@@ -338,21 +347,45 @@ proc size_trees_for_noise {aim} {
             if {$driver eq "NULL"} continue
             set inst [$driver getInst]
             if {[$inst getName] ni $trees} continue
-            set largest [lsearch -exact $sizes [expr {[tree_level $inst] == $::noise_upper_level ? $::noise_upper_buffer : [lindex $sizes end]}]]
             set position [lsearch -exact $sizes [[$inst getMaster] getName]]
-            if {$position < 0 || $position >= $largest} continue
-            set kept [$inst isDoNotTouch]
-            $inst setDoNotTouch 0
-            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$position + 1}]]]
-            $inst setDoNotTouch $kept
+            if {$position < 0 || $position == [llength $sizes] - 1} continue
+            swap_tree_buffer $inst [lindex $sizes [expr {$position + 1}]]
+            dict set grown_names [$inst getName] 1
             incr grown
         }
         flow_message "trees: noise round $round, $over nets over $aim, $grown drivers grown"
         if {!$grown} break
     }
 
-    # Larger buffers load the level above them more.
+    # Larger buffers load the level above them more. Where that level's
+    # driver is the largest already and its pins are over the aim, the
+    # loads that were grown for noise give a size back.
+    for {set round 1} {$round <= [llength $sizes]} {incr round} {
+        set shrunk 0
+        foreach inst [tree_drivers] {
+            if {[[$inst getMaster] getName] ne [lindex $sizes end]} continue
+            if {[driver_slew $inst] <= $::tree_slew} continue
+            foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {![dict exists $grown_names [$load getName]]} continue
+                set position [lsearch -exact $sizes [[$load getMaster] getName]]
+                if {$position <= 0} continue
+                swap_tree_buffer $load [lindex $sizes [expr {$position - 1}]]
+                incr shrunk
+            }
+        }
+        flow_message "trees: load round $round, $shrunk buffers grown for noise shrunk again"
+        if {!$shrunk} break
+    }
     size_planned_trees {}
+}
+
+proc swap_tree_buffer {inst master} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $kept
 }
 
 # Reset nets whose coupled share in the last extraction is over the aim.

@@ -66,7 +66,7 @@ proc flow_read_clocked_constraints {} {
     foreach mode $::timing_modes {
         set_mode $mode
         set_propagated_clock [all_clocks]
-        set_hold_margins $::hold_margin $::macro_hold_margin
+        set_hold_margins $::hold_margin $::macro_hold_margin $::cross_hold_margin
     }
     set_mode func
 }
@@ -78,7 +78,8 @@ proc timing_scenes {} {
     return $scenes
 }
 
-proc set_hold_margins {general macro} {
+proc set_hold_margins {general macro {cross ""}} {
+    if {$cross eq ""} { set cross $general }
     if {![info exists ::hold_uncertainty]} { error "the constraints set no hold_uncertainty" }
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $general}] [all_clocks]
 
@@ -89,7 +90,7 @@ proc set_hold_margins {general macro} {
             foreach capture [all_clocks] {
                 if {[get_name $launch] eq [get_name $capture]} continue
                 set_clock_uncertainty -from $launch -to $capture -hold \
-                    [expr {$::hold_uncertainty + $::port_skew + $::cross_hold_margin}]
+                    [expr {$::hold_uncertainty + $::port_skew + $cross}]
             }
         }
     }
@@ -98,7 +99,7 @@ proc set_hold_margins {general macro} {
 
 proc flow_settings {} {
     set_thread_count $::thread_count
-    source $::platform_dir/setRC.tcl
+    source $::wire_settings
     set_dont_use [read_word_list $::dont_use_file]
 }
 
@@ -439,15 +440,16 @@ proc shorten_root_chain {clock} {
 }
 
 # Buffers added or taken out of the chain for the nearest match of the
-# insertion delays at the slow corner, the clock being a given delay after
+# insertion delays at the copy's corner, the clock being a given delay after
 # the other, counting one buffer's delay as that of the chain's first.
 proc root_chain_correction {clock other {delay 0.0}} {
     set chain [root_chain $clock]
     if {![llength $chain]} { return 0 }
     set inst [lindex $chain 0]
-    set step [expr {[clock_pin_arrival [iterm_pin [$inst findITerm X]] $::setup_corner] \
-                  - [clock_pin_arrival [iterm_pin [$inst findITerm A]] $::setup_corner]}]
-    set offset [expr {[mean_arrival $clock $::setup_corner] - [mean_arrival $other $::setup_corner] - $delay}]
+    set corner $::cfg_clock_corner
+    set step [expr {[clock_pin_arrival [iterm_pin [$inst findITerm X]] $corner] \
+                  - [clock_pin_arrival [iterm_pin [$inst findITerm A]] $corner]}]
+    set offset [expr {[mean_arrival $clock $corner] - [mean_arrival $other $corner] - $delay}]
     return [expr {-round($offset / $step)}]
 }
 
@@ -624,8 +626,14 @@ proc router_violations {stage} {
 # the port budgets count from the registers' mean clock arrival.
 proc read_extraction {stage} {
     set spef [file join $::build_dir $stage.spef]
-    extract_parasitics -ext_model_file $::extraction_rules
-    write_spef $spef
+    set def [file join $::build_dir ${stage}_extract.def]
+    set log [file join $::build_dir logs ${stage}_extract.log]
+    file delete -force $spef
+    write_def $def
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef EXTRACT_THREADS=$::thread_count \
+        $::extractor -no_init -no_splash -exit [file join $::flow_dir extract.tcl] > $log 2>@1
+    if {![file exists $spef]} { error "extraction wrote no $spef, see $log" }
+    file delete $def
     foreach corner [dict keys $::corner_libs] {
         set scaled [file join $::build_dir ${stage}_$corner.spef]
         exec $::python scripts/spef_corner.py $spef $scaled --scale [dict get $::corner_capacitance $corner]
@@ -700,7 +708,7 @@ proc report_clock_structure {stage} {
 proc report_macro_inputs {stage} {
     set report [file join $::build_dir reports ${stage}_macro_inputs.rpt]
     set handle [open $report w]
-    set margin [expr {$::macro_hold_margin}]
+    set margin $::macro_hold_margin
     foreach inst [[block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set setup Inf
