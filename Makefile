@@ -1159,6 +1159,7 @@ CORRELATION_METHODS := placement global_route
 CORRELATION_CORNERS := slow fast
 CORRELATION_MODES   := func shift
 CORRELATION_STAGE    = $(FLOW_DIR)/clock.odb
+CORRELATION_STAGE_KIND ?= clock
 CORRELATION_JOBS    := 4
 
 # scan_en is constant in the functional mode, so the shift sessions dump its
@@ -1204,7 +1205,7 @@ $(CORRELATION_RUN)/%/endpoints.tsv: $(CORRELATION_INPUTS)
 
 # The clock stage's figures, on the global routes that the stage decides on
 $(CORRELATION_RUN)/clock_stage.%/clocks.tsv: $(CORRELATION_INPUTS)
-	$(call estimate_dump,$(@D),$(CORRELATION_STAGE),global_route,$*,func,ESTIMATE_PARTS=clocks)
+	$(call estimate_dump,$(@D),$(CORRELATION_STAGE),global_route,$*,func,ESTIMATE_PARTS=clocks ESTIMATE_WIRE_KIND=$(CORRELATION_STAGE_KIND))
 
 CORRELATION_DUMPS := $(foreach view,$(CORRELATION_VIEWS),$(CORRELATION_SIGNOFF)/$(view)/endpoints.tsv) \
                      $(foreach pair,$(CORRELATION_PAIRS),$(CORRELATION_RUN)/$(pair)/endpoints.tsv) \
@@ -1217,11 +1218,28 @@ ESTIMATE_COMPARE = $(PYTHON) scripts/estimate_compare.py \
     $(foreach corner,$(CORRELATION_CORNERS),--stage clock_stage.global_route.$(corner).func=$(CORRELATION_RUN)/clock_stage.$(corner)$(comma)$(CORRELATION_SIGNOFF)/$(corner).func) \
     $(foreach view,$(CORRELATION_VIEWS),--agreement $(view)=$(CORRELATION_SIGNOFF)/$(view)$(comma)$(SIGNOFF_TIMING)/$(call stem_word,2,$(view))/$(SIGNOFF_CORNER_$(call stem_word,1,$(view)))/sta.tsv)
 
+# The targets of the estimates (Azimuth Focuser Specification, section 11):
+# the setup margin of the global-route estimate covers its optimistic error
+# at the 99th percentile, the trees' buffer inputs read under sign-off by no
+# more than the room that the trees' aim (planned trees) and the slew margin
+# (clock trees) leave under the transition limit, and the clock stage reads
+# the SRAM clock lead and the copy lead at the fast corner within 20 ps.
+flow_setting = $(shell sed -n 's/^set $(1)[[:space:]]*\([-0-9.]*\).*/\1/p' $(FLOW_SCRIPTS)/setup.tcl)
+TRANSITION_LIMIT   := 0.64
+TREE_ROOM           = $(shell awk 'BEGIN { print $(TRANSITION_LIMIT) - $(call flow_setting,tree_slew) }')
+CLOCK_ROOM          = $(shell awk 'BEGIN { print $(TRANSITION_LIMIT) * $(call flow_setting,slew_margin) / 100 }')
+CORRELATION_LIMITS  = --limit setup_slack/global_route.slow.func/*/near/optimistic_p99=$(call flow_setting,cts_setup_margin) \
+                      $(foreach corner,$(CORRELATION_CORNERS), \
+                          --limit load_slew/global_route.$(corner).func/reset_buffer/all/optimistic_max=$(TREE_ROOM) \
+                          --limit load_slew/global_route.$(corner).func/clock_buffer/all/optimistic_max=$(CLOCK_ROOM)) \
+                      --lead-limit clock_stage.global_route.fast.func=0.020
+
 # Sessions of two threads each, four at a time
 estimate-correlation: scripts/estimate_compare.py
 	@$(MAKE) --no-print-directory -j$(CORRELATION_JOBS) $(CORRELATION_DUMPS)
 	$(ESTIMATE_COMPARE) --title "Estimates with $(notdir $(CORRELATION_WIRES)) against sign-off parasitics" \
-	    --output $(CORRELATION_RUN)/statistics.tsv --worst $(CORRELATION_RUN)/worst.tsv --summary $(CORRELATION_RUN)/summary.rst
+	    --output $(CORRELATION_RUN)/statistics.tsv --worst $(CORRELATION_RUN)/worst.tsv --summary $(CORRELATION_RUN)/summary.rst \
+	    $(CORRELATION_LIMITS)
 
 # Fails on a sign-off pin dump with a cut line, on an estimate compared with
 # sign-off at the other corner, and on a dump whose SPEF is missing.
@@ -1229,6 +1247,7 @@ CORRELATION_BAD := $(CHECKS_DIR)/correlation_bad
 
 estimate-correlation-bad: scripts/estimate_compare.py $(CORRELATION_RUN)/placement.slow.func/endpoints.tsv \
                           $(CORRELATION_SIGNOFF)/slow.func/endpoints.tsv $(CORRELATION_SIGNOFF)/fast.func/endpoints.tsv
+	@$(MAKE) --no-print-directory -j$(CORRELATION_JOBS) $(CORRELATION_DUMPS)
 	@rm -rf $(CORRELATION_BAD) && mkdir -p $(CORRELATION_BAD)/cut
 	@cp $(CORRELATION_SIGNOFF)/slow.func/*.tsv $(CORRELATION_BAD)/cut/
 	@sed -i '100s/\t[^\t]*$$//' $(CORRELATION_BAD)/cut/pins.tsv
@@ -1238,6 +1257,9 @@ estimate-correlation-bad: scripts/estimate_compare.py $(CORRELATION_RUN)/placeme
 	$(call expect_failure,$@-corner,$(PYTHON) scripts/estimate_compare.py \
 	    --pair corner=$(CORRELATION_RUN)/placement.slow.func$(comma)$(CORRELATION_SIGNOFF)/fast.func \
 	    --output $(CORRELATION_BAD)/corner.tsv --worst $(CORRELATION_BAD)/corner_worst.tsv --summary $(CORRELATION_BAD)/corner.rst,corner slow against fast)
+	$(call expect_failure,$@-lead,$(ESTIMATE_COMPARE) --title "Lead limit of 0.1 ps" --output $(CORRELATION_BAD)/lead.tsv \
+	    --worst $(CORRELATION_BAD)/lead_worst.tsv --summary $(CORRELATION_BAD)/lead.rst \
+	    --lead-limit clock_stage.global_route.fast.func=0.0001,FAIL: clock_stage.global_route.fast.func)
 	$(call expect_failure,$@-spef,env ESTIMATE_DB=$(FINAL_ODB) ESTIMATE_METHOD=spef ESTIMATE_CORNER=slow \
 	    ESTIMATE_SPEF=$(CORRELATION_BAD)/missing.spef ESTIMATE_OUT=$(CORRELATION_BAD)/spef \
 	    $(PNR_RUN) scripts/estimate_dump.tcl,estimate: no file)
@@ -1379,7 +1401,10 @@ TEAM_CHECKS    := check-cells check-floorplan
 
 # Checks that read a finished sign-off run, so they follow it and never run
 # beside it.
-SIGNOFF_READERS := figure-targets spef-identity slack-identity
+SIGNOFF_READERS := figure-targets spef-identity slack-identity estimate-correlation
+
+# Reports on a finished build, whose bad inputs are checked with the others
+REPORT_CHECKS := hold-buffer-classes liberty-ports
 
 # Runs a target in a make of its own, keeps its log and adds a summary line.
 define run_check
@@ -1400,7 +1425,7 @@ own-checks: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V)
 
 own-checks-bad:
 	$(start_summary)
-	@failed=0; $(foreach check,$(OWN_CHECKS_BAD) $(addsuffix -bad,$(SIGNOFF_READERS)) check-clock-skew-delay-bad check-cells-bad check-cells-dangling-bad check-floorplan-bad \
+	@failed=0; $(foreach check,$(OWN_CHECKS_BAD) $(addsuffix -bad,$(SIGNOFF_READERS) $(REPORT_CHECKS)) check-clock-skew-delay-bad check-cells-bad check-cells-dangling-bad check-floorplan-bad \
 	    check-floorplan-scan-bad check-floorplan-spares-bad,$(call run_check,$(check))) \
 	    cat $(CHECKS_DIR)/summary.txt; exit $$failed
 

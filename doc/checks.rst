@@ -25,8 +25,9 @@ No.  Make target             Measures                                    Passes 
                              routed DEF and in the GDS                   shapes only on Metal5 and TopMetal1
 3    check-clock-skew        insertion delay and skew at the register    macro offset within −0.85 ± 0.15 ns at
                              and macro clock pins, per clock, at the     the slow corner and early at the fast
-                             slow and fast corners                       one, cfg_clk 1.20 ± 0.15 ns after
-                                                                         core_clk at slow and after it at fast
+                             slow and fast corners                       one, cfg_clk 0.57 ± 0.15 ns and at
+                                                                         least 0.50 ns after core_clk at fast
+                                                                         and after it at slow
 4    power-sources           IR-drop feed points on the TopMetal1        every VDD and VSS strap gets at least
                              straps                                      one point
 5    scan-shift              a pattern shifted through all eight         every chain traces from scan_in[i] to
@@ -64,6 +65,13 @@ No.  Make target             Measures                                    Passes 
                              reramp product, from the CORDIC at every    product below 16,776,960, so exponent
                              phase and the RTL's twiddle ROM             6 and the reramp saturation are
                                                                          unreachable
+16   spef-identity           the hand-off SPEF at slow, typical and      every net within the rounding of six
+                             fast and the flow's routed extraction       digits in total and coupled
+                             against sign-off's parasitics, net by net   capacitance and in the resistance
+                             (run after it, by ``make signoff``)         from the driver to each load
+17   slack-identity          the flow's routed slack without its         the worst 200 endpoints of each check,
+                             margins, one corner a session, against      mode and corner within 2 ps
+                             sign-off's (run after it)
 ===  ======================  ==========================================  ======================================
 
 Coverage and mutants are held to the bars of release 2.1 by the sign-off
@@ -78,6 +86,17 @@ against their accesses, the buffers by origin and the net that they serve,
 and two syntheses compared by block. Each stops with a failure where its
 rows do not add up to the totals that it reads, and each -bad target is seen
 to fail. They are reports, not checks with a limit.
+
+Three more report on a finished build and its sign-off run:
+``make hold-buffer-classes`` counts the hold buffers of the clock tree
+stage and of the final netlist by the path each serves, ``make
+estimate-correlation`` times the final netlist on the placement and
+global-route estimates against sign-off's parasitics, by net and endpoint
+class, and ``make liberty-ports`` compares the port arcs of two sets of
+timing views (LIBERTY_OLD). ``make wire-table`` derives the wire table of
+the flow's wire settings from a build, and ``make wire-fit`` checks that the
+committed settings are the fit of the committed table. Each has a -bad
+target that is seen to fail where it judges its input.
 
 ``make own-checks`` runs them all, with the team's cell and floorplan checks,
 and writes a summary to build/checks/summary.txt.
@@ -135,14 +154,16 @@ Register skew               largest minus least register arrival         reporte
 Macro offset                mean macro arrival minus mean register       −0.85 ± 0.15 ns at the slow corner,
                             arrival of the same clock                    no macro pin after the register
                                                                          mean at the fast corner
-Tree skew                   mean cfg_clk register arrival minus mean     1.20 ± 0.15 ns at the slow corner,
-                            core_clk register arrival                    above 0 at the fast corner
+Tree skew                   mean cfg_clk register arrival minus mean     0.57 ± 0.15 ns and at least 0.50 ns
+                            core_clk register arrival                    at the fast corner, above 0 at the
+                                                                         slow corner
 ==========================  ===========================================  ===================================
 
 The macro offset is the useful skew of the SRAM read budget (Azimuth Focuser
 Specification, section 11), which is derived at the slow corner. The tree skew
 is the delay of the cfg_clk tree for the capture cycle (Azimuth Focuser
-Specification, section 5.1), and its tolerance is 2 % of the core_clk period. Without a SPEF, the script estimates wires
+Specification, section 5.1), which needs it at the fast corner, and its
+tolerance is 2 % of the core_clk period. Without a SPEF, the script estimates wires
 from the placement, so that it also serves the clock tree stage.
 
 2.4 IR-drop feed points
@@ -358,6 +379,18 @@ tree-noise-bad               the final layout with the leaf driver      core_res
                              estimate
 datapath-bounds-bad          a copy of the twiddle ROM whose entry 1    the reramp multiplier can saturate, and the
                              has a magnitude of 512.6                   FFT's kept widths can overflow
+spef-identity-bad            the final DEF extracted again with the     resistance differs from sign-off's while
+                             platform's via resistances (a copy of the  capacitance agrees
+                             technology LEF with those values)
+slack-identity-bad           the same extraction, timed as the flow     endpoints differ from sign-off's by more
+                             times it                                   than 2 ps
+estimate-correlation-bad     a sign-off pin dump with one line cut,     an unparsed line, a corner mismatch, and no
+                             the slow estimate against the fast         SPEF file for the session
+                             sign-off dump, and a missing SPEF
+hold-buffer-classes-bad      tests/cases/hold_open.v, in which hold3    hold3 reaches no pin
+                             drives nothing
+liberty-ports-bad            a copy of the functional fast view         a port in one set only
+                             without s_axis_tdata[0]
 ===========================  =========================================  ===============================================
 
 3.1 Faults in sign-off

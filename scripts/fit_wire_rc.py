@@ -82,6 +82,36 @@ def total(rows, classes, layer, field):
     return sum(float(row[field]) for row in rows if row["class"] in classes and row["layer"] == layer)
 
 
+def layer_lines(rows, classes, layers):
+    """set_layer_rc lines of the routing layers for a group of classes. The
+    capacitance that the fit gives the cuts goes to the layers in
+    proportion, since the estimates place none at a via."""
+    layer_c = sum(total(rows, classes, layer, "capacitance_ff") for layer in ROUTING)
+    cut_c = total(rows, classes, "cuts", "capacitance_ff")
+    if layer_c <= 0.0:
+        print("fit: FAIL: no layer capacitance for %s" % ", ".join(classes))
+        return None
+    spread = (layer_c + cut_c) / layer_c
+    body = ["# %s, the cuts' capacitance spread over the layers (times %.3f)" % (", ".join(classes), spread)]
+    for layer in ROUTING:
+        length = total(rows, classes, layer, "length_um")
+        if length > 0.0:
+            resistance = total(rows, classes, layer, "resistance_ohm") / length / 1000.0
+            capacitance = spread * total(rows, classes, layer, "capacitance_ff") / length / 1000.0
+            note = "fitted on %.0f um" % length
+        else:
+            figures = layers.get(layer, {})
+            if not {"width", "sheet", "area", "edge"} <= set(figures):
+                print("fit: FAIL: %s has no routed wire and no LEF figures" % layer)
+                return None
+            resistance = figures["sheet"] / figures["width"] / 1000.0
+            capacitance = figures["area"] * figures["width"] + 2.0 * figures["edge"]
+            note = "technology LEF, no routed wire"
+        body.append("set_layer_rc -layer %-9s -resistance %.6g -capacitance %.6g  ;# %s" % (
+            layer, resistance, capacitance, note))
+    return body
+
+
 def main():
     parser = argparse.ArgumentParser(description="Fit the flow's wire settings from the wire table.")
     parser.add_argument("table", nargs="?")
@@ -119,38 +149,30 @@ def main():
     for cut in sorted(cuts):
         lines.append("set_layer_rc -via %-8s -resistance %.6g" % (cut, cuts[cut] / 1000.0))
 
-    # The capacitance that the fit gives the cuts goes to the layers in
-    # proportion, since the estimates place none at a via.
-    layer_c = sum(total(rows, DEFAULT_CLASSES, layer, "capacitance_ff") for layer in ROUTING)
-    cut_c = total(rows, DEFAULT_CLASSES, "cuts", "capacitance_ff")
-    if layer_c <= 0.0:
-        print("fit: FAIL: no layer capacitance in the table")
-        return 1
-    spread = (layer_c + cut_c) / layer_c
-
-    lines += ["", "# Layers by the routed wire of nets without a rule, the cuts' capacitance",
-              "# spread over them (times %.3f)" % spread]
-    fitted = {}
-    for layer in ROUTING:
-        length = total(rows, DEFAULT_CLASSES, layer, "length_um")
-        if length > 0.0:
-            resistance = total(rows, DEFAULT_CLASSES, layer, "resistance_ohm") / length / 1000.0
-            capacitance = spread * total(rows, DEFAULT_CLASSES, layer, "capacitance_ff") / length / 1000.0
-            fitted[layer] = "fitted on %.0f um" % length
-        else:
-            figures = layers.get(layer, {})
-            if not {"width", "sheet", "area", "edge"} <= set(figures):
-                print("fit: FAIL: %s has no routed wire and no LEF figures" % layer)
-                return 1
-            resistance = figures["sheet"] / figures["width"] / 1000.0
-            capacitance = figures["area"] * figures["width"] + 2.0 * figures["edge"]
-            fitted[layer] = "technology LEF, no routed signal wire"
-        lines.append("set_layer_rc -layer %-9s -resistance %.6g -capacitance %.6g" % (layer, resistance, capacitance))
-        lines[-1] += "  ;# %s" % fitted[layer]
+    # Two sets of layer values: one for the nets without a rule, which every
+    # estimate takes, and one for the clock nets, which run at twice the
+    # spacing above the leaves, for the clock tree stage's own decisions.
+    lines += ["", "# Layer values by the routed wire of a class of nets: signal for the",
+              "# nets without a rule, clock for the clock trees. The signal set is in",
+              "# force once this file is read.",
+              "proc wire_layer_values {kind} {",
+              "    switch -- $kind {"]
+    for kind, classes in (("signal", DEFAULT_CLASSES), ("clock", CLOCK_CLASSES)):
+        body = layer_lines(rows, classes, layers)
+        if body is None:
+            return 1
+        lines.append("        %s {" % kind)
+        lines += ["            " + line for line in body]
+        lines.append("        }")
+    lines += ["        default { error \"wire: no layer values $kind\" }",
+              "    }",
+              "}",
+              "wire_layer_values signal",
+              ""]
 
     # A placement estimate has no vias. The cuts' resistance is left out
     # rather than spread along the wire, where it would weigh on long nets.
-    lines += ["", "# Placement estimates per um of tree length"]
+    lines += ["# Placement estimates per um of tree length"]
     for kind, classes in (("signal", SIGNAL_CLASSES), ("clock", CLOCK_CLASSES)):
         length = total(rows, classes, "steiner", "length_um")
         if length <= 0.0:

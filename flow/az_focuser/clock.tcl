@@ -320,12 +320,17 @@ dict for {leaf registers} $launch_leaves {
 }
 flow_message "$launch_registers SRAM input registers on $launch_count launch buffers"
 
+# The clock nets run at twice the spacing above the leaves, and the layer
+# values of the nets without a rule time them about 10 ps a level late at
+# the fast corner. The decisions on the trees are taken on the values fitted
+# to the clock nets, and the repairs on those of the data nets.
 set_propagated_clock [all_clocks]
 rule_clock_nets
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route
+wire_layer_values clock
 estimate_parasitics -global_routing
 
 # ============================================================================
@@ -395,6 +400,8 @@ estimate_parasitics -global_routing
 
 report_clock_trees clock_tree
 report_clock_structure clock_tree
+wire_layer_values signal
+estimate_parasitics -global_routing
 report_stage_timing clock_tree
 
 # ============================================================================
@@ -415,9 +422,12 @@ check_placement -verbose
 # Reports
 # ============================================================================
 
+wire_layer_values clock
 estimate_parasitics -global_routing
 report_clock_trees clock
 report_clock_structure clock
+wire_layer_values signal
+estimate_parasitics -global_routing
 report_stage_timing clock
 report_macro_inputs clock
 report_clock_gates clock

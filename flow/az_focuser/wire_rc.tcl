@@ -12,15 +12,35 @@ set_layer_rc -via Via2     -resistance 0.02
 set_layer_rc -via Via3     -resistance 0.02
 set_layer_rc -via Via4     -resistance 0.02
 
-# Layers by the routed wire of nets without a rule, the cuts' capacitance
-# spread over them (times 1.086)
-set_layer_rc -layer Metal1    -resistance 0.00084375 -capacitance 6.8784e-05  ;# technology LEF, no routed signal wire
-set_layer_rc -layer Metal2    -resistance 0.000445301 -capacitance 0.0001305  ;# fitted on 504813 um
-set_layer_rc -layer Metal3    -resistance 0.000443991 -capacitance 0.000170598  ;# fitted on 809552 um
-set_layer_rc -layer Metal4    -resistance 0.000437059 -capacitance 0.000135898  ;# fitted on 352759 um
-set_layer_rc -layer Metal5    -resistance 0.000441302 -capacitance 0.000154693  ;# fitted on 411296 um
-set_layer_rc -layer TopMetal1 -resistance 1.28049e-05 -capacitance 0.00011085  ;# technology LEF, no routed signal wire
-set_layer_rc -layer TopMetal2 -resistance 7.25e-06 -capacitance 9.006e-05  ;# technology LEF, no routed signal wire
+# Layer values by the routed wire of a class of nets: signal for the
+# nets without a rule, clock for the clock trees. The signal set is in
+# force once this file is read.
+proc wire_layer_values {kind} {
+    switch -- $kind {
+        signal {
+            # data, sram, scan_en, clock_leaf, the cuts' capacitance spread over the layers (times 1.086)
+            set_layer_rc -layer Metal1    -resistance 0.00084375 -capacitance 6.8784e-05  ;# technology LEF, no routed wire
+            set_layer_rc -layer Metal2    -resistance 0.000445301 -capacitance 0.0001305  ;# fitted on 504813 um
+            set_layer_rc -layer Metal3    -resistance 0.000443991 -capacitance 0.000170598  ;# fitted on 809552 um
+            set_layer_rc -layer Metal4    -resistance 0.000437059 -capacitance 0.000135898  ;# fitted on 352759 um
+            set_layer_rc -layer Metal5    -resistance 0.000441302 -capacitance 0.000154693  ;# fitted on 411296 um
+            set_layer_rc -layer TopMetal1 -resistance 1.28049e-05 -capacitance 0.00011085  ;# technology LEF, no routed wire
+            set_layer_rc -layer TopMetal2 -resistance 7.25e-06 -capacitance 9.006e-05  ;# technology LEF, no routed wire
+        }
+        clock {
+            # clock_leaf, clock_upper, the cuts' capacitance spread over the layers (times 0.987)
+            set_layer_rc -layer Metal1    -resistance 0.00084375 -capacitance 6.8784e-05  ;# technology LEF, no routed wire
+            set_layer_rc -layer Metal2    -resistance 0.000459881 -capacitance 0.000105962  ;# fitted on 40124 um
+            set_layer_rc -layer Metal3    -resistance 0.000453314 -capacitance 0.000140716  ;# fitted on 42775 um
+            set_layer_rc -layer Metal4    -resistance 0.000439334 -capacitance 0.000105808  ;# fitted on 56189 um
+            set_layer_rc -layer Metal5    -resistance 0.00044082 -capacitance 0.00010686  ;# fitted on 67590 um
+            set_layer_rc -layer TopMetal1 -resistance 1.28049e-05 -capacitance 0.00011085  ;# technology LEF, no routed wire
+            set_layer_rc -layer TopMetal2 -resistance 7.25e-06 -capacitance 9.006e-05  ;# technology LEF, no routed wire
+        }
+        default { error "wire: no layer values $kind" }
+    }
+}
+wire_layer_values signal
 
 # Placement estimates per um of tree length
 set_wire_rc -signal -resistance 0.000473308 -capacitance 0.000158717
