@@ -819,7 +819,7 @@ spef-identity-bad: scripts/spef_compare.py scripts/stock_via_lef.py $(FLOW_SCRIP
 	@$(call signoff_current,$@) $(call stock_extraction,$@,slow)
 	$(call expect_failure,$@,status=0; $(call spef_header,Stock extraction against sign-off,$@,$(SPEF_BAD_REPORT)) \
 	    $(call spef_pair,Stock slow SPEF,$(STOCK_DIR)/$(DESIGN).slow.spef,$(SIGNOFF_SPEF_DIR)/$(SIGNOFF_CORNER_slow).spef,$(SPEF_BAD_REPORT)) \
-	    exit $$status,FAIL: differs in resistance$$)
+	    exit $$status,FAIL: differs in resistance; matches in total capacitance$(comma) coupled capacitance)
 
 # Slack at the worst endpoints of each check, mode and corner, from the
 # routed layout without the flow's hold margins. SLACK_SOURCE picks the

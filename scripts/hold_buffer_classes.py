@@ -117,10 +117,10 @@ class Domains:
 # Classes
 # ============================================================================
 
-def read_netlist(path, lefs, naming):
+def read_netlist(path, lefs, naming, needed):
     design = du.Design(path, lefs)
     holds = sorted(name for name in design.cells if naming.match(name))
-    if not holds:
+    if needed and not holds:
         raise du.InputError("%s holds no hold buffers" % path)
     odd = [name for name in holds if not du.is_buffer(design.cells[name])]
     if odd:
@@ -241,7 +241,7 @@ def chains(design, holds):
             current = source[0]
         head[name] = current
     lengths = collections.Counter(head.values())
-    return len(lengths), max(lengths.values())
+    return len(lengths), max(lengths.values(), default=0)
 
 
 # ============================================================================
@@ -263,7 +263,8 @@ def main():
     stages = collections.OrderedDict()
     try:
         for stage, path in (("clock", args.clock), ("final", args.final)):
-            design, holds = read_netlist(path, args.lef, naming)
+            # Hold may be repaired after the clock tree stage alone.
+            design, holds = read_netlist(path, args.lef, naming, stage == "final")
             domains = Domains(design)
             classes, serves = classify(design, domains, holds)
             stages[stage] = (design, holds, classes, serves, chains(design, holds))
