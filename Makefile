@@ -1136,8 +1136,8 @@ check-clock-skew-bad: $(PLACE_ODB)
 # The routed layout against matched trees, where the flow builds cfg_clk
 # later on purpose.
 check-clock-skew-delay-bad: SKEW_ENV += SKEW_TREE_TARGET=0.0
-check-clock-skew-delay-bad: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).slow.spef
-	$(call expect_failure,$@,status=0; $(call clock_skew,slow,$(FINAL_ODB),$(HANDOFF_DIR)/$(DESIGN).slow.spef,$(CHECKS_DIR)/clock_skew_delay.log) exit $$status,skew: FAIL: tree skew)
+check-clock-skew-delay-bad: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).fast.spef
+	$(call expect_failure,$@,status=0; $(call clock_skew,fast,$(FINAL_ODB),$(HANDOFF_DIR)/$(DESIGN).fast.spef,$(CHECKS_DIR)/clock_skew_delay.log) exit $$status,skew: FAIL: tree skew)
 
 .PHONY: check-clock-skew check-clock-skew-bad check-clock-skew-delay-bad
 
