@@ -183,14 +183,14 @@ No.    Failing case                                                Severity  Fix
 =====  ==========================================================  ========  ===========================================  ================================================
 R25    A correlation bound on the routed extraction cannot fail    serious   An identity check of the routed extraction   make spef-identity in make signoff, with its
        once the via resistances match, since the flow and                    and the hand-off SPEF against sign-off's     bad input; make estimate-correlation in runs
-       sign-off then extract alike, and the real error sits in               parasitics; the correlation bounds on the    r19, r20 and the release run
+       sign-off then extract alike, and the real error sits in               parasitics; the correlation bounds on the    r19, r20 and r21
        the estimates on which the trees and hold repair are                  placement and global-route estimates
        decided
 R26    Margins both derived again and kept, while the only full    serious   Each margin covers its measured 99th         make hold-buffer-classes in runs r19, r20 and
-       flow at 20 ohms a cut gave 1,790 hold buffers                         percentile plus a stated guard, and hold     the release run; trials D and E of run r20
+       flow at 20 ohms a cut gave 1,790 hold buffers                         percentile plus a stated guard, and hold     r21; trials D and E of run r20
                                                                              buffers are counted by class at the clock
                                                                              tree stage
-R27    A SPEF check in make signoff that races the sign-off run    serious   The check runs after the sign-off run ends   the release run (make signoff, then --release
+R27    A SPEF check in make signoff that races the sign-off run    serious   The check runs after the sign-off run ends   release run r21 (make signoff, then --release
        in the background, and a release run that empties the                 and rejects parasitics whose final.def       with its own --out)
        folder of the first                                                   hash is not the build's; the release bars
                                                                              get their own --out
@@ -198,8 +198,8 @@ R28    A bad input for the SPEF check that cannot be committed     minor     The
        and differs from the good one in its nets                             stock via resistances, so that capacitance
                                                                              agrees and resistance does not
 R29    A copy lead of 0.530 ns measured on the stock via           serious   cfg_clock_delay and macro_clock_lead         make check-clock-skew on the hand-off SPEF,
-       resistances and set at the slow corner, which a slower                derived again, the copy lead set at the      which equals sign-off's, in run r20 and the
-       core_clk tree takes under 0.50 ns at the fast corner                  fast corner and measured on sign-off's       release run; run r19 saw 0.457 ns
+       resistances and set at the slow corner, which a slower                derived again, the copy lead set at the      which equals sign-off's, in runs r20 and
+       core_clk tree takes under 0.50 ns at the fast corner                  fast corner and measured on sign-off's       r21; run r19 saw 0.457 ns
                                                                              parasitics
 =====  ==========================================================  ========  ===========================================  ================================================
 

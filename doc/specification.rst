@@ -1212,7 +1212,8 @@ under about 34 ps, which the largest tree buffer gives on some 0.05 pF of
 wire. The reset trees' upper levels reach across the die at a fanout of
 eight within eight levels, on nets of 300 to 2,700 µm, so the estimate's
 target is not met on them (run r17). The router warns only above 0.62 of
-the supply, and the release layout keeps every net under that.
+the supply. Release 2.1's layout kept every net under that, and release
+2.2's has one at 0.626 (run r21).
 
 The trees are routed and sized as follows.
 
@@ -1220,9 +1221,12 @@ The trees are routed and sized as follows.
   routed at twice the width on Metal2 to Metal5, and at five times the
   minimum spacing. The trunk (tree levels 0 and 1, the root buffer's net and
   the nets ahead of the selects) keeps three times the spacing. The spacing
-  keeps neighbours off, and the width halves the wire's resistance, which
-  the layer changes of a spaced route raise: the level-1 nets of up to
-  2,700 µm pass about 150 vias under the rule, against 57 without it. A
+  keeps neighbours off. The width was meant to halve the wire's resistance,
+  which the layer changes of a spaced route raise, but sign-off's extraction
+  gives the wide wires the resistance a micron of default ones (run r19):
+  the level-1 nets of up to 2,700 µm passed about 150 vias under the rule,
+  against 57 without it, at 20 ohms a cut. Level 1 therefore splits its
+  loads into about as many groups as each holds, which halves those nets. A
   reset net whose coupled share is still over 0.30 after the repairs on the
   extracted wires is routed once more around the standing wires.
 - Clock nets. Every clock net above the leaves, the root chain of cfg_clk and
@@ -1231,11 +1235,13 @@ The trees are routed and sized as follows.
 - Drive. On global routes and again on the extracted wires, each tree driver
   of a reset net over the estimate's 0.30 takes the next buffer size, round by
   round, up to sg13g2_buf_16, and the transitions are checked again after it.
-  The buffers of level 2 hang on the level-1 nets and stop at sg13g2_buf_8,
-  because larger inputs there took the far end of those nets over the
-  transition limit of section 11.1 in sign-off's extraction. The flow reads
-  these nets at less than half of sign-off's transition, since it takes a
-  via cut at 2 ohms where the technology LEF and sign-off take 20.
+  A buffer grown so gives a size back, round by round, where the net above
+  it stays over the trees' transition aim with the largest driver, since
+  larger inputs at the far end of a long net take it toward the transition
+  limit of section 11.1. The flow reads these nets on sign-off's extraction
+  after routing, with the technology LEF's via resistances (release 2.1
+  stopped the level-2 buffers at sg13g2_buf_8 instead, on a flow that took
+  a via cut at 2 ohms).
 
 ``make tree-noise`` lists every net of the five trees with its level, driver,
 wire and spacing rule, and fails where a target above is missed.

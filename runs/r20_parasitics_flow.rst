@@ -34,13 +34,14 @@ D      C, hold margins at the 99th percentile of the  1,874    +0.566  +0.060  8
        estimate error on the estimate stages                   flow    flow
 E      C, hold repaired on extracted wires alone,     257      +0.576  +0.032  883,045    section 3
        with a margin of 0.022 ns
-F      E with the margins of setup.tcl as committed                                       section 4
-G      F, the clock tree stage's decisions on layer                                       section 4
-       values fitted to the clock nets
+F      E with the margins of setup.tcl as committed   436      +0.569  +0.007  882,638    same taps and chain as E
+                                                               flow    flow
+G      F, the clock tree stage's decisions on layer   252      +0.566  +0.032  882,027    the release layout
+       values fitted to the clock nets                                                    (run r21)
 =====  =============================================  =======  ======  ======  =========  ==========================
 
-Setup and hold are sign-off's where it ran (C, E) and the flow's, with its
-margins, where marked. Hold is at the fast corner.
+Setup and hold are sign-off's where it ran (C, E, G) and the flow's, with
+its margins, where marked. Hold is at the fast corner.
 
 3. Findings
 ===========
@@ -104,3 +105,13 @@ stage (from the setup repair) and 257 in all, of which 185 sit on paths
 from core_clk to cfg_clk, 36 at SRAM inputs and 10 on input ports. Sign-off
 on E passed parasitics, slack, electrical, clocks and routing, with setup
 +0.576 ns and hold +0.032 ns.
+
+Trial F, with the margins as committed, kept E's taps and chain and took
+436 hold buffers. Trial G took the clock stage's decisions on the layer
+values fitted to the clock nets: its clock stage read the SRAM clock lead
+and the copy lead at fast 9.4 ps and 6.8 ps from sign-off's figures on the
+routed layout, within the 20 ps of the target, and the second launch
+buffers then went to two SRAMs instead of one. It took 252 hold buffers,
+and sign-off on it (parasitics, slack, electrical, clocks, routing) passed
+with setup +0.566 ns and hold +0.032 ns. Its layout is the release's (run
+r21, final.def MD5 dca3cfe0aabfd37c17c7382ca0982655 in both).

@@ -33,6 +33,9 @@ r15     34510ae     release 2.0 [12]    +0.554     0         +0.044     0       
 r16     34510ae     noise report [13]   –          –         –          –         –          –               r16_noise.rst
 r17     –           trials [14]         +0.437     0         +0.005     0 [15]    0          889,784         r17_noise_cure.rst
 r18     3d11458     release 2.1 [16]    +0.4795    0         +0.0451    0 [15]    0          889,784         r18_release.rst
+r19     3d11458     measurement [17]    –          –         –          –         –          –               r19_parasitics.rst
+r20     –           trials [18]         +0.566     0         +0.032     0 [19]    0          882,027         r20_parasitics_flow.rst
+r21     8cf3820     release 2.2 [20]    +0.5659    0         +0.0322    0 [19]    0          882,027         r21_release.rst
 ======  ==========  ==================  =========  ========  =========  ========  =========  ==============  ==================================
 
 Notes on the table:
@@ -80,3 +83,16 @@ Notes on the table:
 16. Sign-off's figures in ``make signoff`` on commit 3d11458 (release 2.1) at
     7 threads. Every own check passed but tree-noise, whose estimate miss is
     listed in tb/pending.
+17. Release 2.1's routed layout of run r18 and its sign-off parasitics,
+    measured with the make targets of release 2.2, and a rerun of 3d11458
+    with only the via resistances at the technology LEF's (1,736 hold
+    buffers, flow figures).
+18. Trials A to G of the flow on its own parasitics, on local trees of the
+    main line. The figures are those of trial G, whose layout is the
+    release's, from ``signoff run --only`` on it.
+19. No edge without free tracks. The global routes exceed the adjusted
+    capacity by 599 tracks on 443 edges, all on edges with free tracks, and
+    the detailed router left no violation.
+20. Sign-off's figures in ``make signoff`` on commit 8cf3820 (release 2.2) at
+    7 threads. Every own check passed but tree-noise and slack-identity,
+    whose misses are listed in tb/pending.

@@ -109,8 +109,9 @@ proc group_centre {group} {
 # synchronizer's select, sees one short load. Level 1 splits its loads into
 # about as many groups as each group has loads, since its nets are the
 # longest of a tree: at 8 and 7 loads, each spanned half the die and took
-# about 130 vias, and sign-off read 0.69 ns at the far end of one (run r19).
-# Buffers start at the smallest size and are named PREFIX_LEVEL_INDEX.
+# about 130 vias, and sign-off read 0.69 ns at the far end of one (run r20,
+# trial B). Buffers start at the smallest size and are named
+# PREFIX_LEVEL_INDEX.
 proc build_planned_tree {prefix root} {
     set items {}
     foreach iterm [$root getITerms] {
