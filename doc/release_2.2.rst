@@ -165,7 +165,7 @@ requirements of release 1.1 stand.
   (runs r17 and r20). The target is listed in tb/pending, so release 2.2 is
   not signed off on it.
 - Slack identity. On parasitics equal to sign-off's, the flow's timer reads
-  every output port 46 to 107 ps worse than sign-off and 12 CORDIC setup
+  every output port 46 to 107 ps worse than sign-off and 7 CORDIC setup
   ends at slow up to 91 ps worse, all on the pessimistic side. The target
   of 2 ps is listed in tb/pending, so release 2.2 is not signed off on it.
 - Coupling. Sign-off's extractor gives the reset nets almost no coupling

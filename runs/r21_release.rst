@@ -159,21 +159,12 @@ shift  slow    recovery      200     0.7 ps              0
 shift  slow    setup         200     2.5 ps              13
 shift  slow    hold          200     7.1 ps              17
 shift  slow    output hold   89      105.1 ps            89
-func   slow                  output  setup ps            2.809063
-shift  slow                  output  setup ps            38.689066
-func   slow                  output  setup ps            2.680371
-func   slow                  output  setup ps            2.749233
-shift  slow                  output  setup ps            38.989230
-shift  slow                  output  setup ps            38.920367
-func   slow                  output  setup ps            2.622341
-shift  slow                  output  setup ps            38.862344
-func   slow                  output  setup ps            2.626890
-shift  slow                  output  setup ps            38.866891
 =====  ======  ============  ======  ==================  =========
 
-The register endpoints agree within 2 ps in 10 of 14 groups. Twelve CORDIC
-setup ends at slow read up to 91 ps worse in the flow, 17 hold ends behind
-input ports up to 7.1 ps worse at slow, and every output port 46 ps (fast)
+The register endpoints agree within 2 ps in 10 of 14 groups. Seven CORDIC
+setup ends at slow read up to 91 ps worse in the flow, five input-stage
+setup ends 2.0 to 2.2 ps worse, 17 hold ends behind input ports up to
+7.1 ps worse at slow, and every output port 46 ps (fast)
 to 107 ps (slow) worse in both setup and hold. The parasitics are equal, so
 these are the layout tool's timer against sign-off's, all on the flow's
 pessimistic side. The target is listed in tb/pending.
@@ -258,8 +249,8 @@ All              1,022 (902 at the clock stage)  252 (none at the clock stage)
 ===============  ==============================  =============================
 
 All 252 hold buffers come after routing. Of release 2.1's 181 on input
-ports, 23 remain: the clock stage's estimate of the spaced clock nets read
-those paths worse than sign-off, and the extraction does not. The 187 on
+ports, which all came at the clock stage's repair on estimates (run r19),
+23 remain. The 187 on
 paths between the clocks serve the few core_clk to cfg_clk paths that the
 0.57 ns delay of cfg_clk costs (specification section 5.1).
 
