@@ -125,8 +125,9 @@ of sign-off at slow and 12 ps at fast, and the cfg_clk copy lead 128 ps
 high at slow and 42 ps high at fast; the route stage's root chain
 correction took part of that back.
 
-The full tables and the 20 worst pins and endpoints of each class are in
-build/checks/correlation/setRC/ of a build that runs the target.
+The full tables, by class and by via count, and the 20 worst pins and
+endpoints of each class are in runs/r19_estimates/, as make
+estimate-correlation wrote them (summary.rst, statistics.tsv, worst.tsv).
 
 5. Hold buffers
 ===============

@@ -178,7 +178,10 @@ sign-off's parasitics (ps, estimate minus sign-off; near: within 0.2 ns of
 hold or 1 ns of setup in sign-off). Before is run r19 (release 2.1 with the
 platform's settings), after is the release layout.
 
-Optimistic error at the 99th percentile, or the largest where marked.
+Optimistic error at the 99th percentile, or the largest where marked. The
+full tables and the 20 worst pins and endpoints of each class are in
+runs/r19_estimates/ and runs/r21_estimates/, as make estimate-correlation
+wrote them.
 
 ==================================  ==============================  ============  ===========
 Quantity, method, corner            Class                           Before (r19)  After (r21)
