@@ -231,6 +231,12 @@ transition before routing   10 %      8 % of the limit, global route at slow, 99
                                       percentile of the data pins
 ==========================  ========  ===================================================
 
+The cfg_clk chain is matched at the fast corner to 0.57 ns (the 0.50 ns
+floor, half a chain buffer and a guard of 0.05 ns), and sign-off reads
+0.574 ns. The SRAM clock lead aims at 0.85 ns at slow, the middle of its
+window, and sign-off reads a mean of 0.781 ns, because no tap within reach
+gives more to the four banks.
+
 Hold is repaired on the extracted wires alone. Trial D held the estimate
 stages to margins that cover their own hold error (0.085, 0.11 and
 0.15 ns) and took the clock stage to 1,539 hold buffers.
