@@ -246,9 +246,9 @@ set lockup_clock_buffer sg13g2_buf_2
 # drive the SRAM inputs are clocked one launch buffer after their leaf to
 # make up for it, and one more where a macro leads by less than the short
 # lead at the fast corner. The lead aimed at is the middle of the window of
-# 0.85 ± 0.15 ns at the slow corner, which the clock stage reads within
-# 10 ps of sign-off on the clock nets' layer values (run r20); with the taps
-# within reach the mean lands at 0.78 ns.
+# 0.85 ± 0.15 ns at the slow corner. On the clock nets' layer values the
+# clock stage reads the mean lead 27 ps over sign-off at slow and 9 ps
+# under it at fast (run r20); with the taps within reach it lands at 0.78 ns.
 set macro_clock_lead    0.85
 set macro_clock_buffer  sg13g2_buf_16
 set macro_clock_reach   1200.0
