@@ -15,24 +15,24 @@ top_layer        = "Metal5"            # signals on Metal1 to Metal5
 top_supply_layer = "TopMetal1"         # TopMetal2 belongs to the chip
 
 [timing]
-max_delay_ns = 7.52                    # reset inputs reach their synchronizers in one core period
+max_delay_ns = 6.67                    # reset inputs reach their synchronizers in one core period
 
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-# core clock, 133 MHz at slow 1.08 V 125 C
+# core clock, 150 MHz at slow 1.08 V 125 C (the 133 MHz grade is release 2.2)
 [[timing.clock]]
 name           = "core_clk"
 modes          = ["func"]
-period_ns      = 7.52
+period_ns      = 6.67
 uncertainty_ns = [0.05, 0.225]
 
 # configuration clock, core clock divided by two
 [[timing.clock]]
 name           = "cfg_clk"
 modes          = ["func"]
-period_ns      = 15.04
+period_ns      = 13.34
 uncertainty_ns = [0.05, 0.225]
 
 # scan shift at 20 MHz
@@ -79,7 +79,7 @@ output_ns = [0.0, 7.5]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
-# test ports in functional mode, half the core period
+# test ports in functional mode, half the 133 MHz core period
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
