@@ -7,7 +7,7 @@
 # Clocks
 # ============================================================================
 
-set core_period       7.52
+set core_period       6.67
 set setup_uncertainty 0.225
 set hold_uncertainty  0.05
 set port_skew         0.5    ;# chip limit between the core_clk and cfg_clk ports, either way
@@ -46,7 +46,7 @@ set_timing_derate -late  1.05 -net_delay
 # last point of the cells' slow delay tables below it, and a tighter limit on
 # the clock network.
 set data_transition  0.64
-set clock_transition 0.35
+set clock_transition 0.33
 
 set_max_transition $data_transition [current_design]
 set_max_transition -clock_path $clock_transition [all_clocks]

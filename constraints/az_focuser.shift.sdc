@@ -8,7 +8,7 @@
 # ============================================================================
 
 set shift_period      50.0
-set reset_bound       7.52
+set reset_bound       6.67
 set setup_uncertainty 0.225
 set hold_uncertainty  0.05
 set port_skew         0.5    ;# chip limit between the core_clk and cfg_clk ports, either way
@@ -45,7 +45,7 @@ set_timing_derate -late  1.05 -net_delay
 
 # As in functional mode, specification section 11.1.
 set data_transition  0.64
-set clock_transition 0.35
+set clock_transition 0.33
 
 set_max_transition $data_transition [current_design]
 set_max_transition -clock_path $clock_transition [all_clocks]

@@ -226,15 +226,16 @@ committed = "signoff/release_1.1/abstract.digest"
 built     = "build/handoff/az_focuser.lef.digest"
 
 # ----------------------------------------------------------------------------
-# Release 2.0 targets
+# Release 3.0 targets
 # ----------------------------------------------------------------------------
 
-# Power on the workload and standard-cell area against release 1.2's
-# 76.58 mW and 910,934 um2 (run r13).
+# Power on the workload at 150 MHz: release 2.2's energy per bin is 79.28 mW
+# at this clock, and the cap is 4.7 % above it. Standard-cell area against
+# release 2.2's 882,027 um2 (run r21).
 [[goal]]
 figure = "power_mw"
-max    = 72.0
+max    = 83.0
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 895000
+max    = 910000

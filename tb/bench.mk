@@ -12,7 +12,7 @@ BENCH_DIR     := build/tb
 BENCH_OBJ     := $(BENCH_DIR)/obj
 BENCH_BIN     := $(BENCH_OBJ)/$(BENCH_TOP)
 BENCH_LOGS    := $(BENCH_DIR)/logs
-BENCH_PERIOD  := 7.52
+BENCH_PERIOD  := 6.67
 BENCH_THREADS := 4
 
 BENCH_TESTS := workload ready_after_valid overrun long_stalls strips short_strips \
