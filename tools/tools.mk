@@ -131,6 +131,9 @@ equiv-place: $(FLOW_DIR)/place.odb
 # options. It compiles and runs in one call, and exits non-zero on $error.
 SIM_RUN        = $(SIM) sim --threads $(CHECK_THREADS) --top
 
+# Sets a parameter of the testbench top, NAME=VALUE following it.
+SIM_PARAMETER  = -G
+
 # Gate-level runs leave the cells' specify blocks out.
 SIM_GATE_LEVEL = -nospecify
 
