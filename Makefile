@@ -1361,6 +1361,67 @@ xprop-bad: $(XPROP_DIR)/files.f tests/xprop/az_xprop_tb.sv $(RTL_FILES)
 .PHONY: xprop xprop-bad
 
 # ----------------------------------------------------------------------------
+# Output stalls at the limit
+# ----------------------------------------------------------------------------
+
+STALL_DIR     := $(CHECKS_DIR)/stall
+STALL_BENCH   := tests/stall/az_stall_tb.sv
+STALL_PATCH   := tests/stall/push_stage.patch
+STALL_COPY    := $(STALL_DIR)/push_stage
+STALL_OFFSETS := 0 64 128 192
+
+# The RTL passes down to DEPTH 22, so 21 is one entry short. The copy with
+# one more push register passes down to 23.
+STALL_DEPTH       := $(shell sed -n 's/^ *parameter int DEPTH *= *\([0-9][0-9]*\).*/\1/p' rtl/az_stream_out.sv)
+STALL_DEPTH_SHORT := 21
+STALL_COPY_SHORT  := 22
+
+$(STALL_DIR)/files.f: $(DESIGN_JSON) FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v $(SRAM_MODELS) $(RTL_FILES) \
+	    $(STALL_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(STALL_COPY)/files.f: $(STALL_DIR)/files.f $(STALL_PATCH) $(RTL_FILES)
+	@rm -rf $(STALL_COPY) && mkdir -p $(STALL_COPY)
+	@cp -r rtl $(STALL_COPY)/
+	@patch -s -p1 -d $(STALL_COPY) --no-backup-if-mismatch -i $(abspath $(STALL_PATCH))
+	@sed 's|^rtl/|$(STALL_COPY)/rtl/|' $< > $@
+
+# Sweeps the 256 phases in four parts at once: file list, FIFO depth, log
+# stem. It passes when every part passes and the passing runs cover every
+# phase.
+define stall_sweep
+pids=""; for first in $(STALL_OFFSETS); do \
+    $(SIM_RUN) az_stall_tb $(SIM_PARAMETER) FIFO_DEPTH=$(2) +define+FUNCTIONAL -f $(1) \
+        +first=$$first +last=$$((first + 63)) > $(3)_$$first.log 2>&1 & pids="$$pids $$!"; done; \
+    result=0; for pid in $$pids; do wait $$pid || result=1; done; \
+    logs="$(foreach first,$(STALL_OFFSETS),$(3)_$(first).log)"; \
+    grep -h -E '^stall: (FIFO|phases)' $$logs; grep -h '^stall: FAIL' $$logs | head -12; \
+    awk '$$1 == "phase" && $$10 > 0 { phases++; bins += $$10; lost += $$8 - $$6 } \
+        END { if (phases) printf "stall: %d bins closed by an overrun in %d phases, %d beats lost\n", bins, phases, lost }' $$logs; \
+    covered=$$(awk '$$1 == "phase" && $$NF == "pass" { print $$2 }' $$logs | sort -u | wc -l); \
+    spare=$$(awk '$$1 == "phase" { print $$20 }' $$logs | sort -n | head -1); \
+    echo "stall: $$covered of 256 phases pass at FIFO depth $(2), fewest spare entries $$spare"; \
+    for log in $$logs; do grep -q '^STALL PASS' $$log || result=1; done; \
+    if [ $$result -ne 0 ] || [ $$covered -ne 256 ]; then echo "STALL FAIL"; status=1; else echo "STALL PASS"; fi;
+endef
+
+stall_check = status=0; $(call stall_sweep,$(1),$(2),$(3)) exit $$status
+
+stall-run: $(STALL_DIR)/files.f $(STALL_BENCH) $(RTL_FILES)
+	@if [ -z "$(STALL_DEPTH)" ]; then echo "$@: no DEPTH found in rtl/az_stream_out.sv"; exit 1; fi
+	@$(call stall_check,$(STALL_DIR)/files.f,$(STALL_DEPTH),$(STALL_DIR)/depth_$(STALL_DEPTH))
+
+# The FIFO one entry short, on the RTL and on the copy with one more register
+# ahead of the FIFO.
+stall-run-bad: $(STALL_DIR)/files.f $(STALL_COPY)/files.f $(STALL_BENCH) $(RTL_FILES)
+	$(call expect_failure,$@,$(call stall_check,$(STALL_DIR)/files.f,$(STALL_DEPTH_SHORT),$(STALL_DIR)/short),bins closed by an overrun)
+	$(call expect_failure,$@-push-stage,$(call stall_check,$(STALL_COPY)/files.f,$(STALL_COPY_SHORT),$(STALL_COPY)/short),bins closed by an overrun)
+
+.PHONY: stall-run stall-run-bad
+
+# ----------------------------------------------------------------------------
 # Checks of the build as it stands
 # ----------------------------------------------------------------------------
 
@@ -1393,7 +1454,7 @@ power-sources-as-built:
 # All checks
 # ----------------------------------------------------------------------------
 
-OWN_CHECKS     := check-hold-buffers check-keepout check-clock-skew power-sources scan-shift xprop \
+OWN_CHECKS     := check-hold-buffers check-keepout check-clock-skew power-sources scan-shift xprop stall-run \
                   handoff-readback port-timing lef-summary metal-density mutant-proofs \
                   hold-buffer-target planned-trees tree-noise datapath-bounds
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))

@@ -72,6 +72,10 @@ No.  Make target             Measures                                    Passes 
 17   slack-identity          the flow's routed slack without its         the worst 200 endpoints of each check,
                              margins, one corner a session, against      mode and corner within 2 ps
                              sign-off's (run after it)
+18   stall-run               beats, overrun flag and bin rate of the     every beat equal to the reference, no
+                             RTL with m_axis_tready low for 128 of       bin closed, OVERRUN clear and a bin
+                             every 256 cycles, at each of the 256        every 256 cycles, at every phase
+                             phases against the bins
 ===  ======================  ==========================================  ======================================
 
 Coverage and mutants are held to the bars of release 2.1 by the sign-off
@@ -326,6 +330,50 @@ nets are over 0.30 of the supply, worst 0.604, and none over the router's own
 warning level of 0.62. The coupled share and the clock spacing rules pass.
 The miss is listed in tb/pending after the three attempts of run r17.
 
+2.12 Output stalls
+------------------
+
+tests/stall/az_stall_tb.sv simulates the RTL on the workload case, started
+twice as back-to-back strips, so that 32 bins pass the output.
+m_axis_tready is low for 128 cycles and high for 128 in every 256, the stall
+limit of the Azimuth Focuser Specification, section 4.3, and the input is
+offered on every cycle. Each run starts from reset with the pattern one cycle
+later, and 256 runs, four parts of 64 at once, cover every phase. The phase
+of a run is measured as the cycles from a bin's completion, the cycle of its
+last FFT output at the reorder stage, to the next fall of m_axis_tready. The
+output FIFO's DEPTH is set from the bench, and the check runs the RTL at the
+value that rtl/az_stream_out.sv gives.
+
+A run passes when all 4,096 beats arrive and equal output.hex, when no bin
+is closed and STATUS.OVERRUN stays clear, and when the bins complete every
+256 cycles. The check passes when every run passes and the passing runs
+cover all 256 phases. A FIFO one entry short first overruns at bin 18, so a
+run of one 16-bin strip would miss it.
+
+The backlog at a bin's completion counts the beats of earlier bins that the
+port has not taken. The reader starts the new bin at once only when it has
+issued all of them, which the output FIFO and its register must hold, so a
+run keeps DEPTH + 1 less its worst backlog as spare entries. On the RTL the
+backlog is 23 beats where m_axis_tready rises between 104 cycles before a
+completion and one cycle after it (phases 24 to 129), and below that
+elsewhere. Every register added between the reorder reader and the FIFO adds
+one beat.
+
+The table gives the sweeps of the RTL and of a copy with one more push
+register (tests/stall/push_stage.patch), each in about 30 s.
+
+======================  =====  ======  ======  =====================
+RTL                     DEPTH  Phases  Fewest  Overruns
+                               passed  spare
+======================  =====  ======  ======  =====================
+as released             24     256     2       none
+as released             22     256     0       none
+as released             21     168     −19     176 bins in 88 phases
+one more push register  24     256     1       none
+one more push register  23     256     0       none
+one more push register  22     169     −19     174 bins in 87 phases
+======================  =====  ======  ======  =====================
+
 3. Bad inputs
 =============
 
@@ -391,6 +439,10 @@ hold-buffer-classes-bad      tests/cases/hold_open.v, in which hold3    hold3 re
                              drives nothing
 liberty-ports-bad            a copy of the functional fast view         a port in one set only
                              without s_axis_tdata[0]
+stall-run-bad                the RTL with the output FIFO's DEPTH at    176 bins closed by an overrun in 88 phases
+                             21, and a copy with one more register      and 174 in 87 phases, each with OVERRUN set
+                             ahead of the FIFO at DEPTH 22              and beats lost
+                             (tests/stall/push_stage.patch)
 ===========================  =========================================  ===============================================
 
 3.1 Faults in sign-off
