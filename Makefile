@@ -1267,6 +1267,42 @@ estimate-correlation-bad: scripts/estimate_compare.py $(CORRELATION_RUN)/placeme
 .PHONY: estimate-correlation estimate-correlation-bad
 
 # ----------------------------------------------------------------------------
+# Setup paths by class
+# ----------------------------------------------------------------------------
+
+# The endpoints under a slack bound by unit and path class, with the worst
+# paths of each class: on the clock stage's database timed on global routes
+# by default, or on the routed one with sign-off's parasitics
+# (PATHS_METHOD=spef). A report, not a check.
+PATHS_DIR    := $(CHECKS_DIR)/paths
+PATHS_METHOD ?= global_route
+PATHS_CORNER ?= slow
+PATHS_BOUND  ?= 0.5
+PATHS_DB      = $(if $(filter spef,$(PATHS_METHOD)),$(FINAL_ODB),$(FLOW_DIR)/clock.odb)
+PATHS_STEM    = $(PATHS_DIR)/$(PATHS_METHOD).$(PATHS_CORNER)
+
+path-classes: scripts/path_classes.tcl scripts/path_classes.py
+	@mkdir -p $(PATHS_DIR)
+	env PATHS_DB=$(PATHS_DB) PATHS_METHOD=$(PATHS_METHOD) PATHS_CORNER=$(PATHS_CORNER) \
+	    PATHS_SPEF=$(SIGNOFF_SPEF_DIR)/$(SIGNOFF_CORNER_$(PATHS_CORNER)).spef PATHS_OUT=$(PATHS_STEM).json \
+	    PATHS_SLACK_MAX=$(PATHS_BOUND) PATHS_THREADS=$(CHECK_THREADS) \
+	    $(PNR_RUN) scripts/path_classes.tcl > $(PATHS_STEM).log 2>&1 || { tail -5 $(PATHS_STEM).log; exit 1; }
+	@if grep -E '$(PNR_FAIL_MESSAGES)' $(PATHS_STEM).log; then echo "path-classes: a constraint matches nothing"; exit 1; fi
+	@grep -h '^flow: paths:' $(PATHS_STEM).log
+	$(PYTHON) scripts/path_classes.py $(PATHS_STEM).json $(if $(RUN),--title "Setup endpoints of run $(RUN), $(PATHS_METHOD), $(PATHS_CORNER)") \
+	    > $(PATHS_STEM).rst
+	@head -40 $(PATHS_STEM).rst
+
+# Paths cut short after their first check.
+path-classes-bad: scripts/path_classes.py
+	@mkdir -p $(PATHS_DIR)
+	@test -f $(PATHS_STEM).json || { echo "$@: run make path-classes first"; exit 1; }
+	@head -c 3000 $(PATHS_STEM).json > $(PATHS_DIR)/cut.json
+	$(call expect_failure,$@,$(PYTHON) scripts/path_classes.py $(PATHS_DIR)/cut.json,path-classes:)
+
+.PHONY: path-classes path-classes-bad
+
+# ----------------------------------------------------------------------------
 # IR-drop feed points
 # ----------------------------------------------------------------------------
 
