@@ -33,6 +33,7 @@ foreach corner $corners {
     flow_message "slack: $corner corner from $spef"
 }
 flow_read_clocked_constraints
+restate_output_delays [lindex $corners 0] [lindex $corners 0]
 
 # The margin between the clocks is added on top of the port skew as well, so
 # it is cleared before the margins are taken off.

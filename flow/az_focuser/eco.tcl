@@ -40,6 +40,7 @@ if {[dict size $spef_files] == [dict size $corner_libs]} {
         flow_message "eco: $corner corner from $path"
     }
     flow_read_clocked_constraints
+    restate_output_delays $setup_corner $hold_corner
 } else {
     read_extraction eco
     flow_message "eco: no sign-off parasitics of this layout, extracted here"

@@ -644,6 +644,53 @@ proc read_extraction {stage} {
         }
     }
     flow_read_clocked_constraints
+    restate_output_delays $::setup_corner $::hold_corner
+}
+
+# Output port budgets as sign-off counts them. The constraints give each
+# output delay a reference pin near the clock's mean arrival. Sign-off takes
+# that pin's arrival on the launch side (late for setup, early for hold); the
+# layout tool takes it as a capture clock (early for setup, late for hold)
+# and removes the common path pessimism, so it read every output port 46 to
+# 107 ps worse (run r22). Once the wires are extracted, each budget is
+# restated as a number against the pin's arrival as sign-off counts it:
+# setup at the setup corner, hold at the hold corner.
+proc reference_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising arrival at [get_full_name $pin] in $scene"
+    }
+    return [list $early $late]
+}
+
+proc output_port_groups {mode} {
+    if {$mode eq "func"} {
+        return [list $::stream_in_outputs $::stream_in_budget core_clk \
+                     $::stream_out_outputs $::stream_out_budget core_clk \
+                     $::control_outputs $::control_budget cfg_clk \
+                     $::test_outputs $::test_budget core_clk]
+    }
+    return [list $::core_outputs $::shift_budget core_clk $::cfg_outputs $::shift_budget cfg_clk]
+}
+
+proc restate_output_delays {setup_corner hold_corner} {
+    foreach mode $::timing_modes {
+        set_mode $mode
+        set prefix [expr {$mode eq "func" ? "" : "shift_"}]
+        set covered 0
+        foreach {ports budget clock} [output_port_groups $mode] {
+            set pin [lindex [at_mean_arrival $clock] end]
+            set late  [lindex [reference_arrival $pin $prefix$setup_corner] 1]
+            set early [lindex [reference_arrival $pin $prefix$hold_corner] 0]
+            set_output_delay -clock $clock -network_latency_included -max [expr {$budget - $late}] $ports
+            set_output_delay -clock $clock -network_latency_included -min [expr {0.0 - $early}] $ports
+            incr covered [llength $ports]
+        }
+        if {$covered != [llength [all_outputs]]} {
+            error "restate_output_delays: $covered of [llength [all_outputs]] outputs in the $mode groups"
+        }
+    }
+    set_mode func
 }
 
 proc timing_misses {} {
