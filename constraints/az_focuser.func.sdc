@@ -130,11 +130,16 @@ set_input_delay  {*}$core_outside -min 0            $test_inputs
 set_output_delay {*}$core_outside -max $test_budget $test_outputs
 set_output_delay {*}$core_outside -min 0            $test_outputs
 
-# The chains start with their cfg_clk flops, whose tree is built later than
-# core_clk's, so scan_in counts from cfg_clk.
-set chain_inputs [get_ports {scan_in[*]}]
+# Chains 1 to 3 start with the cfg_clk flops, whose tree is built later than
+# core_clk's, so their inputs count from cfg_clk. The other chains hold
+# core_clk flops alone (specification section 10), and at 6.67 ns their
+# inputs, counted from cfg_clk, left 0.07 ns of setup (run r22).
+set chain_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay  {*}$cfg_outside -max $test_budget $chain_inputs
 set_input_delay  {*}$cfg_outside -min 0            $chain_inputs
+set core_chain_inputs [get_ports {scan_in[0] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay  {*}$core_outside -max $test_budget $core_chain_inputs
+set_input_delay  {*}$core_outside -min 0            $core_chain_inputs
 
 # ============================================================================
 # Asynchronous resets

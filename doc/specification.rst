@@ -963,7 +963,13 @@ the chains, so the chains hold exactly the design's flops.
 
 Within each chain the cfg_clk flops of its strip come first and the core_clk
 flops follow, so a chain crosses between the domains at most once, from
-cfg_clk to core_clk. Lockup latches are not on the approved cell list, so the
+cfg_clk to core_clk. Only chains 1 to 3, whose strips hold the register box,
+take cfg_clk flops: one placed in another strip changes places with the
+nearest core_clk flop of the nearest of them. The functional constraints
+count scan_in[1] to scan_in[3] from cfg_clk and the other chain inputs from
+core_clk, the clock of their first flop. The lockup flop is placed beside the
+last cfg_clk flop of its chain, since the half-cycle path into it is the
+shorter budget. Lockup latches are not on the approved cell list, so the
 crossing goes through a lockup flop: an sg13g2_dfrbpq_1 with its reset tied
 off, clocked on the falling edge of core_clk through an sg13g2_inv_1. It
 samples the last cfg_clk flop on the falling edge and is sampled by the first

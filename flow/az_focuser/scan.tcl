@@ -184,6 +184,9 @@ proc buffer_scan_in {chain} {
     set block [block]
     set net [odb::dbNet_create $block "scan_in_$chain"]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$chain"]
+    # Sign-off wants a buffer between each input and the logic, and setup
+    # repair removed two of these (run r22).
+    $buffer setDoNotTouch 1
     [$buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
     [$buffer findITerm X] connect $net
     return $net
@@ -223,8 +226,9 @@ proc clock_domain {flop} {
 # flop of one domain and the first of the next. It takes the bit half a shift
 # cycle after the earlier domain launched it and holds it for half a cycle
 # after the later domain samples it, so the crossing rides out nearly half a
-# period of skew either way. The new cells start on the next flop's place and
-# are spread by the placement that follows.
+# period of skew either way. The new cells start beside the last flop of the
+# earlier domain, whose half-cycle path to the lockup is the shorter budget
+# (design review R31), and are spread by the placement that follows.
 proc insert_lockup {chain data near clock_port} {
     set block [block]
     set db [ord::get_db]
@@ -284,6 +288,33 @@ proc end_on_data_flop {order synchronizers chain} {
     return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 }
 
+# Moves each cfg_clk flop of a strip outside the cfg_clk chains into the
+# nearest of them, in exchange for that strip's core_clk flop nearest to it,
+# so that the strips keep their flop counts.
+proc gather_cfg_flops {strips cfg_domain} {
+    set moved 0
+    for {set chain 0} {$chain < [llength $strips]} {incr chain} {
+        if {$chain in $::scan_cfg_chains} continue
+        set target [lindex [lsort -integer -index 0 [lmap c $::scan_cfg_chains { list [expr {abs($c - $chain)}] $c }]] 0 1]
+        foreach flop [lindex $strips $chain] {
+            if {[lindex [clock_domain $flop] 0] ne $cfg_domain} continue
+            set others [lindex $strips $target]
+            set order [expr {$target < $chain ? [lreverse $others] : $others}]
+            set swap ""
+            foreach candidate $order {
+                if {[lindex [clock_domain $candidate] 0] ne $cfg_domain} { set swap $candidate; break }
+            }
+            if {$swap eq ""} { error "scan: chain $target has no core_clk flop to exchange" }
+            set here [lindex $strips $chain]
+            lset strips $chain [lreplace $here [lsearch -exact $here $flop] [lsearch -exact $here $flop] $swap]
+            lset strips $target [lreplace $others [lsearch -exact $others $swap] [lsearch -exact $others $swap] $flop]
+            incr moved
+        }
+    }
+    flow_message "scan: $moved $cfg_domain flops moved into chains [join $::scan_cfg_chains {, }]"
+    return $strips
+}
+
 # Chains cut the core into vertical strips of equal flop count. Within its
 # strip, each chain takes the cfg_clk flops first, down the strip, and then
 # the core_clk flops, down the west half and back up the east half, so that
@@ -303,13 +334,19 @@ proc scan_stitch_chains {} {
     set synchronizers [reset_synchronizer_flops]
     lassign $::scan_domains first_domain last_domain
 
+    set strips {}
+    for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+        set first [expr {($chain * $total) / $::scan_chains}]
+        set last  [expr {(($chain + 1) * $total) / $::scan_chains - 1}]
+        lappend strips [lrange $flops $first $last]
+    }
+    set strips [gather_cfg_flops $strips $first_domain]
+
     set lengths {}
     set lockups 0
     set ::scan_dead_drivers 0
     for {set chain 0} {$chain < $::scan_chains} {incr chain} {
-        set first [expr {($chain * $total) / $::scan_chains}]
-        set last  [expr {(($chain + 1) * $total) / $::scan_chains - 1}]
-        set strip [lrange $flops $first $last]
+        set strip [lindex $strips $chain]
 
         # Domains of the strip, in x order
         set groups [dict create $first_domain {} $last_domain {}]
@@ -336,7 +373,7 @@ proc scan_stitch_chains {} {
         set previous [buffer_scan_in $chain]
         foreach flop [concat $early $late] {
             if {[llength $early] && $flop eq [lindex $late 0]} {
-                set previous [insert_lockup $chain $previous $flop $last_domain]
+                set previous [insert_lockup $chain $previous [lindex $early end] $last_domain]
                 incr lockups
             }
             set data [$flop findITerm SCD]

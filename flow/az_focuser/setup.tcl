@@ -164,6 +164,12 @@ set reset_ports     {core_rst_n cfg_rst_n}
 # through a lockup flop on the falling edge of core_clk, since the two clock
 # ports may arrive up to 0.5 ns apart.
 set scan_domains    {cfg_clk core_clk}
+
+# Only these chains take cfg_clk flops, and the functional constraints count
+# their scan inputs from cfg_clk and the other chains' from core_clk. The
+# register box lies in their strips, and a cfg_clk flop placed in another
+# strip changes places with a core_clk flop of the nearest of them.
+set scan_cfg_chains {1 2 3}
 set lockup_master   sg13g2_dfrbpq_1
 set lockup_inverter sg13g2_inv_1
 set lockup_tie      sg13g2_tiehi
