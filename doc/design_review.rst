@@ -203,7 +203,37 @@ R29    A copy lead of 0.530 ns measured on the stock via           serious   cfg
                                                                              parasitics
 =====  ==========================================================  ========  ===========================================  ================================================
 
-7. Checked and found sound
+7. Release 3.0 plan
+===================
+
+The plan of release 3.0 (the 150 MHz speed grade: core_clk at 6.67 ns with
+the function, pins, outline and abstract of release 2.2) was read once
+before work on it began. Five cases were found, and the plan was fixed for
+each.
+
+=====  ==========================================================  ========  ===========================================  ================================================
+No.    Failing case                                                Severity  Fix                                          Covered by
+=====  ==========================================================  ========  ===========================================  ================================================
+R30    Cycles added between the reorder reader and the output      serious   One FIFO entry for each added cycle, or no   make stall-run (m_axis_tready low for exactly
+       port, which the FIFO's flag does not cover: with                      added latency; an own run at exactly 128     128 of every 256 cycles at all 256 phases, 32
+       m_axis_tready low for 128 cycles after each bin's                     low cycles in every 256 at every phase,      bins) and make stall-run-bad (DEPTH 21, and a
+       completion, the backlog grows a beat a bin until a kept               with a bad input one entry short             copy with one more push register at DEPTH 22);
+       output is written over: the locked testbench stalls at                                                             release 3.0 adds no cycle, and the RTL keeps
+       most 56 cycles a bin and cannot see it                                                                             2 spare entries at the limit
+R31    The cfg_clk to core_clk budget without the copy lead of     moderate  Budgets derived at the slow corner with      specification section 11; make path-classes in
+       about 1.4 ns at the slow corner, and the falling-edge                 the lead and the port skew; lockup paths a   runs r22 and r24 (lockups +0.31 ns at sign-off
+       lockup paths at about +0.14 ns                                        class of their own; each lockup flop starts  in run r22); lockups placed beside the last
+                                                                             beside its chain's last cfg_clk flop         cfg_clk flop of their chains
+R32    Power and area room for the cuts: a cap of 81.5 mW left     moderate  Cap at 83.0 mW; each fix costed before it    run r22 (synthesis at 6.67 ns: 6,496 um2 and
+       2.2 mW, less than one register rank after the three                   is made; sizing and restructuring within a   52.92 % at the floorplan, no new register
+       twiddle multiplies                                                    unit before a new register rank              rank); release run goals
+R33    The shift-mode reset bound at 7.52 ns against the locked    moderate  6.67 ns in both modes                        sign-off's constraint checks in both modes
+       longest maximum delay of 6.67 ns
+R34    The clock network's transition limit kept at 0.35 ns,       minor     Limits derived again by the                  sign-off's electrical check, the SRAM clock
+       over 5 % of the 6.67 ns period                                        specification's rule: 0.33 ns                pins included
+=====  ==========================================================  ========  ===========================================  ================================================
+
+8. Checked and found sound
 ==========================
 
 The corner-turn addressing and the even and odd slot sharing, the 7-cycle read

@@ -14,8 +14,9 @@ trimmed to its central 128 samples, so consecutive blocks tile the output line
 the range steps and the block geometry.
 
 The block is one hardened level in IHP SG13G2 with seven SRAM macros, clocked at
-133 MHz (core_clk) and 66.5 MHz (cfg_clk). There is no partition, so sign-off
-timing is flat.
+150 MHz (core_clk) and 75 MHz (cfg_clk) from release 3.0 on. Release 2.2 is the
+133 MHz grade of the same function, pins and outline. There is no partition,
+so sign-off timing is flat.
 
 The terms below are used throughout.
 
@@ -313,7 +314,7 @@ Cycle        Register stage                                  Placed
 7            FFT input register                              FFT stage 1
 ===========  ==============================================  ================================
 
-The SRAM clock-to-output is 5.3 ns at the slow corner against the 7.52 ns
+The SRAM clock-to-output is 5.3 ns at the slow corner against the 6.67 ns
 period, so the read data is captured in a register with no logic before it.
 
 3.4 FFT structure
@@ -391,8 +392,8 @@ mode.
 ==========  ===========  =============  =====================================================
 Clock       Port         Period         Relation
 ==========  ===========  =============  =====================================================
-core_clk    core_clk     7.52 ns        master
-cfg_clk     cfg_clk      15.04 ns       core_clk divided by two at chip level, rising edges
+core_clk    core_clk     6.67 ns        master
+cfg_clk     cfg_clk      13.34 ns       core_clk divided by two at chip level, rising edges
                                         aligned with every second core_clk rising edge
 ==========  ===========  =============  =====================================================
 
@@ -572,7 +573,7 @@ The two modes are named as below in the constraints and in sign-off.
 =======  =======  =========  ============================================
 Mode     scan_en  test_mode  Clocks
 =======  =======  =========  ============================================
-func     0        0          core_clk 7.52 ns, cfg_clk 15.04 ns
+func     0        0          core_clk 6.67 ns, cfg_clk 13.34 ns
 shift    free     1          both 50 ns (20 MHz), same waveform
 =======  =======  =========  ============================================
 
@@ -582,11 +583,16 @@ every port (10 ns of the 50 ns period), so the mode times the shift paths
 (scan_en high), the capture paths from the last shift edge to the first
 unload edge (scan_en low, test_mode high, both clocks at the shift rate with
 the same waveform), and the scan_en net to every pin that it reaches.
-scan_in and scan_en count from cfg_clk in both modes, because every chain that
-holds cfg_clk flops starts with them, scan_en reaches them too, and the cfg_clk
-tree is built later than core_clk's (section 5.1). Counted from core_clk,
-their hold needed 25 to 28 hold buffers on each of the four scan_in ports
-that feed cfg_clk flops and a chain of 25 at the root of scan_en (run r10). test_mode is static through a test and stays held at 1. Timed against the
+scan_en counts from cfg_clk in both modes, because it reaches the cfg_clk flops
+too and the cfg_clk tree is built later than core_clk's (section 5.1).
+Counted from core_clk, their hold needed 25 to 28 hold buffers on each of the
+four scan_in ports that feed cfg_clk flops and a chain of 25 at the root of
+scan_en (run r10). So do scan_in[1] to scan_in[3], whose chains start with
+the cfg_clk flops (section 10). In the functional mode the other chain
+inputs count from core_clk, the clock of their first flop: counted from
+cfg_clk at 6.67 ns, they kept only 0.07 ns of setup, and setup repair took
+two of their input buffers away (run r22). In shift mode every chain input
+counts from cfg_clk, within the shift budget. test_mode is static through a test and stays held at 1. Timed against the
 port budget, its path through the reset bypass missed removal by up to
 1.5 ns in a trial on the layout of run r09, a check that a static pin does
 not need. A separate capture mode would need the same clocks and budgets
@@ -1262,24 +1268,38 @@ A register costs about 0.49 ns of derated clock-to-output and 0.33 ns of setup
 ===============================  ====================================================================
 Path                             Budget
 ===============================  ====================================================================
-register to register             (7.52 − 0.225 − 0.49 − 0.33) / 1.05 = 6.2 ns of logic and wire, so
-                                 pipelines are cut at about 6.1 ns
-SRAM read to capture register    7.52 − 0.225 − 5.59 − 0.33 = 1.38 ns for wire, skew and margin, plus
+register to register             (6.67 − 0.225 − 0.49 − 0.33) / 1.05 = 5.36 ns of logic and wire, so
+                                 pipelines are cut at about 5.2 ns
+SRAM read to capture register    6.67 − 0.225 − 5.59 − 0.33 = 0.53 ns for wire, skew and margin, plus
                                  0.6 to 0.8 ns of lead on the macro clock pins
-stream input to first register   7.52 − 3.4 − 0.225 − 0.33 = 3.57 ns
-last register to stream output   7.52 − 4.1 − 0.225 − 0.49 = 2.71 ns
-AXI4-Lite input and output       15.04 − 7.5 − 0.225 − 0.49 = 6.83 ns
-reset input to synchronizer      7.52 ns, bounded as a maximum delay
-between cfg_clk and core_clk     7.52 − 0.725 − 0.49 − 0.33 = 5.98 ns, and 0.55 ns of hold uncertainty
-                                 against the port-to-port skew of section 5.1
+SRAM inputs, after the lead      6.67 − 0.225 − 0.49 − 0.85 − 0.85 = 4.26 ns (0.85 ns of setup on
+                                 the enables at the slow corner)
+stream input to first register   6.67 − 3.4 − 0.225 − 0.33 = 2.72 ns
+last register to stream output   6.67 − 4.1 − 0.225 − 0.49 = 1.86 ns
+AXI4-Lite input and output       13.34 − 7.5 − 0.225 − 0.49 = 5.13 ns
+reset input to synchronizer      6.67 ns, bounded as a maximum delay in both modes
+cfg_clk to core_clk, full cycle  6.67 − 0.225 − 0.5 − 1.45 − 0.49 − 0.33 = 3.7 ns: the cfg_clk tree
+                                 is about 1.4 ns later than core_clk's at the slow corner (section
+                                 5.1), and the ports may be 0.5 ns apart
+cfg_clk to a lockup flop         half a core period less the same lead, about 0.14 ns of slack on a
+                                 register next to its lockup; each lockup starts beside its chain's
+                                 last cfg_clk flop (section 10)
+core_clk to cfg_clk              6.67 − 0.725 − 0.49 − 0.33 + 1.45 = 6.58 ns, and 0.55 ns of hold
+                                 uncertainty against the port-to-port skew of section 5.1
 ===============================  ====================================================================
+
+Release 2.2's RTL meets these budgets at 6.67 ns without a change: synthesis
+at the new period maps the arithmetic for speed (710 more logic cells, mostly
+in the reramp, FFT stages 1 and 2 and the deramp), and its routed layout reads
++0.437 ns at the slow corner on its worst register path, a reramp multiply
+(run r22). The pipeline tables of sections 3 and 4 are those of release 2.2.
 
 The port budgets count from the mean clock arrival at the registers. The
 macros' input hold time is large (0.34 ns for the address and 0.41 ns for the
 write data at the fast corner), so the macros' clock pins are taken from the
 tree ahead of the registers, the registers that drive them are launched one
 buffer late (section 10.1), and approved buffers fix the hold that remains.
-Hold buffers must stay under 8 % of the cell area, and release 2.0 aims at
+Hold buffers must stay under 8 % of the cell area, and release 3.0 aims at
 1,100 buffers and 1.0 %.
 
 The flow repairs to the margins below, on top of the constraints. Its
@@ -1325,13 +1345,13 @@ corner, as below.
 =============  ========  ============================================================
 Net            Limit     Derivation
 =============  ========  ============================================================
-every net      0.64 ns   a tenth of the core period is 0.752 ns. The cells' slow delay
+every net      0.64 ns   a tenth of the core period is 0.667 ns. The cells' slow delay
                          tables are characterized at 0.641 ns and next at 1.263 ns, so
                          the limit is taken down to the table point, where delays are
                          read from the table and not interpolated over a wide step
-clock network  0.35 ns   under 5 % of the core period (0.376 ns), at the point of the
-                         SRAM clock-pin tables (0.350 ns) and near that of the cells'
-                         delay tables (0.329 ns)
+clock network  0.33 ns   under 5 % of the core period (0.334 ns), at the point of the
+                         cells' delay tables (0.329 ns). The SRAM clock pins are held
+                         to it as well, below the point of their own tables (0.350 ns)
 =============  ========  ============================================================
 
 The SRAM inputs keep the 0.595 ns limit of their Liberty, which is tighter.

@@ -184,9 +184,6 @@ proc buffer_scan_in {chain} {
     set block [block]
     set net [odb::dbNet_create $block "scan_in_$chain"]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$chain"]
-    # Sign-off wants a buffer between each input and the logic, and setup
-    # repair removed two of these (run r22).
-    $buffer setDoNotTouch 1
     [$buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
     [$buffer findITerm X] connect $net
     return $net
