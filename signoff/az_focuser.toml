@@ -113,7 +113,8 @@ reason = "scan flops are swapped in and the eight chains stitched after placemen
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+# The locked testbench runs core_clk at 7.52 ns unless told otherwise.
+workload = "test=workload +period_ns=6.67"
 
 # ----------------------------------------------------------------------------
 # Faults
