@@ -1058,12 +1058,14 @@ hold-buffer-target: $(FINAL_V)
 hold-buffer-target-bad:
 	$(call expect_failure,$@,$(CHECK_HOLD) $(HOLD_TARGET) tests/cases/hold_heavy.v,hold: FAIL$$)
 
-# Release 2.0 targets for setup and hold, read from the figures of the
-# finished sign-off run. Coverage and mutants are bars of the sign-off
-# configuration itself from release 2.1 on.
+# Release 3.0 targets for setup and hold, read from the figures of the
+# finished sign-off run: the flow's aim of +0.20 ns of setup at 6.67 ns, and
+# hold at the fast and slow corners in both modes. Coverage and mutants are
+# bars of the sign-off configuration itself from release 2.1 on.
 SIGNOFF_REPORT := $(BUILD)/signoff/$(DESIGN)/report.json
-FIGURE_TARGETS := --min setup_slack_ns=0.40 \
-                  --min hold_slack_func_fast_1p32V_m40C_ns=0 --min hold_slack_shift_fast_1p32V_m40C_ns=0
+FIGURE_TARGETS := --min setup_slack_ns=0.20 \
+                  --min hold_slack_func_fast_1p32V_m40C_ns=0 --min hold_slack_shift_fast_1p32V_m40C_ns=0 \
+                  --min hold_slack_func_slow_1p08V_125C_ns=0 --min hold_slack_shift_slow_1p08V_125C_ns=0
 FIGURE_TARGETS_BAD := $(CHECKS_DIR)/figure_targets_bad/report.json
 
 figure-targets: scripts/figure_targets.py
@@ -1226,8 +1228,9 @@ ESTIMATE_COMPARE = $(PYTHON) scripts/estimate_compare.py \
 # the SRAM clock lead and the copy lead at the fast corner within 20 ps.
 flow_setting = $(shell sed -n 's/^set $(1)[[:space:]]*\([-0-9.]*\).*/\1/p' $(FLOW_SCRIPTS)/setup.tcl)
 TRANSITION_LIMIT   := 0.64
+CLOCK_TRANSITION   := 0.33
 TREE_ROOM           = $(shell awk 'BEGIN { print $(TRANSITION_LIMIT) - $(call flow_setting,tree_slew) }')
-CLOCK_ROOM          = $(shell awk 'BEGIN { print $(TRANSITION_LIMIT) * $(call flow_setting,slew_margin) / 100 }')
+CLOCK_ROOM          = $(shell awk 'BEGIN { print $(CLOCK_TRANSITION) * $(call flow_setting,slew_margin) / 100 }')
 CORRELATION_LIMITS  = --limit setup_slack/global_route.slow.func/*/near/optimistic_p99=$(call flow_setting,cts_setup_margin) \
                       $(foreach corner,$(CORRELATION_CORNERS), \
                           --limit load_slew/global_route.$(corner).func/reset_buffer/all/optimistic_max=$(TREE_ROOM) \
