@@ -23,7 +23,7 @@ No.  Make target             Measures                                    Passes 
 2    check-keepout           cells, rows and shapes inside the           no cell, row or Metal1 to Metal3
                              south-east square of side H/5, in the       shape in the square, and supply
                              routed DEF and in the GDS                   shapes only on Metal5 and TopMetal1
-3    check-clock-skew        insertion delay and skew at the register    macro offset within −0.85 ± 0.15 ns at
+3    check-clock-skew        insertion delay and skew at the register    macro offset within −0.50 ± 0.50 ns at
                              and macro clock pins, per clock, at the     the slow corner and early at the fast
                              slow and fast corners                       one, cfg_clk 0.57 ± 0.15 ns and at
                                                                          least 0.50 ns after core_clk at fast
@@ -155,7 +155,7 @@ Figure                      Definition                                   Limit
 ==========================  ===========================================  ===================================
 Insertion delay             mean, least and largest arrival, per clock   reported
 Register skew               largest minus least register arrival         reported
-Macro offset                mean macro arrival minus mean register       −0.85 ± 0.15 ns at the slow corner,
+Macro offset                mean macro arrival minus mean register       −0.50 ± 0.50 ns at the slow corner,
                             arrival of the same clock                    no macro pin after the register
                                                                          mean at the fast corner
 Tree skew                   mean cfg_clk register arrival minus mean     0.57 ± 0.15 ns and at least 0.50 ns
@@ -164,7 +164,11 @@ Tree skew                   mean cfg_clk register arrival minus mean     0.57 ±
 ==========================  ===========================================  ===================================
 
 The macro offset is the useful skew of the SRAM read budget (Azimuth Focuser
-Specification, section 11), which is derived at the slow corner. The tree skew
+Specification, section 11), which is derived at the slow corner. At 6.67 ns
+the read captures need no lead for the flow's aim of +0.20 ns, and the SRAM
+inputs keep over 3.5 ns at a lead of 1.0 ns (run r22), so the window is a
+lead of 0.0 to 1.0 ns (release 2.2: 0.70 to 1.00 ns); the flow's setting
+macro_lead_window holds it. The tree skew
 is the delay of the cfg_clk tree for the capture cycle (Azimuth Focuser
 Specification, section 5.1), which needs it at the fast corner, and its
 tolerance is 2 % of the core_clk period. Without a SPEF, the script estimates wires

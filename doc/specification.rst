@@ -1098,9 +1098,12 @@ the macro, and the buffer drives the wire to the clock pins. An sg13g2_buf_4
 there gave 0.53 ns of transition at one SRAM clock pin at the slow corner
 (run r09), over the clock limit of section 11.1, so the buffer is an
 sg13g2_buf_16. The lead is hold margin for the macro inputs, whose setup slack
-is about 5 ns at the slow corner. The read paths, which start at the macro
-clock pins, keep about 1.9 ns of setup slack at the slow corner and do not
-depend on it.
+is about 3.8 ns at the slow corner at 6.67 ns. The read paths, which start at
+the macro clock pins, keep about 0.96 ns of setup slack at the slow corner at
+a lead of 0.74 ns (run r22), so they keep the flow's aim of +0.20 ns with no
+lead at all. The window of the mean lead at the slow corner is therefore 0.0
+to 1.0 ns at 6.67 ns (0.70 to 1.00 ns in release 2.2); the flow aims at
+0.85 ns, and the taps within reach give about 0.67 ns.
 
 The macros' input hold time at the fast corner is 0.34 ns for the address and
 0.41 ns for the write data with sharp edges, and grows with the transition at

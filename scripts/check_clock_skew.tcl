@@ -11,11 +11,12 @@ set spef     [flow_env SKEW_SPEF ""]
 set sdc      $::env(SKEW_SDC)
 set_thread_count [flow_env SKEW_THREADS 4]
 
-# Limits in ns. The macro offset is the lead of the SRAM clock pins that the
-# flow aims at, at the slow corner. At the other corners the macros must only
-# stay early.
-set macro_offset_target  [expr {-$macro_clock_lead}]
-set macro_offset_margin   0.15
+# Limits in ns. The macro offset is the mean lead of the SRAM clock pins,
+# within the flow's window at the slow corner. At the other corners the
+# macros must only stay early.
+lassign $macro_lead_window lead_low lead_high
+set macro_offset_target  [expr {-($lead_low + $lead_high) / 2.0}]
+set macro_offset_margin  [expr {($lead_high - $lead_low) / 2.0}]
 set macro_offset_corner   slow
 set tree_skew_limit       0.15
 set tree_skew_target      [flow_env SKEW_TREE_TARGET $cfg_clock_delay]

@@ -251,11 +251,19 @@ set lockup_clock_buffer sg13g2_buf_2
 # that reach the far banks about 0.58 and 0.26 ns. The registers that
 # drive the SRAM inputs are clocked one launch buffer after their leaf to
 # make up for it, and one more where a macro leads by less than the short
-# lead at the fast corner. The lead aimed at is the middle of the window of
-# 0.85 ± 0.15 ns at the slow corner. On the clock nets' layer values the
-# clock stage reads the mean lead 27 ps over sign-off at slow and 9 ps
-# under it at fast (run r20); with the taps within reach it lands at 0.78 ns.
+# lead at the fast corner. On the clock nets' layer values the clock stage
+# reads the mean lead 27 ps over sign-off at slow and 9 ps under it at fast
+# (run r20); with the taps within reach it landed at 0.78 ns at 7.52 ns and
+# at about 0.67 ns at 6.67 ns (run r23).
+#
+# At 6.67 ns the SRAM read captures keep the flow's aim of +0.20 ns of setup
+# at the slow corner down to no lead at all (+0.962 ns at a lead of 0.74 ns,
+# run r22), and the SRAM inputs keep over 3.5 ns of setup at a lead of
+# 1.0 ns, so the window of the mean lead at the slow corner is 0.0 to 1.0 ns
+# (specification section 10.1). The lead aimed at stays 0.85 ns, as hold
+# margin on the SRAM inputs.
 set macro_clock_lead    0.85
+set macro_lead_window   {0.0 1.0}
 set macro_clock_buffer  sg13g2_buf_16
 set macro_clock_reach   1200.0
 set macro_launch_buffer sg13g2_buf_4
