@@ -33,8 +33,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.52, "target_ns": 7.52},
-    {"port": "cfg_clk", "period_ns": 15.04, "target_ns": 15.04}
+    {"port": "core_clk", "period_ns": 6.67, "target_ns": 6.67},
+    {"port": "cfg_clk", "period_ns": 13.34, "target_ns": 13.34}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],

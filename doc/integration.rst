@@ -88,7 +88,7 @@ clock ports against the block's insertion of that clock, and keeps the two
 ports within the 0.5 ns above.
 
 core_rst_n and cfg_rst_n are asynchronous inputs. Each reaches its two-stage
-synchronizer within one core_clk period (7.52 ns). The clocks must run while a
+synchronizer within one core_clk period (6.67 ns, in both modes). The clocks must run while a
 reset is asserted, because assertion is also synchronized. In test mode the
 synchronizers are bypassed, and a pulse of core_rst_n that holds no clock edge
 clears the core as a functional reset does (Azimuth Focuser Specification,

@@ -10,7 +10,7 @@ Every interface lies on one die edge. The port names are fixed.
 ==========================  ====  =====  ==============  ======  ===============================================
 Port                        Dir   Width  Clock           Edge    Function
 ==========================  ====  =====  ==============  ======  ===============================================
-core_clk                    in    1                      north   core clock, 133 MHz
+core_clk                    in    1                      north   core clock, 150 MHz
 cfg_clk                     in    1                      north   configuration clock, core_clk / 2
 core_rst_n                  in    1      asynchronous    north   core reset, active low
 cfg_rst_n                   in    1      asynchronous    north   configuration reset, active low
