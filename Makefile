@@ -1296,12 +1296,10 @@ path-classes: scripts/path_classes.tcl scripts/path_classes.py
 	    > $(PATHS_STEM).rst
 	@head -40 $(PATHS_STEM).rst
 
-# Paths cut short after their first check.
-path-classes-bad: scripts/path_classes.py
-	@mkdir -p $(PATHS_DIR)
-	@test -f $(PATHS_STEM).json || { echo "$@: run make path-classes first"; exit 1; }
-	@head -c 3000 $(PATHS_STEM).json > $(PATHS_DIR)/cut.json
-	$(call expect_failure,$@,$(PYTHON) scripts/path_classes.py $(PATHS_DIR)/cut.json,path-classes:)
+# Paths cut short inside their first check (tests/cases/paths_cut.json, by
+# hand).
+path-classes-bad: scripts/path_classes.py tests/cases/paths_cut.json
+	$(call expect_failure,$@,$(PYTHON) scripts/path_classes.py tests/cases/paths_cut.json,path-classes: .*paths_cut.json)
 
 .PHONY: path-classes path-classes-bad
 
@@ -1504,7 +1502,7 @@ TEAM_CHECKS    := check-cells check-floorplan
 SIGNOFF_READERS := figure-targets spef-identity slack-identity estimate-correlation
 
 # Reports on a finished build, whose bad inputs are checked with the others
-REPORT_CHECKS := hold-buffer-classes liberty-ports
+REPORT_CHECKS := hold-buffer-classes liberty-ports path-classes
 
 # Runs a target in a make of its own, keeps its log and adds a summary line.
 define run_check

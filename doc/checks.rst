@@ -91,13 +91,16 @@ and two syntheses compared by block. Each stops with a failure where its
 rows do not add up to the totals that it reads, and each -bad target is seen
 to fail. They are reports, not checks with a limit.
 
-Three more report on a finished build and its sign-off run:
+Four more report on a finished build and its sign-off run:
 ``make hold-buffer-classes`` counts the hold buffers of the clock tree
 stage and of the final netlist by the path each serves, ``make
 estimate-correlation`` times the final netlist on the placement and
 global-route estimates against sign-off's parasitics, by net and endpoint
 class, and ``make liberty-ports`` compares the port arcs of two sets of
-timing views (LIBERTY_OLD). ``make wire-table`` derives the wire table of
+timing views (LIBERTY_OLD). ``make path-classes`` counts the setup
+endpoints under a slack bound by unit and path class, on the clock stage's
+global routes or on sign-off's parasitics (PATHS_METHOD=spef), with the
+depth, cells and wire share of the worst paths of each class. ``make wire-table`` derives the wire table of
 the flow's wire settings from a build, and ``make wire-fit`` checks that the
 committed settings are the fit of the committed table. Each has a -bad
 target that is seen to fail where it judges its input.
@@ -447,6 +450,8 @@ stall-run-bad                the RTL with the output FIFO's DEPTH at    176 bins
                              21, and a copy with one more register      and 174 in 87 phases, each with OVERRUN set
                              ahead of the FIFO at DEPTH 22              and beats lost
                              (tests/stall/push_stage.patch)
+path-classes-bad             tests/cases/paths_cut.json, paths cut      the paths cannot be read
+                             inside their first check (by hand)
 ===========================  =========================================  ===============================================
 
 3.1 Faults in sign-off
