@@ -1205,19 +1205,29 @@ $(CORRELATION_SIGNOFF)/%/endpoints.tsv: $(CORRELATION_INPUTS)
 $(CORRELATION_RUN)/%/endpoints.tsv: $(CORRELATION_INPUTS)
 	$(call estimate_dump,$(@D),$(FINAL_ODB),$(call stem_word,1,$*),$(call stem_word,2,$*),$(call stem_word,3,$*))
 
-# The clock stage's figures, on the global routes that the stage decides on
+# The clock stage's database on global routes made again in a session of one
+# corner, and the figures that the stage itself read after its last repair,
+# on the routes that it decided on. On run r23's layout the first read the
+# core_clk tree 80 ps later at the fast corner than the stage and sign-off
+# did, so the limit is judged on the second.
 $(CORRELATION_RUN)/clock_stage.%/clocks.tsv: $(CORRELATION_INPUTS)
 	$(call estimate_dump,$(@D),$(CORRELATION_STAGE),global_route,$*,func,ESTIMATE_PARTS=clocks ESTIMATE_WIRE_KIND=$(CORRELATION_STAGE_KIND))
 
+$(CORRELATION_RUN)/clock_report.%/clocks.tsv: $(FLOW_DIR)/reports/clock_clocks.rpt scripts/stage_clocks.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/stage_clocks.py $< --corner $* --database $(CORRELATION_STAGE) --output $@
+
 CORRELATION_DUMPS := $(foreach view,$(CORRELATION_VIEWS),$(CORRELATION_SIGNOFF)/$(view)/endpoints.tsv) \
                      $(foreach pair,$(CORRELATION_PAIRS),$(CORRELATION_RUN)/$(pair)/endpoints.tsv) \
-                     $(foreach corner,$(CORRELATION_CORNERS),$(CORRELATION_RUN)/clock_stage.$(corner)/clocks.tsv)
+                     $(foreach corner,$(CORRELATION_CORNERS),$(CORRELATION_RUN)/clock_stage.$(corner)/clocks.tsv) \
+                     $(foreach corner,$(CORRELATION_CORNERS),$(CORRELATION_RUN)/clock_report.$(corner)/clocks.tsv)
 
 view_of = $(call stem_word,2,$(1)).$(call stem_word,3,$(1))
 
 ESTIMATE_COMPARE = $(PYTHON) scripts/estimate_compare.py \
     $(foreach pair,$(CORRELATION_PAIRS),--pair $(pair)=$(CORRELATION_RUN)/$(pair)$(comma)$(CORRELATION_SIGNOFF)/$(call view_of,$(pair))) \
     $(foreach corner,$(CORRELATION_CORNERS),--stage clock_stage.global_route.$(corner).func=$(CORRELATION_RUN)/clock_stage.$(corner)$(comma)$(CORRELATION_SIGNOFF)/$(corner).func) \
+    $(foreach corner,$(CORRELATION_CORNERS),--stage clock_report.global_route.$(corner).func=$(CORRELATION_RUN)/clock_report.$(corner)$(comma)$(CORRELATION_SIGNOFF)/$(corner).func) \
     $(foreach view,$(CORRELATION_VIEWS),--agreement $(view)=$(CORRELATION_SIGNOFF)/$(view)$(comma)$(SIGNOFF_TIMING)/$(call stem_word,2,$(view))/$(SIGNOFF_CORNER_$(call stem_word,1,$(view)))/sta.tsv)
 
 # The targets of the estimates (Azimuth Focuser Specification, section 11):
@@ -1235,7 +1245,7 @@ CORRELATION_LIMITS  = --limit setup_slack/global_route.slow.func/*/near/optimist
                       $(foreach corner,$(CORRELATION_CORNERS), \
                           --limit load_slew/global_route.$(corner).func/reset_buffer/all/optimistic_max=$(TREE_ROOM) \
                           --limit load_slew/global_route.$(corner).func/clock_buffer/all/optimistic_max=$(CLOCK_ROOM)) \
-                      --lead-limit clock_stage.global_route.fast.func=0.020
+                      --lead-limit clock_report.global_route.fast.func=0.020
 
 # Sessions of two threads each, four at a time
 estimate-correlation: scripts/estimate_compare.py
@@ -1262,7 +1272,7 @@ estimate-correlation-bad: scripts/estimate_compare.py $(CORRELATION_RUN)/placeme
 	    --output $(CORRELATION_BAD)/corner.tsv --worst $(CORRELATION_BAD)/corner_worst.tsv --summary $(CORRELATION_BAD)/corner.rst,corner slow against fast)
 	$(call expect_failure,$@-lead,$(ESTIMATE_COMPARE) --title "Lead limit of 0.1 ps" --output $(CORRELATION_BAD)/lead.tsv \
 	    --worst $(CORRELATION_BAD)/lead_worst.tsv --summary $(CORRELATION_BAD)/lead.rst \
-	    --lead-limit clock_stage.global_route.fast.func=0.0001,FAIL: clock_stage.global_route.fast.func)
+	    --lead-limit clock_report.global_route.fast.func=0.0001,FAIL: clock_report.global_route.fast.func)
 	$(call expect_failure,$@-spef,env ESTIMATE_DB=$(FINAL_ODB) ESTIMATE_METHOD=spef ESTIMATE_CORNER=slow \
 	    ESTIMATE_SPEF=$(CORRELATION_BAD)/missing.spef ESTIMATE_OUT=$(CORRELATION_BAD)/spef \
 	    $(PNR_RUN) scripts/estimate_dump.tcl,estimate: no file)

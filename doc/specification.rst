@@ -1314,13 +1314,19 @@ extraction. It reads the constraints again whenever the wires change, so
 that the reference register of the port budgets is chosen on the current
 clock arrivals. Each margin covers the 99th percentile of the optimistic
 error of the parasitics on which it is used, taken against sign-off on the
-endpoints within 1 ns of setup or 0.2 ns of hold (run r20), plus a guard.
+endpoints within 1 ns of setup or 0.2 ns of hold (run r20, and run r23 at
+6.67 ns), plus a guard. The clock tree stage's leads are judged on the
+figures that the stage itself reads after its last repair; a session of one
+corner that routes the stage's database globally again read the core_clk
+tree 80 ps later at the fast corner on run r23's layout than the stage and
+sign-off did.
 
 =================================  ========  ====================================================
 Margin                             Value     Reason
 =================================  ========  ====================================================
-setup, at the clock tree stage     0.18 ns   the global-route estimate reads setup up to
-and at global route                          0.162 ns better than sign-off, and a guard of 0.02 ns
+setup, at the clock tree stage     0.21 ns   the global-route estimate reads setup up to
+and at global route                          0.190 ns better than sign-off at 6.67 ns (0.162 ns at
+                                             7.52 ns), and a guard of 0.02 ns
 setup, on extracted wires          0.05 ns   the flow's slack is at most 0.4 ps better than
                                              sign-off's, and a guard of 0.05 ns
 hold, every path, SRAM inputs      0.022 ns  hold is repaired on extracted wires alone, where the

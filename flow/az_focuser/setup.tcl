@@ -285,9 +285,10 @@ set timing_modes        {func shift}
 #
 # Setup is repaired at the clock tree stage and at global route on the
 # global-route estimate, which reads setup up to 0.162 ns better than
-# sign-off at the slow corner. The margin adds a guard of 0.02 ns. On the
-# extracted wires the flow's setup slack is at most 0.4 ps better than
-# sign-off's, and the repairs there keep a guard of 0.05 ns.
+# sign-off at the slow corner at 7.52 ns, and 0.190 ns at 6.67 ns (run r23).
+# The margin adds a guard of 0.02 ns. On the extracted wires the flow's setup
+# slack is at most 0.4 ps better than sign-off's, and the repairs there keep
+# a guard of 0.05 ns.
 #
 # Hold is repaired on the extracted wires alone. The global-route estimate
 # reads hold at the fast corner up to 0.073 ns better than sign-off on the
@@ -297,8 +298,8 @@ set timing_modes        {func shift}
 # sign-off's, so each hold margin is that and a guard of 0.02 ns. The
 # margins are carried by the hold uncertainty, and hold repair aims just
 # under zero, so that it spends no buffers on ends that already meet them.
-set cts_setup_margin       0.18
-set route_setup_margin     0.18
+set cts_setup_margin       0.21
+set route_setup_margin     0.21
 set extracted_setup_margin 0.05
 set hold_margin            0.022
 set cross_hold_margin      0.022
