@@ -30,7 +30,9 @@ the slow corner in the functional mode, with the flow's hold margins off, by
 unit and by class (register to register inside a unit, between units, SRAM
 read capture, SRAM inputs, cfg_clk to core_clk, cfg_clk to a lockup flop,
 core_clk to cfg_clk, ports, resets), with the logic depth, the cells and the
-share of wire delay of the worst paths.
+share of wire delay of the worst paths. Its tables for each part, with the
+slack histograms and the three worst paths of each class, are in
+runs/r22_paths/.
 
 2. Synthesis at 6.67 ns
 =======================
