@@ -43,6 +43,7 @@ proc load_parasitics {} {
 }
 
 foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
+flow_hook timer
 read_db $database
 load_parasitics
 set ::clock_tree_built 1

@@ -22,6 +22,7 @@ dict set corner_libs typ [concat $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.
 proc open_corner {} {
     set corner $::env(HANDOFF_CORNER)
     foreach lib [dict get $::corner_libs $corner] { read_liberty $lib }
+    flow_hook timer
     read_db $::database
     read_spef $::env(HANDOFF_SPEF)
 

@@ -20,6 +20,7 @@ set port_patterns {s_axis_* m_axis_* s_axil_* scan_* test_mode}
 # ============================================================================
 
 foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
+flow_hook timer
 read_db $database
 read_spef $spef
 

@@ -17,6 +17,7 @@ set_thread_count [flow_env TREE_THREADS 4]
 # ============================================================================
 
 foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
+flow_hook timer
 read_db $database
 read_spef $spef
 set ::clock_tree_built 1

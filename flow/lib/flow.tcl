@@ -36,6 +36,7 @@ proc flow_read_libraries {} {
     dict for {corner libs} $::corner_libs {
         foreach lib $libs { read_liberty -corner $corner $lib }
     }
+    flow_hook timer
 }
 
 proc flow_read_constraints {} {
@@ -126,8 +127,11 @@ proc flow_save {stage} {
 
 # A stage may be followed by commands of the tool in use, kept with the tool
 # settings. The hook folder is optional.
+# Hooks hold the layout tool's own commands (FLOW_HOOKS). The timer's
+# settings are sourced in every session that reads the Liberty, the checks'
+# too, so that all time as sign-off does.
 proc flow_hook {name} {
-    set folder [flow_env FLOW_HOOKS ""]
+    set folder [flow_env FLOW_HOOKS tools/hooks]
     if {$folder eq ""} { return }
     set path [file join $folder $name.tcl]
     if {[file exists $path]} {
