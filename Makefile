@@ -715,10 +715,11 @@ NOISE_SPEF    = $(HANDOFF_DIR)/$(DESIGN).$(NOISE_CORNER).spef
 NOISE_ESTIMATE_LIMIT := 0.30
 NOISE_RESET_COUPLING := 0.30
 
-# The bad case gives this driver the weakest buffer of the trees before the
-# estimate. Its leaf net reads 0.287 as built (release 2.0) and goes over
-# the limit with it.
-NOISE_WEAKEN := core_reset_tree_4_72
+# The bad case gives the core reset tree buffer with the longest net the
+# weakest buffer of the trees before the estimate. A fixed driver
+# (core_reset_tree_4_72, 0.287 as built in release 2.0) stayed at 0.193 when
+# weakened on release 3.0's layout (run r25), where its net is short.
+NOISE_WEAKEN := longest
 
 NOISE_INPUTS = $(NOISE_ODB) $(NOISE_SPEF) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCRIPTS)/setup.tcl scripts/tree_nets.tcl \
                $(NOISE_ESTIMATE) scripts/net_coupling.py scripts/tree_noise.py
@@ -739,7 +740,7 @@ tree-noise: $(NOISE_INPUTS)
 	@$(call noise_check,$(NOISE_DIR))
 
 tree-noise-bad: $(NOISE_INPUTS)
-	$(call expect_failure,$@,$(call noise_check,$(NOISE_DIR)/bad,NOISE_WEAKEN=$(NOISE_WEAKEN),--weakened $(NOISE_WEAKEN)),weakened $(NOISE_WEAKEN) drives .* over $(NOISE_ESTIMATE_LIMIT))
+	$(call expect_failure,$@,$(call noise_check,$(NOISE_DIR)/bad,NOISE_WEAKEN=$(NOISE_WEAKEN),--weakened @$(NOISE_DIR)/bad/nets.tsv.weakened),weakened .* drives .* over $(NOISE_ESTIMATE_LIMIT))
 
 .PHONY: tree-noise tree-noise-bad
 

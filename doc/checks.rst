@@ -96,7 +96,9 @@ Four more report on a finished build and its sign-off run:
 stage and of the final netlist by the path each serves, ``make
 estimate-correlation`` times the final netlist on the placement and
 global-route estimates against sign-off's parasitics, by net and endpoint
-class, and ``make liberty-ports`` compares the port arcs of two sets of
+class, and the clock tree stage's SRAM clock lead and copy lead, as the
+stage's own report after its last repair gives them (scripts/stage_clocks.py),
+against sign-off's, and ``make liberty-ports`` compares the port arcs of two sets of
 timing views (LIBERTY_OLD). ``make path-classes`` counts the setup
 endpoints under a slack bound by unit and path class, on the clock stage's
 global routes or on sign-off's parasitics (PATHS_METHOD=spef), with the
@@ -428,10 +430,11 @@ planned-trees-bad            the final layout, held to a scan_en tree   scan_en 
                              of at most 4 levels
 figure-targets-bad           a copy of the sign-off report with a       setup_slack_ns missed
                              setup slack of 0.1 ns
-tree-noise-bad               the final layout with the leaf driver      core_reset_tree_4_72_net over 0.30 of the
-                             core_reset_tree_4_72 (NOISE_WEAKEN) made   supply (0.311, from 0.287 as built)
-                             sg13g2_buf_1 in the session before the
-                             estimate
+tree-noise-bad               the final layout with the core reset tree  the weakened driver's net over 0.30 of the
+                             buffer of the longest net (NOISE_WEAKEN    supply (core_reset_tree_0_0_net at 0.647
+                                                                        in run r25, from 0.553 as built)
+                             longest) made sg13g2_buf_1 in the session
+                             before the estimate
 datapath-bounds-bad          a copy of the twiddle ROM whose entry 1    the reramp multiplier can saturate, and the
                              has a magnitude of 512.6                   FFT's kept widths can overflow
 spef-identity-bad            the final DEF extracted again with the     resistance differs from sign-off's while
@@ -439,9 +442,10 @@ spef-identity-bad            the final DEF extracted again with the     resistan
                              technology LEF with those values)
 slack-identity-bad           the same extraction, timed as the flow     endpoints differ from sign-off's by more
                              times it                                   than 2 ps
-estimate-correlation-bad     a sign-off pin dump with one line cut,     an unparsed line, a corner mismatch, and no
-                             the slow estimate against the fast         SPEF file for the session
-                             sign-off dump, and a missing SPEF
+estimate-correlation-bad     a sign-off pin dump with one line cut,     an unparsed line, a corner mismatch, no
+                             the slow estimate against the fast         SPEF file for the session, and the clock
+                             sign-off dump, a missing SPEF, and a       stage's leads over the limit
+                             lead limit of 0.1 ps
 hold-buffer-classes-bad      tests/cases/hold_open.v, in which hold3    hold3 reaches no pin
                              drives nothing
 liberty-ports-bad            a copy of the functional fast view         a port in one set only

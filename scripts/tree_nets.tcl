@@ -215,8 +215,27 @@ dict for {class count} $counts { flow_message "noise: $count nets of $class" }
 # ============================================================================
 
 # For the bad case, one tree driver is given the weakest buffer of the trees
-# before the estimate.
+# before the estimate. With "longest", it is the core reset tree buffer whose
+# net has the longest wire, and its name goes beside the nets' table for the
+# report to read.
 set weakened [flow_env NOISE_WEAKEN ""]
+if {$weakened eq "longest"} {
+    set longest 0
+    foreach inst [[block] getInsts] {
+        if {![string match core_reset_tree_* [$inst getName]]} continue
+        set net [[$inst getFirstOutput] getNet]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        set length [[$net getWire] getLength]
+        if {$length > $longest} {
+            set longest $length
+            set weakened [$inst getName]
+        }
+    }
+    if {$weakened eq "longest"} { error "noise: no routed core reset tree net" }
+    set handle [open $nets_out.weakened w]
+    puts $handle $weakened
+    close $handle
+}
 if {$weakened ne ""} {
     set inst [[block] findInst $weakened]
     if {$inst eq "NULL"} { error "noise: no instance $weakened" }

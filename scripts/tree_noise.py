@@ -104,7 +104,8 @@ def main():
     parser.add_argument("--estimate", required=True)
     parser.add_argument("--estimate-limit", type=float, required=True, help="share of the supply")
     parser.add_argument("--reset-coupling-limit", type=float, required=True)
-    parser.add_argument("--weakened", help="tree driver given the weakest buffer for the bad case")
+    parser.add_argument("--weakened", help="tree driver given the weakest buffer for the bad case, "
+                        "or @FILE that names it")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -224,6 +225,13 @@ def main():
                   % (clock, len(ratios), statistics.mean(ratios), max(ratios)))
     for row in over[:WORST]:
         print("tree-noise: over: %-28s %-10s level %-3s estimate %.3f" % (row["net"], row["class"], row["level"], row["estimate"]))
+    if args.weakened and args.weakened.startswith("@"):
+        try:
+            with open(args.weakened[1:]) as handle:
+                args.weakened = handle.read().strip()
+        except OSError as error:
+            print("tree-noise: FAIL: %s" % error)
+            return 1
     if args.weakened:
         net = next((row for row in nets if row["driver"] == args.weakened), None)
         if net is None:
