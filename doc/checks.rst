@@ -432,8 +432,7 @@ figure-targets-bad           a copy of the sign-off report with a       setup_sl
                              setup slack of 0.1 ns
 tree-noise-bad               the final layout with the core reset tree  the weakened driver's net over 0.30 of the
                              buffer of the longest net (NOISE_WEAKEN    supply (core_reset_tree_0_0_net at 0.647
-                                                                        in run r25, from 0.553 as built)
-                             longest) made sg13g2_buf_1 in the session
+                             longest) made sg13g2_buf_1 in the session  in run r25, from 0.553 as built)
                              before the estimate
 datapath-bounds-bad          a copy of the twiddle ROM whose entry 1    the reramp multiplier can saturate, and the
                              has a magnitude of 512.6                   FFT's kept widths can overflow
