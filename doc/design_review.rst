@@ -221,16 +221,18 @@ R30    Cycles added between the reorder reader and the output      serious   One
        output is written over: the locked testbench stalls at                                                             release 3.0 adds no cycle, and the RTL keeps
        most 56 cycles a bin and cannot see it                                                                             2 spare entries at the limit
 R31    The cfg_clk to core_clk budget without the copy lead of     moderate  Budgets derived at the slow corner with      specification section 11; make path-classes in
-       about 1.4 ns at the slow corner, and the falling-edge                 the lead and the port skew; lockup paths a   runs r22 and r24 (lockups +0.31 ns at sign-off
-       lockup paths at about +0.14 ns                                        class of their own; each lockup flop starts  in run r22); lockups placed beside the last
-                                                                             beside its chain's last cfg_clk flop         cfg_clk flop of their chains
-R32    Power and area room for the cuts: a cap of 81.5 mW left     moderate  Cap at 83.0 mW; each fix costed before it    run r22 (synthesis at 6.67 ns: 6,496 um2 and
+       about 1.4 ns at the slow corner, and the falling-edge                 the lead and the port skew; lockup paths a   runs r22 and r25 (lockups +0.311 ns at
+       lockup paths at about +0.14 ns                                        class of their own; each lockup flop starts  sign-off in r22, +0.465 ns in r25); lockups
+                                                                             beside its chain's last cfg_clk flop         26 to 70 µm from their chain's last cfg_clk
+                                                                                                                          flop in r25
+R32    Power and area room for the cuts: a cap of 81.5 mW left     moderate  Cap at 83.0 mW; each fix costed before it    run r22 (synthesis at 6.67 ns: 6,494 µm² and
        2.2 mW, less than one register rank after the three                   is made; sizing and restructuring within a   52.92 % at the floorplan, no new register
-       twiddle multiplies                                                    unit before a new register rank              rank); release run goals
-R33    The shift-mode reset bound at 7.52 ns against the locked    moderate  6.67 ns in both modes                        sign-off's constraint checks in both modes
+       twiddle multiplies                                                    unit before a new register rank              rank); release run r25 goals (79.62 mW,
+                                                                                                                          889,680 µm²)
+R33    The shift-mode reset bound at 7.52 ns against the locked    moderate  6.67 ns in both modes                        sign-off's sdc check in both modes (run r25)
        longest maximum delay of 6.67 ns
 R34    The clock network's transition limit kept at 0.35 ns,       minor     Limits derived again by the                  sign-off's electrical check, the SRAM clock
-       over 5 % of the 6.67 ns period                                        specification's rule: 0.33 ns                pins included
+       over 5 % of the 6.67 ns period                                        specification's rule: 0.33 ns                pins included (run r25)
 =====  ==========================================================  ========  ===========================================  ================================================
 
 8. Checked and found sound
