@@ -15,7 +15,7 @@ import tomllib
 
 GROUPS = (("clock", "clock tree and clock gates"), ("sequential", "registers"),
           ("combinational", "logic"), ("macro", "SRAM macros"), ("pad", "pads"))
-TOTAL = re.compile(r"^([\d.]+) mW on the run (\S+), mode (\S+), corner (\S+)$")
+TOTAL = re.compile(r"^([\d.]+) mW on the run (.+?), mode (\S+), corner (\S+)$")
 
 
 class InputError(Exception):
