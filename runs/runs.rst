@@ -36,6 +36,10 @@ r18     3d11458     release 2.1 [16]    +0.4795    0         +0.0451    0 [15]  
 r19     3d11458     measurement [17]    –          –         –          –         –          –               r19_parasitics.rst
 r20     –           trials [18]         +0.566     0         +0.032     0 [19]    0          882,027         r20_parasitics_flow.rst
 r21     8cf3820     release 2.2 [20]    +0.5659    0         +0.0322    0 [19]    0          882,027         r21_release.rst
+r22     b05804e     measurement [21]    +0.072     0         +0.020     0 [22]    –          893,510         r22_measure.rst
+r23     8220f94     trial [23]          +0.331     0         +0.024     0 [22]    –          891,852         r25_release.rst
+r24     b6f60d9     sign-off [24]       +0.438     0         +0.029     0 [22]    2 [24]     891,221         r25_release.rst
+r25     93b0bde     release 3.0 [25]    +0.3445    0         +0.0268    0 [22]    0          889,677         r25_release.rst
 ======  ==========  ==================  =========  ========  =========  ========  =========  ==============  ==================================
 
 Notes on the table:
@@ -96,3 +100,21 @@ Notes on the table:
 20. Sign-off's figures in ``make signoff`` on commit 8cf3820 (release 2.2) at
     7 threads. Every own check passed but tree-noise and slack-identity,
     whose misses are listed in tb/pending.
+21. Release 2.2's netlist (r22a, to the clock tree stage) and its RTL
+    synthesized at 6.67 ns (r22b, routed) with release 2.2's flow and the
+    constraints at 6.67 ns. The figures are r22b's: sign-off's ``--only``
+    timing (the worst end a scan input into a core_clk flop; register paths
+    +0.437 ns), the flow's area and hold buffers (332).
+22. No edge without free tracks. The first global route of r25 exceeds the
+    adjusted capacity by 680 tracks on 508 edges (r24: 349 on 256), all on
+    edges with free tracks, and the detailed router left no violation of its
+    own.
+23. Sign-off's ``--only parasitics,slack,electrical,clocks,routing,power``
+    on the trial's layout; all passed (80.22 mW).
+24. ``make signoff`` on a clean clone, stopped in its DRC run once r25 had
+    started. It failed the routing check on two Metal2 spacing faults of one
+    net that the layout tool's router did not report; every other check that
+    had finished passed.
+25. Sign-off's figures in ``make signoff`` on commit 93b0bde (release 3.0)
+    at 7 threads, 6.67 ns. Every own check passed but tree-noise, whose
+    estimate miss is listed in tb/pending.
