@@ -116,5 +116,8 @@ Notes on the table:
     net that the layout tool's router did not report; every other check that
     had finished passed.
 25. Sign-off's figures in ``make signoff`` on commit 93b0bde (release 3.0)
-    at 7 threads, 6.67 ns. Every own check passed but tree-noise, whose
-    estimate miss is listed in tb/pending.
+    at 7 threads, 6.67 ns; SIGNOFF PASS there and with ``--release`` (its
+    first run stopped on the mutants bench, "Text file busy", and passed when
+    run again on the same build). Every own check passed but tree-noise,
+    slack-identity and estimate-correlation, whose misses are listed in
+    tb/pending.
