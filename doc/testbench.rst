@@ -571,10 +571,12 @@ clocks then run at 50 ns with one waveform, as in the shift mode (Azimuth
 Focuser Specification, section 5.4). The pulse starts 5 ns after a falling
 edge and ends 15 ns after it, 10 ns before the next rising edge, and the run
 checks that the edge count and both clocks are unchanged across it. test_mode
-rises and falls only while both reset ports are high. The FFT's assertions
-a_count_steps and a_tag_held compare a register with its value one edge
-earlier, which a reset that holds no edge breaks, so the testbench holds all
-assertions off from the pulse to the second edge after it.
+rises and falls only while both reset ports are high. Every assertion stays on
+through the pulse: the RTL's assertions that compare a register with its value
+one edge earlier (a_count_steps and a_tag_held in az_fft, a_slot_alternates in
+az_fft_delay_sram, a_load_hold in az_strip_ctrl) are armed only from the
+first clock edge after a reset, so a reset that holds no edge does not break
+them.
 
 8.4 Branches that no input reaches
 ----------------------------------

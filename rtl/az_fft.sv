@@ -140,10 +140,28 @@ module az_fft #(
   // Assertions
   // --------------------------------------------------------------------------
 
+  // An assertion that reads the edge before its own is armed only when that
+  // edge came after the last reset. A reset pulse that holds no clock edge
+  // (the test-mode core reset of the specification, section 5.2) clears the
+  // registers between two edges, so their values one edge earlier are from
+  // before it. The arming register and the assertions that it arms are for
+  // simulation alone, so the netlist stays without them.
+`ifndef SYNTHESIS
+  logic past_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      past_valid <= 1'b0;
+    end else begin
+      past_valid <= 1'b1;
+    end
+  end
+
   a_count_steps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $past(rst_n) |-> in_count == 8'($past(in_count) + 8'd1));
+    past_valid |-> in_count == 8'($past(in_count) + 8'd1));
 
   a_tag_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    out_count != 8'd0 |-> $stable(out_tag));
+    past_valid & (out_count != 8'd0) |-> $stable(out_tag));
+`endif
 
 endmodule

@@ -213,10 +213,28 @@ module az_strip_ctrl (
   // Assertions
   // --------------------------------------------------------------------------
 
+  // An assertion that reads the edge before its own is armed only when that
+  // edge came after the last reset. A reset pulse that holds no clock edge
+  // (the test-mode core reset of the specification, section 5.2) clears the
+  // registers between two edges, so their values one edge earlier are from
+  // before it. The arming register and the assertions that it arms are for
+  // simulation alone, so the netlist stays without them.
+`ifndef SYNTHESIS
+  logic past_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      past_valid <= 1'b0;
+    end else begin
+      past_valid <= 1'b1;
+    end
+  end
+
   // The pending set never changes on the edge that copies it, which the
   // constraints rely on for the hold of the copy.
   a_load_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (|load_set) |=> $stable(pending_set));
+    past_valid & $past(|load_set) |-> $stable(pending_set));
+`endif
 
   a_start_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     start_edge |-> !held[next_set]);

@@ -1986,11 +1986,8 @@ module az_focuser_tb;
     test_mode       = 1'b1;
     repeat (2) @(negedge core_clk);
 
-    // Pulse inside one low phase of both clocks. The RTL's assertions that
-    // compare a register with its value one edge earlier take every reset to
-    // hold an edge, so all assertions are held off until two edges after it.
+    // Pulse inside one low phase of both clocks
     edge_before = next_edge;
-    $assertoff;
     #(SHIFT_PERIOD_NS / 10.0);
     pulse_start = $realtime;
     core_rst_n  = 1'b0;
@@ -2003,7 +2000,6 @@ module az_focuser_tb;
 
     // back to the functional mode
     repeat (2) @(negedge core_clk);
-    $asserton;
     test_mode    = 1'b0;
     @(negedge core_clk);
     shift_clocks = 1'b0;
