@@ -1142,7 +1142,24 @@ check-clock-skew-delay-bad: SKEW_ENV += SKEW_TREE_TARGET=0.0
 check-clock-skew-delay-bad: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).fast.spef
 	$(call expect_failure,$@,status=0; $(call clock_skew,fast,$(FINAL_ODB),$(HANDOFF_DIR)/$(DESIGN).fast.spef,$(CHECKS_DIR)/clock_skew_delay.log) exit $$status,skew: FAIL: tree skew)
 
-.PHONY: check-clock-skew check-clock-skew-bad check-clock-skew-delay-bad
+# The routed layout against a target that its own tree skew at the fast
+# corner misses by 0.142 ns: over the tolerance of 2 % of the core_clk
+# period (0.133 ns at 6.67 ns), under a fixed 0.15 ns. A first run measures
+# the tree skew; without that figure the check counts as missed.
+SKEW_LIMIT_MISS := 0.142
+check-clock-skew-limit-bad: $(FINAL_ODB) $(HANDOFF_DIR)/$(DESIGN).fast.spef
+	$(call expect_failure,$@,\
+	    $(SKEW_ENV) SKEW_CORNER=fast SKEW_DB=$(FINAL_ODB) SKEW_SPEF=$(HANDOFF_DIR)/$(DESIGN).fast.spef \
+	        $(PNR_RUN) scripts/check_clock_skew.tcl > $(CHECKS_DIR)/clock_skew_limit_measure.log 2>&1; \
+	    skew=$$(sed -n "s/^skew: cfg_clk mean insertion minus core_clk's \([-0-9.]*\) ns.*/\1/p" \
+	        $(CHECKS_DIR)/clock_skew_limit_measure.log); \
+	    if [ -z "$$skew" ]; then echo "no tree skew in clock_skew_limit_measure.log"; exit 0; fi; \
+	    target=$$(awk -v skew=$$skew -v miss=$(SKEW_LIMIT_MISS) 'BEGIN { print skew - miss }'); \
+	    echo "tree skew $$skew ns measured; target $$target ns"; \
+	    $(SKEW_ENV) SKEW_TREE_TARGET=$$target SKEW_CORNER=fast SKEW_DB=$(FINAL_ODB) \
+	        SKEW_SPEF=$(HANDOFF_DIR)/$(DESIGN).fast.spef $(PNR_RUN) scripts/check_clock_skew.tcl,skew: FAIL: tree skew)
+
+.PHONY: check-clock-skew check-clock-skew-bad check-clock-skew-delay-bad check-clock-skew-limit-bad
 
 # ----------------------------------------------------------------------------
 # Wire estimates against sign-off parasitics
@@ -1534,7 +1551,7 @@ own-checks: $(FINAL_GDS) $(FINAL_ODB) $(FINAL_DEF) $(FINAL_V)
 
 own-checks-bad:
 	$(start_summary)
-	@failed=0; $(foreach check,$(OWN_CHECKS_BAD) $(addsuffix -bad,$(SIGNOFF_READERS) $(REPORT_CHECKS)) check-clock-skew-delay-bad check-cells-bad check-cells-dangling-bad check-floorplan-bad \
+	@failed=0; $(foreach check,$(OWN_CHECKS_BAD) $(addsuffix -bad,$(SIGNOFF_READERS) $(REPORT_CHECKS)) check-clock-skew-delay-bad check-clock-skew-limit-bad check-cells-bad check-cells-dangling-bad check-floorplan-bad \
 	    check-floorplan-scan-bad check-floorplan-spares-bad,$(call run_check,$(check))) \
 	    cat $(CHECKS_DIR)/summary.txt; exit $$failed
 

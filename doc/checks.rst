@@ -25,9 +25,10 @@ No.  Make target             Measures                                    Passes 
                              routed DEF and in the GDS                   shapes only on Metal5 and TopMetal1
 3    check-clock-skew        insertion delay and skew at the register    macro offset within −0.50 ± 0.50 ns at
                              and macro clock pins, per clock, at the     the slow corner and early at the fast
-                             slow and fast corners                       one, cfg_clk 0.57 ± 0.15 ns and at
-                                                                         least 0.50 ns after core_clk at fast
-                                                                         and after it at slow
+                             slow and fast corners                       one, cfg_clk 0.57 ns after core_clk
+                                                                         within the tolerance of section 2.3
+                                                                         and at least 0.50 ns at fast, and
+                                                                         after it at slow
 4    power-sources           IR-drop feed points on the TopMetal1        every VDD and VSS strap gets at least
                              straps                                      one point
 5    scan-shift              a pattern shifted through all eight         every chain traces from scan_in[i] to
@@ -163,9 +164,10 @@ Register skew               largest minus least register arrival         reporte
 Macro offset                mean macro arrival minus mean register       −0.50 ± 0.50 ns at the slow corner,
                             arrival of the same clock                    no macro pin after the register
                                                                          mean at the fast corner
-Tree skew                   mean cfg_clk register arrival minus mean     0.57 ± 0.15 ns and at least 0.50 ns
-                            core_clk register arrival                    at the fast corner, above 0 at the
-                                                                         slow corner
+Tree skew                   mean cfg_clk register arrival minus mean     0.57 ns ± 2 % of the core_clk
+                            core_clk register arrival                    period (0.133 ns at 6.67 ns) and at
+                                                                         least 0.50 ns at the fast corner,
+                                                                         above 0 at the slow corner
 ==========================  ===========================================  ===================================
 
 The macro offset is the useful skew of the SRAM read budget (Azimuth Focuser
@@ -175,9 +177,10 @@ inputs keep over 3.5 ns at a lead of 1.0 ns (run r22), so the window is a
 lead of 0.0 to 1.0 ns (release 2.2: 0.70 to 1.00 ns); the flow's setting
 macro_lead_window holds it. The tree skew
 is the delay of the cfg_clk tree for the capture cycle (Azimuth Focuser
-Specification, section 5.1), which needs it at the fast corner, and its
-tolerance is 2 % of the core_clk period. Without a SPEF, the script estimates wires
-from the placement, so that it also serves the clock tree stage.
+Specification, section 5.1), which needs it at the fast corner; the script
+takes the core_clk period from the constraints. Without a SPEF, the script
+estimates wires from the placement, so that it also serves the clock tree
+stage.
 
 2.4 IR-drop feed points
 -----------------------
@@ -400,6 +403,10 @@ check-clock-skew-bad         the placed layout, which has no clock      macro of
                              tree
 check-clock-skew-delay-bad   the routed layout, checked against         tree skew out of bounds
                              matched trees (SKEW_TREE_TARGET=0.0)
+check-clock-skew-limit-bad   the routed layout, checked against a       tree skew out of bounds
+                             target that its own tree skew at fast
+                             misses by 0.142 ns, between the
+                             tolerance (0.133 ns) and 0.15 ns
 power-sources-bad            tests/cases/short_straps.def               a VSS strap too short for a feed point
 scan-shift-bad               a copy of the final netlist with the SCD   the trace stops at the tie, and the shift
                              of a flop in mid-chain 3 tied low          with the real chain lengths fails on chain 3

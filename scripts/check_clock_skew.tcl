@@ -13,12 +13,13 @@ set_thread_count [flow_env SKEW_THREADS 4]
 
 # Limits in ns. The macro offset is the mean lead of the SRAM clock pins,
 # within the flow's window at the slow corner. At the other corners the
-# macros must only stay early.
+# macros must only stay early. The tree skew's tolerance is a share of the
+# core_clk period, which the constraints give (see Session).
 lassign $macro_lead_window lead_low lead_high
 set macro_offset_target  [expr {-($lead_low + $lead_high) / 2.0}]
 set macro_offset_margin  [expr {($lead_high - $lead_low) / 2.0}]
 set macro_offset_corner   slow
-set tree_skew_limit       0.15
+set tree_skew_share       0.02
 set tree_skew_target      [flow_env SKEW_TREE_TARGET $cfg_clock_delay]
 set tree_skew_corner      $cfg_clock_corner
 
@@ -50,6 +51,11 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 load_parasitics
+
+set core_clocks [get_clocks -quiet core_clk]
+if {[llength $core_clocks] != 1} { error "skew: the constraints define no clock core_clk" }
+set core_period     [get_property $core_clocks period]
+set tree_skew_limit [expr {$tree_skew_share * $core_period}]
 
 # ============================================================================
 # Arrivals
@@ -163,11 +169,12 @@ dict for {pin count} $reached {
 
 if {[dict exists $means core_clk] && [dict exists $means cfg_clk]} {
     set tree_skew [expr {[dict get $means cfg_clk] - [dict get $means core_clk]}]
-    puts [format "skew: cfg_clk mean insertion minus core_clk's %.3f ns, target %.2f +- %.2f and at least %.2f at %s" \
-        $tree_skew $tree_skew_target $tree_skew_limit $copy_lead_floor $tree_skew_corner]
+    puts [format "skew: cfg_clk mean insertion minus core_clk's %.3f ns, target %.3f +- %.4f (%.0f %% of %.3f) and at least %.2f at %s" \
+        $tree_skew $tree_skew_target $tree_skew_limit [expr {100.0 * $tree_skew_share}] $core_period \
+        $copy_lead_floor $tree_skew_corner]
     if {$corner eq $tree_skew_corner} {
         if {abs($tree_skew - $tree_skew_target) > $tree_skew_limit} {
-            lappend failures [format "tree skew %.3f ns, outside %.2f +- %.2f" $tree_skew $tree_skew_target $tree_skew_limit]
+            lappend failures [format "tree skew %.3f ns, outside %.3f +- %.4f" $tree_skew $tree_skew_target $tree_skew_limit]
         }
         if {$tree_skew < $copy_lead_floor} {
             lappend failures [format "copy lead %.3f ns, under %.2f" $tree_skew $copy_lead_floor]
