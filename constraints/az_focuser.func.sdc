@@ -55,11 +55,13 @@ set_max_transition -clock_path $clock_transition [all_clocks]
 # Mode
 # ============================================================================
 
-# Scan shift is off in functional mode. The scan data pins keep their setup
-# and hold checks, because the Liberty does not tie them to the scan enable.
+# Scan shift is off in functional mode. Every clock gate takes its test
+# enable from scan_en, so the gates follow their functional enables. The scan
+# data pins keep their setup and hold checks, because the Liberty does not
+# tie them to the scan enable.
 set_case_analysis 0 [get_ports scan_en]
 
-# Reset synchronizers are in use and clock gates follow their enables.
+# test_mode reaches only the reset synchronizers, which are in use.
 set_case_analysis 0 [get_ports test_mode]
 
 # ============================================================================

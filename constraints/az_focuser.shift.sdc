@@ -59,8 +59,10 @@ set_max_transition -clock_path $clock_transition [all_clocks]
 # at the shift rate. A capture may load any state, so the parameter copy
 # keeps its full hold check here.
 
-# test_mode is static through a test. It bypasses the reset synchronizers and
-# holds the clock gates open.
+# test_mode is static through a test and reaches only the reset
+# synchronizers, which it bypasses. The clock gates take their test enable
+# from scan_en: open while it is 1, and in the capture cycle (scan_en 0,
+# test_mode 1) they follow their functional enables.
 set_case_analysis 1 [get_ports test_mode]
 
 # ============================================================================
