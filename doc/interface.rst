@@ -57,8 +57,13 @@ The slave follows AXI4-Stream. A beat is transferred on a core_clk edge where
 ``s_axis_tvalid`` and ``s_axis_tready`` are both high. ``s_axis_tready`` is low
 during core reset and its release, while no strip is held for the writer, while
 the writer fills an early-ended strip with zeros, and while the banks are
-full (Azimuth Focuser Specification, section 3.2). It does not depend on
-``s_axis_tvalid`` in the same cycle.
+full (Azimuth Focuser Specification, section 3.2). It is also low for two
+cycles between two strips, and for one cycle where a pulse pair waits for its
+bank write slot, which can follow the start of a strip or a gap in the input.
+After a late TLAST the beats up to the next TLAST are taken, at one beat per
+cycle, and dropped, whether or not a strip is held (Azimuth Focuser
+Specification, section 2.2). It does not depend on ``s_axis_tvalid`` in the
+same cycle.
 
 3. Stream output
 ================
@@ -66,8 +71,8 @@ full (Azimuth Focuser Specification, section 3.2). It does not depend on
 The master follows AXI4-Stream. ``m_axis_tvalid`` is raised without waiting for
 ``m_axis_tready``, and data, user and last bits are held while
 ``m_axis_tvalid`` is high and ``m_axis_tready`` is low. ``m_axis_tready`` may be
-low for at most 128 cycles in any bin's output window; beyond that the bin is
-closed early as the specification's section 4.3 describes.
+low for at most 128 cycles in any 256 consecutive cycles; beyond that a bin
+may be closed early as the specification's section 4.3 describes.
 
 4. AXI4-Lite slave
 ==================
@@ -79,9 +84,9 @@ The slave has 8-bit byte addresses and 32-bit data. Address bits 1 and 0 are
 ignored. The write address and write data channels are accepted independently,
 each into its own holding register, so the address may come before, with or
 after the data. The register is written on the clock edge where the later of
-the two is accepted, and the write response follows one cycle later. A read
-address is accepted when no read response is pending, and the read data is
-sampled on the edge where the address is accepted.
+the two is accepted, and bvalid rises on the edge where the register is
+written. A read address is accepted when no read response is pending, and
+rvalid rises, with the data, on the edge where the address is accepted.
 
 All ready signals come from registers and never depend on a valid signal in the
 same cycle. One write and one read may be outstanding at a time. awready and
@@ -107,6 +112,8 @@ Read of an unmapped address                    The data is 0 and the response is
 Parameter write during a strip                 Only the pending set changes. The running and queued
                                                strips keep the sets copied at their start.
 START while the core holds two strips          Refused with SLVERR, and nothing is queued.
+START on the edge where the core frees a set   Refused with SLVERR, because both sets are still held on
+                                               that edge.
 START with TILES = 0                           Refused with SLVERR, and nothing is queued.
 START during core reset                        Cannot happen, because the slave is not ready then. A
                                                START accepted just before the core reset is discarded.
@@ -159,17 +166,19 @@ runs on across block boundaries.
 
 STATUS bits 0 and 1 and the four flags are read from the core domain. BUSY is
 1 while the core holds at least one strip, and QUEUE_FULL while it holds two.
-STRIP_DONE is set when the last beat of a strip is transferred on the output,
-and the strip stops being held on that same edge. Bits 31 to 12 and 7 to 2 of
+STRIP_DONE is set on the core edge after the one where the last beat of a
+strip is transferred on the output, and the strip stops being held on that
+same edge. Bits 31 to 12 and 7 to 2 of
 STATUS read 0, and writes to them are ignored. Bits 31 to 12 and 7 to 0 of
 IRQ_ENABLE read 0. Before release 1.2, bit 11 of both registers read 0 and
 ignored writes.
 
 STRIP_DONE is one sticky bit, so two strips that end before software reads
-STATUS show as one. With T = 1 two queued strips end about 7.7 µs apart.
-From release 1.2, DONE_LOST (STATUS bit 11) is set on the edge where the last
-beat of a strip is transferred while STRIP_DONE is set and is not cleared on
-that same edge, so software sees that a completion was merged. Software still
+STATUS show as one. With T = 1 two queued strips end 1,024 core cycles (about
+6.8 µs at 150 MHz) apart. From release 1.2, DONE_LOST (STATUS bit 11) is set
+on the core edge after the one where the last beat of a strip is transferred,
+while STRIP_DONE is set and is not cleared on that edge, so software sees that
+a completion was merged. Software still
 counts completed strips as the STARTs accepted with OKAY less the strips still
 held (0, 1 or 2, from BUSY and QUEUE_FULL). A START that finds both sets held
 is refused with SLVERR, so it is never queued behind them, and the pending set
@@ -199,4 +208,6 @@ cfg reset alone, in mid-strip                  The four flags keep their values.
 =============================================  ========================================================
 
 ``s_axil_irq`` is 1 while any STATUS flag is set together with its enable bit.
-It is driven from a register in the cfg domain and is 0 during cfg reset.
+s_axil_irq is loaded on every cfg_clk edge from the flags and enables that
+STATUS and IRQ_ENABLE reads accepted on that edge return, and is 0 during cfg
+reset.

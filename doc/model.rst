@@ -195,10 +195,14 @@ the 84 partial sums that reach one bin.
 5. Limits
 =========
 
-The reramp clamp cannot be reached from the input port. After the exponent
-clamp every kept sample has a magnitude of at most 32,777.1, which is 2^15
-plus the twiddle rounding that can reach one bin, and the phasor has a
-magnitude of at most 511.79, so the rounded product stays within ±32,763.
+At the delivered phasor width W = 10 the reramp clamp cannot be reached from
+the input port. After the exponent clamp every kept sample has a magnitude of
+at most 32,777.1, which is 2^15 plus the twiddle rounding that can reach one
+bin, and the phasor has a magnitude of at most 511.79, so the rounded product
+stays within 32,777.1 × 511.79 / 512 ≤ ±32,763. At other widths the clamp may
+act: the same bound gives 32,775.6 to 32,777.9 at W = 11 to 14, above 32,767,
+and the phasor's magnitude reaches 4,096.10 at W = 13 (88 phases at or above
+2^12) and 8,192.16 at W = 14 (16 phases).
 ``make datapath-bounds`` computes these bounds (Azimuth Focuser Testbench,
 section 8.4). No case therefore limits a value in the reramp, and the clamp is
 checked only at function level.

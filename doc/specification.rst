@@ -60,11 +60,14 @@ Case                               Handling
 =================================  ===========================================
 TLAST on pulse p < N−1 (early)     Pulse p is kept. Pulses p+1 to N−1 are
                                    filled with zeros without taking beats from
-                                   the port. TLAST_ERROR is set.
+                                   the port. TLAST_ERROR is set on the core
+                                   edge after the one where pulse p is
+                                   accepted.
 No TLAST on pulse N−1 (late)       Pulse N−1 is kept. The following beats are
                                    accepted and dropped up to and including
                                    the next beat with TLAST. TLAST_ERROR is set
-                                   when pulse N−1 is accepted.
+                                   on the core edge after the one where pulse
+                                   N−1 is accepted.
 =================================  ===========================================
 
 2.3 Deramp
@@ -228,9 +231,13 @@ The phasor of phase(j) is the CORDIC output of section 2.4 for
 is rounded as in the deramp and clamped to [−32767, 32767].
 
 The complex magnitude of every scaled sample is bounded by the frame sum
-shifted by e, which is below 2^15, and the phasor's magnitude is below
-2^(W−1). The reramp clamp is therefore not reached by any input that the
-model has found, and it stays as a guard in both the hardware and the model.
+shifted by e, which is below 2^15 plus the twiddle rounding (at most
+32,777.1). At the delivered W = 10 the phasor's magnitude is at most 511.79,
+so the rounded product stays within ±32,763 and the reramp clamp is not
+reached (Azimuth Focuser Reference Model, section 5). At other widths the
+clamp may act: the same bound gives 32,775.6 to 32,777.9 at W = 11 to 14,
+and the phasor reaches 4,096.10 at W = 13 and 8,192.16 at W = 14, above
+2^(W−1). The clamp stays as a guard in both the hardware and the model.
 
 2.9 Output format
 -----------------
@@ -284,7 +291,8 @@ word is S lies in words S + 64·b to S + 64·b + 95.
 
 The writer may write word w only when w lies less than 256 words ahead of the
 first word of the oldest block that is still to be read completely. Otherwise
-it stalls and ``s_axis_tready`` falls. When the last block of a strip has been
+it stalls, and ``s_axis_tready`` falls once the four pulses that the input
+stage and the writer hold behind it have been taken. When the last block of a strip has been
 read, the oldest word still needed is the first word of the next strip.
 
 Reads and writes share each single-port bank by slot. The sequencer's frame
@@ -348,7 +356,10 @@ With input offered ahead of the consumed rate and ``m_axis_tready`` high,
 every frame slot is filled. The block then gives one bin every 256 cycles, with
 no bubble between bins or tiles, which is 0.5 samples per cycle in and out.
 Within a strip the input must average one pulse per 8 cycles. The input port
-can take one beat per cycle while there is room in the banks.
+can take one beat per cycle while there is room in the banks, apart from these
+pauses: two cycles between two strips, and one cycle where a pulse pair waits
+for its bank write slot, after the start of a strip or a gap in the input
+(Azimuth Focuser Interface, section 2).
 
 4.2 Strip boundary
 ------------------
@@ -363,12 +374,14 @@ consumed rate two frame slots stay empty there.
 
 The reorder half being read is overwritten by the bin issued two slots later,
 so the output side must drain a bin within about 256 cycles of its completion.
-``m_axis_tready`` may be low for at most 128 cycles in any bin's output window.
+``m_axis_tready`` may be low for at most 128 cycles in any 256 consecutive
+cycles.
 An overrun is detected at the reorder write, when a kept output is about to be
 written over a sample of the other bin that has not been read yet. The
 overwritten bin then stops, the samples already read are delivered, and the
 bin is closed with one beat that carries zero data, the bin's exponent,
-tuser[3] = 1 and TLAST. OVERRUN is set and the interrupt is raised if enabled.
+tuser[3] = 1 and TLAST. OVERRUN is set when the overrun is detected, before the
+closing beat is offered, and the interrupt is raised if enabled.
 
 Every overwritten bin gets its own closing beat, in bin order, ahead of any
 later bin's samples. From an overrun until its closing beat has been
@@ -539,9 +552,9 @@ core_clk phase it falls on. A flag raised in the same core cycle as its clear
 arrives stays set.
 
 From release 1.2 a fourth flag, DONE_LOST, shows that strip completions were
-merged in STRIP_DONE. It is set on the core edge where the last output beat of
-a strip is transferred while STRIP_DONE is already set and is not cleared on
-that same edge. It follows every rule of the other flags: it is sticky in the
+merged in STRIP_DONE. It is set on the core edge after the one where the last
+output beat of a strip is transferred, while STRIP_DONE is already set and is
+not cleared on that edge. It follows every rule of the other flags: it is sticky in the
 core domain, read as a level in the cfg domain, cleared by a write of 1 to its
 STATUS bit through a clear command one cfg_clk cycle long that the core
 edge-detects, stays set when it is raised in the cycle of its clear, and is
@@ -583,7 +596,7 @@ every port (10 ns of the 50 ns period), so the mode times the shift paths
 (scan_en high), the capture paths from the last shift edge to the first
 unload edge (scan_en low, test_mode high, both clocks at the shift rate with
 the same waveform), and the scan_en net to every pin that it reaches.
-scan_en counts from cfg_clk in both modes, because it reaches the cfg_clk flops
+scan_en counts from cfg_clk in shift mode, because it reaches the cfg_clk flops
 too and the cfg_clk tree is built later than core_clk's (section 5.1).
 Counted from core_clk, their hold needed 25 to 28 hold buffers on each of the
 four scan_in ports that feed cfg_clk flops and a chain of 25 at the root of
@@ -726,8 +739,8 @@ Each consuming stage (writer, sequencer, output) has its own parity pointer and
 a to-do bit for each set. START loads the next set from the pending registers,
 marks it held and to-do for all three stages, and toggles the next-set pointer.
 The strip control's held bits feed BUSY and QUEUE_FULL, and a set stops being
-held on the edge where the strip's last beat is transferred, the same edge that
-sets STRIP_DONE.
+held on the core edge after the one where the strip's last beat is
+transferred, the same edge that sets STRIP_DONE.
 A stage's done pulse clears its to-do bit and toggles its pointer. A set is
 free again when the output stage is done with it. The stage is active while
 the to-do bit at its pointer is set.

@@ -252,8 +252,9 @@ def reramp_clamp_and_its_reach():
     output, clamps = model.reramp([(32767, 32767)], 0x20000000, 0, 0)
     assert clamps == 1 and output[0][1] == 32767, (output, clamps)
 
-    # A scaled sample never exceeds a magnitude of 2^15 and the phasor stays
-    # below 2^(W-1), so no phase can clamp such a sample.
+    # A scaled sample never exceeds a magnitude of 2^15 and at the delivered
+    # W = 10 the phasor stays below 2^(W-1), so no phase can clamp such a
+    # sample. At W = 13 and 14 the phasor can pass 2^(W-1).
     for sample in ((32767, 0), (0, -32767), (23170, 23170), (-23170, 23170)):
         for phase in range(0, 65536):
             c, s = model.cordic(phase)
