@@ -90,13 +90,15 @@ reason = "a deramped sample has |re| + |im| of at most 4,089, so the sum of 192 
 
 # The next state of these flags differs from the RTL's only in states where
 # they are not read (a pipeline token of kind none, an empty FIFO entry).
-# The equivalence checker proves the placed netlist equal to the RTL at every
+# Of each FIFO entry only the two flag bits are listed: bit 37 (strip end)
+# and bit 36 (last); its data, exponent and closing bits are proved. The
+# equivalence checker proves the placed netlist equal to the RTL at every
 # output with shift held off (make equiv-place).
 [[retimed]]
 registers = ["u_back.u_reorder.tok_last*", "u_back.u_reorder.tok_bin_last*",
-             "u_back.u_stream_out.g_entry*", "u_back.u_stream_out.bin_last_q",
-             "u_back.u_stream_out.last_q"]
-reason    = "synthesis used the unread states of these token and FIFO flags; proved equal at the outputs by the equivalence checker"
+             "u_back.u_stream_out.g_entry*.stored[36]", "u_back.u_stream_out.g_entry*.stored[37]",
+             "u_back.u_stream_out.bin_last_q", "u_back.u_stream_out.last_q"]
+reason    = "synthesis used the unread states of the last and bin-last flags of the reorder tokens and of the FIFO entries; proved equal at the outputs by the equivalence checker"
 
 # ----------------------------------------------------------------------------
 # Scan
