@@ -10,11 +10,14 @@ focuser (``az_focuser``): core_clk at 6.67 ns at the slow corner (1.08 V,
 125 °C) and cfg_clk at 13.34 ns, still core_clk divided by two. Its
 function, RTL, testbench and vectors, throughput of 256 cycles per bin,
 modes, pins, outline, LEF abstract, macros and port names are those of
-release 2.2, so that it drops into the chip in place of the 133 MHz block.
-Release 2.2 stays the 133 MHz grade, rebuilt from its own commit. The
-release is the commit that the README names under Release, and its figures
-come from the release run r25, whose record is runs/r25_release.rst. The
-measurement of release 2.2 at the new period is run r22
+release 2.2, so that it drops into the chip in place of the 133 MHz block;
+the RTL differs only in four assertions and the testbench only in its
+test-mode reset case (section 2.2). Release 2.2 stays the 133 MHz grade,
+rebuilt from its own commit. The release is the commit that the README names
+under Release. Its sign-off run is r26 (runs/r26_corrections.rst), whose
+synthesized netlist and final layout equal those of the first build of the
+release, run r25 (runs/r25_release.rst), from which the figures below come.
+The measurement of release 2.2 at the new period is run r22
 (runs/r22_measure.rst), and the trials are runs r23 and r24.
 
 The release is rebuilt from its own commit: check it out in a clean folder
@@ -54,7 +57,11 @@ chain's first flop (Azimuth Focuser Specification, section 5.4); in release
 2.2 Netlist and layout
 ----------------------
 
-The RTL is release 2.2's, synthesized at 6.67 ns: synthesis maps the
+The RTL is release 2.2's, synthesized at 6.67 ns. Its four assertions that
+read the clock edge before their own are armed only from the first edge after
+a reset, so that they hold through the test-mode core reset pulse, which
+holds no clock edge; the arming stands outside synthesis, and the locked
+testbench keeps every assertion on through that case. Synthesis maps the
 complex multiplies and the CORDICs for speed, with 710 more logic cells
 (36,914 against 36,204; the reramp +264, FFT stage 1 +197, the deramp +132,
 FFT stage 2 +98) and the same registers, clock gates and macros. The
@@ -173,4 +180,4 @@ split: 9 buffers sit on the branch from the strip control's held flags,
 which alone needs it, and 8 still sit at the register's D pin, which the
 write inputs share. Their budget at 13.34 ns is 5.13 ns, and sign-off's
 port timing passes with the arcs above; the flow was not made to put the
-whole delay on the held branch (section 4).
+whole delay on the held branch (an open item of the README).

@@ -40,6 +40,7 @@ r22     b05804e     measurement [21]    +0.072     0         +0.020     0 [22]  
 r23     8220f94     trial [23]          +0.331     0         +0.024     0 [22]    –          891,852         r25_release.rst
 r24     b6f60d9     sign-off [24]       +0.438     0         +0.029     0 [22]    2 [24]     891,221         r25_release.rst
 r25     93b0bde     release 3.0 [25]    +0.3445    0         +0.0268    0 [22]    0          889,677         r25_release.rst
+r26     5ba2e31     release 3.0 [26]    +0.3445    0         +0.0268    0 [22]    0          889,677         r26_corrections.rst
 ======  ==========  ==================  =========  ========  =========  ========  =========  ==============  ==================================
 
 Notes on the table:
@@ -121,3 +122,8 @@ Notes on the table:
     run again on the same build). Every own check passed but tree-noise,
     slack-identity and estimate-correlation, whose misses are listed in
     tb/pending.
+26. Sign-off's figures in ``make signoff`` on commit 5ba2e31 (release 3.0
+    with four corrections: assertions armed after a reset, the rtl check's
+    retimed entry narrowed, the clock skew check's tolerance from the
+    period, comments of the constraints) at 7 threads; SIGNOFF PASS. The
+    synthesized netlist and final.def equal r25's.
