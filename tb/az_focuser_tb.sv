@@ -2177,6 +2177,84 @@ module az_focuser_tb;
     expect_irq_level(1'b0, "after the cfg reset cleared IRQ_ENABLE");
     finish_case(STRIP_DONE | DONE_LOST);
     expect_irq_level(1'b0, "with every enable 0");
+
+    test_mode_cfg_reset();
+  endtask
+
+  // A cfg reset pulse in test mode at the shift rate, in the low phase right
+  // after the core edge that copies a START's pending set. The core keeps the
+  // strip and the set that it copied, and the cfg registers read their reset
+  // values. The START is driven on the ports, because its write response is
+  // still pending when the pulse clears the slave.
+  task automatic test_mode_cfg_reset();
+    logic [31:0] status;
+    longint      write_edge;
+    longint      edge_before;
+    realtime     pulse_start;
+
+    input_enable      = 1'b0;
+    input_gap_percent = 0;
+    load_case("short_strips");
+    arrange_strips('{0});
+    write_register(STATUS, FLAGS);
+    write_register(IRQ_ENABLE, FLAGS);
+    program_strip(0);
+
+    // START on a cfg edge
+    while (write_busy)
+      @(negedge core_clk);
+    write_busy = 1'b1;
+    wait_cfg_edge_fall();
+    s_axil_awaddr  <= CTRL;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wdata   <= 32'h1;
+    s_axil_wstrb   <= 4'b0001;
+    s_axil_wvalid  <= 1'b1;
+    s_axil_bready  <= 1'b0;
+    @(posedge cfg_clk);
+    if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1)
+      fail("START address and data not accepted together on an idle slave");
+    write_edge = next_edge;
+
+    // Shift rate from the falling edge after the copy edge
+    @(posedge core_clk);
+    if (next_edge != write_edge + 1)
+      fail($sformatf("copy edge %0d, expected %0d", next_edge, write_edge + 1));
+    shift_clocks = 1'b1;
+    @(negedge core_clk);
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid  <= 1'b0;
+    test_mode      = 1'b1;
+
+    // Pulse inside the first low phase of both clocks
+    edge_before = next_edge;
+    #(SHIFT_PERIOD_NS / 10.0);
+    pulse_start = $realtime;
+    cfg_rst_n   = 1'b0;
+    #(SHIFT_PERIOD_NS / 5.0);
+    cfg_rst_n   = 1'b1;
+    note($sformatf("cfg reset pulse of %0.1f ns in test mode after the copy edge %0d of a START",
+                   $realtime - pulse_start, write_edge + 1));
+    if (next_edge != edge_before || core_clk !== 1'b0 || cfg_clk !== 1'b0)
+      fail("a clock edge fell inside the test-mode cfg reset pulse");
+
+    // back to the functional mode
+    repeat (2) @(negedge core_clk);
+    test_mode    = 1'b0;
+    @(negedge core_clk);
+    shift_clocks = 1'b0;
+    write_busy   = 1'b0;
+
+    if (s_axil_bvalid !== 1'b0)
+      fail("write response still pending after the test-mode cfg reset");
+    reset_shadow();
+    expect_pending_set();
+    expect_irq_level(1'b0, "after the test-mode cfg reset cleared IRQ_ENABLE");
+    read_status(status);
+    if ((status & BUSY) == 0)
+      fail($sformatf("STATUS %08h after the test-mode cfg reset: the strip copied before it is not held", status));
+    input_enable = 1'b1;
+    finish_case(case_flags());
   endtask
 
   // irq against STATUS and IRQ_ENABLE. A flag that rises during the check
