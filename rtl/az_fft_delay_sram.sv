@@ -111,11 +111,13 @@ module az_fft_delay_sram #(
   // --------------------------------------------------------------------------
 
   // An assertion that reads the edge before its own is armed only when that
-  // edge came after the last reset. A reset pulse that holds no clock edge
-  // (the test-mode core reset of the specification, section 5.2) clears the
-  // registers between two edges, so their values one edge earlier are from
-  // before it. The arming register and the assertions that it arms are for
-  // simulation alone, so the netlist stays without them.
+  // edge came after the last reset of every register that it reads. A reset
+  // pulse that holds no clock edge (the test-mode resets of the specification,
+  // section 5.2) clears its registers between two edges, so their values one
+  // edge earlier are from before it. past_valid covers the core reset, the
+  // only reset of the registers read here. The arming register and the
+  // assertions that it arms are for simulation alone, so the netlist stays
+  // without them.
 `ifndef SYNTHESIS
   logic past_valid;
 

@@ -164,6 +164,7 @@ module az_focuser #(
   az_strip_ctrl u_strip (
     .clk                           (core_clk),
     .rst_n                         (core_reset_n),
+    .cfg_rst_n                     (cfg_reset_n),
     .scan_en                       (scan_en),
     .start_level                   (start_level),
     .clear_level                   (clear_level),

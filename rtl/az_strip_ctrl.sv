@@ -6,6 +6,7 @@
 module az_strip_ctrl (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              cfg_rst_n,      // the pending set's reset, read by assertions alone
   input  logic              scan_en,
 
   // Commands and pending set from the cfg domain
@@ -214,13 +215,17 @@ module az_strip_ctrl (
   // --------------------------------------------------------------------------
 
   // An assertion that reads the edge before its own is armed only when that
-  // edge came after the last reset. A reset pulse that holds no clock edge
-  // (the test-mode core reset of the specification, section 5.2) clears the
-  // registers between two edges, so their values one edge earlier are from
-  // before it. The arming register and the assertions that it arms are for
-  // simulation alone, so the netlist stays without them.
+  // edge came after the last reset of every register that it reads. A reset
+  // pulse that holds no clock edge (the test-mode resets of the specification,
+  // section 5.2) clears its registers between two edges, so their values one
+  // edge earlier are from before it. past_valid covers the core reset, which
+  // clears load_set's registers; cfg_past_valid covers the cfg reset, which
+  // clears the pending set. Both are set on every core_clk edge. The arming
+  // registers and the assertions that they arm are for simulation alone, so
+  // the netlist stays without them.
 `ifndef SYNTHESIS
   logic past_valid;
+  logic cfg_past_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -230,10 +235,18 @@ module az_strip_ctrl (
     end
   end
 
+  always_ff @(posedge clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      cfg_past_valid <= 1'b0;
+    end else begin
+      cfg_past_valid <= 1'b1;
+    end
+  end
+
   // The pending set never changes on the edge that copies it, which the
   // constraints rely on for the hold of the copy.
   a_load_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    past_valid & $past(|load_set) |-> $stable(pending_set));
+    past_valid & cfg_past_valid & $past(|load_set) |-> $stable(pending_set));
 `endif
 
   a_start_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
