@@ -27,14 +27,14 @@ its RTL and has no ECO stage.
 ------------
 
 STATUS bit 11 DONE_LOST shows that two strip completions were merged in the
-one sticky STRIP_DONE bit. It is set on the core edge where the last output
-beat of a strip is transferred while STRIP_DONE is set and not cleared on
-that same edge, is cleared by writing 1 to it, and follows every rule of the
-other flags (Azimuth Focuser Specification, section 5.3, and Azimuth
-Focuser Interface, section 5). IRQ_ENABLE bit 11 enables its interrupt on
-``s_axil_irq``. Both bits reset to 0. Software that ignores bit 11 sees the
-block of release 1.1: no port, no other register bit and no other transfer
-changed. Bit 11 of both registers read 0 before.
+one sticky STRIP_DONE bit. It is set on the core edge after the one where
+the last output beat of a strip is transferred, while STRIP_DONE is set and
+is not cleared on that edge. It is cleared by writing 1 to it, and follows
+every rule of the other flags (Azimuth Focuser Specification, section 5.3,
+and Azimuth Focuser Interface, section 5). IRQ_ENABLE bit 11 enables its
+interrupt on ``s_axil_irq``. Both bits reset to 0. Software that ignores bit
+11 sees the block of release 1.1: no port, no other register bit and no
+other transfer changed. Bit 11 of both registers read 0 before.
 
 2.2 Netlist
 -----------
