@@ -14,9 +14,9 @@ with the expected one, in order, on tdata, tuser and tlast.
 
 core_clk has the period given by ``+period_ns``. cfg_clk is generated in the
 same process and rises on every second core_clk rising edge. scan_en and
-scan_in are held at 0, and so is test_mode outside the test-mode reset of the
-core_reset run (section 8.2), where both clocks run at the shift rate of 50 ns
-with one waveform. Inputs change on core_clk falling edges
+scan_in are held at 0, and so is test_mode outside the test-mode resets of the
+core_reset run (section 8.2) and the cfg_reset run (section 9), where both
+clocks run at the shift rate of 50 ns with one waveform. Inputs change on core_clk falling edges
 and outputs are sampled on the rising edge of their clock, so no input changes
 on a clock edge of either domain.
 
@@ -199,6 +199,7 @@ cfg_reset           strips        cfg_rst_n alone for 12 cfg_clk cycles with two
                                   first cycle after it must complete, and the
                                   registers must read their reset values. The third
                                   strip is started after the reset and must match.
+                                  The test-mode cfg reset of section 9 follows.
 events              tlast         The early TLAST beat, the late TLAST event and the     R4
                                   last beat of each strip are timed to land on a
                                   cfg_clk edge for one strip and between edges for
@@ -575,8 +576,11 @@ rises and falls only while both reset ports are high. Every assertion stays on
 through the pulse: the RTL's assertions that compare a register with its value
 one edge earlier (a_count_steps and a_tag_held in az_fft, a_slot_alternates in
 az_fft_delay_sram, a_load_hold in az_strip_ctrl) are armed only from the
-first clock edge after a reset, so a reset that holds no edge does not break
-them.
+first clock edge after the last reset of every register that they read, so a
+reset that holds no edge does not break them. a_load_hold compares the
+pending set, which the cfg reset clears, on core_clk edges, so it is armed
+after both the core and the cfg reset; the other three read core registers
+alone and are armed after the core reset.
 
 8.4 Branches that no input reaches
 ----------------------------------
@@ -685,3 +689,35 @@ the reramp turns into a beat one LSB off in I and Q. The sign-off mutants
 check on the release 2.1 testbench gives 29 of 30 mutants (96.7 %) and 20 of
 20 control mutants (100 %), with mutant 22 the only survivor, and the
 coverage check 100 % of the 1,031 lines and 446 branches that it counts.
+
+9. Test-mode cfg reset
+======================
+
+The cfg_reset run ends with a cfg reset in test mode, after the case that
+section 3 describes. Specification section 5.2 gives the rule: in test mode
+each reset port acts on the registers of its domain directly, and a cfg
+reset leaves the core, which finishes the strips that it holds with the
+parameter sets that it holds.
+
+===========  ============  ================================================  ================================================
+Run          Case          Drives                                            Checks
+===========  ============  ================================================  ================================================
+cfg_reset    short_strips  Strip 0 alone, with the core idle, the STATUS     The copy on the core_clk edge after the
+             (strip 0)     flags cleared, every IRQ_ENABLE flag bit set and  START's cfg_clk edge, and no clock edge inside
+                           the strip's parameter registers written. A START  the pulse. After it, s_axil_bvalid is low, the
+                           whose address and data are accepted together on   parameter registers read their reset values,
+                           a cfg_clk edge, with s_axil_bready low. From the  s_axil_irq is low and STATUS reads BUSY: the
+                           falling edge after the core_clk edge that copies  core holds the strip that it copied before the
+                           the pending set, both clocks run at the shift     pulse. The strip then matches the model beat
+                           rate with test_mode high, and cfg_rst_n is low    for beat, and STATUS ends with the run's flags.
+                           for 10 ns inside their first low phase. Two
+                           falling edges later test_mode falls, then the
+                           clocks return to the functional period and the
+                           strip's input is offered.
+===========  ============  ================================================  ================================================
+
+The pulse starts 5 ns after the falling edge and ends 15 ns after it, and the
+run checks that the edge count and both clocks are unchanged across it. It
+clears the pending set between the copy edge and the next core_clk edge, and
+the START's write response, still pending, with the slave. Every assertion
+stays on through the pulse (section 8.3).
