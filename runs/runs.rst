@@ -41,6 +41,7 @@ r23     8220f94     trial [23]          +0.331     0         +0.024     0 [22]  
 r24     b6f60d9     sign-off [24]       +0.438     0         +0.029     0 [22]    2 [24]     891,221         r25_release.rst
 r25     93b0bde     release 3.0 [25]    +0.3445    0         +0.0268    0 [22]    0          889,677         r25_release.rst
 r26     5ba2e31     release 3.0 [26]    +0.3445    0         +0.0268    0 [22]    0          889,677         r26_corrections.rst
+r27     29a03a8     release 3.0 [27]    +0.3445    0         +0.0268    0 [22]    0          889,677         r27_cfg_reset_arming.rst
 ======  ==========  ==================  =========  ========  =========  ========  =========  ==============  ==================================
 
 Notes on the table:
@@ -127,3 +128,7 @@ Notes on the table:
     retimed entry narrowed, the clock skew check's tolerance from the
     period, comments of the constraints) at 7 threads; SIGNOFF PASS. The
     synthesized netlist and final.def equal r25's.
+27. Sign-off's figures in ``make signoff`` on commit 29a03a8 (release 3.0
+    with a_load_hold armed on the cfg reset as well, and the testbench's
+    test-mode cfg reset case) at 7 threads; SIGNOFF PASS there and with
+    ``--release``. The synthesized netlist and final.def equal r25's.
