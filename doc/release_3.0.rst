@@ -11,14 +11,15 @@ focuser (``az_focuser``): core_clk at 6.67 ns at the slow corner (1.08 V,
 function, RTL, testbench and vectors, throughput of 256 cycles per bin,
 modes, pins, outline, LEF abstract, macros and port names are those of
 release 2.2, so that it drops into the chip in place of the 133 MHz block;
-the RTL differs only in four assertions and the testbench only in its
-test-mode reset case (section 2.2). Release 2.2 stays the 133 MHz grade,
-rebuilt from its own commit. The release is the commit that the README names
-under Release. Its sign-off run is r26 (runs/r26_corrections.rst), whose
-synthesized netlist and final layout equal those of the first build of the
-release, run r25 (runs/r25_release.rst), from which the figures below come.
-The measurement of release 2.2 at the new period is run r22
-(runs/r22_measure.rst), and the trials are runs r23 and r24.
+the RTL differs only in the arming of four assertions, which the netlist
+does not hold, and the testbench only in its test-mode reset cases (section
+2.2). Release 2.2 stays the 133 MHz grade, rebuilt from its own commit. The
+release is the commit that the README names under Release. Its sign-off run
+is r27 (runs/r27_cfg_reset_arming.rst), whose synthesized netlist and final
+layout equal those of the first build of the release, run r25
+(runs/r25_release.rst), from which the figures below come. The measurement
+of release 2.2 at the new period is run r22 (runs/r22_measure.rst), and the
+trials are runs r23 and r24.
 
 The release is rebuilt from its own commit: check it out in a clean folder
 with an empty build folder and run ``make signoff SIGNOFF_ARGS=--record``.
@@ -58,17 +59,18 @@ chain's first flop (Azimuth Focuser Specification, section 5.4); in release
 ----------------------
 
 The RTL is release 2.2's, synthesized at 6.67 ns. Its four assertions that
-read the clock edge before their own are armed only from the first edge after
-a reset, so that they hold through the test-mode core reset pulse, which
-holds no clock edge; the arming stands outside synthesis, and the locked
-testbench keeps every assertion on through that case. Synthesis maps the
-complex multiplies and the CORDICs for speed, with 710 more logic cells
-(36,914 against 36,204; the reramp +264, FFT stage 1 +197, the deramp +132,
-FFT stage 2 +98) and the same registers, clock gates and macros. The
-floorplan, macro placement, power grid, spare plan and trees are release
-2.2's. The scan chains keep their count and lengths; chains 1 to 3 take
-every cfg_clk flop, and each lockup flop lies beside its chain's last
-cfg_clk flop. The table compares the layout with release 2.2's.
+read the clock edge before their own are armed only from the first edge
+after the last reset of every register that they read, so that they hold
+through the test-mode core and cfg reset pulses, which hold no clock edge;
+the arming stands outside synthesis, and the locked testbench keeps every
+assertion on through those cases. Synthesis maps the complex multiplies and
+the CORDICs for speed, with 710 more logic cells (36,914 against 36,204; the
+reramp +264, FFT stage 1 +197, the deramp +132, FFT stage 2 +98) and the
+same registers, clock gates and macros. The floorplan, macro placement,
+power grid, spare plan and trees are release 2.2's. The scan chains keep
+their count and lengths; chains 1 to 3 take every cfg_clk flop, and each
+lockup flop lies beside its chain's last cfg_clk flop. The table compares
+the layout with release 2.2's.
 
 ======================================  =================  =================
 Figure                                  Release 2.2 (r21)  Release 3.0 (r25)
