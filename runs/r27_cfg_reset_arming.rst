@@ -118,6 +118,16 @@ bad inputs as they should. ``make equiv-place``: the equivalence checker
 found the placed netlist equivalent to the RTL with scan_en and test_mode
 held at 0, with exit status 0.
 
+``make eco`` on the same build afterwards (7 threads), to see that the
+timing ECO stage, which no release layout uses, still runs: it ran to its
+end (0 router violations, design checks passed) but started from shift-mode
+hold WNS of -0.234 ns at slow and -0.307 ns at fast (TNS -35.2 and
+-20.9 ns), where sign-off's slack check reads +0.048 and +0.027 ns on the
+same parasitics, and ended with 1,517 hold buffers against the release
+layout's 559. The functional figures agreed (hold +0.048 and +0.027 ns at
+the start). The stage's shift-mode timing therefore differs from
+sign-off's; the cause was not looked into, and the README says so.
+
 5. Not checked
 ==============
 
