@@ -267,44 +267,48 @@ Runs that do not pass yet are listed in tb/pending with their reason.
 5. Results
 ==========
 
-The table gives the outcome of every run of the release 2.1 testbench on the
-current RTL, built with Verilator 5.046 by ``make bench``, with the wall time
-of each run on one thread.
+The table gives the outcome of every run of the testbench on the RTL of
+release 3.0 (commit 29a03a8, run r27), built with Verilator 5.046 by ``make
+-f tb/bench.mk bench`` at 6.67 ns, with the wall time of each run on one
+thread.
 
 ==================  =======  ========  =================================================
 Run                 Result   Time (s)  Observed
 ==================  =======  ========  =================================================
-workload            pass     0.09      cycles_per_bin = 256
+workload            pass     0.11      cycles_per_bin = 256
 ready_after_valid   pass     0.08      535 stall cycles over 16 bins
-overrun             pass     0.08      bin 3 closed after 50 beats; the long stall
+overrun             pass     0.07      bin 3 closed after 50 beats; the long stall
                                        closed bins 8 and 9, after 66 and 0 beats;
                                        the throttle closed bin 12 after 95 beats,
                                        315 cycles after it began
-long_stalls         pass     0.20      900-cycle stall: bins 14 and 15 closed, after 25
+long_stalls         pass     0.19      900-cycle stall: bins 14 and 15 closed, after 25
                                        and 0 beats. 5,001-cycle stall: bins 20 and 21
                                        closed, after 25 and 0 beats; s_axis_tready
                                        last high 533 cycles into the stall, 380 input
                                        beats left at its end
-strips              pass     0.10      256 cycles between bins across both strip
+strips              pass     0.11      256 cycles between bins across both strip
                                        boundaries
-short_strips        pass     0.39      completions 2, 2, 2, 2, 3 and 5 at the six
+short_strips        pass     0.26      completions 2, 2, 2, 2, 3 and 5 at the six
                                        STATUS reads, as seen at the port
-slow_input          pass     0.10      input at 0.096 beats per cycle
-fullscale           pass     0.13      fullscale, deramp_rate and clamp cases matched,
+slow_input          pass     0.08      input at 0.096 beats per cycle
+fullscale           pass     0.11      fullscale, deramp_rate and clamp cases matched,
                                        1,024, 512 and 512 beats
-core_reset          pass     0.35      resets at output beats 40, 1,765 and 1,825,
+core_reset          pass     0.24      resets at output beats 40, 1,765 and 1,825,
                                        write accepted 6 core_clk edges after the
                                        first release; the test-mode reset pulse of
                                        10 ns at output beat 229, 299 cycles after
                                        bin 1 began
-cfg_reset           pass     0.21      reset at output beat 40 and input beat 384, write
-                                       accepted 8 core_clk edges after the release
-events              pass     0.14      both flags raised on both core_clk phases; the
+cfg_reset           pass     0.13      reset at output beat 40 and input beat 384, write
+                                       accepted 8 core_clk edges after the release;
+                                       the test-mode cfg reset pulse of 10 ns after
+                                       the copy edge of a START, the strip then
+                                       matched in its 512 beats
+events              pass     0.11      both flags raised on both core_clk phases; the
                                        back-to-back replay matched all 1,024 beats
-registers           pass     0.10
+registers           pass     0.05
 ==================  =======  ========  =================================================
 
-All twelve runs together take about 2.0 seconds, within the 40 seconds that
+All twelve runs together take about 1.5 seconds, within the 40 seconds that
 the design description allows. Every run of release 2.1 passes in a four-state
 simulator, where no control output is unknown after reset and no assertion of
 the RTL fails. At release 2.0 every run also passed from twelve random start
@@ -325,13 +329,14 @@ and the run ends at the watchdog.
 
 The runs are built and started from the project root as below.
 
-=========================  ====================================================
-Command                    Action
-=========================  ====================================================
-``make bench``             Builds with Verilator into build/tb and runs every
-                           run, with logs in build/tb/logs.
-``make bench-one TEST=N``  Builds and runs one run, printing its log.
-=========================  ====================================================
+==========================================  ==========================================
+Command                                     Action
+==========================================  ==========================================
+``make -f tb/bench.mk bench``               Builds with Verilator into build/tb and
+                                            runs every run at 6.67 ns, with logs in
+                                            build/tb/logs.
+``make -f tb/bench.mk bench-one TEST=N``    Builds and runs one run, printing its log.
+==========================================  ==========================================
 
 The testbench takes the plusargs below.
 
@@ -669,8 +674,8 @@ Total               1.671          1.924
 ==================  =============  =============
 
 Each fault of tests/faults below, planted in a copy of the RTL, fails the run
-listed and no other, with the first failure shown (``make bench`` in the
-patched copy).
+listed and no other, with the first failure shown (``make -f tb/bench.mk
+bench`` in the patched copy).
 
 ====================  ==========  ======================================================
 Fault                 Failing     First failure
